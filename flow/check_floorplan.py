@@ -9,7 +9,9 @@ SETTINGS = ['libraries', 'floorplan', 'scan', 'place']
 CELL_LEFS = ['asap7sc7p5t_28_L_1x_220121a.lef', 'asap7sc7p5t_28_R_1x_220121a.lef',
              'fakeram7_64x256.lef', 'fakeram7_256x256.lef', 'fakeram7_2048x39.lef']
 ORIENTATIONS = {'R0': 'N', 'MY': 'FN', 'MX': 'FS', 'R180': 'S'}
-UTILIZATION_TOLERANCE = 0.05
+# The outline's height rounds up to a 2.16 um step, which can leave the
+# utilization 1.2% under target; taps add about 0.4%.
+UTILIZATION_TOLERANCE = 0.015
 TOP_LAYER = 'M7'
 
 
@@ -140,10 +142,13 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('placed_def')
     parser.add_argument('scan_chains')
+    parser.add_argument('--floorplan', help='the floorplan DEF (default: floorplan.def beside the placed DEF)')
     parser.add_argument('--settings', default='flow/settings')
     parser.add_argument('--set', action='append', default=[], metavar='NAME=VALUE',
                         help='replace a setting, to see the check fail on a wrong target')
     args = parser.parse_args()
+    if args.floorplan is None:
+        args.floorplan = os.path.join(os.path.dirname(args.placed_def), 'floorplan.def')
 
     settings = read_settings([os.path.join(args.settings, f'{name}.tcl') for name in SETTINGS], args.set)
     kit = os.path.join(os.environ['FLOW_HOME'], 'platforms', 'asap7', 'lef')
@@ -154,21 +159,23 @@ def main():
     width, height = x1 - x0, y1 - y0
     components = design['components']
 
-    # outline and utilization
+    # starting utilization: synthesized cells, taps and macros over the core
+    start = read_def(args.floorplan)
     cell_area = macro_area = 0.0
-    for master, *_ in components.values():
-        if master.startswith('TAPCELL'):
-            continue
+    for master, *_ in start['components'].values():
         area = sizes[master][0] * sizes[master][1]
         if master.startswith('fakeram'):
             macro_area += area
         else:
             cell_area += area
+    start_width = start['die'][2] - start['die'][0]
+    start_height = start['die'][3] - start['die'][1]
     target = float(settings['core_utilization'])
-    utilization = (cell_area + macro_area) / (width * height)
+    utilization = (cell_area + macro_area) / (start_width * start_height)
     report.item('utilization', abs(utilization - target) <= UTILIZATION_TOLERANCE,
-                f'cells {cell_area:.0f} um2 and macros {macro_area:.0f} um2 over {width:.2f} x {height:.2f} um '
-                f'is {100 * utilization:.1f}%, target {100 * target:.0f}% +-{100 * UTILIZATION_TOLERANCE:.0f}')
+                f'cells and taps {cell_area:.0f} um2 and macros {macro_area:.0f} um2 over '
+                f'{start_width:.3f} x {start_height:.3f} um is {100 * utilization:.1f}%, '
+                f'target {100 * target:.0f}% +-{100 * UTILIZATION_TOLERANCE:.1f}')
     shape = width / height
     aspect = 1 / float(settings['aspect_ratio'])
     report.item('shape', abs(shape - aspect) < 0.05 * aspect, f'width over height {shape:.3f}, target {aspect:.1f}')

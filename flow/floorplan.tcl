@@ -22,17 +22,15 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set needed_width [expr {sqrt(($cell_area + $macro_area) / $core_utilization / $aspect_ratio)}]
-
-# The macro plan fills the plan outline, so the outline only grows from it.
-set scale [expr {max(1.0, $needed_width / $plan_width)}]
 
 # The height is a whole number of rows and of M4 tracks (2.16 um), so that
-# macros flush with the north edge keep their M4 pins on track.
+# macros flush with the north edge keep their M4 pins on track. It rounds up,
+# which leaves the starting utilization at most one step (1.2%) under target.
 set site_width 0.054
 set height_step 2.16
-set die_width [expr {ceil($plan_width * $scale / $site_width - 1e-6) * $site_width}]
-set die_height [expr {ceil($plan_height * $scale / $height_step - 1e-6) * $height_step}]
+set needed_height [expr {sqrt(($cell_area + $macro_area) / $core_utilization * $aspect_ratio)}]
+set die_height [expr {ceil($needed_height / $height_step - 1e-6) * $height_step}]
+set die_width [expr {round($die_height / $aspect_ratio / $site_width) * $site_width}]
 puts "floorplan: cells [format %.0f $cell_area] um2, macros [format %.0f $macro_area] um2,\
     outline [format %.3f $die_width] x [format %.3f $die_height] um,\
     utilization [format %.1f [expr {100.0 * ($cell_area + $macro_area) / ($die_width * $die_height)}]]%"

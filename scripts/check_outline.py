@@ -5,7 +5,7 @@ import sys
 
 from layout_files import CannotRun, kit_path, points, read_def, read_lef, run
 
-UTILIZATION = (45.0, 55.0)
+UTILIZATION = (48.5, 51.5)
 SHAPE = (1.8, 2.2)
 PLACED = {"PLACED", "FIXED", "FIRM", "COVER"}
 TURNED = {"E", "W", "FE", "FW"}
@@ -159,7 +159,7 @@ def main():
     print(f"outline: starting utilization {standard_area:.1f} um2 of standard cells ({cell_count} cells and "
           f"{tap_count} taps at their LEF SIZE; {left_out} fill, decap or other cells left out) and "
           f"{macro_area:.1f} um2 of macros over the core, "
-          f"{utilization:.1f}% (bounds {UTILIZATION[0]:.0f} to {UTILIZATION[1]:.0f}%): {verdict}")
+          f"{utilization:.1f}% (bounds {UTILIZATION[0]:.1f} to {UTILIZATION[1]:.1f}%): {verdict}")
     print(f"outline: for reference, standard cells over the free area: "
           f"{100.0 * standard_area / free_area:.1f}% (not judged)")
 

@@ -222,8 +222,9 @@ def main():
     component_def(os.path.join(folder, "vt_30.def"), slvt=30, others=70)
     component_def(os.path.join(folder, "vt_40.def"), slvt=40, others=60)
 
-    floorplan_def(os.path.join(folder, "outline_plan.def"), columns=889, row_count=89, utilization=0.50)
+    floorplan_def(os.path.join(folder, "outline_plan.def"), columns=889, row_count=89, utilization=0.48)
     floorplan_def(os.path.join(folder, "outline_full.def"), columns=889, row_count=89, utilization=0.70)
+    floorplan_def(os.path.join(folder, "outline_sparse.def"), columns=889, row_count=89, utilization=0.45)
     floorplan_def(os.path.join(folder, "outline_square.def"), columns=630, row_count=126, utilization=0.50)
     floorplan_def(os.path.join(folder, "outline_no_components.def"), columns=889, row_count=89,
                   utilization=0.50, components=False)

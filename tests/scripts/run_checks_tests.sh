@@ -56,6 +56,7 @@ check 2 scripts/check_vt.py $fixtures/vt_truncated.v
 # starting utilization and shape
 check 0 scripts/check_outline.py $fixtures/outline_plan.def
 check 1 scripts/check_outline.py $fixtures/outline_full.def
+check 1 scripts/check_outline.py $fixtures/outline_sparse.def
 check 1 scripts/check_outline.py $fixtures/outline_square.def
 check 2 scripts/check_outline.py $fixtures/outline_no_components.def
 
