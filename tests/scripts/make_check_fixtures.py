@@ -199,6 +199,65 @@ def gds_files(folder, real):
         layout.write(os.path.join(folder, "real_m8.gds"))
 
 
+def technology_lef(path):
+    lines = ["VERSION 5.8 ;", "UNITS", "  DATABASE MICRONS 1000 ;", "END UNITS", "",
+             "LAYER LVTN", "  TYPE IMPLANT ;", "END LVTN", ""]
+    for index in range(1, 8):
+        direction = "HORIZONTAL" if index % 2 else "VERTICAL"
+        lines += [f"LAYER M{index}", "  TYPE ROUTING ;", f"  DIRECTION {direction} ;", "  PITCH 0.048 ;",
+                  "  WIDTH 0.024 ;", f"END M{index}", ""]
+        if index < 7:
+            lines += [f"LAYER V{index}", "  TYPE CUT ;", f"END V{index}", ""]
+    write(path, lines + ["END LIBRARY"])
+
+
+def abstract_lef(path, drop=None, moved=None, extra_layer=None, feeds_off=False, truncated=False):
+    # a 20 x 10 um block; VDD and VSS on M7 squares at the feed points of
+    # lef_feeds.toml
+    pins = [
+        ("clk", "INPUT", "M5", (4.0, 0.0, 4.024, 0.084)),
+        ("a[0]", "INPUT", "M4", (0.0, 5.0, 0.084, 5.024)),
+        ("a[1]", "INPUT", "M4", (0.0, 5.096, 0.084, 5.12)),
+        ("y", "OUTPUT", "M4", (19.916, 5.0, 20.0, 5.024)),
+    ]
+    lines = ["VERSION 5.8 ;", 'BUSBITCHARS "[]" ;', 'DIVIDERCHAR "/" ;', "", "MACRO fixture", "  CLASS BLOCK ;",
+             "  FOREIGN fixture 0 0 ;", "  ORIGIN 0 0 ;", "  SIZE 20 BY 10 ;"]
+    offset = 3.0 if feeds_off else 0.0
+    for net, use, x in (("VDD", "POWER", 5.0), ("VSS", "GROUND", 15.0)):
+        lines += [f"  PIN {net}", "    DIRECTION INOUT ;", f"    USE {use} ;", "    PORT", "      LAYER M7 ;",
+                  f"        RECT  {x - 0.272} {5.0 + offset - 0.272} {x + 0.272} {5.0 + offset + 0.272} ;",
+                  "    END", f"  END {net}"]
+    for name, direction, layer, box in pins:
+        if name == drop:
+            continue
+        if name == moved:
+            box = (box[0] - 2.0, box[1], box[2] - 2.0, box[3])
+        lines += [f"  PIN {name}", f"    DIRECTION {direction} ;", "    USE SIGNAL ;", "    PORT",
+                  f"      LAYER {layer} ;", "        RECT  " + " ".join(str(value) for value in box) + " ;",
+                  "    END", f"  END {name}"]
+    lines.append("  OBS")
+    for layer in [f"M{index}" for index in range(1, 8)] + ([extra_layer] if extra_layer else []):
+        lines += [f"    LAYER {layer} ;", "      RECT  0 0.2 20 9.8 ;"]
+    lines.append("  END")
+    if not truncated:
+        lines += ["END fixture", "", "END LIBRARY"]
+    write(path, lines)
+
+
+def lef_files(folder):
+    technology_lef(os.path.join(folder, "tech_m7.lef"))
+    write(os.path.join(folder, "lef_ports.v"), [
+        "module fixture (clk, a, y);", "  input clk;", "  input [1:0] a;", "  output y;", "endmodule"])
+    write(os.path.join(folder, "lef_feeds.toml"), [
+        "[power]", 'sources.VDD = [["M7", 5.000, 5.000]]', 'sources.VSS = [["M7", 15.000, 5.000]]'])
+    abstract_lef(os.path.join(folder, "lef_clean.lef"))
+    abstract_lef(os.path.join(folder, "lef_no_pin.lef"), drop="a[1]")
+    abstract_lef(os.path.join(folder, "lef_inside.lef"), moved="y")
+    abstract_lef(os.path.join(folder, "lef_m8.lef"), extra_layer="M8")
+    abstract_lef(os.path.join(folder, "lef_feeds_off.lef"), feeds_off=True)
+    abstract_lef(os.path.join(folder, "lef_truncated.lef"), truncated=True)
+
+
 def write(path, lines):
     with open(path, "w") as stream:
         stream.write("\n".join(lines) + "\n")
@@ -210,6 +269,7 @@ def main():
     os.makedirs(folder, exist_ok=True)
 
     gds_files(folder, real)
+    lef_files(folder)
 
     strap_def(os.path.join(folder, "straps_plan.def"))
     strap_def(os.path.join(folder, "straps_m7_wide.def"), m7=(2850, 1000, 7150, 20000))

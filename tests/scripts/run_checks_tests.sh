@@ -59,6 +59,15 @@ check 1 scripts/check_outline.py $fixtures/outline_full.def
 check 1 scripts/check_outline.py $fixtures/outline_square.def
 check 2 scripts/check_outline.py $fixtures/outline_no_components.def
 
+# block abstract against its netlist and the cut technology
+lef_inputs="$fixtures/lef_ports.v --tech $fixtures/tech_m7.lef --sources $fixtures/lef_feeds.toml"
+check 0 scripts/check_lef.py $fixtures/lef_clean.lef $lef_inputs
+check 1 scripts/check_lef.py $fixtures/lef_no_pin.lef $lef_inputs
+check 1 scripts/check_lef.py $fixtures/lef_inside.lef $lef_inputs
+check 1 scripts/check_lef.py $fixtures/lef_m8.lef $lef_inputs
+check 1 scripts/check_lef.py $fixtures/lef_feeds_off.lef $lef_inputs
+check 2 scripts/check_lef.py $fixtures/lef_truncated.lef $lef_inputs
+
 # stock layout
 # Its die is square and under 9 um wide, so four M6 straps of the stock grid
 # already take a fifth of the M6 tracks.
