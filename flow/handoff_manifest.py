@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import datetime
+import glob
 import hashlib
 import os
 import subprocess
@@ -108,7 +109,10 @@ def main():
     work = os.path.join(args.folder, "work")
     lines += ["", "checks",
               f"  {last_line(os.path.join(work, 'check_layers.log'))}",
-              f"  {last_line(os.path.join(work, 'check_lef.log'))}"]
+              f"  {last_line(os.path.join(work, 'check_lef.log'))}",
+              "  netlist, SPEF and SDC read back alone and timed by the layout tool, not by sign-off:"]
+    for name in sorted(glob.glob(os.path.join(work, "readback_*.log"))):
+        lines.append(f"  {last_line(name)}")
 
     with open(args.output, "w") as stream:
         stream.write("\n".join(lines) + "\n")
