@@ -55,50 +55,60 @@ The memory area follows from the sizes in the kit's LEF.
      - 10
      - 26,644.2
 
-The starting utilization is the area of the standard cells and the memories over the core area, and the target is 50%. The first synthesis of the complete RTL gave 53,598 cells with 8,070 um2 of standard-cell area. At 50% that needs (26,644 + 8,070) / 0.5 = 69,428 um2, which a 2:1 rectangle holds at 372.6 x 186.3 um.
+The starting utilization is the area of the standard cells, taps and memories over the core area, and the target is 50%. At RTL freeze synthesis gives 51,862 cells with 7,913 um2 of standard-cell area. At 50% the cells and memories need (7,913 + 26,644) / 0.5 = 69,114 um2, which a 2:1 rectangle holds at 371.8 x 185.9 um.
 
-The memory plan needs slightly more. The delay memories stand in columns of two, one flush with the south edge and one flush with the north edge, and between them a street carries the channel stream east. Two 84 um memories and a 24 um street make the height 192 um. The street keeps 20 um of rows after the memory halos, for the registers that the stream passes on its way east. The 2:1 shape then gives a width of 384 um, and the columns and channels fill that width exactly:
+``flow/floorplan.tcl`` derives the outline from the synthesized netlist in this way. The height is rounded up to a multiple of 2.16 um, which is eight rows and 45 M4 tracks, so that the memories flush with the north edge keep their M4 pins on track. The width is twice the height in whole sites (0.054 um). Rounding up can leave the starting utilization up to 1.2% under 50%, and the taps that the floorplan inserts add about 0.4%, so the floorplan check holds it to 50% within 1.5%.
+
+The outline is 375.840 x 187.920 um (70,628 um2, 696 rows). The floorplan places 8,564 taps, and the starting utilization of cells, taps and memories is 49.3%.
+
+The delay memories stand in columns of two, one flush with the south edge and one flush with the north edge, and between them a street carries the channel stream east. Two 84 um memories leave a street of 19.9 um, with 15.9 um of rows after the memory halos for the registers that the stream passes on its way east. The memory plan is drawn on a 384 x 192 um outline, and the free columns between the memory columns shrink in proportion to the outline (by a factor of 0.954), so the columns and channels fill the width as follows:
 
 .. list-table::
    :header-rows: 1
 
    * - from west to east
+     - plan width (um)
      - width (um)
    * - channelizer, with ``u_pfb_ram`` in its south-west corner
      - 84.00
+     - 81.66
    * - first delay column (``u_dly_ram0``, ``u_dly_ram1``)
+     - 33.25
      - 33.25
    * - lane channel
      - 29.75
+     - 28.38
    * - second and third delay columns, back to back
+     - 66.50
      - 66.50
    * - core, lanes 4 and 5, host
      - 45.25
+     - 43.17
    * - ``u_ctx_ram``, with the core above it
+     - 33.25
      - 33.25
    * - ``u_sym_ram``
      - 20.33
+     - 20.33
    * - decoder
      - 33.67
+     - 32.12
    * - ``u_prev_ram``
+     - 20.33
      - 20.33
    * - east strip
      - 17.67
+     - 16.86
    * - total
      - 384.00
-
-``flow/floorplan.tcl`` therefore takes the plan outline of 384 x 192 um as the smallest outline. It computes the width that the synthesized area needs at 50% and a 2:1 shape (twice the square root of the cell and memory area) and scales the plan up only if that width exceeds 384 um. The outline stays at the plan size while the standard cells stay under 384 x 192 x 0.5 - 26,644 = 10,220 um2. The width is then rounded up to whole sites (0.054 um) and the height to 2.16 um, which is eight rows and 45 M4 tracks, so that the memories flush with the north edge keep their M4 pins on track.
-
-The present outline is 384.048 x 192.240 um (73,829 um2, 712 rows) at a starting utilization of 47.0%, from the synthesis above. The sign-off placement check reports the same ratio as its utilization.
-
-At RTL freeze synthesis gives 51,862 cells. The outline stays at 384.048 x 192.240 um (73,829 um2), set by the two rows of delay memories, and the starting utilization of cells, taps and memories is 47.4%.
+     - 375.84
 
 Memory placement
 ----------------
 
 Every memory has all its signal pins on the west edge of its R0 view, on M4. R0 therefore puts the pin edge west and MY puts it east, and each memory is turned so that its pin edge faces the logic that it serves. ``flow/floorplan.tcl`` finds each memory by query (the wrapper's macro instance, such as ``u_dly_ram0.u_macro``), places it at its plan position on the outline and fixes it.
 
-When the outline grows, x positions move by stretching only the free columns between the memories, so memories that abut stay abutted and those flush with an edge stay flush. A y position of 0 stays, a memory flush with the north edge stays flush, and any other y position scales with the height. The placed origins below are those of the present outline.
+When the outline differs from the plan, x positions move by stretching or shrinking only the free columns between the memories, so memories that abut stay abutted and those flush with an edge stay flush. A y position of 0 stays, a memory flush with the north edge stays flush, and any other y position scales with the height. The placed origins below are those of the outline above.
 
 .. list-table::
    :header-rows: 1
@@ -118,55 +128,55 @@ When the outline grows, x positions move by stretching only the free columns bet
    * - ``u_dly_ram0``
      - 256x256
      - 84, 0
-     - 84.014, 0.000
+     - 81.662, 0.000
      - MY
      - east, lane 0 in the lane channel
    * - ``u_dly_ram1``
      - 256x256
      - 84, 108
-     - 84.014, 108.240
+     - 81.662, 103.920
      - MY
      - east, lane 1 in the lane channel
    * - ``u_dly_ram2``
      - 256x256
      - 147, 0
-     - 147.022, 0.000
+     - 143.291, 0.000
      - R0
      - west, lane 2 in the lane channel
    * - ``u_dly_ram3``
      - 256x256
      - 147, 108
-     - 147.022, 108.240
+     - 143.291, 103.920
      - R0
      - west, lane 3 in the lane channel
    * - ``u_dly_ram4``
      - 256x256
      - 180.25, 0
-     - 180.272, 0.000
+     - 176.541, 0.000
      - MY
      - east, lane 4 and the core
    * - ``u_dly_ram5``
      - 256x256
      - 180.25, 108
-     - 180.272, 108.240
+     - 176.541, 103.920
      - MY
      - east, lane 5 and the core
    * - ``u_ctx_ram``
      - 64x256
      - 258.75, 0
-     - 258.784, 0.000
+     - 252.956, 0.000
      - R0
      - west, the core
    * - ``u_sym_ram``
      - 2048x39
      - 292, 0
-     - 292.034, 0.000
+     - 286.206, 0.000
      - MY
      - east, the decoder
    * - ``u_prev_ram``
      - 2048x39
      - 346, 0
-     - 346.043, 0.000
+     - 338.654, 0.000
      - R0
      - west, the decoder
 
@@ -186,39 +196,39 @@ Every memory has a halo of 2 um in which no row is made. The row widths below ar
      - rows
      - contents
    * - channelizer
-     - 0 to 84.0
-     - 46.8 to 192.2, and 0 to 46.8 east of ``u_pfb_ram``
-     - 82.0 wide, 46.7 beside ``u_pfb_ram``
+     - 0 to 81.7
+     - 46.8 to 187.9, and 0 to 46.8 east of ``u_pfb_ram``
+     - 79.7 wide, 46.4 beside ``u_pfb_ram``
      - capture registers, filter bank, 32-point FFT, output sequencer
    * - street
-     - 84.0 to 213.5
-     - 84.0 to 108.2
-     - 20.2 high
+     - 81.7 to 209.8
+     - 84.0 to 103.9
+     - 15.9 high
      - the channel stream (about 64 wires) and its registers
    * - lane channel
-     - 117.3 to 147.0
-     - 0 to 192.2
-     - 25.7 wide
+     - 114.9 to 143.3
+     - 0 to 187.9
+     - 24.4 wide
      - lanes 0 to 3
    * - core
-     - 213.5 to 258.8, and 258.8 to 292.0 above ``u_ctx_ram``
-     - 0 to 192.2, and 46.8 to 192.2
-     - 41.2 wide, 74.5 above ``u_ctx_ram``
+     - 209.8 to 253.0, and 253.0 to 286.2 above ``u_ctx_ram``
+     - 0 to 187.9, and 46.8 to 187.9
+     - 39.2 wide, 72.4 above ``u_ctx_ram``
      - correlator core, lanes 4 and 5, host
    * - decoder
-     - 312.4 to 346.0
+     - 306.5 to 338.7
      - 0 to 166.6
-     - 29.6 wide
+     - 28.1 wide
      - resampler, FFT engine, cross spectrum, peak search
    * - event strip
-     - 292.0 to 384.0
-     - 166.6 to 192.2
-     - 23.6 high
+     - 286.2 to 375.8
+     - 166.6 to 187.9
+     - 19.3 high
      - event queue
    * - east strip
-     - 366.4 to 384.0
-     - 0 to 192.2
-     - 15.7 wide
+     - 359.0 to 375.8
+     - 0 to 187.9
+     - 14.9 wide
      - channel output registers
 
 The street opens into the channelizer at its west end and into the core at its east end. The decoder channel opens into the event strip above the two tall memories.
@@ -343,7 +353,7 @@ Supply enters only at feed points on M7, on a 40 um lattice for each net. The gr
      - count
    * - VDD
      - x = 19.5 + 40i, y = 20 + 40j
-     - 10 x 5 = 50
+     - 9 x 5 = 45
    * - VSS
      - x = 9.5 + 40i, y = 40 + 40j
      - 10 x 4 = 40
