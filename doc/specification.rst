@@ -209,10 +209,13 @@ Decoder arbitration
 Every decode has an age: the time at which its slot became pending if it was pending when the decode started, else its own sync time. A declared sync peak on slot ``s``, at time ``ts``:
 
 #. starts the decoder if it is idle (event ``SYNC_DECODE``), and clears the slot's pending flag;
+#. else, if ``s`` is the slot being decoded, logs event ``SYNC_PENDING`` and changes nothing else;
 #. else, if ``s`` is pending and its age is older than the running decode's age, aborts the running decode (event ``DECODE_ABORT``, cause preempted), marks that slot pending with the age of the aborted decode, and starts ``s`` (event ``SYNC_DECODE``);
 #. else marks ``s`` pending with age ``ts`` if it was not pending, and logs event ``SYNC_PENDING``.
 
-A pending slot whose last sync peak lies more than ``PEND_TIMEOUT`` samples in the past is dropped (event ``PENDING_DROP``). A sync that is not confirmed aborts a decode of its slot (event ``CONFIRM_FAIL`` with bit 0 set) and clears a pending flag that was set by that sync. With ``k`` stations whose bootstraps always collide, each is decoded at least once in ``k`` bootstraps, and an idle decoder serves any station.
+A pending slot whose last sync peak lies more than ``PEND_TIMEOUT`` samples in the past is dropped (event ``PENDING_DROP``). A sync that is not confirmed aborts the decode that it started (event ``CONFIRM_FAIL`` with bit 0 set) and clears a pending flag that was set by that sync. With ``k`` stations whose bootstraps always collide, each is decoded at least once in ``k`` bootstraps, and an idle decoder serves any station.
+
+A sync peak on the slot that is being decoded does not come from a real station, whose bootstraps are at least 50 ms apart while a decode takes about 1.6 ms, but a false sync can give one. The slot already holds the decoder and the new bootstrap cannot be decoded, so the sync is only logged (its ``SYNC_PENDING`` record carries the slot's own number). The decode runs on, the slot's age stays that of the decode, and the slot does not become pending. When the decode ends with ``DECODED`` the slot is neither decoding nor pending, and its next sync is treated as that of any other slot. The sync still counts as the slot's last sync peak, so if the decode is preempted, the slot becomes pending with the decode's age and its timeout runs from this sync. The sync's own confirmation window aborts nothing, because an earlier sync started the decode.
 
 Symbol-0 copy
 ~~~~~~~~~~~~~
@@ -314,5 +317,3 @@ Known limits
 ------------
 
 A carrier, a DC offset or a narrow spur in a slot correlates with itself at every lag, so it passes both the sync and the confirm test and gives a sync and a confirmation about every 3,017 samples. The same was seen once in an empty slot next to a station at -14 dBFS, from the station's band edge leaking through the filter bank. The test cases keep empty bins away from stations. No rejection of narrowband signals is specified.
-
-A sync peak on the slot that is being decoded cannot arise with real frame periods, because a station's bootstraps are at least 50 ms apart and a decode takes about 1.6 ms. It is logged as ``SYNC_PENDING``. The RTL leaves the slot without a pending flag when that decode ends, whereas the reference model keeps it pending. No test case reaches this.

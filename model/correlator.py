@@ -311,6 +311,9 @@ class Arbiter:
         decode = self.decode
         if decode is None:
             self.start(n, slot, ts, state.age if state.pending else ts)
+        elif decode.slot == slot:
+            # the slot holds the decoder already, so the sync is logged and nothing else
+            self.emit(n, SYNC_PENDING, slot, ts, slot)
         elif state.pending and older(state.age, decode.age):
             self.emit(n, DECODE_ABORT, decode.slot, decode.sync_time, ABORT_PREEMPTED)
             preempted = self.slots[decode.slot]

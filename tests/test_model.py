@@ -301,6 +301,24 @@ def test_preempted_slot_stays_pending():
                           (15700, DECODED, 9, 6000, 0x901)]
 
 
+def test_sync_of_the_decoding_slot():
+    # logged only: no drop during the decode, and not pending once it ends
+    outcomes = [*sync(4, 1000), *sync(4, 7000), *sync(9, 11000), *sync(4, 13000)]
+    events = arbitrate(outcomes, pend_timeout=1500)
+    assert events == [(1016, SYNC_DECODE, 4, 1000, 0), (7016, SYNC_PENDING, 4, 7000, 4),
+                      (10700, DECODED, 4, 1000, 0x401), (11016, SYNC_DECODE, 9, 11000, 0),
+                      (13016, SYNC_PENDING, 4, 13000, 9), (14501, PENDING_DROP, 4, 14501, 0),
+                      (20700, DECODED, 9, 11000, 0x901)]
+
+    # its failed confirmation leaves the decode running
+    outcomes = [*sync(4, 1000), *sync(4, 7000, False), *sync(9, 11000), *sync(4, 13000)]
+    events = arbitrate(outcomes)
+    assert events == [(1016, SYNC_DECODE, 4, 1000, 0), (7016, SYNC_PENDING, 4, 7000, 4),
+                      (10016, CONFIRM_FAIL, 4, 7000, 0), (10700, DECODED, 4, 1000, 0x401),
+                      (11016, SYNC_DECODE, 9, 11000, 0), (13016, SYNC_PENDING, 4, 13000, 9),
+                      (20700, DECODED, 9, 11000, 0x901)]
+
+
 def test_restart_aborts_the_decode():
     restarts = [[] for _ in range(24)]
     restarts[4] = [5000]
