@@ -100,11 +100,11 @@ Runs
      - 1,866,664
    * - ``collide``
      - 4
-     - 397,440
-     - 12,420
-     - 7
-     - 1,589,760
-     - 2,189,760
+     - 490,880
+     - 15,340
+     - 8
+     - 1,963,520
+     - 2,163,520
    * - ``overrun``
      - 4, then 3
      - 28,800
@@ -138,8 +138,8 @@ Runs
      -
      -
      -
-     - 7,590,260
-     - 11,004,264
+     - 7,964,020
+     - 10,978,024
 
 Traffic is the capture as played, which for ``resets`` and ``scan`` includes a first third of the case before the case is played again in full, and for ``scan`` the 2,000 cycles of shift. The budget is the run's watchdog, the traffic plus a fixed allowance for set-up, coefficient loading and draining. A full bootstrap is 12,000 channel samples, or 1.92 million cycles at a spacing of 5. Only ``workload`` holds full bootstraps (two), and every other run is made at the accepted spacing of 4 cycles to save time.
 
@@ -150,7 +150,7 @@ Traffic is the capture as played, which for ``resets`` and ``scan`` includes a f
    Register reset values, field widths, ignored address bits 1:0, ``apb_pslverr`` with zero data for every address without a register, writes to read-only registers ignored without error, and shadow registers read back before and after ``COMMIT``. ``rst_n`` is asserted at each of 72 successive ``clk`` cycles from the start of a write and of a read, and each transfer must end, either refused or correct, with the handshake working again afterwards. ``presetn`` is swept the same way, and a write caught by it must take effect entirely or not at all. While the clk domain is seen in reset, every access must end with ``apb_pslverr`` and no wait state. Both resets are applied together at their minimum length, and an access follows in the first ``pclk`` cycle after each reset. Then ``rst_n`` alone is asserted at its minimum length in mid-traffic. The registers must return to their reset values, the coefficients must stay, and the whole case is played again from sample 0, where station A's bootstrap starts at block 0 and every sample and record must match exactly. Last, ``presetn`` alone is asserted while a read waits, and the channel output must continue unchanged.
 
 ``collide``
-   Station A's lone sync starts the decoder and fails to confirm (``CONFIRM_FAIL`` with the abort bit). B's sync meanwhile is logged as pending. A's next sync takes the idle decoder although B is pending. B's next sync, older, preempts A (``DECODE_ABORT`` with cause 1, then ``SYNC_DECODE``), and A becomes pending and is dropped after ``PEND_TIMEOUT`` (6,200 samples, ``PENDING_DROP``). Last, a commit moves the decoding slot to another bin, which must give ``DECODE_ABORT`` with cause 2 and free the decoder. ``evt_ready`` is random.
+   Station A's lone sync starts the decoder and fails to confirm (``CONFIRM_FAIL`` with the abort bit). B's sync meanwhile is logged as pending. A's next sync takes the idle decoder although B is pending. B's next sync, older, preempts A (``DECODE_ABORT`` with cause 1, then ``SYNC_DECODE``), and A becomes pending and is dropped after ``PEND_TIMEOUT`` (6,200 samples, ``PENDING_DROP``). A lone sync of B then arrives while B's own decode runs, and must give only ``SYNC_PENDING`` with B's slot in its bits. Last, a commit moves the decoding slot to another bin, which must give ``DECODE_ABORT`` with cause 2 and free the decoder. ``evt_ready`` is random.
 
 ``overrun``
    12,800 samples 4 cycles apart, checked exactly, then 16,000 samples 3 cycles apart, of which every second one is dropped. The testbench computes which samples are dropped, the channel output must match, ``OVERRUN`` must read 8,000 and clear on a write, and the latency must stay at ``L_FIX``.
@@ -169,7 +169,7 @@ Simulation budget
 
 Sign-off runs all seven runs in Verilator within 40 seconds together. With the traffic above and an estimated 0.4 million cycles of set-up and APB sweeps, that is about 8 million cycles, which needs about 200,000 cycles a second. The gate-level check repeats every run on the synthesized and the final netlists, each from three random starts and from all ones, that is eight times, and the mutant check repeats the runs for each of 50 mutants until one run fails. The simulator's speed was to be measured on the first correlator RTL, and the runs' times are recorded with the runs.
 
-Measured on the RTL on a loaded machine (load 6 to 14), the seven runs take 8.29 million cycles: 31 to 39 s of CPU in Verilator (190,000 to 300,000 cycles a second, set by the design, with the testbench at about 2% of the time) and 19 to 24 s in the simulator including compilation (0.5 to 0.75 million cycles a second on the long runs). On the final netlist the workload alone took 1,079 to 1,106 s of CPU in sign-off's gate-level run, within 10% of that check's limit of 20 minutes a run, so a slower machine can time it out.
+Measured on the RTL on a loaded machine (load 6 to 14), the seven runs took 8.29 million cycles before ``collide`` gained the sync of the decoding slot, which added 0.40 million (2,035,110 cycles for that run in the simulator): 31 to 39 s of CPU in Verilator (190,000 to 300,000 cycles a second, set by the design, with the testbench at about 2% of the time) and 19 to 24 s in the simulator including compilation (0.5 to 0.75 million cycles a second on the long runs). On the final netlist the workload alone took 1,079 to 1,106 s of CPU in sign-off's gate-level run, within 10% of that check's limit of 20 minutes a run, so a slower machine can time it out.
 
 Sign-off bars
 -------------
@@ -328,8 +328,8 @@ Each finding of the design review maps to the run or layout step that would fail
      - ``workload``
      - station B at -20 dBFS is not detected
    * - S4
-     - ``binswap``, in part
-     - a slot whose bin changed keeps its detector state
+     - ``collide``, ``binswap``
+     - a commit during a decode leaves the decode running, or a slot whose bin changed keeps its detector state
    * - S5
      - ``evtq``
      - more than 7 correlator records are kept, or a decoder record is lost
@@ -337,7 +337,7 @@ Each finding of the design review maps to the run or layout step that would fail
 Not covered
 -----------
 
-* No top-level run aborts a running decode by a bin-map change (S4). The model's own test covers the rule.
+* No top-level run lets a decode end normally after a sync of its own slot. That sync comes at least 6,000 samples into the decode, the decode ends 3,800 samples later, and only a further sync or a timeout after that would show whether the slot is pending, which the ``collide`` budget does not allow. The model's own test checks that the slot is then not pending, and ``collide`` covers the sync itself and the abort of the decode after it.
 * The cycle at which a coefficient commit takes effect is free, and no run checks it. ``binswap`` checks only that the output changes.
 * The decoder's arithmetic is checked through its decoded bits, not sample by sample.
 * Scan capture cycles are not simulated. The scan shift simulation covers shift only.

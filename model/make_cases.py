@@ -257,33 +257,44 @@ def resets():
     return outcome
 
 
-# collide: confirm fail, pending, preemption and pending timeout
+# collide: confirm fail, pending, preemption, pending timeout and a sync of the decoding slot
 def collide():
     short = fields(0, 0, 7, 1, 20, 3)
     case = Case(
-        name="collide", spacing=4, blocks=12420, lead=400, seed=13, pend_timeout=6200,
+        name="collide", spacing=4, blocks=15340, lead=400, seed=13, pend_timeout=6200,
         summary="Station A's lone sync starts the decoder and fails to confirm. Station B's "
                 "sync arrives meanwhile and is logged. A's next sync starts the idle decoder, "
-                "B's next sync preempts it, and A's pending flag times out.",
-        detail="B's first bootstrap and A's second carry one signalling symbol only, enough "
-               "to be confirmed. PEND_TIMEOUT is 6200 (entry 3 of params.hex). The case ends "
-               "before B's decode does.",
+                "B's next sync preempts it, and A's pending flag times out. A lone sync of B "
+                "follows while B's own decode runs, and is only logged.",
+        detail="A's second bootstrap and B's first two carry one signalling symbol only, enough "
+               "to be confirmed, and B's lone sync symbol follows its second bootstrap at once. "
+               "PEND_TIMEOUT is 6200 (entry 3 of params.hex). The case ends before B's decode "
+               "does.",
         bin_map=tuple([10, 11, 12, 13, 4, 5, 6, 7] + list(range(14, 30))),
         transmitters=[
             Transmitter("C", 4, -17.0),
             Transmitter("A", 5, -14.0, [Burst(-4), Burst(3096, short, symbols=1)]),
             Transmitter("B", 6, -19.0, [Burst(146, short, symbols=1),
-                                        Burst(6196, fields(1, 0, 12, 2, 70, 200))]),
+                                        Burst(6196, fields(1, 0, 12, 2, 70, 200), symbols=1),
+                                        Burst(12196)]),
             Transmitter("D", 7, -16.0),
         ])
     outcome = simulate(case)
     check_sequence(outcome, [
         ("SYNC_DECODE", "A"), ("SYNC_PENDING", "B"), ("CONFIRM_FAIL", "A"), ("SYNC_DECODE", "A"),
-        ("DECODE_ABORT", "A"), ("SYNC_DECODE", "B"), ("PENDING_DROP", "A"),
+        ("DECODE_ABORT", "A"), ("SYNC_DECODE", "B"), ("PENDING_DROP", "A"), ("SYNC_PENDING", "B"),
     ])
     b_sync = sync_times(outcome, "B")
     if b_sync[0] + case.pend_timeout - (b_sync[1] + correlator.PEAK_HOLD) < 100:
         raise AssertionError("collide: B's pending flag would time out too close to its preemption")
+
+    # the last record must name B's own slot, with B's decode still running and time left to abort it
+    last = outcome.result.events[-1]
+    if last.bits != case.slot_of("B") or b_sync[2] != last.time:
+        raise AssertionError(f"collide: the last record is not B's sync during its own decode: {last}")
+    decode_end = b_sync[1] + correlator.DECODE_SPAN + correlator.DECODE_TAIL[case.spacing]
+    if not last.issued + 100 < case.blocks < decode_end:
+        raise AssertionError(f"collide: {case.blocks} blocks, B's own sync logged at {last.issued}")
     return outcome
 
 
