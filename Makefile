@@ -40,12 +40,7 @@ ci: model-test script-test function place equivalence-place early check-floorpla
 SCAN_BUILD := build/scan
 SCAN_NETLIST ?= $(FLOW_BUILD)/placed.v
 SCAN_CHAINS = $(FLOW_BUILD)/scan_chains.txt
-SCAN_LIBERTY = $(foreach vt,LVT RVT SLVT, \
-    $(KIT_DIR)/lib/NLDM/asap7sc7p5t_AO_$(vt)_TT_nldm_211120.lib.gz \
-    $(KIT_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_TT_nldm_220122.lib.gz \
-    $(KIT_DIR)/lib/NLDM/asap7sc7p5t_OA_$(vt)_TT_nldm_211120.lib.gz \
-    $(KIT_DIR)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)_TT_nldm_211120.lib.gz \
-    $(KIT_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_TT_nldm_220123.lib)
+SCAN_LIBERTY = $(CELL_LIBERTY)
 SCAN_MODELS = $(SCAN_BUILD)/cells.v $(wildcard rtl/models/fakeram7_*.sv)
 
 .PHONY: scan-shift scan-shift-bad xprop xprop-bad
@@ -101,3 +96,4 @@ xprop-bad:
 	@if cd $(XPROP_BUILD)/bad && $(call simulate,xprop_tb,$(XPROP_SOURCES:tb/%=$(CURDIR)/tb/%),$(RTL_LIST)) \
 	    > ../bad.log 2>&1; then echo "xprop-bad: a register without reset passed"; exit 1; fi
 	@grep -m 3 "BENCH FAIL" $(XPROP_BUILD)/bad.log
+

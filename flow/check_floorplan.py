@@ -141,6 +141,7 @@ def main():
     parser.add_argument('placed_def')
     parser.add_argument('scan_chains')
     parser.add_argument('--settings', default='flow/settings')
+    parser.add_argument('--reset-flops', help='flops known after a reset, on which every chain must end')
     parser.add_argument('--set', action='append', default=[], metavar='NAME=VALUE',
                         help='replace a setting, to see the check fail on a wrong target')
     args = parser.parse_args()
@@ -269,7 +270,7 @@ def main():
                 return source
             master = components[component][0]
             input_pin = 'CLK' if master.startswith('ICG') else 'A'
-            if not re.match(r'(BUF|INV|HB|ICG)', master) or (component, input_pin) not in pins_of:
+            if not re.match(r'(BUF|INV|CKINV|HB|ICG)', master) or (component, input_pin) not in pins_of:
                 return source
             net = pins_of[(component, input_pin)]
         return None
@@ -277,6 +278,10 @@ def main():
     def is_flop(master):
         return master.startswith('SDFH')
 
+    reset_flops = None
+    if args.reset_flops:
+        with open(args.reset_flops) as source:
+            reset_flops = set(source.read().split())
     chains = defaultdict(list)
     with open(args.scan_chains) as source:
         for line in source:
@@ -317,6 +322,8 @@ def main():
                     != trace(pins_of.get((last, 'CLK')), lambda master: False)))
             if first_stage:
                 problems.append(f'ends on the synchronizer first stage {unescape(last)}')
+            if reset_flops is not None and unescape(last) not in reset_flops:
+                problems.append(f'ends on {unescape(last)}, which is unknown after a reset')
         report.item(f'scan chain {index}', chain and not problems,
                     f'{len(chain)} flops on {clock}' + (f', {problems[0]}' if problems else ''))
     for clock in clock_count:

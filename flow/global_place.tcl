@@ -99,6 +99,22 @@ foreach flop [dict keys $first_stage] {
     }
 }
 
+# Every chain ends on a flop that is known after a reset, so that each
+# scan_out is known in functional mode. The list comes from a three-state
+# simulation of the synthesized netlist.
+set reset_flop {}
+set list [open build/flow/reset_flops.txt]
+foreach name [split [read $list] "\n"] {
+    if {$name ne ""} { dict set reset_flop $name 1 }
+}
+close $list
+
+proc can_end {flop} {
+    global first_stage reset_flop
+    if {[dict exists $first_stage $flop]} { return 0 }
+    return [dict exists $reset_flop [string map {\\ {}} [$flop getName]]]
+}
+
 # Units are single flops, or a first stage with its next stage. Each clock's
 # units are cut by x into balanced chains, and each chain runs up its strip
 # in bands, back and forth.
@@ -139,10 +155,10 @@ foreach {clock count} $scan_chains {
         }
         set ordered [serpentine $members]
         for {set last [expr {[llength $ordered] - 1}]} {$last >= 0} {incr last -1} {
-            if {![dict exists $first_stage [lindex $ordered $last end]]} break
+            if {[can_end [lindex $ordered $last end]]} break
         }
         if {$last < 0} {
-            error "scan: chain $chain_index holds nothing but synchronizer first stages"
+            error "scan: chain $chain_index holds no flop that is known after a reset"
         }
         set ordered [concat [lreplace $ordered $last $last] [list [lindex $ordered $last]]]
         lappend chains $clock [concat {*}$ordered]
@@ -196,7 +212,7 @@ foreach {clock members} $chains {
 close $report
 puts "scan: [llength [dict keys $first_stage]] synchronizer first stages, [expr {[llength $chains] / 2}] chains"
 foreach {clock members} $chains {
-    puts "scan: chain on $clock, [llength $members] flops"
+    puts "scan: chain on $clock, [llength $members] flops, ending on [[lindex $members end] getName]"
 }
 
 require_constrained global_place
