@@ -43,7 +43,7 @@ SCAN_CHAINS = $(FLOW_BUILD)/scan_chains.txt
 SCAN_LIBERTY = $(CELL_LIBERTY)
 SCAN_MODELS = $(SCAN_BUILD)/cells.v $(wildcard rtl/models/fakeram7_*.sv)
 
-.PHONY: scan-shift scan-shift-bad xprop xprop-bad
+.PHONY: scan-shift scan-shift-bad xprop xprop-bad xprop-netlist xprop-netlist-bad
 
 $(SCAN_BUILD)/cells.v: tests/scan/cell_models.tcl $(SCAN_LIBERTY)
 	@mkdir -p $(@D)
@@ -97,3 +97,20 @@ xprop-bad:
 	    > ../bad.log 2>&1; then echo "xprop-bad: a register without reset passed"; exit 1; fi
 	@grep -m 3 "BENCH FAIL" $(XPROP_BUILD)/bad.log
 
+# the same run on a netlist, with the cell models of the scan shift
+XPROP_NETLIST ?= $(FLOW_BUILD)/final.v
+
+xprop-netlist: $(SCAN_BUILD)/cells.v $(XPROP_NETLIST)
+	@mkdir -p $(XPROP_BUILD)
+	@echo "four-state run: $(XPROP_NETLIST)"
+	@$(call simulate,xprop_tb,$(SCAN_MODELS) $(XPROP_NETLIST) tb/xprop_tb.sv) > $(XPROP_BUILD)/netlist.log 2>&1 \
+	    || { tail -n 20 $(XPROP_BUILD)/netlist.log; exit 1; }
+	@grep "^xprop:\|^BENCH" $(XPROP_BUILD)/netlist.log
+
+# and it must fail when the flop at the end of chain 0 loses its reset
+xprop-netlist-bad: $(SCAN_BUILD)/cells.v $(XPROP_NETLIST) $(SCAN_CHAINS)
+	@mkdir -p $(XPROP_BUILD)
+	@tclsh tests/xprop/drop_reset.tcl $(XPROP_NETLIST) $(SCAN_CHAINS) $(XPROP_BUILD)/no_reset.v 0
+	@if $(call simulate,xprop_tb,$(SCAN_MODELS) $(XPROP_BUILD)/no_reset.v tb/xprop_tb.sv) \
+	    > $(XPROP_BUILD)/netlist_bad.log 2>&1; then echo "xprop-netlist-bad: a chain end without reset passed"; exit 1; fi
+	@grep -m 3 "BENCH FAIL" $(XPROP_BUILD)/netlist_bad.log
