@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work, and a second review added cases S1 to S5. Each row gives the failing case, its severity, the fix that the specification and the RTL carry, and the testbench run or layout run that covers it. Runs are named by their ``+test`` plusarg.
+The plan was reviewed against the requirements before design work, and a second review added cases S1 to S5. Cases F1 to F3 were found after the RTL freeze, in the model, the scan chains and the four-state check. Each row gives the failing case, its severity, the fix that the specification and the RTL carry, and the testbench run or layout run that covers it. Runs are named by their ``+test`` plusarg.
 
 .. list-table::
    :header-rows: 1
@@ -97,3 +97,18 @@ The plan was reviewed against the requirements before design work, and a second 
      - serious
      - The decoder holds its record until the queue accepts it, and one entry is kept for decoder records.
      - ``evtq``: correlator records limited to 7 entries and the rest counted.
+   * - F1
+     - A false sync peak on the slot that is being decoded. The RTL logs it and leaves the slot without a pending flag when the decode ends, while the model kept the slot pending, so the two would disagree at the slot's next sync or timeout.
+     - minor
+     - The specification takes the RTL's outcome: ``SYNC_PENDING`` with the slot's own number, the decode runs on, and the slot is not pending when it ends. The model follows it.
+     - ``collide``: a lone sync of B during B's own decode. The model's own test checks the slot after the decode ends, which no top-level run reaches.
+   * - F2
+     - Six of the eight scan chains ended on flops without reset, so their ``scan_out`` bits stayed X in functional mode after reset and would spread X through a gate-level simulation of the chip.
+     - minor
+     - The stitcher ends every chain on a flop from a list of flops known after reset, which make regenerates from the synthesized netlist. Chain balance and the synchronizer rule are kept.
+     - The floorplan check, and the four-state simulation of the final netlist (``scan_out`` read ``1xxxx1xx`` before the fix).
+   * - F3
+     - The four-state check ran on the RTL only, where an unknown reset or select takes a branch, so it could not see an X that the gates keep, such as F2.
+     - minor
+     - The check also runs on the final netlist in ``make signoff``, and the verification plan states what it covers.
+     - ``make xprop-netlist``, which must fail on a netlist whose chain 0 ends on a flop without reset (``make xprop-netlist-bad``).

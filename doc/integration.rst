@@ -60,3 +60,5 @@ Test
 ----
 
 Eight scan chains use the library's scan flops, which have only an inverted output, so each chain inverts. Chains 0 to 6 hold the ``clk`` flops and chain 7 the ``pclk`` flops. ``scan_en`` high selects shift in every chain and holds every memory's chip enable and write enable low, so shift never writes a memory. Memory contents are still undefined after a scan test, because capture cycles run with ``scan_en`` low.
+
+In functional mode (``scan_en`` low) each ``scan_out`` bit shows the last flop of its chain, and every chain ends on a flop that the resets set. Once ``rst_n`` and ``presetn`` have both been held low for their minimum length, every ``scan_out`` bit is 0 or 1, so a gate-level simulation of the chip sees no X on them (the block's four-state simulation checks this through the resets, idle time and traffic). Their values follow internal state and carry no function, so the chip must not use them outside scan test. Before the first reset they are undefined.

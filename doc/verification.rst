@@ -263,13 +263,44 @@ These hold the design to the targets that sign-off does not measure. Each prints
      - every chain
      - final netlist
    * - four-state simulation
-     - from power-up in four states, after both resets no control output (``ch_valid``, ``ch_block_start``, ``evt_valid``, ``evt_irq``, ``apb_pready``, ``apb_pslverr``, ``scan_out``) is X or Z
+     - the control outputs are never X or Z from 60 ns after power-up on, as the next section gives
      - none
-     - RTL
+     - RTL, and the final netlist
 
 The block is one flat level, so no timing across a hierarchy is needed.
 
-On the placed and the routed netlists the chains hold 1,848 flops (chains 0, 2, 4 and 6), 1,847 flops (chains 1, 3 and 5) and 78 flops (chain 7, on ``pclk``), 13,011 in all, and every chain passes with about 2,041 bits checked (``make scan-shift``). The shift must fail when two chains of equal length cross at one flop and when a chain is given one flop short (``make scan-shift-bad``). The four-state simulation passes on the RTL and fails on a copy whose event count has no reset (``make xprop-bad``). It is optimistic where a synchronized reset is still X, since ``if (reset)`` then takes the other branch, and the netlist run shows more: there the last flop of six chains has no reset, so those ``scan_out`` bits stay X in functional mode until shifted.
+On the placed and the routed netlists the chains hold 1,848 flops (chains 0, 2, 4 and 6), 1,847 flops (chains 1, 3 and 5) and 78 flops (chain 7, on ``pclk``), 13,011 in all, and every chain passes with about 2,041 bits checked (``make scan-shift``). The shift must fail when two chains of equal length cross at one flop and when a chain is given one flop short (``make scan-shift-bad``). Every chain ends on a flop that is known after a reset. The layout flow takes these flops from ``flow/reset_flops.py``, which runs the synthesized netlist in three states from an unknown start through four cycles of reset and 300 idle cycles, with every data input and memory output unknown, and lists the flops that stay known (1,667 of 13,011). The floorplan check fails a chain that ends on any other flop.
+
+Four-state simulation
+---------------------
+
+``tb/xprop_tb.sv`` starts ``bss_top`` with every register and memory word unknown, holds ``rst_n`` and ``presetn`` low for 100 ns (106 ``clk`` and 10 ``pclk`` cycles), and releases them together. After 3,000 idle ``clk`` cycles it reads ``ID``, loads zero coefficients into every branch, enables the block and sends three blocks of capture samples. From 60 ns on, when both reset synchronizers have passed the resets, it holds these outputs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - outputs
+     - held to 0 or 1
+   * - ``ch_valid``, ``ch_block_start``, ``evt_valid``, ``evt_irq``, ``scan_out[7:0]``
+     - at every ``clk`` edge
+   * - ``apb_pready``, ``apb_pslverr``
+     - at every ``pclk`` edge
+   * - ``apb_prdata``
+     - in the cycle in which a read completes
+
+``make xprop`` runs it on the RTL, and ``make xprop-netlist`` on a netlist (``XPROP_NETLIST``, by default ``build/flow/final.v``) with the same cell models as the scan shift simulation and the memories' behavioral models. ``make signoff`` runs both, the netlist run on the final netlist.
+
+The RTL run alone is optimistic. While a synchronized reset or a select is still X, ``if`` takes its else branch and ``case`` its default, so a register can look known in the RTL that is X in gates. The netlist run has no such optimism in the logic, because a gate with an unknown input that matters gives X. It is the run that showed the ``scan_out`` fault: on the routed netlist from before the chain ends were chosen, ``scan_out`` read ``1xxxx1xx`` at all 8,107 checked edges, and on the netlists of the current layout it reads known values throughout.
+
+The check does not cover:
+
+* the data outputs (``ch_i``, ``ch_q``, ``evt_data``, and ``apb_prdata`` outside a read), which carry registers without reset and memory contents until the first valid data,
+* a reset of one domain alone, resets at their minimum length, or a reset in mid-traffic, since only one power-up sequence is run,
+* scan mode, in which ``scan_out`` shows the chains' contents,
+* the decoder, which no sync starts in this run, so its memories, which are never cleared, are not read,
+* the memory and clock-gate models, which are behavioral in both runs, and timing, since the gates have no delays.
+
+The RTL run fails on a copy whose event count has no reset (``make xprop-bad``). The netlist run fails when the flop at the end of chain 0 takes its own output in place of its reset value (``make xprop-netlist-bad``, with ``scan_out[0]`` X from the first checked edge).
 
 Review findings
 ---------------
@@ -333,6 +364,15 @@ Each finding of the design review maps to the run or layout step that would fail
    * - S5
      - ``evtq``
      - more than 7 correlator records are kept, or a decoder record is lost
+   * - F1
+     - ``collide``, and the model's own test
+     - a sync of the decoding slot aborts or restarts its decode, or leaves the slot pending after it
+   * - F2
+     - the floorplan check, and the four-state simulation of the final netlist
+     - a chain ends on a flop without reset, and its ``scan_out`` bit is X after reset
+   * - F3
+     - the four-state simulation of the final netlist in ``make signoff``
+     - an X that the RTL's branches hide reaches a control output of the netlist
 
 Not covered
 -----------
