@@ -23,6 +23,8 @@ unit:
 	sh tests/unit/host/run.sh
 	sh tests/unit/chan/run.sh 6
 	sh tests/unit/corr/run.sh
+	sh tests/unit/corr/run.sh --plan 5:0:2,5:6000:2,9:12000:2 --decode-blocks 6600 --pend-timeout 2000 \
+	    --blocks 16000 --restart "" --new-thresholds 20000:77:64
 	sh tests/unit/dec_fft/run.sh
 	sh tests/unit/dec/run.sh
 

@@ -101,7 +101,7 @@ The plan was reviewed against the requirements before design work, and a second 
      - A false sync peak on the slot that is being decoded. The RTL logs it and leaves the slot without a pending flag when the decode ends, while the model kept the slot pending, so the two would disagree at the slot's next sync or timeout.
      - minor
      - The specification takes the RTL's outcome: ``SYNC_PENDING`` with the slot's own number, the decode runs on, and the slot is not pending when it ends. The model follows it.
-     - ``collide``: a lone sync of B during B's own decode. The model's own test checks the slot after the decode ends, which no top-level run reaches.
+     - ``collide``: a lone sync of B during B's own decode. The model's own test and the correlator's unit testbench check the slot after the decode ends, which no top-level run reaches.
    * - F2
      - Six of the eight scan chains ended on flops without reset, so their ``scan_out`` bits stayed X in functional mode after reset and would spread X through a gate-level simulation of the chip.
      - minor

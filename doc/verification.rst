@@ -218,7 +218,7 @@ Each unit has a short testbench under ``tests/unit/``, run by its ``run.sh`` in 
    * - channelizer (``chan``)
      - vectors from the specification's formulas, at a chosen number of filter-bank multipliers
    * - correlator (``corr``)
-     - a Python reference of the specification's correlator and detector
+     - a Python reference of the specification's correlator and detector, on its own plan of bootstraps and on a second plan in which slot 5 syncs again during its own decode, which then ends (no ``PENDING_DROP`` may follow)
    * - decoder (``dec``)
      - three channels with two bootstraps each, at several copy positions and levels, including an abort
    * - decoder FFT (``dec_fft``)
@@ -365,7 +365,7 @@ Each finding of the design review maps to the run or layout step that would fail
      - ``evtq``
      - more than 7 correlator records are kept, or a decoder record is lost
    * - F1
-     - ``collide``, and the model's own test
+     - ``collide``, the model's own test and the correlator's unit testbench
      - a sync of the decoding slot aborts or restarts its decode, or leaves the slot pending after it
    * - F2
      - the floorplan check, and the four-state simulation of the final netlist
@@ -377,7 +377,7 @@ Each finding of the design review maps to the run or layout step that would fail
 Not covered
 -----------
 
-* No top-level run lets a decode end normally after a sync of its own slot. That sync comes at least 6,000 samples into the decode, the decode ends 3,800 samples later, and only a further sync or a timeout after that would show whether the slot is pending, which the ``collide`` budget does not allow. The model's own test checks that the slot is then not pending, and ``collide`` covers the sync itself and the abort of the decode after it.
+* No top-level run lets a decode end normally after a sync of its own slot. That sync comes at least 6,000 samples into the decode, the decode ends 3,800 samples later, and only a further sync or a timeout after that would show whether the slot is pending, which the ``collide`` budget does not allow. The model's own test and the correlator's unit testbench (second plan, with a shortened timeout) check that the slot is then not pending, and ``collide`` covers the sync itself and the abort of the decode after it.
 * The cycle at which a coefficient commit takes effect is free, and no run checks it. ``binswap`` checks only that the output changes.
 * The decoder's arithmetic is checked through its decoded bits, not sample by sample.
 * Scan capture cycles are not simulated. The scan shift simulation covers shift only.

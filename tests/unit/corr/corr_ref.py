@@ -272,21 +272,23 @@ def bootstrap_symbols(rng, t0, symbols, power):
     return out
 
 
-def scenario(seed):
+# slot, sync symbol start, symbols, amplitude over the noise
+PLAN = [
+    (8, 0, 1, 3.0),
+    (10, 500, 1, 3.0),
+    (17, 1000, 2, 3.0),
+    (3, 3700, 2, 3.0),
+    (17, 7000, 2, 3.0),
+    (20, 11000, 2, 3.0),
+    (11, 12000, 2, 3.0),
+]
+
+
+def scenario(seed, plan=PLAN):
     rng = random.Random(seed)
     noise = [rng.choice([20.0, 60.0, 200.0, 600.0]) for _ in range(SLOTS)]
     noise[11] = 6.0
     signals = [dict() for _ in range(SLOTS)]
-    plan = [
-        # slot, sync symbol start, symbols, amplitude over the noise
-        (8, 0, 1, 3.0),
-        (10, 500, 1, 3.0),
-        (17, 1000, 2, 3.0),
-        (3, 3700, 2, 3.0),
-        (17, 7000, 2, 3.0),
-        (20, 11000, 2, 3.0),
-        (11, 12000, 2, 3.0),
-    ]
     for slot, t0, symbols, scale in plan:
         signals[slot].update(bootstrap_symbols(rng, t0, symbols, noise[slot] * scale))
     return noise, signals
@@ -304,10 +306,14 @@ def main():
     parser.add_argument("--restart", default="20:14500")
     parser.add_argument("--new-thresholds", default="12500:77:200",
                         help="block:sync:confirm, the thresholds committed for that block on")
+    parser.add_argument("--plan", help="slot:start:symbols,... in place of the default bootstraps")
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
 
-    noise, signals = scenario(args.seed)
+    plan = PLAN
+    if args.plan:
+        plan = [tuple(int(v) for v in item.split(":")) + (3.0,) for item in args.plan.split(",")]
+    noise, signals = scenario(args.seed, plan)
     rng = random.Random(args.seed + 1)
     restarts = {}
     for item in args.restart.split(","):
