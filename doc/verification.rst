@@ -169,7 +169,7 @@ Simulation budget
 
 Sign-off runs all seven runs in Verilator within 40 seconds together. With the traffic above and an estimated 0.4 million cycles of set-up and APB sweeps, that is about 8 million cycles, which needs about 200,000 cycles a second. The gate-level check repeats every run on the synthesized and the final netlists, each from three random starts and from all ones, that is eight times, and the mutant check repeats the runs for each of 50 mutants until one run fails. The simulator's speed was to be measured on the first correlator RTL, and the runs' times are recorded with the runs.
 
-Measured on the RTL on a loaded machine (load 6 to 14), the seven runs took 8.29 million cycles before ``collide`` gained the sync of the decoding slot, which added 0.40 million (2,035,110 cycles for that run in the simulator): 31 to 39 s of CPU in Verilator (190,000 to 300,000 cycles a second, set by the design, with the testbench at about 2% of the time) and 19 to 24 s in the simulator including compilation (0.5 to 0.75 million cycles a second on the long runs). On the final netlist the workload alone took 1,079 to 1,106 s of CPU in sign-off's gate-level run, within 10% of that check's limit of 20 minutes a run, so a slower machine can time it out.
+Measured on the RTL on a loaded machine (load 6 to 14), the seven runs took 8.29 million cycles before ``collide`` gained the sync of the decoding slot, which added 0.40 million (2,035,110 cycles for that run in the simulator). Sign-off's testbench check (``-j 3``) then measured 37.4 s of RTL simulation for the seven runs, against its 40 s. Before that change the runs took 31 to 39 s of CPU in Verilator (190,000 to 300,000 cycles a second, set by the design, with the testbench at about 2% of the time) and 19 to 24 s in the simulator including compilation (0.5 to 0.75 million cycles a second on the long runs). On the final netlist the workload alone took 1,079 to 1,106 s of CPU in sign-off's gate-level run, within 10% of that check's limit of 20 minutes a run, so a slower machine can time it out.
 
 Sign-off bars
 -------------
@@ -290,7 +290,7 @@ Four-state simulation
 
 ``make xprop`` runs it on the RTL, and ``make xprop-netlist`` on a netlist (``XPROP_NETLIST``, by default ``build/flow/final.v``) with the same cell models as the scan shift simulation and the memories' behavioral models. ``make signoff`` runs both, the netlist run on the final netlist.
 
-The RTL run alone is optimistic. While a synchronized reset or a select is still X, ``if`` takes its else branch and ``case`` its default, so a register can look known in the RTL that is X in gates. The netlist run has no such optimism in the logic, because a gate with an unknown input that matters gives X. It is the run that showed the ``scan_out`` fault: on the routed netlist from before the chain ends were chosen, ``scan_out`` read ``1xxxx1xx`` at all 8,107 checked edges, and on the netlists of the current layout it reads known values throughout.
+The RTL run alone is optimistic. While a synchronized reset or a select is still X, ``if`` takes its else branch and ``case`` its default, so a register can look known in the RTL that is X in gates. The netlist run has no such optimism in the logic, because a gate with an unknown input that matters gives X. It is the run that showed the ``scan_out`` fault: on the placed netlist of the run 10 layout, from before the chain ends were chosen, ``scan_out`` read ``1xxxx1xx`` at all 8,107 checked edges, and on the placed and final netlists of the current layout it reads known values throughout.
 
 The check does not cover:
 
