@@ -288,9 +288,9 @@ Four-state simulation
    * - ``apb_prdata``
      - in the cycle in which a read completes
 
-``make xprop`` runs it on the RTL, and ``make xprop-netlist`` on a netlist (``XPROP_NETLIST``, by default ``build/flow/final.v``) with the same cell models as the scan shift simulation and the memories' behavioral models. ``make signoff`` runs both, the netlist run on the final netlist.
+``make xprop`` runs it on the RTL, and ``make xprop-netlist`` on a netlist (``XPROP_NETLIST``, by default ``build/flow/final.v``) with the same cell models as the scan shift simulation and the memories' behavioral models. ``make signoff`` runs both, the netlist run on the final netlist. CI runs the RTL run only, because it stops at placement, and holds the chain ends through the floorplan check.
 
-The RTL run alone is optimistic. While a synchronized reset or a select is still X, ``if`` takes its else branch and ``case`` its default, so a register can look known in the RTL that is X in gates. The netlist run has no such optimism in the logic, because a gate with an unknown input that matters gives X. It is the run that showed the ``scan_out`` fault: on the placed netlist of the run 10 layout, from before the chain ends were chosen, ``scan_out`` read ``1xxxx1xx`` at all 8,107 checked edges, and on the placed and final netlists of the current layout it reads known values throughout.
+The RTL run alone is optimistic. While a synchronized reset or a select is still X, ``if`` takes its else branch and ``case`` its default, so a register can look known in the RTL that is X in gates. The RTL also ties ``scan_out`` low, since the chains exist only in the layout. The netlist run has no such optimism in the logic, because a gate with an unknown input that matters gives X. It is the run that showed the ``scan_out`` fault: on the placed netlist of the run 10 layout, from before the chain ends were chosen, ``scan_out`` read ``1xxxx1xx`` at all 8,107 checked edges, and on the placed and final netlists of the current layout it reads known values throughout.
 
 The check does not cover:
 
