@@ -23,6 +23,8 @@ unit:
 	sh tests/unit/host/run.sh
 	sh tests/unit/chan/run.sh 6
 	sh tests/unit/corr/run.sh
+	sh tests/unit/corr/run.sh --plan 5:0:2,5:6000:2,9:12000:2 --decode-blocks 6600 --pend-timeout 2000 \
+	    --blocks 16000 --restart "" --new-thresholds 20000:77:64
 	sh tests/unit/dec_fft/run.sh
 	sh tests/unit/dec/run.sh
 
@@ -40,15 +42,10 @@ ci: model-test script-test function place equivalence-place early check-floorpla
 SCAN_BUILD := build/scan
 SCAN_NETLIST ?= $(FLOW_BUILD)/placed.v
 SCAN_CHAINS = $(FLOW_BUILD)/scan_chains.txt
-SCAN_LIBERTY = $(foreach vt,LVT RVT SLVT, \
-    $(KIT_DIR)/lib/NLDM/asap7sc7p5t_AO_$(vt)_TT_nldm_211120.lib.gz \
-    $(KIT_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_TT_nldm_220122.lib.gz \
-    $(KIT_DIR)/lib/NLDM/asap7sc7p5t_OA_$(vt)_TT_nldm_211120.lib.gz \
-    $(KIT_DIR)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)_TT_nldm_211120.lib.gz \
-    $(KIT_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_TT_nldm_220123.lib)
+SCAN_LIBERTY = $(CELL_LIBERTY)
 SCAN_MODELS = $(SCAN_BUILD)/cells.v $(wildcard rtl/models/fakeram7_*.sv)
 
-.PHONY: scan-shift scan-shift-bad xprop xprop-bad
+.PHONY: scan-shift scan-shift-bad xprop xprop-bad xprop-netlist xprop-netlist-bad
 
 $(SCAN_BUILD)/cells.v: tests/scan/cell_models.tcl $(SCAN_LIBERTY)
 	@mkdir -p $(@D)
@@ -101,3 +98,21 @@ xprop-bad:
 	@if cd $(XPROP_BUILD)/bad && $(call simulate,xprop_tb,$(XPROP_SOURCES:tb/%=$(CURDIR)/tb/%),$(RTL_LIST)) \
 	    > ../bad.log 2>&1; then echo "xprop-bad: a register without reset passed"; exit 1; fi
 	@grep -m 3 "BENCH FAIL" $(XPROP_BUILD)/bad.log
+
+# the same run on a netlist, with the cell models of the scan shift
+XPROP_NETLIST ?= $(FLOW_BUILD)/final.v
+
+xprop-netlist: $(SCAN_BUILD)/cells.v $(XPROP_NETLIST)
+	@mkdir -p $(XPROP_BUILD)
+	@echo "four-state run: $(XPROP_NETLIST)"
+	@$(call simulate,xprop_tb,$(SCAN_MODELS) $(XPROP_NETLIST) tb/xprop_tb.sv) > $(XPROP_BUILD)/netlist.log 2>&1 \
+	    || { tail -n 20 $(XPROP_BUILD)/netlist.log; exit 1; }
+	@grep "^xprop:\|^BENCH" $(XPROP_BUILD)/netlist.log
+
+# and it must fail when the flop at the end of chain 0 loses its reset
+xprop-netlist-bad: $(SCAN_BUILD)/cells.v $(XPROP_NETLIST) $(SCAN_CHAINS)
+	@mkdir -p $(XPROP_BUILD)
+	@tclsh tests/xprop/drop_reset.tcl $(XPROP_NETLIST) $(SCAN_CHAINS) $(XPROP_BUILD)/no_reset.v 0
+	@if $(call simulate,xprop_tb,$(SCAN_MODELS) $(XPROP_BUILD)/no_reset.v tb/xprop_tb.sv) \
+	    > $(XPROP_BUILD)/netlist_bad.log 2>&1; then echo "xprop-netlist-bad: a chain end without reset passed"; exit 1; fi
+	@grep -m 3 "BENCH FAIL" $(XPROP_BUILD)/netlist_bad.log

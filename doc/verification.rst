@@ -100,11 +100,11 @@ Runs
      - 1,866,664
    * - ``collide``
      - 4
-     - 397,440
-     - 12,420
-     - 7
-     - 1,589,760
-     - 2,189,760
+     - 490,880
+     - 15,340
+     - 8
+     - 1,963,520
+     - 2,163,520
    * - ``overrun``
      - 4, then 3
      - 28,800
@@ -138,8 +138,8 @@ Runs
      -
      -
      -
-     - 7,590,260
-     - 11,004,264
+     - 7,964,020
+     - 10,978,024
 
 Traffic is the capture as played, which for ``resets`` and ``scan`` includes a first third of the case before the case is played again in full, and for ``scan`` the 2,000 cycles of shift. The budget is the run's watchdog, the traffic plus a fixed allowance for set-up, coefficient loading and draining. A full bootstrap is 12,000 channel samples, or 1.92 million cycles at a spacing of 5. Only ``workload`` holds full bootstraps (two), and every other run is made at the accepted spacing of 4 cycles to save time.
 
@@ -150,7 +150,7 @@ Traffic is the capture as played, which for ``resets`` and ``scan`` includes a f
    Register reset values, field widths, ignored address bits 1:0, ``apb_pslverr`` with zero data for every address without a register, writes to read-only registers ignored without error, and shadow registers read back before and after ``COMMIT``. ``rst_n`` is asserted at each of 72 successive ``clk`` cycles from the start of a write and of a read, and each transfer must end, either refused or correct, with the handshake working again afterwards. ``presetn`` is swept the same way, and a write caught by it must take effect entirely or not at all. While the clk domain is seen in reset, every access must end with ``apb_pslverr`` and no wait state. Both resets are applied together at their minimum length, and an access follows in the first ``pclk`` cycle after each reset. Then ``rst_n`` alone is asserted at its minimum length in mid-traffic. The registers must return to their reset values, the coefficients must stay, and the whole case is played again from sample 0, where station A's bootstrap starts at block 0 and every sample and record must match exactly. Last, ``presetn`` alone is asserted while a read waits, and the channel output must continue unchanged.
 
 ``collide``
-   Station A's lone sync starts the decoder and fails to confirm (``CONFIRM_FAIL`` with the abort bit). B's sync meanwhile is logged as pending. A's next sync takes the idle decoder although B is pending. B's next sync, older, preempts A (``DECODE_ABORT`` with cause 1, then ``SYNC_DECODE``), and A becomes pending and is dropped after ``PEND_TIMEOUT`` (6,200 samples, ``PENDING_DROP``). Last, a commit moves the decoding slot to another bin, which must give ``DECODE_ABORT`` with cause 2 and free the decoder. ``evt_ready`` is random.
+   Station A's lone sync starts the decoder and fails to confirm (``CONFIRM_FAIL`` with the abort bit). B's sync meanwhile is logged as pending. A's next sync takes the idle decoder although B is pending. B's next sync, older, preempts A (``DECODE_ABORT`` with cause 1, then ``SYNC_DECODE``), and A becomes pending and is dropped after ``PEND_TIMEOUT`` (6,200 samples, ``PENDING_DROP``). A lone sync of B then arrives while B's own decode runs, and must give only ``SYNC_PENDING`` with B's slot in its bits. Last, a commit moves the decoding slot to another bin, which must give ``DECODE_ABORT`` with cause 2 and free the decoder. ``evt_ready`` is random.
 
 ``overrun``
    12,800 samples 4 cycles apart, checked exactly, then 16,000 samples 3 cycles apart, of which every second one is dropped. The testbench computes which samples are dropped, the channel output must match, ``OVERRUN`` must read 8,000 and clear on a write, and the latency must stay at ``L_FIX``.
@@ -169,7 +169,7 @@ Simulation budget
 
 Sign-off runs all seven runs in Verilator within 40 seconds together. With the traffic above and an estimated 0.4 million cycles of set-up and APB sweeps, that is about 8 million cycles, which needs about 200,000 cycles a second. The gate-level check repeats every run on the synthesized and the final netlists, each from three random starts and from all ones, that is eight times, and the mutant check repeats the runs for each of 50 mutants until one run fails. The simulator's speed was to be measured on the first correlator RTL, and the runs' times are recorded with the runs.
 
-Measured on the RTL on a loaded machine (load 6 to 14), the seven runs take 8.29 million cycles: 31 to 39 s of CPU in Verilator (190,000 to 300,000 cycles a second, set by the design, with the testbench at about 2% of the time) and 19 to 24 s in the simulator including compilation (0.5 to 0.75 million cycles a second on the long runs). On the final netlist the workload alone took 1,079 to 1,106 s of CPU in sign-off's gate-level run, within 10% of that check's limit of 20 minutes a run, so a slower machine can time it out.
+Measured on the RTL on a loaded machine (load 6 to 14), the seven runs took 8.29 million cycles before ``collide`` gained the sync of the decoding slot, which added 0.40 million (2,035,110 cycles for that run in the simulator). Sign-off's testbench check (``-j 3``) then measured 37.4 s of RTL simulation for the seven runs, against its 40 s. Before that change the runs took 31 to 39 s of CPU in Verilator (190,000 to 300,000 cycles a second, set by the design, with the testbench at about 2% of the time) and 19 to 24 s in the simulator including compilation (0.5 to 0.75 million cycles a second on the long runs). On the final netlist the workload alone took 1,079 to 1,106 s of CPU in sign-off's gate-level run, within 10% of that check's limit of 20 minutes a run, so a slower machine can time it out.
 
 Sign-off bars
 -------------
@@ -218,7 +218,7 @@ Each unit has a short testbench under ``tests/unit/``, run by its ``run.sh`` in 
    * - channelizer (``chan``)
      - vectors from the specification's formulas, at a chosen number of filter-bank multipliers
    * - correlator (``corr``)
-     - a Python reference of the specification's correlator and detector
+     - a Python reference of the specification's correlator and detector, on its own plan of bootstraps and on a second plan in which slot 5 syncs again during its own decode, which then ends (no ``PENDING_DROP`` may follow)
    * - decoder (``dec``)
      - three channels with two bootstraps each, at several copy positions and levels, including an abort
    * - decoder FFT (``dec_fft``)
@@ -263,13 +263,44 @@ These hold the design to the targets that sign-off does not measure. Each prints
      - every chain
      - final netlist
    * - four-state simulation
-     - from power-up in four states, after both resets no control output (``ch_valid``, ``ch_block_start``, ``evt_valid``, ``evt_irq``, ``apb_pready``, ``apb_pslverr``, ``scan_out``) is X or Z
+     - the control outputs are never X or Z from 60 ns after power-up on, as the next section gives
      - none
-     - RTL
+     - RTL, and the final netlist
 
 The block is one flat level, so no timing across a hierarchy is needed.
 
-On the placed and the routed netlists the chains hold 1,848 flops (chains 0, 2, 4 and 6), 1,847 flops (chains 1, 3 and 5) and 78 flops (chain 7, on ``pclk``), 13,011 in all, and every chain passes with about 2,041 bits checked (``make scan-shift``). The shift must fail when two chains of equal length cross at one flop and when a chain is given one flop short (``make scan-shift-bad``). The four-state simulation passes on the RTL and fails on a copy whose event count has no reset (``make xprop-bad``). It is optimistic where a synchronized reset is still X, since ``if (reset)`` then takes the other branch, and the netlist run shows more: there the last flop of six chains has no reset, so those ``scan_out`` bits stay X in functional mode until shifted.
+On the placed and the routed netlists the chains hold 1,848 flops (chains 0, 2, 4 and 6), 1,847 flops (chains 1, 3 and 5) and 78 flops (chain 7, on ``pclk``), 13,011 in all, and every chain passes with about 2,041 bits checked (``make scan-shift``). The shift must fail when two chains of equal length cross at one flop and when a chain is given one flop short (``make scan-shift-bad``). Every chain ends on a flop that is known after a reset. The layout flow takes these flops from ``flow/reset_flops.py``, which runs the synthesized netlist in three states from an unknown start through four cycles of reset and 300 idle cycles, with every data input and memory output unknown, and lists the flops that stay known (1,667 of 13,011). The floorplan check fails a chain that ends on any other flop.
+
+Four-state simulation
+---------------------
+
+``tb/xprop_tb.sv`` starts ``bss_top`` with every register and memory word unknown, holds ``rst_n`` and ``presetn`` low for 100 ns (106 ``clk`` and 10 ``pclk`` cycles), and releases them together. After 3,000 idle ``clk`` cycles it reads ``ID``, loads zero coefficients into every branch, enables the block and sends three blocks of capture samples. From 60 ns on, when both reset synchronizers have passed the resets, it holds these outputs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - outputs
+     - held to 0 or 1
+   * - ``ch_valid``, ``ch_block_start``, ``evt_valid``, ``evt_irq``, ``scan_out[7:0]``
+     - at every ``clk`` edge
+   * - ``apb_pready``, ``apb_pslverr``
+     - at every ``pclk`` edge
+   * - ``apb_prdata``
+     - in the cycle in which a read completes
+
+``make xprop`` runs it on the RTL, and ``make xprop-netlist`` on a netlist (``XPROP_NETLIST``, by default ``build/flow/final.v``) with the same cell models as the scan shift simulation and the memories' behavioral models. ``make signoff`` runs both, the netlist run on the final netlist. CI runs the RTL run only, because it stops at placement, and holds the chain ends through the floorplan check.
+
+The RTL run alone is optimistic. While a synchronized reset or a select is still X, ``if`` takes its else branch and ``case`` its default, so a register can look known in the RTL that is X in gates. The RTL also ties ``scan_out`` low, since the chains exist only in the layout. The netlist run has no such optimism in the logic, because a gate with an unknown input that matters gives X. It is the run that showed the ``scan_out`` fault: on the placed netlist of the run 10 layout, from before the chain ends were chosen, ``scan_out`` read ``1xxxx1xx`` at all 8,107 checked edges, and on the placed and final netlists of the current layout it reads known values throughout.
+
+The check does not cover:
+
+* the data outputs (``ch_i``, ``ch_q``, ``evt_data``, and ``apb_prdata`` outside a read), which carry registers without reset and memory contents until the first valid data,
+* a reset of one domain alone, resets at their minimum length, or a reset in mid-traffic, since only one power-up sequence is run,
+* scan mode, in which ``scan_out`` shows the chains' contents,
+* the decoder, which no sync starts in this run, so its memories, which are never cleared, are not read,
+* the memory and clock-gate models, which are behavioral in both runs, and timing, since the gates have no delays.
+
+The RTL run fails on a copy whose event count has no reset (``make xprop-bad``). The netlist run fails when the flop at the end of chain 0 takes its own output in place of its reset value (``make xprop-netlist-bad``, with ``scan_out[0]`` X from the first checked edge).
 
 Review findings
 ---------------
@@ -328,16 +359,25 @@ Each finding of the design review maps to the run or layout step that would fail
      - ``workload``
      - station B at -20 dBFS is not detected
    * - S4
-     - ``binswap``, in part
-     - a slot whose bin changed keeps its detector state
+     - ``collide``, ``binswap``
+     - a commit during a decode leaves the decode running, or a slot whose bin changed keeps its detector state
    * - S5
      - ``evtq``
      - more than 7 correlator records are kept, or a decoder record is lost
+   * - F1
+     - ``collide``, the model's own test and the correlator's unit testbench
+     - a sync of the decoding slot aborts or restarts its decode, or leaves the slot pending after it
+   * - F2
+     - the floorplan check, and the four-state simulation of the final netlist
+     - a chain ends on a flop without reset, and its ``scan_out`` bit is X after reset
+   * - F3
+     - the four-state simulation of the final netlist in ``make signoff``
+     - an X that the RTL's branches hide reaches a control output of the netlist
 
 Not covered
 -----------
 
-* No top-level run aborts a running decode by a bin-map change (S4). The model's own test covers the rule.
+* No top-level run lets a decode end normally after a sync of its own slot. That sync comes at least 6,000 samples into the decode, the decode ends 3,800 samples later, and only a further sync or a timeout after that would show whether the slot is pending, which the ``collide`` budget does not allow. The model's own test and the correlator's unit testbench (second plan, with a shortened timeout) check that the slot is then not pending, and ``collide`` covers the sync itself and the abort of the decode after it.
 * The cycle at which a coefficient commit takes effect is free, and no run checks it. ``binswap`` checks only that the output changes.
 * The decoder's arithmetic is checked through its decoded bits, not sample by sample.
 * Scan capture cycles are not simulated. The scan shift simulation covers shift only.
