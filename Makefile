@@ -101,3 +101,67 @@ xprop-bad:
 	@if cd $(XPROP_BUILD)/bad && $(call simulate,xprop_tb,$(XPROP_SOURCES:tb/%=$(CURDIR)/tb/%),$(RTL_LIST)) \
 	    > ../bad.log 2>&1; then echo "xprop-bad: a register without reset passed"; exit 1; fi
 	@grep -m 3 "BENCH FAIL" $(XPROP_BUILD)/bad.log
+
+# Power at TT on the workload, by unit and rail, and the densest 40 um square
+# against the grid's budget (specification and floorplan). The activity of
+# the workload's RTL run is mapped to the final netlist by name. RUN names
+# the run whose record the generated tables go to. COMPARE may name another
+# per-instance power table, such as that of sign-off's power check, to be
+# summed the same way, and COMPARE_RUN the run that made it.
+include tools/activity.mk
+
+POWER_BUILD := build/power
+SQUARE_BUDGET_MW := 3.2
+POWER_SOURCES = $(wildcard rtl/models/*.sv) +test=workload +period_ns=0.9434
+POWER_SUMMARY = python3 flow/power_summary.py $(POWER_BUILD)/instances.tsv $(POWER_BUILD)/workload_power.log $(FLOW_BUILD)/final.def
+
+.PHONY: power-report power-report-bad integration-figures
+
+$(POWER_BUILD)/workload.saif: $(RTL_LIST) $(RTL_SOURCES) tb/bench.f $(wildcard tb/*.sv) $(wildcard tests/cases/workload/*)
+	@mkdir -p $(@D)
+	@echo "power: workload on the RTL"
+	@$(call simulate_activity,bss_tb,$(POWER_SOURCES),$(RTL_LIST) tb/bench.f,$@.new,bss_tb.dut) > $(POWER_BUILD)/workload.log 2>&1 \
+	    || { tail -n 20 $(POWER_BUILD)/workload.log; exit 1; }
+	@grep "^FIGURE\|^BENCH" $(POWER_BUILD)/workload.log
+	@mv $@.new $@
+
+$(POWER_BUILD)/workload_nets.tsv: $(POWER_BUILD)/workload.saif flow/rtl_activity.py
+	python3 flow/rtl_activity.py $< bss_tb.dut $@
+
+$(POWER_BUILD)/instances.tsv $(POWER_BUILD)/workload_power.log &: $(POWER_BUILD)/workload_nets.tsv $(FLOW_BUILD)/final.odb \
+    flow/workload_power.tcl signoff/bss_top.sources.toml $(CORNER_COMMON) $(FUNC_SDC)
+	@echo "power: workload power and static drop"
+	@$(LAYOUT) flow/workload_power.tcl > $(POWER_BUILD)/workload_power.log 2>&1 \
+	    || { tail -n 30 $(POWER_BUILD)/workload_power.log; exit 1; }
+
+power-report: $(POWER_BUILD)/instances.tsv
+	@test -n "$(RUN)" || { echo "power-report: name the run, as in make power-report RUN=11"; exit 1; }
+	@mkdir -p doc/generated
+	$(POWER_SUMMARY) --run $(RUN) --budget-mw $(SQUARE_BUDGET_MW) --json $(POWER_BUILD)/power.json \
+	    --rst doc/generated/power.inc $(if $(COMPARE),--compare $(COMPARE) --compare-run $(COMPARE_RUN))
+
+# the density check must fail against a budget below the layout's densest square
+power-report-bad: $(POWER_BUILD)/instances.tsv
+	@if $(POWER_SUMMARY) --run bad --budget-mw 1.0 > $(POWER_BUILD)/power_bad.log 2>&1; then \
+	    echo "power-report-bad: a square over its budget passed"; exit 1; fi
+	@grep FAIL $(POWER_BUILD)/power_bad.log
+
+# Figures of the integration notes from the final layout, its constraints and
+# the last whole sign-off run (SIGNOFF_OUT, numbered SIGNOFF_RUN).
+$(POWER_BUILD)/clock_latency_%.tsv: $(FLOW_BUILD)/final.odb flow/clock_latency.tcl $(CORNER_COMMON) constraints/bss_top.%.sdc \
+    constraints/bss_top.common.sdc constraints/bss_top.crossings.sdc
+	@mkdir -p $(@D)
+	@echo "power: clock latency, $* mode"
+	@MODE=$* $(LAYOUT) flow/clock_latency.tcl > $(POWER_BUILD)/clock_latency_$*.log 2>&1 \
+	    || { tail -n 30 $(POWER_BUILD)/clock_latency_$*.log; exit 1; }
+
+# The power figures are those of the last power-report, which fails while the
+# densest square is over its budget and so is not a prerequisite here.
+integration-figures: $(POWER_BUILD)/clock_latency_func.tsv $(POWER_BUILD)/clock_latency_shift.tsv
+	@test -n "$(RUN)" -a -n "$(SIGNOFF_RUN)" || { echo "integration-figures: name the runs, as in RUN=11 SIGNOFF_RUN=09"; exit 1; }
+	@test -f $(POWER_BUILD)/power.json || { echo "integration-figures: make power-report first"; exit 1; }
+	python3 flow/integration_figures.py --run $(RUN) --signoff-run $(SIGNOFF_RUN) --signoff $(SIGNOFF_OUT) \
+	    --def $(FLOW_BUILD)/final.def --lef $(PLATFORM_BUILD)/asap7_tech_m7.lef --chains $(SCAN_CHAINS) \
+	    --latency $(POWER_BUILD)/clock_latency_func.tsv $(POWER_BUILD)/clock_latency_shift.tsv \
+	    --power $(POWER_BUILD)/power.json --sources signoff/bss_top.sources.toml --constraints constraints \
+	    --memory-liberty $(KIT_DIR)/lib/NLDM --out doc/generated
