@@ -388,6 +388,6 @@ The estimate below is a hand estimate. It takes sheet resistances from the platf
      -
      - 11.2 (1.6% of 0.7 V)
 
-The drop grows with the power density of the square, so the budget holds while the power averaged over any 40 um square stays under about 2 uW/um2 (3.2 mW a square). The delay memories use about half of that. The core, where the cells are densest, must stay under it with its cells' power from the workload.
+The drop grows with the power density of the square, so the budget holds while the power averaged over any 40 um square stays under about 2 uW/um2 (3.2 mW a square). The delay memories use about half of that. The core, where the cells are densest, must stay under it with its cells' power from the workload. ``make power-report`` holds the final layout to this budget. The densest square of the present layout, in the filter bank, is over it, while the grid analysis of the same layout keeps its drop within the limit (specification, section Power), so the model above overstates the drop of a dense square and the budget is a conservative bound.
 
 Sign-off measured 82.3 mW on the workload, with the memories at the powers above, and a static drop of 1.25% on VDD and 1.83% on VSS on the grid with 2.3 um M7 straps. Most of the drop lies in the M1 rails (run 06). The final grid's bundles of 0.544 um M7 wires raise the estimate by 6 to 11%, about 1.4% on VDD and 2.0% on VSS, which sign-off has not yet measured.

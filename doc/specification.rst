@@ -310,6 +310,32 @@ Records
 
 ``evt_valid`` and ``evt_ready`` of each unit follow the valid/ready rule of the event port: the data holds while valid is high and ready is low, and a record moves in a cycle with both high. The correlator offers types 1, 2, 3, 4 and 6 and the decoder type 5.
 
+Power
+-----
+
+The block has one supply, VDD, with its return VSS. Power is stated at the typical corner (TT, 0.7 V, 25 C) on the testbench's workload run, which carries bootstraps on several slots through decode at the 5-cycle capture spacing for 3.76 million ``clk`` cycles at 1.06 GHz. The decoder is busy for about four fifths of that time.
+
+The activity comes from the workload on the RTL. The simulator records the switching activity of every net and array bit below the block's instance (``bss_tb.dut``) as SAIF, and ``flow/rtl_activity.py`` flattens its hierarchy into the dotted names that the final netlist keeps. The layout tool then maps it to the routed database by name:
+
+* the output of every register takes the activity of the RTL bit whose name the register carries (``u_chan.u_pfb.coef_slot[206]`` for the flop ``u_chan.u_pfb.coef_slot[206]$_DFF_P_``), with the duty inverted at a QN output,
+* the outputs of the memories and clock gates take those of the same pins in the RTL, which instantiates the same cells,
+* every cell and clock pin below a clock gate takes the activity of the gated clock, and every other clock pin that of its clock,
+* every input port takes its own.
+
+Every register of the netlist finds its bit. The timer propagates the activity through the logic between these points, treating the inputs of each gate as independent. That overstates the switching of wide arithmetic, which is why the channelizer's multipliers and FFT draw about twice as much here as on the gate-level activity. The gate-level activity of the same workload is the one that sign-off records on the final netlist, so the table sets its figures beside the make target's, matched by instance name. The simulator cannot record gate-level activity in useful time: on the final netlist it had not passed the first 534,000 cycles of the workload after 40 minutes. Cells take the TT Liberty views and the parasitics that the layout tool extracts from the routed wires.
+
+The memories' Liberty views give every macro about 3.0 mW from the energy of its clock pin, whatever its size, so they are not used for power. Each memory counts at its estimate instead: 3 mW for each 256x256, 2 mW for each 2048x39 and 1.5 mW for each 64x256, 25 mW in all. These figures are estimates.
+
+A cell belongs to the unit whose instance name it carries, and the logic of a memory wrapper belongs to the unit that the memory serves. A cell that the layout steps added (a port, repair or hold buffer) belongs to the unit of the cells that it drives. A buffer whose loads lie in several units, as in the reset and scan enable trees, counts as top level with the reset synchronizers. Every cell that drives a clock net counts as clock tree: the tree's buffers, the memories' clock buffers and the clock gates. The internal power of the registers' clock pins stays with their units.
+
+.. include:: generated/power.inc
+
+Both rails carry the whole current, because the block has one supply. The static drop is the layout tool's analysis of the routed grid on the make target's power, fed at the M7 feed points with the memories at their estimates. Its limit is 3% of the supply on each rail, 21 mV.
+
+The floorplan derives a power budget of 3.2 mW for any 40 um square of the layout (about 2 uW/um2) from the grid's straps and the drop limit. The check spreads each memory's estimate evenly over its area, takes each cell's power at its centre, and sums every 40 um square on a 1 um raster. ``make power-report`` fails when the densest square exceeds the budget. On both activities the densest square lies in the channelizer's filter bank, over the east edge of ``u_pfb_ram``, and is over the budget, while the analysed drop stays within its limit. The worst drop of the analysis lies in that square.
+
+Sign-off's power check adds each memory's estimate to the power of its Liberty view, so its total counts the memories at about 55 mW in place of 25 mW (82.2 mW in all in run 09). Its static drop holds for that larger current.
+
 Known limits
 ------------
 
