@@ -134,17 +134,22 @@ def port_budgets(constraints, run):
     return text
 
 
-def clock_latency(paths, run):
+def clock_latency(paths, signoff_folder, signoff_run, run):
+    with open(os.path.join(signoff_folder, 'report.json')) as source:
+        figures = json.load(source)['figures']
     rows = []
     for path in paths:
         with open(path) as source:
             for row in csv.DictReader(source, delimiter='\t'):
+                key = f'clock_arrival_{row["clock"]}_{row["mode"]}_{row["corner"]}_ns'
+                reference = f'{1000 * figures[key]:.2f}' if key in figures else 'not reported'
                 rows.append([row['mode'], f'``{row["clock"]}``', row['corner'], row['earliest_ps'], row['mean_ps'],
-                             row['latest_ps']])
+                             row['latest_ps'], reference])
     order = {'SS': 0, 'TT': 1, 'FF': 2}
     rows.sort(key=lambda r: (r[1], r[0], order[r[2]]))
     text = header('latency', run)
-    text += table(['mode', 'clock', 'corner', 'earliest (ps)', 'mean (ps)', 'latest (ps)'], rows)
+    text += table(['mode', 'clock', 'corner', 'earliest (ps)', 'mean (ps)', 'latest (ps)',
+                   f'mean, sign-off run {signoff_run} (ps)'], rows)
     return text
 
 
@@ -316,7 +321,7 @@ def main():
     outputs = {
         'pins.inc': pin_map(options.def_file, options.run),
         'port_budgets.inc': port_budgets(options.constraints, options.run),
-        'clock_latency.inc': clock_latency(options.latency, options.run),
+        'clock_latency.inc': clock_latency(options.latency, options.signoff, options.signoff_run, options.run),
         'scan_chains.inc': scan_chains(options.chains, options.run),
         'supply.inc': supply(options.sources, options.def_file, options.lef, options.power, options.signoff,
                              options.signoff_run, options.run),

@@ -56,6 +56,8 @@ The project needs the installed `signoff` command, which is its sign-off, and th
     make gds         # on to the routed GDS
     make signoff     # the whole sign-off and the own checks
     make handoff     # GDS, netlist, constraints, M1-M7 abstract, SPEF and Liberty in build/handoff/
+    make power-report RUN=NN          # workload power by unit and rail, densest 40 um square
+    make integration-figures RUN=NN SIGNOFF_RUN=NN   # generated tables of the integration notes
     make unit        # the unit testbenches
     make cases       # regenerate tests/cases from the model
 
