@@ -6,7 +6,7 @@ Run 11 measured the power of the final layout at TT on the testbench's workload,
 Activity
 --------
 
-The first attempt recorded the activity of every net of the final netlist in the simulator. That slowed the gate-level simulation about ninefold: the first reset sweep of the ``resets`` run took 101 s with the recording and 11 s without it, and the workload had not passed its first 534,000 cycles (the first ``SYNC_DECODE``) after 33 minutes. The same netlist built through the simulator's Verilator interface with SAIF tracing gave no result within the run either. The activity is therefore taken from the workload on the RTL (2 minutes) and mapped to the routed database by name, as the specification describes. Every register of the netlist found its RTL bit:
+The first attempt recorded the activity of every net of the final netlist in the simulator. That slowed the gate-level simulation about ninefold: the first reset sweep of the ``resets`` run took 101 s with the recording and 11 s without it, and the workload had not passed its first 534,000 cycles (the first ``SYNC_DECODE``) after 33 minutes. The same netlist built through the simulator's Verilator interface with SAIF tracing had given no result after 26 minutes, when it was stopped, and without tracing that build ran the ``resets`` run about half as fast as the simulator itself. The activity is therefore taken from the workload on the RTL (2 minutes) and mapped to the routed database by name, as the specification describes. Every register of the netlist found its RTL bit:
 
 .. code-block:: text
 
