@@ -326,7 +326,7 @@ Every register of the netlist finds its bit. The timer propagates the activity t
 
 The memories' Liberty views give every macro about 3.0 mW from the energy of its clock pin, whatever its size, so they are not used for power. Each memory counts at its estimate instead: 3 mW for each 256x256, 2 mW for each 2048x39 and 1.5 mW for each 64x256, 25 mW in all. These figures are estimates.
 
-A cell belongs to the unit whose instance name it carries, and the logic of a memory wrapper belongs to the unit that the memory serves. A cell that the layout steps added (a port, repair or hold buffer) belongs to the unit of the cells that it drives. A buffer whose loads lie in several units, as in the reset and scan enable trees, counts as top level with the reset synchronizers. Every cell that drives a clock net counts as clock tree: the tree's buffers, the memories' clock buffers and the clock gates. The internal power of the registers' clock pins stays with their units.
+Registers, clock gates and memory wrapper cells carry their unit in their instance names (``u_chan``, ``u_corr``, ``u_dec``, ``u_host``), and a memory wrapper's cells belong to the unit that the memory serves. The synthesized logic and the cells that the layout steps added (port, repair and hold buffers) carry no unit, so each belongs to the unit of the named cells that it drives, traced through any further unnamed cells. Scan inputs and scan enables do not count as loads, because the chains cross between units. A cell whose loads lie in several units or on scan paths alone, as in the reset and scan enable trees, counts as top level with the reset synchronizers. Every cell that drives a clock net counts as clock tree: the tree's buffers, the memories' clock buffers and the clock gates. The internal power of the registers' clock pins stays with their units.
 
 .. include:: generated/power.inc
 

@@ -18,7 +18,7 @@ UNITS = [
     ('corr', 'correlator (``u_corr``)'),
     ('dec', 'decoder (``u_dec``)'),
     ('host', 'host (``u_host``)'),
-    ('top', 'top level: reset synchronizers, reset and scan enable trees'),
+    ('top', 'top level: reset synchronizers, reset and scan enable trees, scan path buffers'),
     ('clock', 'clock tree: buffers and clock gates'),
 ]
 MEMORIES = [

@@ -103,10 +103,12 @@ proc unit_of_port {name} {
     return top
 }
 
-# Cells that the layout steps added (port, repair and hold buffers) take the
-# unit of the cells that they drive, found through any further added cells.
-# A buffer whose loads lie in several units, such as those of the reset and
-# scan enable trees, counts as top level.
+# Synthesized logic and the cells that the layout steps added carry no unit
+# in their names, so each takes the unit of the named cells that it drives,
+# found through any further unnamed cells. Scan inputs and enables are not
+# counted, because the chains cross between units. A cell whose loads lie in
+# several units, such as those of the reset and scan enable trees, counts as
+# top level.
 proc unit_of_loads {start} {
     set units {}
     set queue [list $start]
@@ -119,7 +121,7 @@ proc unit_of_loads {start} {
             if {$net eq "NULL"} continue
             foreach port [$net getBTerms] { dict set units [unit_of_port [$port getName]] 1 }
             foreach load [$net getITerms] {
-                if {[$load getIoType] ne "INPUT"} continue
+                if {[$load getIoType] ne "INPUT" || [[$load getMTerm] getName] in {SI SE}} continue
                 set next [$load getInst]
                 set unit [unit_of_name [$next getName]]
                 if {$unit ne ""} {

@@ -27,20 +27,20 @@ The gate-level activity of the same workload on run 09's netlist, as sign-off's 
      - RTL activity mapped by name (mW)
      - gate-level activity of run 09 (mW)
    * - channelizer
-     - 20.06
-     - 10.23
+     - 19.99
+     - 10.21
    * - correlator
-     - 7.36
-     - 6.02
+     - 7.35
+     - 6.01
    * - decoder
-     - 4.29
-     - 3.54
+     - 4.28
+     - 3.52
    * - host
-     - 1.25
+     - 1.24
      - 1.27
    * - top level
-     - 0.48
-     - 0.49
+     - 0.55
+     - 0.54
    * - clock tree
      - 5.67
      - 4.34
