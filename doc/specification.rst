@@ -322,7 +322,7 @@ The activity comes from the workload on the RTL. The simulator records the switc
 * every cell and clock pin below a clock gate takes the activity of the gated clock, and every other clock pin that of its clock,
 * every input port takes its own.
 
-Every register of the netlist finds its bit. The timer propagates the activity through the logic between these points, treating the inputs of each gate as independent. That overstates the switching of wide arithmetic, which is why the channelizer's multipliers and FFT draw about twice as much here as on the gate-level activity. The gate-level activity of the same workload is the one that sign-off records on the final netlist, so the table sets its figures beside the make target's, matched by instance name. The simulator cannot record gate-level activity in useful time: on the final netlist it had not passed the first 534,000 cycles of the workload after 40 minutes. Cells take the TT Liberty views and the parasitics that the layout tool extracts from the routed wires.
+Every register of the netlist finds its bit. The timer propagates the activity through the logic between these points, treating the inputs of each gate as independent. That overstates the switching of wide arithmetic, which is why the channelizer's multipliers and FFT draw about twice as much here as on the gate-level activity. Sign-off records the gate-level activity of the same workload on the final netlist of its run, and the table sets the power of each unit on that activity beside the make target's, matched by instance name. The simulator cannot record gate-level activity in useful time: on the final netlist it had not passed the first 534,000 cycles of the workload after 33 minutes. Cells take the TT Liberty views and the parasitics that the layout tool extracts from the routed wires.
 
 The memories' Liberty views give every macro about 3.0 mW from the energy of its clock pin, whatever its size, so they are not used for power. Each memory counts at its estimate instead: 3 mW for each 256x256, 2 mW for each 2048x39 and 1.5 mW for each 64x256, 25 mW in all. These figures are estimates.
 
