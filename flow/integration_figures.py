@@ -231,6 +231,8 @@ def supply(sources_path, def_path, lef_path, power_json, signoff_folder, signoff
     with open(power_json) as source:
         power = json.load(source)
     drops = signoff_drops(signoff_folder)
+    compare = power.get('compare')
+    current = power['supply_current_ma']
     rows = []
     for net in ('VDD', 'VSS'):
         xs = sorted({x for x, _ in points[net]})
@@ -240,11 +242,14 @@ def supply(sources_path, def_path, lef_path, power_json, signoff_folder, signoff
         used = 100 * drop / 1000 / SUPPLY_V
         rows.append([net, len(points[net]), f'x {xs[0]:g} to {xs[-1]:g}, y {ys[0]:g} to {ys[-1]:g}, '
                      f'every {xs[1] - xs[0]:g} um',
-                     f'{power["supply_current_ma"] / len(points[net]):.2f}',
+                     f'{power["total_mw"]:.1f}' + (f' ({compare["total_mw"]:.1f})' if compare else ''),
+                     f'{current:.1f}', f'{current / len(points[net]):.2f}',
                      f'{drop:.1f} mV, {used:.2f}%', f'{IR_LIMIT_PCT - used:.2f}%',
                      f'{own:.1f} mV, {100 * own / 1000 / SUPPLY_V:.2f}%' if own is not None else 'not run'])
     text = header(run)
-    text += table(['net', 'feed points', 'lattice (um)', 'mean current a point (mA)',
+    text += table(['net', 'feed points', 'lattice (um)',
+                   'power (mW)' + (f', gate-level activity of run {compare["run"]} in parentheses' if compare else ''),
+                   'current (mA)', 'mean current a point (mA)',
                    f'static drop, sign-off run {signoff_run}', 'left of 3%',
                    f'static drop, run {power["run"]}'], rows)
     text += (f'\nSign-off run {signoff_run} analysed the grid at {drops["VDD"][1]:.1f} mW. '
@@ -298,6 +303,8 @@ def memories(liberty_folder, frequency_ghz, run):
     text += table(['macro', 'count', 'clock to output (ps)', 'setup (ps)', 'hold (ps)', 'clock pin (fF)',
                    'clock energy a transition (pJ)', 'leakage (uW)', 'Liberty power at the clock (mW)',
                    'estimate used (mW)'], rows)
+    text += ('\nEvery figure of this table is an estimate: the Liberty figures come from the only, typical, view '
+             'of each macro, and the power used is the requirements\' estimate.\n')
     return text
 
 
