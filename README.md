@@ -19,6 +19,7 @@ The block is `bss_top`, one flat level on ASAP7 cut to seven metal layers (M1 to
 | SLVT share | at most 32% of cells | 0% | `scripts/check_vt.py`, runs/10 |
 | grid straps | M7 at most 25% of tracks, M4 to M6 at most 15% | M7 20.9%, M6 13.4%, M5 14.1%, M4 0% | `scripts/check_straps.py`, runs/10 |
 | static IR drop | within 3% a rail | 2.56% (17.9 mV) at 82.2 mW on the workload | runs/09 |
+| power density | at most 3.2 mW in any 40 um square (floorplan's budget) | 9.68 mW on the RTL activity, 3.46 mW on the gate-level activity of run 09: over, listed as open | runs/11, `make power-report` |
 | layers | no shape above M7 in the GDS | none | `scripts/check_layers.py`, runs/10 |
 | sign-off | SIGNOFF PASS | not signed off: 26 checks passed in the whole run, mutants and gate level open | runs/09 |
 
