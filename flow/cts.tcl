@@ -97,7 +97,7 @@ foreach bterm [$block getBTerms] {
 puts "cts: $restored input ports given their buffer back"
 
 # setup at SS, hold at SS and FF together
-repair_design
+repair_design_both_modes
 repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
 detailed_placement -max_displacement $max_displacement
 optimize_mirroring

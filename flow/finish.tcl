@@ -1,7 +1,7 @@
 source flow/settings/libraries.tcl
 source flow/settings/finish.tcl
 source flow/libraries.tcl
-read_db build/flow/route.odb
+read_db build/flow/eco.odb
 
 # Every gap in the rows takes a filler. Decap cells are left out, because
 # their metal can break spacing to wires that are already routed.

@@ -13,7 +13,7 @@ buffer_ports
 
 # buffer_ports passes over inputs under case analysis
 insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net scan_en -buffer_name scan_en_buffer -net_name scan_en_buffered
-repair_design
+repair_design_both_modes
 detailed_placement -max_displacement $max_displacement
 
 # setup at the slow corner, clocks still ideal

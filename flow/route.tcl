@@ -18,7 +18,7 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # repairs on the global routes
-repair_design
+repair_design_both_modes
 repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
 detailed_placement -max_displacement $max_displacement
 check_placement -verbose

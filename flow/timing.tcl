@@ -11,3 +11,11 @@ proc require_constrained {stage} {
         error "$stage: the constraints leave paths untimed"
     }
 }
+
+# repair_design passes over nets under case analysis, but sign-off holds the
+# scan enable tree to the slew limit in both modes
+proc repair_design_both_modes {} {
+    unset_case_analysis [get_ports scan_en]
+    repair_design
+    set_case_analysis 0 [get_ports scan_en]
+}
