@@ -76,11 +76,12 @@ def pass_order(inverse):
     return list(range(LOG_SIZE)) if inverse else list(range(LOG_SIZE - 1, -1, -1))
 
 
-def transform(block, inverse=False, trace=None):
+def transform(block, inverse=False, trace=None, rotate=rotate):
     """Transform 2048 (real, imag) integer pairs in memory order.
 
     Returns the new block and the exponent (the total right shift). trace,
-    if given, is a list that receives the shift of every pass.
+    if given, is a list that receives the shift of every pass. rotate is the
+    butterfly's complex product by a twiddle.
     """
     if len(block) != SIZE:
         raise ValueError(f"block must hold {SIZE} words")

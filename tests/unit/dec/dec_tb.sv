@@ -102,6 +102,11 @@ module dec_tb;
   logic [5:0]  codes [0:32767];
   logic [31:0] params [0:4];
   logic [37:0] farrow [0:16383];
+  logic [39:0] forward [0:16383];
+  logic [39:0] previous [0:16383];
+  logic [39:0] cross_spectrum [0:16383];
+  logic [39:0] inverse [0:16383];
+  logic [19:0] search [0:7];
   string       folder;
   string       test;
   int          block_cycles;
@@ -201,6 +206,70 @@ module dec_tb;
     if (!reset && sym_we && !dut.fft_owner && (($signed(sym_wdata[37:19]) >= 65536) || ($signed(sym_wdata[37:19]) <= -65536)
                                                || ($signed(sym_wdata[18:0]) >= 65536) || ($signed(sym_wdata[18:0]) <= -65536))) begin
       range_errors++;
+    end
+  end
+
+  // memory contents after each stage, shifts and peaks against the bit-exact model
+  int stage_errors = 0;
+  int stages_checked = 0;
+
+  function automatic int differences(input string name, input bit from_prev, input int first_word,
+                                     input logic [39:0] image [0:16383]);
+    logic [38:0] word;
+    int count;
+    count = 0;
+    for (int a = 0; a < 2048; a++) begin
+      word = from_prev ? u_prev_ram.u_macro.memory[a] : u_sym_ram.u_macro.memory[a];
+      if (!image[first_word + a][39] && word !== image[first_word + a][38:0]) begin
+        if (count < 3) begin
+          $display("%s case %0d symbol %0d word %0d: %h, model %h", name, case_index, dut.symbol, a,
+                   word, image[first_word + a][38:0]);
+        end
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  task automatic check_stage(input string name, input bit from_prev, input logic [39:0] image [0:16383]);
+    int count;
+    count = differences(name, from_prev, 8192 * case_index + 2048 * int'(dut.symbol), image);
+    stages_checked++;
+    if (count != 0) begin
+      $display("%s case %0d symbol %0d: %0d words differ", name, case_index, dut.symbol, count);
+      stage_errors++;
+    end
+  endtask
+
+  task automatic check_value(input string name, input int value, input int wanted);
+    stages_checked++;
+    if (value != wanted) begin
+      $display("%s case %0d symbol %0d: %0d, model %0d", name, case_index, dut.symbol, value, wanted);
+      stage_errors++;
+    end
+  endtask
+
+  always @(negedge clk) begin
+    logic [19:0] wanted;
+    if (!reset && case_index >= 0) begin
+      wanted = search[4 * case_index + int'(dut.symbol)];
+      if (dut.fft_done && !dut.fft_inverse) begin
+        check_stage("forward transform", 1'b0, forward);
+      end
+      if (dut.spectrum_done && dut.state == dut.SPECTRUM) begin
+        check_value("spectrum shift", int'(dut.u_spectrum.scale), int'(wanted[18:16]));
+        check_stage("previous spectrum", 1'b1, previous);
+        if (dut.symbol != 2'd0) begin
+          check_stage("cross spectrum", 1'b0, cross_spectrum);
+        end
+      end
+      if (dut.fft_done && dut.fft_inverse) begin
+        check_stage("inverse transform", 1'b0, inverse);
+      end
+      if (dut.spectrum_done && dut.state == dut.PEAK) begin
+        check_value("search shift", int'(dut.u_spectrum.scale), int'(wanted[14:12]));
+        check_value("peak", int'(dut.peak), int'(wanted[10:0]));
+      end
     end
   end
 
@@ -313,9 +382,16 @@ module dec_tb;
     $readmemh({folder, "/stream.hex"}, channel);
     $readmemh({folder, "/codes.hex"}, codes);
     $readmemh({folder, "/params.hex"}, params);
+    $readmemh({folder, "/search.hex"}, search);
     for (int c = 0; c < 2; c++) begin
       for (int s = 0; s < 4; s++) begin
         $readmemh($sformatf("%s/farrow%0d%0d.hex", folder, c, s), farrow, 8192 * c + 2048 * s, 8192 * c + 2048 * s + 2047);
+        $readmemh($sformatf("%s/forward%0d%0d.hex", folder, c, s), forward, 8192 * c + 2048 * s, 8192 * c + 2048 * s + 2047);
+        $readmemh($sformatf("%s/prev%0d%0d.hex", folder, c, s), previous, 8192 * c + 2048 * s, 8192 * c + 2048 * s + 2047);
+        if (s > 0) begin
+          $readmemh($sformatf("%s/cross%0d%0d.hex", folder, c, s), cross_spectrum, 8192 * c + 2048 * s, 8192 * c + 2048 * s + 2047);
+          $readmemh($sformatf("%s/inverse%0d%0d.hex", folder, c, s), inverse, 8192 * c + 2048 * s, 8192 * c + 2048 * s + 2047);
+        end
       end
     end
     ts_a = int'(params[0]);
@@ -365,6 +441,12 @@ module dec_tb;
 
     if (farrow_errors != 0) begin
       $error("%0d interpolator outputs differ from the model", farrow_errors);
+      errors++;
+    end
+    // 24 checks a decode; an aborted decode adds those of the stages it finished
+    $display("%0d stage checks, %0d differ from the model", stages_checked, stage_errors);
+    if (stage_errors != 0 || stages_checked < 24 * records) begin
+      $error("%0d of %0d stage checks differ from the model, for %0d records", stage_errors, stages_checked, records);
       errors++;
     end
     if (scale_errors != 0 || range_errors != 0) begin

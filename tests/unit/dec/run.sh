@@ -1,5 +1,6 @@
 #!/bin/sh
-# decoder unit bench: three channels, two bootstraps each, both runs of the bench
+# decoder unit bench: three channels, two bootstraps each, both runs of the bench, then
+# four faulty models that it must reject
 set -e
 cd "$(dirname "$0")/../../.."
 out=build/dec/unit
@@ -25,6 +26,20 @@ for run in "aligned basic 128 3" "aligned abort 160 4" "late basic 160 1" "late 
   else
     failed=$((failed + 1))
     echo "FAIL $* (see $out/$1_$2.log)"
+  fi
+done
+
+# vectors from the model with one datapath fault must fail in a stage check
+for fault in accumulator middle cross twiddle; do
+  python3 tests/unit/dec/vectors.py --out $out/fault_$fault --seed 1 --positions 0 41 --levels -20 -32 \
+    --fault $fault > $out/fault_$fault.txt
+  if $out/obj/dec_tb +vectors=$out/fault_$fault +test=basic +block=128 +lane=3 > $out/fault_$fault.log 2>&1; then :; fi
+  if grep -q "^BENCH PASS" $out/fault_$fault.log || ! grep -q "words differ" $out/fault_$fault.log; then
+    failed=$((failed + 1))
+    echo "FAIL fault $fault passed the stage checks (see $out/fault_$fault.log)"
+  else
+    passed=$((passed + 1))
+    echo "pass fault $fault: $(grep -c 'words differ' $out/fault_$fault.log) stages differ"
   fi
 done
 echo "$passed passed, $failed failed"
