@@ -62,6 +62,25 @@ def station_waveform(length, bootstraps, rng, background_db=0.0, minor_version=0
     return signal
 
 
+def propagate(signal, echo=None, carrier=None, origin=0):
+    """A station's signal as received, at the bootstrap sample rate.
+
+    echo is (delay in samples, gain in dB, Doppler shift in Hz, phase at
+    sample origin) of a second path, and carrier (offset in Hz, level in dB)
+    a tone beside the station, both relative to the direct path.
+    """
+    received = np.array(signal, dtype=complex)
+    time = (np.arange(len(received)) - origin) / bootstrap.SAMPLE_RATE
+    if echo is not None:
+        delay, gain_db, doppler, phase = echo
+        path = 10 ** (gain_db / 20) * np.exp(1j * (2 * np.pi * doppler * time + phase))
+        received[delay:] += path[delay:] * signal[:len(signal) - delay]
+    if carrier is not None:
+        offset, level_db = carrier
+        received += 10 ** (level_db / 20) * np.exp(2j * np.pi * offset * time)
+    return received
+
+
 def place(times, ratio):
     # the first time is met exactly, later ones to within half a 6.144 Msps sample
     up, down = ratio
@@ -110,12 +129,15 @@ def build_channel(length, bootstraps, level_db=-20.0, background_db=0.0, noise_d
 
 
 class Station:
-    def __init__(self, frequency_bin, level_db, bootstraps, background_db=0.0, minor_version=0):
+    def __init__(self, frequency_bin, level_db, bootstraps, background_db=0.0, minor_version=0,
+                 echo=None, carrier=None):
         self.frequency_bin = frequency_bin
         self.level_db = level_db
         self.bootstraps = list(bootstraps)
         self.background_db = background_db
         self.minor_version = minor_version
+        self.echo = echo
+        self.carrier = carrier
 
 
 def build_capture(length, stations, noise_db=-50.0, seed=1):
@@ -126,7 +148,8 @@ def build_capture(length, stations, noise_db=-50.0, seed=1):
     starts at capture sample 32 t. level_db is the bootstrap power in dBFS and
     background_db the frame stand-in against it (None for no frame). noise_db
     is the thermal noise over the whole capture band, so each channel sees it
-    15 dB lower. Returns I, Q and, for each station, the start times met in
+    15 dB lower. A station may also have an echo and a carrier beside it (see
+    propagate), timed from its first bootstrap. Returns I, Q and, for each station, the start times met in
     channel samples.
     """
     rng = np.random.default_rng(seed)
@@ -143,6 +166,7 @@ def build_capture(length, stations, noise_db=-50.0, seed=1):
         bursts = [(start, words) for start, (_, words) in zip(starts, station.bootstraps)]
         source = station_waveform(source_length, bursts, rng, station.background_db,
                                   station.minor_version)
+        source = propagate(source, station.echo, station.carrier, starts[0] if starts else 0)
         waveform = resample(source, up, down, delay)[:length]
 
         # bin centres are whole cycles per 32 samples, so the mixer repeats exactly

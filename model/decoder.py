@@ -243,3 +243,11 @@ def powers(trace):
         x_im = limit(imag_part, trace.search_shift)
         result.append(x_re * x_re + x_im * x_im)
     return result
+
+
+def margin(trace):
+    """Lead of the peak over the largest power in another code group: (runner-up index, lead)."""
+    values = powers(trace)
+    group = gray_word(trace.peak)
+    best = max((power, -index) for index, power in enumerate(values) if gray_word(index) != group)
+    return -best[1], values[trace.peak] - best[0]

@@ -10,9 +10,10 @@ sys.path.insert(0, str(Path(__file__).resolve().parents[1]))
 import numpy as np  # noqa: E402
 import pytest  # noqa: E402
 
-from model import bootstrap, bss_model, capture, channelizer, correlator, pfb_design  # noqa: E402
+from model import bootstrap, bss_model, capture, channelizer, correlator, decoder, fft2048, pfb_design  # noqa: E402
 from model.correlator import (CONFIRM_FAIL, DECODE_ABORT, DECODED, PENDING_DROP,  # noqa: E402
                               SYNC_DECODE, SYNC_PENDING)
+from tests.decoder_faults import FAULTS  # noqa: E402
 
 CASES = Path(__file__).resolve().parents[1] / "tests" / "cases"
 
@@ -240,6 +241,45 @@ def test_events_of_a_clean_bootstrap(clean_channel):
     assert result.events[2].time == lone and result.events[2].bits == 0
 
 
+def test_exact_decoder_reads_a_clean_bootstrap(clean_channel):
+    result, _ = clean_channel
+    ts = result.outcomes[2][0][2]
+    decode = decoder.decode(result.slot_i[:, 2], result.slot_q[:, 2], result.code_i[:, 2], result.code_q[:, 2], ts)
+    words = bootstrap.pack_fields({"ea_wake_up_1": 1, "min_time_to_next": 3, "bsr_coefficient": 9,
+                                   "preamble_structure": 77})
+    assert decode.words == words
+    for trace in decode.symbols[1:]:
+        assert decoder.margin(trace)[1] > decoder.powers(trace)[trace.peak] // 2
+
+
+def test_decoder_rotation_is_the_transform_rotation():
+    rng = np.random.default_rng(8)
+    for real, imag, angle, inverse in zip(rng.integers(-(1 << 17), 1 << 17, 3000),
+                                          rng.integers(-(1 << 17), 1 << 17, 3000),
+                                          rng.integers(0, 1024, 3000), rng.integers(0, 2, 3000)):
+        value = (int(real), int(imag))
+        assert decoder.EXACT.rotate(value, int(angle), bool(inverse)) == fft2048.rotate(value, int(angle), bool(inverse))
+
+
+def test_decoder_chips_are_the_pn_signs():
+    chips = decoder.pn_chips(4 * decoder.HALF_WIDTH)
+    for symbol in range(4):
+        signs = bootstrap.pn_signs(symbol)
+        for chip in range(decoder.HALF_WIDTH):
+            for k in decoder.subcarrier_bins(chip):
+                assert signs[k] == 1 - 2 * chips[symbol * decoder.HALF_WIDTH + chip]
+
+
+def test_normalisation_and_limit():
+    assert decoder.normalising_shift([(4095, -4096)]) == 0
+    assert decoder.normalising_shift([(4096, 0)]) == 1
+    assert decoder.normalising_shift([(0, -(1 << 17))]) == 5
+    assert decoder.normalising_shift([(0, -(1 << 17) - 1)]) == 6
+    assert decoder.limit(-(1 << 17), 5) == -32767
+    assert decoder.limit(100, 0) == 800
+    assert decoder.limit(-3, 4) == -1
+
+
 def test_record_layout():
     assert correlator.record(SYNC_PENDING, 23, 0x12345678, 0x1F) == 0x5712345678_00001F
     assert correlator.record(DECODED, 1, 0xFFFFFFFF, 0xA621AB) == 0xA1FFFFFFFFA621AB
@@ -373,3 +413,42 @@ def test_case_files_agree(case):
     assert len(read("events.hex")) == params[5]
     assert sorted(params[6:30]) == sorted(set(params[6:30])) and max(params[6:30]) < 32
     assert params[30] in (4, 5)
+
+
+def read_case(name, file):
+    lines = (CASES / name / file).read_text().split("\n")
+    return [int(line, 16) for line in lines[1:] if line]
+
+
+def signed(values, bits):
+    values = np.asarray(values, dtype=np.int64)
+    return np.where(values >> (bits - 1), values - (1 << bits), values)
+
+
+@pytest.fixture(scope="module")
+def workload_decodes():
+    """Slot streams of the workload's decoded records, from the case files."""
+    params = read_case("workload", "params.hex")
+    bins = np.asarray(read_case("workload", "bins.hex"), dtype=np.int64).reshape(params[4], 32)
+    decodes = []
+    for word in read_case("workload", "events.hex"):
+        if word >> 61 != DECODED:
+            continue
+        slot, ts = (word >> 56) & 31, (word >> 24) & 0xFFFFFFFF
+        column = bins[:, params[6 + slot]]
+        real, imag = signed(column >> 12, 12), signed(column & 0xFFF, 12)
+        code_i, code_q = correlator.codes(real, imag)
+        decodes.append((word & 0xFFFFFF, (real, imag, code_i, code_q, ts)))
+    return decodes
+
+
+def test_workload_records_are_the_exact_decodes(workload_decodes):
+    assert len(workload_decodes) == 2
+    for bits, stream in workload_decodes:
+        assert decoder.decode(*stream).bits == bits
+
+
+@pytest.mark.parametrize("fault", sorted(FAULTS))
+def test_every_decoder_fault_changes_the_marginal_record(workload_decodes, fault):
+    bits, stream = workload_decodes[0]
+    assert decoder.decode(*stream, arithmetic=FAULTS[fault]).bits != bits
