@@ -231,7 +231,81 @@ Symbol 0 is read from the history (3-bit samples, scaled by 256), and symbols 1 
    start_0 = ts - 2492 + 104/128
    start_k = ts + 3000*k - 1999          (k = 1..3)
 
-The FFT is radix-2 on the single-port memory, one butterfly every four cycles, with block floating point (one exponent a pass). The decoder's arithmetic is not bit-exact with the reference model: the testbench checks its decoded bits.
+Every value below is an integer, ``>>`` is an arithmetic shift (a floor division by a power of two), and I and Q are computed alike. The decoder's results must equal, bit for bit, the steps given here.
+
+Interpolator
+~~~~~~~~~~~~
+
+The interpolator takes 2,003 samples ``x[0..2002]`` for each symbol: the history codes of samples ``ts - 2493`` to ``ts - 491`` times 256 for symbol 0, and the live samples ``ts + 3000*k - 2000`` to ``ts + 3000*k + 2002`` for symbol ``k``. A history sample that was cleared reads as zero. Output ``j`` uses the four samples around base ``b`` and the fraction ``mu`` in units of 1/128, starting with ``b = 1`` and ``mu = 104`` for symbol 0 and ``mu = 0`` for the others:
+
+.. code-block:: text
+
+   e = x[b-1], c = x[b], f = x[b+1], l = x[b+2]
+   c3 = (l - e) + 3*(c - f)                         (six times the cubic Lagrange coefficients)
+   c2 = 3*(e + f - 2*c)
+   c1 = 6*f - 2*e - 3*c - l
+   v2 = (c3*mu + 128*c2 + 64) >> 7
+   v1 = (v2*mu + 128*c1 + 64) >> 7
+   y[j] = (v1*mu + 128*6*c + 32) >> 6               (12 times the interpolated sample)
+   mu = mu + 125; if mu >= 128: mu = mu - 128, b = b + 1
+
+The product ``v*mu`` may be formed from the bit pairs of ``mu`` in any grouping, because it is exact. Output ``j`` is written to word ``j`` of ``u_sym_ram`` as ``{0, y_I, y_Q}`` (flag bit 38 zero, 19 bits each).
+
+Transform
+~~~~~~~~~
+
+The FFT is radix-2 in place on ``u_sym_ram``, one butterfly every four cycles, with one shift a pass (block floating point). Each word holds a flag (bit 38, carried unchanged) and two 19-bit components. A transform must equal:
+
+.. code-block:: text
+
+   forward: p = 10, 9, .. 0          inverse: p = 0, 1, .. 10
+   s = 0
+   for each pass, with d = 2^p:
+       for butterfly n = 0..1023:
+           i = ((n >> p) << (p + 1)) | (n mod d),   k = i + d
+           e = (n mod d) << (10 - p)                (twiddle exponent, 0..1023)
+           a = scale(A[i], s), b = scale(A[k], s)
+           forward: A[i] = a + b,      A[k] = rot(a - b, e, -1)
+           inverse: t = rot(b, e, +1), A[i] = a + t, A[k] = a - t
+       s = smallest of 0..3 for which every component written in the pass is below 2^(16+s)
+           in magnitude, else 3 (not applied after the last pass)
+
+   scale(z, s):  each component (v + 2^(s-1)) >> s, unchanged for s = 0
+   rot(z, e, g): C = round(65536 * cos(2*pi*e/2048)), S = round(65536 * sin(2*pi*e/2048))
+                 re = (z.re * C - g * z.im * S + 2^15) >> 16
+                 im = (g * z.re * S + z.im * C + 2^15) >> 16
+
+``round`` rounds half away from zero, and ``S`` and ``|C|`` come from one table of ``round(65536 * sin(2*pi*i/2048))`` for ``i`` = 0 to 512. The forward transform reads the samples in natural order and leaves bin ``k`` in word ``bitreverse11(k)``, and the inverse transform reads that order and leaves its outputs in natural order. Its inputs stay below 2^16 in magnitude, so no component leaves 19 bits.
+
+Normalisation
+~~~~~~~~~~~~~
+
+Before the spectrum of a symbol is used, and before the peak search, the components are brought to 16 bits with one shift for the whole transform output. ``L`` is the position of the highest one over the low 18 bits of every component, taken as ``v`` for ``v >= 0`` and as ``-v - 1`` for ``v < 0``, and
+
+.. code-block:: text
+
+   s = max(0, L - 11)
+   x = limit((((v << 4) >> s) + 1) >> 1)            (limit holds the value to -32767..32767)
+
+Cross spectrum
+~~~~~~~~~~~~~~
+
+The active subcarriers are ``k`` = 1 to 749 and -1 to -749 (bin ``2048 - k`` for negative ``k``). Chip ``c`` (0 to 748) of a symbol serves subcarriers ``749 - c`` and ``-(749 - c)``, and symbol ``n`` takes chips ``749*n`` to ``749*n + 748`` of the PN generator, which starts at its seed at the start of each decode (generator x^16 + x^15 + x^14 + x + 1, seed 0x019D for minor version 0, output bit r0, ATSC A/321, System Discovery and Signaling, section 5.2). A chip of one stands for the sign -1.
+
+For every active subcarrier, ``u_prev_ram`` keeps the normalised spectrum ``P`` of the previous symbol with its chip in bit 38. For symbol ``n`` from 1 on, with ``X`` its own normalised spectrum:
+
+.. code-block:: text
+
+   P' = -P if the chips of X and P differ, else P
+   re = (X.re*P'.re + X.im*P'.im + 2^14) >> 15          (17 bits)
+   im = (X.im*P'.re - X.re*P'.im + 2^14) >> 15
+
+The cross spectrum replaces the spectrum in ``u_sym_ram``, and every other bin (0 and 750 to 1298) is set to zero. ``P`` is then replaced by ``X`` and its chips. Symbol 0 only fills ``u_prev_ram``.
+
+Peak search
+~~~~~~~~~~~
+
+The inverse transform of the cross spectrum is normalised as above, and the peak is the first index of the largest ``x.re^2 + x.im^2`` (0 to 2047). The symbol's bits are the Gray code of bits 10:3 of ``(2048 - peak) mod 2048``.
 
 The decoded record carries the signaling bits of symbols 1, 2 and 3 in bits 23:16, 15:8 and 7:0, each right-aligned. The decoder holds a finished record in its own register until the event queue accepts it.
 

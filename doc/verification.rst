@@ -23,16 +23,19 @@ The model in ``model/`` is written in Python from the specification.
    * - decoder arbitration, pending ages, timeout, restart, records
      - ``correlator.py``
      - exact in order and time
-   * - decoder
+   * - decoder arithmetic: interpolator, transforms, normalisation, cross spectrum, peak search
+     - ``decoder.py``, ``fft2048.py``
+     - bit-exact, and the bits of every ``DECODED`` record
+   * - decoder timing
      - ``correlator.py``
-     - a timing model: a decode that starts at sync time ``ts`` ends at channel sample ``ts + 9000 + DECODE_TAIL``, with ``DECODE_TAIL`` 700 samples at a capture spacing of 5 cycles and 800 at 4, and its record carries the bits that the generator sent
+     - a decode that starts at sync time ``ts`` ends at channel sample ``ts + 9000 + DECODE_TAIL``, with ``DECODE_TAIL`` 700 samples at a capture spacing of 5 cycles and 800 at 4
    * - whole block
      - ``bss_model.py``
      - channel samples of all 32 bins and every event record, with bin-map commits and slot restarts
 
-The decoder's arithmetic is not bit-exact with the model, so the testbench checks its decoded bits only. ``model/bootstrap.py`` builds ATSC A/321 bootstraps (ATSC A/321, System Discovery and Signaling, section 5) with their Zadoff-Chu sequences, PN sequences and cyclic shifts, and ``model/capture.py`` builds a 192 Msps capture of several stations with noise. ``model/decode_float.py`` decodes a slot in floating point. The case generator stops if that decoder does not read the sent bits of every decoded bootstrap, both from the live slot samples and with symbol 0 taken from the model's 3-bit history.
+``model/bootstrap.py`` builds ATSC A/321 bootstraps (ATSC A/321, System Discovery and Signaling, section 5) with their Zadoff-Chu sequences, PN sequences and cyclic shifts, and ``model/capture.py`` builds a 192 Msps capture of several stations with noise, an echo off a moving reflector and a carrier beside a station. ``model/decode_float.py`` decodes a slot in floating point. The case generator stops unless the bit-exact decoder, the floating-point decoder and the floating-point decoder with symbol 0 taken from the 3-bit history all read the sent bits of every decoded bootstrap. A station that a case marks as marginal is exempt, but one of its symbols must then be decided by less than 10^-4 of the peak's search power, so that its record is set by the decoder's rounding.
 
-``tests/test_model.py`` and ``tests/test_bootstrap.py`` check the model and the generator: the FFT against the written algorithm and against a floating-point FFT, branch sums, coefficient order, saturation, capture acceptance, gain and codes, running sums against window sums, the rotation table, detection and records of a clean bootstrap, each arbitration rule, fill and restart, the Gray mapping, the PN sequence across symbols, decoding of random fields (and its failure without PN removal), resampling accuracy, and that every case folder agrees with the model.
+``tests/test_model.py`` and ``tests/test_bootstrap.py`` check the model and the generator: the FFT against the written algorithm and against a floating-point FFT, the decoder's rotation against the 2048-point transform, its PN chips against the sequence, its normalisation, a clean bootstrap read with a wide margin, the workload's records against the bit-exact decoder and each of four datapath faults (``tests/decoder_faults.py``) changing the marginal record, branch sums, coefficient order, saturation, capture acceptance, gain and codes, running sums against window sums, the rotation table, detection and records of a clean bootstrap, each arbitration rule, fill and restart, the Gray mapping, the PN sequence across symbols, decoding of random fields (and its failure without PN removal), resampling accuracy, and that every case folder agrees with the model.
 
 Test cases
 ----------
@@ -144,7 +147,7 @@ Runs
 Traffic is the capture as played, which for ``resets`` and ``scan`` includes a first third of the case before the case is played again in full, and for ``scan`` the 2,000 cycles of shift. The budget is the run's watchdog, the traffic plus a fixed allowance for set-up, coefficient loading and draining. A full bootstrap is 12,000 channel samples, or 1.92 million cycles at a spacing of 5. Only ``workload`` holds full bootstraps (two), and every other run is made at the accepted spacing of 4 cycles to save time.
 
 ``workload``
-   Seven stations on adjacent bins at -15 to -21 dBFS. Station A's full bootstrap is decoded. Station B, at -20 dBFS, sends a shortened bootstrap while the decoder is busy with A, which is logged (``SYNC_PENDING``), and its next full bootstrap follows right after A's decode ends and is decoded. The two decodes take the symbol-0 copy from positions 0 and 41 of its first word. ``evt_ready`` is high in three cycles of four at random. The run prints ``FIGURE latency_cycles`` (the largest capture-to-output latency measured) and ``FIGURE capture_msps`` (accepted samples over the time from the first to the last, at ``+period_ns``), which sign-off holds to the bars below.
+   Seven stations on adjacent bins at -15 to -21 dBFS. Station A's full bootstrap is decoded. A also arrives over a second path off a moving reflector, 8 samples later, 1 dB weaker and Doppler-shifted by nearly 1 kHz, so its phase turns by about half a cycle from one symbol to the next and each symbol's correlation has three peaks of nearly equal height. A carrier 2.4 MHz above A, outside the bootstrap's band, sets the spectrum's normalisation, so that A's inverse transforms need no shift and a change in the last bit of the cross spectrum reaches the peak search. The decoder's rounding then decides A's record, which carries the bit-exact decoder's bits instead of those sent, and the generator checks that one symbol is decided by less than 10^-4 of its search power. Each of the four datapath faults of ``tests/decoder_faults.py`` gives A another record. Station B, at -20 dBFS, sends a shortened bootstrap while the decoder is busy with A, which is logged (``SYNC_PENDING``), and its next full bootstrap follows right after A's decode ends and is decoded. The two decodes take the symbol-0 copy from positions 0 and 41 of its first word. ``evt_ready`` is high in three cycles of four at random. The run prints ``FIGURE latency_cycles`` (the largest capture-to-output latency measured) and ``FIGURE capture_msps`` (accepted samples over the time from the first to the last, at ``+period_ns``), which sign-off holds to the bars below.
 
 ``resets``
    Register reset values, field widths, ignored address bits 1:0, ``apb_pslverr`` with zero data for every address without a register, writes to read-only registers ignored without error, and shadow registers read back before and after ``COMMIT``. ``rst_n`` is asserted at each of 72 successive ``clk`` cycles from the start of a write and of a read, and each transfer must end, either refused or correct, with the handshake working again afterwards. ``presetn`` is swept the same way, and a write caught by it must take effect entirely or not at all. While the clk domain is seen in reset, every access must end with ``apb_pslverr`` and no wait state. Both resets are applied together at their minimum length, and an access follows in the first ``pclk`` cycle after each reset. Then ``rst_n`` alone is asserted at its minimum length in mid-traffic. The registers must return to their reset values, the coefficients must stay, and the whole case is played again from sample 0, where station A's bootstrap starts at block 0 and every sample and record must match exactly. Last, ``presetn`` alone is asserted while a read waits, and the channel output must continue unchanged.
@@ -220,7 +223,7 @@ Each unit has a short testbench under ``tests/unit/``, run by its ``run.sh`` in 
    * - correlator (``corr``)
      - a Python reference of the specification's correlator and detector
    * - decoder (``dec``)
-     - three channels with two bootstraps each, at several copy positions and levels, including an abort
+     - three channels with two bootstraps each, at several copy positions and levels, including an abort, against the bit-exact model: every interpolator output, the symbol memory after every transform and cross spectrum, the previous-spectrum memory, both normalising shifts, each peak and the record (24 checks a decode). Vectors from the model with each of the four faults of ``tests/decoder_faults.py`` must fail a stage check
    * - decoder FFT (``dec_fft``)
      - the FFT engine's bit-exact model
    * - host (``host``)
@@ -320,7 +323,7 @@ Each finding of the design review maps to the run or layout step that would fail
      - rows without taps, or a memory overlap
    * - S1
      - ``workload``
-     - decoded bits differ from the sent bits
+     - B's decoded bits differ from the bit-exact decode of the bits sent
    * - S2
      - ``collide``
      - A's second sync waits for B instead of taking the idle decoder
@@ -339,6 +342,6 @@ Not covered
 
 * No top-level run aborts a running decode by a bin-map change (S4). The model's own test covers the rule.
 * The cycle at which a coefficient commit takes effect is free, and no run checks it. ``binswap`` checks only that the output changes.
-* The decoder's arithmetic is checked through its decoded bits, not sample by sample.
+* At top level the decoder's arithmetic is checked through the records of two decodes, and value by value only in the unit testbench. The time at which a ``DECODED`` record leaves is not checked, because the model of the decoder's timing is not cycle-exact.
 * Scan capture cycles are not simulated. The scan shift simulation covers shift only.
 * Metastability is not simulated. The crossing check of sign-off covers the synchronizer structure.
