@@ -76,7 +76,7 @@ The plan was reviewed against the requirements before design work, and a second 
      - A/321 multiplies the Zadoff-Chu sequence by a PN sequence that runs on across symbols. Without removing it, the cross spectrum of two symbols has random signs and the inverse FFT shows no peak.
      - serious
      - The decoder multiplies each active subcarrier of the cross spectrum by both symbols' PN signs. The stimulus is generated from the standard with PN.
-     - ``workload``: decoded bits against the generator's truth. The model's decoder test shows wrong bits with PN removal switched off.
+     - ``workload``: decoded records against the bit-exact decoder, which must read B's sent bits. The model's decoder test shows wrong bits with PN removal switched off.
    * - S2
      - A false or silent pending slot keeps an idle decoder from every other station until it times out.
      - serious

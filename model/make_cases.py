@@ -227,12 +227,10 @@ def copy_position(slot, ts):
     return correlator.history_word(slot, ts - COPY_START)[2]
 
 
-# Station A also arrives over a path 8 samples longer off a moving reflector, whose phase
-# turns by nearly half a cycle from one symbol to the next, so each symbol shows peaks at
-# -8, 0 and +8 of nearly equal height. The Doppler shift was chosen by bisection, so that
-# the rounding of the decoder decides symbol 1. The carrier 2.4 MHz above A, outside the
-# bootstrap's band, sets the spectrum's normalisation, so that the inverse transform of
-# A's cross spectrum needs no shift and its last bit reaches the peak search.
+# A's second path turns by nearly half a cycle from one symbol to the next, so every symbol
+# shows peaks at -8, 0 and +8 of nearly equal height. The Doppler shift was bisected until the
+# decoder's rounding decides symbol 1. The carrier, outside the bootstrap's band, sets the
+# normalisation, so A's inverse transforms need no shift.
 A_ECHO = (8, -1.0, 899.30274482396248, 0.0)
 A_CARRIER = (2.4e6, -7.0)
 

@@ -9,3 +9,4 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
 08,signoff,34.3,0.0,4.5,0,214,36534,07_first_signoff.rst
 09,signoff,34.3,0.0,4.5,0,249,36534,09_whole_signoff.rst
 10,route,31.6,0.0,7.3,0,0,36628,10_rail_via_end_caps.rst
+11,function,,,,,,,11_decoder_mutants.rst

@@ -4,7 +4,7 @@ from model.decoder import Arithmetic, wrap
 
 
 class AccumulatorBitHigh(Arithmetic):
-    # butterfly accumulator bit 23 held at one
+    # butterfly accumulator loads with bit 23 at one
     def partial(self, value):
         return wrap(value | (1 << 23), 36)
 

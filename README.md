@@ -26,9 +26,9 @@ The figures are from commit `74c4a8b` and the runs named. Run 09 is the last who
 
 ## Status
 
-Closed: the specification and interface, the bit-exact reference model and its test cases, the RTL of all four units (frozen at `dd53163`), the self-checking testbench (seven runs, all passing on the RTL and on the synthesized netlist), coverage, the constraints of both modes, the seven-layer stack cut, and the flow to GDS with timing met in both modes at every corner, LVS, equivalence, crossings, power and static drop passing in sign-off.
+Closed: the specification and interface, the bit-exact reference model and its test cases, the RTL of all four units (frozen at `dd53163`), the self-checking testbench (seven runs, all passing on the RTL and on the synthesized netlist), coverage, sign-off's mutant check (28 of 30 caught over all modules in run 11), the constraints of both modes, the seven-layer stack cut, and the flow to GDS with timing met in both modes at every corner, LVS, equivalence, crossings, power and static drop passing in sign-off.
 
-Open: sign-off's mutant check (25 of 30 mutants caught over all modules, against 26), the gate-level workload on the final netlist, which timed out in run 09 on a shared machine after passing in run 07, and a whole sign-off run of the run 10 layout.
+Open: the gate-level runs of run 11's workload case, which no netlist has run yet, the gate-level workload on the final netlist, which timed out in run 09 on a shared machine after passing in run 07, and a whole sign-off run of the run 10 layout.
 
 ## Layout of the repository
 
