@@ -10,3 +10,5 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
 09,signoff,34.3,0.0,4.5,0,249,36534,09_whole_signoff.rst
 10,route,31.6,0.0,7.3,0,0,36628,10_rail_via_end_caps.rst
 11,signoff,33.1,0.0,7.9,0,0,36292,11_half_utilization_outline.rst
+12,function,,,,,,,12_decoder_mutants.rst
+13,route,28.8,0.0,9.3,0,,36345,13_chain_ends_and_eco.rst
