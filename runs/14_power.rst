@@ -1,7 +1,7 @@
-Run 11: workload power by unit, and the densest 40 um square
+Run 14: workload power by unit, and the densest 40 um square
 ============================================================
 
-Run 11 measured the power of the final layout at TT on the testbench's workload, by unit and rail, checked the densest 40 um square against the floorplan's budget, and wrote the tables of the integration notes (``make power-report RUN=11``, ``make integration-figures RUN=11 SIGNOFF_RUN=09``). The layout is that of run 10. Its stages reran once from synthesis during this run, because the first version of the simulator's activity options went into ``tools/tools.mk``, which every stage counts among its inputs. The rebuilt ``final.def`` is identical to run 10's (sha256 ``6aa3395e``), and the options now stand in ``tools/activity.mk``.
+Run 14 measured the power of the final layout at TT on the testbench's workload, by unit and rail, checked the densest 40 um square against the floorplan's budget, and wrote the tables of the integration notes (``make power-report RUN=14``, ``make integration-figures RUN=14 SIGNOFF_RUN=09``). The layout is that of run 10. Its stages reran once from synthesis during this run, because the first version of the simulator's activity options went into ``tools/tools.mk``, which every stage counts among its inputs. The rebuilt ``final.def`` is identical to run 10's (sha256 ``6aa3395e``), and the options now stand in ``tools/activity.mk``.
 
 Activity
 --------
@@ -85,7 +85,7 @@ Sign-off's power check adds each memory's estimate to its Liberty power (about 3
 
    * - figure
      - sign-off, run 09 layout
-     - run 11, run 10 layout
+     - run 14, run 10 layout
    * - total power (mW)
      - 82.2, memories counted twice
      - 64.1 (RTL activity), 50.9 (gate-level activity of run 09)
