@@ -13,3 +13,4 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
 12,function,,,,,,,12_decoder_mutants.rst
 13,route,28.8,0.0,9.3,0,,36345,13_chain_ends_and_eco.rst
 14,power,,,,,,,14_power.rst
+15,signoff,28.8,0.0,9.3,0,0,36345,15_release_signoff.rst
