@@ -218,7 +218,7 @@ No budget inside the block depends on the insertion delay, because the port budg
 
 Hold into the memories is the tree's main cost. A memory input needs 50 ps of hold in its typical view, 55 ps with the derate, plus 8 ps of uncertainty. A scan flop's clock-to-output at FF is 28 to 48 ps, so each of the about 2,200 memory inputs that switch needs up to two hold buffers. The cell estimate and the lane channel's density allow about 3,000 of them.
 
-In the whole sign-off run of the routed layout (run 09) the mean clock arrival at the ``clk`` registers is 236 ps at SS, 176 ps at TT and 143 ps at FF, and 128, 93 and 74 ps at the ``pclk`` registers. The tree step of run 10 reports 38.7 ps of skew and 36.5 ps of clock-pin slew, and repair placed 2,655 hold buffers after the tree and 1,579 more at global routing.
+In the whole sign-off run of the release layout (run 15) the mean clock arrival at the ``clk`` registers is 266 ps at SS, 201 ps at TT and 165 ps at FF, and 129, 94 and 75 ps at the ``pclk`` registers. Sign-off measures 30.2 ps of skew at SS and 31.9 ps of clock-pin slew at TT, and repair placed 2,843 hold buffers after the tree and 1,400 more at global routing, before the ECO stage added 158 cells.
 
 Stage budget
 ------------
@@ -246,7 +246,7 @@ At SS a ``clk`` stage between two flops has 943.4 ps, less 30 ps of setup uncert
 
 The memory's clock-to-output is 218 ps in its typical view and 252 ps with the 10% derate for a typical-only view and the 5% OCV (218 x 1.155). Critical stages use LVT flops. Every memory output is registered at the memory, multipliers take two stages, and a net longer than about 150 um crosses a register. Placed timing at SS, with scan flops, clock gates, derates and uncertainty, must be within 5% of the period (WNS no worse than -47 ps) before routing is tried.
 
-Placed, with ideal clocks, WNS at SS was +29.6 ps (run 04). In sign-off on the routed layout it is +34.3 ps at SS with hold +4.5 ps at FF (run 09), and +31.6 ps and +7.3 ps after the rail-via change (run 10). TNS is zero in both modes at every corner.
+Placed, with ideal clocks, WNS at SS was +29.6 ps (run 04). In sign-off on the routed layout of the release it is +28.8 ps at SS, with hold +26.2 ps at SS and +9.3 ps at FF (run 15). TNS is zero in both modes at every corner.
 
 Port budgets
 ------------

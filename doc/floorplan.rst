@@ -398,6 +398,6 @@ The estimate below is a hand estimate. It takes sheet resistances from the platf
      -
      - 11.2 (1.6% of 0.7 V)
 
-The drop grows with the power density of the square, so the budget holds while the power averaged over any 40 um square stays under about 2 uW/um2 (3.2 mW a square). The delay memories use about half of that. The core, where the cells are densest, must stay under it with its cells' power from the workload. ``make power-report`` holds the final layout to this budget. The densest square of the present layout, in the filter bank, is over it, while the grid analysis of the same layout keeps its drop within the limit (specification, section Power), so the model above overstates the drop of a dense square and the budget is a conservative bound.
+The drop grows with the power density of the square, so the budget holds while the power averaged over any 40 um square stays under about 2 uW/um2 (3.2 mW a square). The delay memories use about half of that. The core, where the cells are densest, must stay under it with its cells' power from the workload. ``make power-report`` holds the final layout to this budget. The densest square of the release layout, in the filter bank, is over it (run 15: 3.63 mW on the gate-level activity, 9.95 mW on the RTL activity), while sign-off's analysis of the same layout keeps the drop within the limit (specification, section Power). The model above puts about three times the analysed drop on that square, so it overstates the drop of a dense square, and the miss stands among the open items.
 
-Sign-off measured 82.3 mW on the workload, with the memories at the powers above, and a static drop of 1.25% on VDD and 1.83% on VSS on the grid with 2.3 um M7 straps. Most of the drop lies in the M1 rails (run 06). The final grid's bundles of 0.544 um M7 wires raise the estimate by 6 to 11%, about 1.4% on VDD and 2.0% on VSS, which sign-off has not yet measured.
+On the grid with 2.3 um M7 straps sign-off measured a static drop of 1.25% on VDD and 1.83% on VSS, most of it in the M1 rails (run 06). On the final grid of bundled 0.544 um M7 wires and the 50% outline, with 45 VDD and 40 VSS feed points, it measured 1.95% (13.7 mV) on VDD and 2.52% (17.7 mV) on VSS at 82.3 mW, a figure that counts each memory at its Liberty power and its estimate together (run 15).

@@ -2,7 +2,7 @@
 
 Undercroft-BSS is the ATSC 3.0 bootstrap scanner of a broadcast gateway SoC. It takes a 192 Msps, 10-bit I/Q capture of the UHF band on its west edge, splits it into 32 channels of 6 Msps with a polyphase filter bank and a 32-point FFT, sends 24 of them as channel slots to the demodulator bank on its east edge, and watches every slot for the bootstrap of ATSC A/321 (System Discovery and Signaling). A detected sync symbol starts a decoder that reads the signaling and emergency wake-up bits of that channel and reports them as 64-bit event records on the north edge. The host programs the block over APB.
 
-The block is `bss_top`, one flat level on ASAP7 cut to seven metal layers (M1 to M7), clocked at 1.06 GHz, with about 61,000 cells after routing and ten SRAM macros.
+The block is `bss_top`, one flat level on ASAP7 cut to seven metal layers (M1 to M7), clocked at 1.06 GHz, with 51,862 cells after synthesis, 61,502 after routing, and ten SRAM macros. Release 1.0 is commit `e85a817`, and it is signed off: the installed `signoff` command, which is the project's sign-off, gave SIGNOFF PASS on it in a whole run from a clean checkout (run 15).
 
 ![bss_top after routing](doc/images/bss_top_routed.png)
 
@@ -10,25 +10,27 @@ The block is `bss_top`, one flat level on ASAP7 cut to seven metal layers (M1 to
 
 | target | specification | measured | from |
 |---|---|---|---|
-| clock `clk` | 1.06 GHz (943.4 ps), setup at SS with 5% OCV | setup slack +31.6 ps at SS (+34.3 ps in the whole run); shift mode +182 ps | runs/10, runs/09 |
-| hold | SS and FF, 8 ps uncertainty | +7.3 ps at FF (+4.5 ps in the whole run) | runs/10, runs/09 |
-| capture-to-output latency | at most 128 cycles, the same for every block | 108 cycles on every block | testbench, all runs |
-| capture rate | 192 Msps | 212 Msps sustained; samples 4 cycles apart accepted | testbench `workload` |
-| size | about 50,000 instances plus 10 macros | 51,862 cells after synthesis, 61,495 cells and 9,036 taps routed | runs/09, `scripts/check_vt.py` |
-| outline | about 2:1, 50% starting utilization | 384.048 x 192.240 um (73,829 um2), 47.4% at the floorplan | floorplan check, runs/09 |
-| SLVT share | at most 32% of cells | 0% | `scripts/check_vt.py`, runs/10 |
-| grid straps | M7 at most 25% of tracks, M4 to M6 at most 15% | M7 20.9%, M6 13.4%, M5 14.1%, M4 0% | `scripts/check_straps.py`, runs/10 |
-| static IR drop | within 3% a rail | 2.56% (17.9 mV) at 82.2 mW on the workload | runs/09 |
-| layers | no shape above M7 in the GDS | none | `scripts/check_layers.py`, runs/10 |
-| sign-off | SIGNOFF PASS | not signed off: 26 checks passed in the whole run, mutants and gate level open | runs/09 |
+| clock `clk` | 1.06 GHz (943.4 ps), setup at SS with 5% OCV | setup slack +28.8 ps at SS; shift mode +181.8 ps | sign-off slack |
+| hold | SS and FF, 8 ps uncertainty | +26.2 ps at SS, +9.3 ps at FF, both modes | sign-off slack |
+| capture-to-output latency | at most 128 cycles, the same for every block | 108 cycles on every block | sign-off bench |
+| capture rate | 192 Msps | 212 Msps sustained; samples 4 cycles apart accepted | sign-off bench, `workload` |
+| size | about 50,000 instances plus 10 macros | 51,862 cells after synthesis; 61,502 cells and 8,564 taps routed | sign-off size, `scripts/check_vt.py` |
+| outline | about 2:1, 50% starting utilization | 375.840 x 187.920 um (70,628 um2, goal at most 70,700), 49.3% of cells, taps and macros | sign-off goals, floorplan check |
+| SLVT share | at most 32% of cells | 0% | `scripts/check_vt.py` |
+| grid straps | M7 at most 25% of tracks, M4 to M6 at most 15% | M7 20.8%, M6 13.4%, M5 14.0%, M4 0% | `scripts/check_straps.py` |
+| static IR drop | within 3% a rail | VDD 1.95% (13.7 mV), VSS 2.52% (17.7 mV) | sign-off ir |
+| layers | no shape above M7 in the GDS | none | `scripts/check_layers.py` |
+| DRC, LVS | no class of error beyond a stock block's | 0 judged markers in 145 of 722 windows; LVS passes | sign-off drc, lvs |
+| mutants, coverage | 26 of 30 and 14 of 20 caught; 90% of lines and branches | 28 of 30 and 18 of 20; 98.5% and 98.2% | sign-off mutants, coverage |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed and 5 not applicable | run 15 |
 
-The figures are from commit `74c4a8b` and the runs named. Run 09 is the last whole sign-off run; run 10 changed the grid's rail vias for one DRC rule and was checked with sign-off's DRC, routing, timing, electrical and clock checks, the equivalence proof and the own scripts, but not with a whole run. The design is not signed off, and its open items stand in `signoff/pending` with their figures.
+Every figure is from run 15, `make signoff` on a clean checkout of commit `e85a817` with an empty build folder (`runs/15_release_signoff.rst`). `make handoff` on the same build wrote the hand-off views.
 
 ## Status
 
-Closed: the specification and interface, the bit-exact reference model and its test cases, the RTL of all four units (frozen at `dd53163`), the self-checking testbench (seven runs, all passing on the RTL and on the synthesized netlist), coverage, the constraints of both modes, the seven-layer stack cut, and the flow to GDS with timing met in both modes at every corner, LVS, equivalence, crossings, power and static drop passing in sign-off.
+Closed: the specification and interface, the bit-exact reference model of every unit, decoder included, and its test cases, the RTL of all four units (frozen at `dd53163`), the self-checking testbench (seven runs, passing on the RTL, the synthesized and the final netlist), coverage and mutants, the constraints of both modes, the seven-layer stack cut, the flow to GDS with its ECO stage, and every check of sign-off and of the project's own scripts at the 50% outline.
 
-Open: sign-off's mutant check (25 of 30 mutants caught over all modules, against 26), the gate-level workload on the final netlist, which timed out in run 09 on a shared machine after passing in run 07, and a whole sign-off run of the run 10 layout.
+Open in `signoff/pending`: the densest 40 um square of the layout draws more than the power budget that the floorplan document derives by hand, although the static drop, which is the specification's limit, passes in sign-off at 1.95% and 2.52%. The layout tool's own drop analysis on the RTL activity, an upper bound that counts the filter bank's arithmetic about twice, gives 3.09% on VDD (row `power-density`, with its figures). Known weaknesses: the decoder's catching case rests on a rounding margin of 0.008% of a peak, sign-off's DRC samples 145 of 722 windows, the memories' timing and power are typical-only estimates, and sign-off counts each memory's Liberty power and its estimate together, which makes its power and drop figures an upper bound.
 
 ## Layout of the repository
 
@@ -51,11 +53,15 @@ Open: sign-off's mutant check (25 of 30 mutants caught over all modules, against
 The project needs the installed `signoff` command, which is its sign-off, and the tools that `tools/README.rst` lists, with OpenROAD-flow-scripts' ASAP7 platform under `$FLOW_HOME`. `build/` may be a link to a cache folder.
 
     make ci          # the test command: model and script tests, sign-off's function checks,
-                     # the flow through placement, equivalence, early sign-off, floorplan check
+                     # the flow through placement, equivalence, early sign-off, floorplan check,
+                     # scan shift and four-state runs, each own check with its bad-input test
     make place       # synthesis to placement
     make gds         # on to the routed GDS
-    make signoff     # the whole sign-off and the own checks
-    make handoff     # GDS, netlist, constraints, M1-M7 abstract, SPEF and Liberty in build/handoff/
+    make signoff     # the whole sign-off and the own checks (SIGNOFF_FLAGS=--record renews runs/signoff.csv)
+    make handoff     # GDS, netlist with scan chains, SDC per mode, M1-M7 abstract, SPEF and Liberty
+                     # per corner, the stack-cut script and a manifest in build/handoff/
+    make paths       # the worst ten paths of each class on a sign-off run's parasitics
+    make power-report RUN=N   # power by unit and rail on the workload, and the densest 40 um square
     make unit        # the unit testbenches
     make cases       # regenerate tests/cases from the model
 
