@@ -129,3 +129,8 @@ Worst paths
 Hold is the same in both modes, because sign-off times the scan input's hold check whatever the scan enable holds.
 
 Not run in this run: the bench on other seeds than the configuration's, DRC outside the sampled windows, power at SS and FF, and any check of the hand-off views by sign-off.
+
+Hand-off and power
+------------------
+
+``make handoff`` on the same build wrote every view and its manifest in about 3 minutes, and its layer, abstract and read-back checks passed (read back in the layout tool: func SS, TT and FF and shift SS, with no path untimed). The manifest marks the checkout dirty, because ``--record`` had rewritten ``runs/signoff.csv`` in it. ``make power-report RUN=15 COMPARE=build/signoff/full/power/instances.tsv COMPARE_RUN=15`` gave 64.26 mW at TT on the RTL activity (52.29 mW on sign-off's gate-level activity), and failed on the densest 40 um square: 9.95 mW on the RTL activity and 3.63 mW on the gate-level activity, at (18, 46) um, against the floorplan's budget of 3.2 mW. Its drop analysis on the RTL activity gave 21.6 mV (3.09%) on VDD and 20.0 mV (2.86%) on VSS, an upper bound, against sign-off's 1.95% and 2.52%. ``make integration-figures RUN=15 SIGNOFF_RUN=15`` wrote the tables of the integration notes.
