@@ -28,7 +28,7 @@ Every figure is from run 15, `make signoff` on a clean checkout of commit `e85a8
 
 ## Status
 
-Closed: the specification and interface, the bit-exact reference model of every unit, decoder included, and its test cases, the RTL of all four units (frozen at `dd53163`), the self-checking testbench (seven runs, passing on the RTL, the synthesized and the final netlist), coverage and mutants, the constraints of both modes, the seven-layer stack cut, the flow to GDS with its ECO stage, and every check of sign-off and of the project's own scripts at the 50% outline.
+Closed: the specification and interface, the bit-exact reference model of every unit, decoder included, and its test cases, the RTL of all four units (frozen at `dd53163`), the self-checking testbench (seven runs, passing on the RTL, the synthesized and the final netlist), coverage and mutants, the constraints of both modes, the seven-layer stack cut, the flow to GDS with its ECO stage, and every check of sign-off and of the own scripts that `make signoff` runs, at the 50% outline.
 
 Open in `signoff/pending`: the densest 40 um square of the layout draws more than the power budget that the floorplan document derives by hand, although the static drop, which is the specification's limit, passes in sign-off at 1.95% and 2.52%. The layout tool's own drop analysis on the RTL activity, an upper bound that counts the filter bank's arithmetic about twice, gives 3.09% on VDD (row `power-density`, with its figures). Known weaknesses: the decoder's catching case rests on a rounding margin of 0.008% of a peak, sign-off's DRC samples 145 of 722 windows, the memories' timing and power are typical-only estimates, and sign-off counts each memory's Liberty power and its estimate together, which makes its power and drop figures an upper bound.
 
