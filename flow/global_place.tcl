@@ -153,6 +153,29 @@ foreach {clock count} $scan_chains {
             incr taken [llength $unit]
             incr position
         }
+        # A strip with no such flop trades its easternmost single flop for
+        # the next one east of it, which keeps the chains balanced.
+        set endable 0
+        foreach unit $members {
+            if {[can_end [lindex $unit end]]} {
+                set endable 1
+                break
+            }
+        }
+        if {!$endable} {
+            for {set next $position} {$next < [llength $units]} {incr next} {
+                if {[can_end [lindex $units $next end]] && [llength [lindex $units $next]] == 1} break
+            }
+            for {set mine [expr {[llength $members] - 1}]} {$mine >= 0} {incr mine -1} {
+                if {[llength [lindex $members $mine]] == 1} break
+            }
+            if {$next == [llength $units] || $mine < 0} {
+                error "scan: chain $chain_index holds no flop that is known after a reset"
+            }
+            set borrowed [lindex $units $next]
+            set units [lreplace $units $next $next [lindex $members $mine]]
+            set members [lreplace $members $mine $mine $borrowed]
+        }
         set ordered [serpentine $members]
         for {set last [expr {[llength $ordered] - 1}]} {$last >= 0} {incr last -1} {
             if {[can_end [lindex $ordered $last end]]} break

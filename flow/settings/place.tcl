@@ -1,5 +1,5 @@
 # global placement
-set place_density 0.60
+set place_density 0.45
 
 # repairs and legalization
 set max_fanout 32
