@@ -218,7 +218,7 @@ No budget inside the block depends on the insertion delay, because the port budg
 
 Hold into the memories is the tree's main cost. A memory input needs 50 ps of hold in its typical view, 55 ps with the derate, plus 8 ps of uncertainty. A scan flop's clock-to-output at FF is 28 to 48 ps, so each of the about 2,200 memory inputs that switch needs up to two hold buffers. The cell estimate and the lane channel's density allow about 3,000 of them.
 
-In the whole sign-off run of the release layout (run 15) the mean clock arrival at the ``clk`` registers is 266 ps at SS, 201 ps at TT and 165 ps at FF, and 129, 94 and 75 ps at the ``pclk`` registers. Sign-off measures 30.2 ps of skew at SS and 31.9 ps of clock-pin slew at TT, and repair placed 2,843 hold buffers after the tree and 1,400 more at global routing, before the ECO stage added 158 cells.
+In the whole sign-off run of the release layout (run 16) the mean clock arrival at the ``clk`` registers is 258 ps at SS, 197 ps at TT and 163 ps at FF, and 127, 93 and 74 ps at the ``pclk`` registers. Sign-off measures 27.1 ps of skew at SS and 34.7 ps of clock-pin slew at TT, and repair placed 2,583 hold buffers after the tree and 1,138 more at global routing, before the ECO stage added 93 cells.
 
 Stage budget
 ------------
@@ -246,7 +246,7 @@ At SS a ``clk`` stage between two flops has 943.4 ps, less 30 ps of setup uncert
 
 The memory's clock-to-output is 218 ps in its typical view and 252 ps with the 10% derate for a typical-only view and the 5% OCV (218 x 1.155). Critical stages use LVT flops. Every memory output is registered at the memory, multipliers take two stages, and a net longer than about 150 um crosses a register. Placed timing at SS, with scan flops, clock gates, derates and uncertainty, must be within 5% of the period (WNS no worse than -47 ps) before routing is tried.
 
-Placed, with ideal clocks, WNS at SS was +29.6 ps (run 04). In sign-off on the routed layout of the release it is +28.8 ps at SS, with hold +26.2 ps at SS and +9.3 ps at FF (run 15). TNS is zero in both modes at every corner.
+Placed, with ideal clocks, WNS at SS was +29.6 ps (run 04). In sign-off on the routed layout of the release it is +32.6 ps at SS, with hold +29.1 ps at SS and +9.2 ps at FF (run 16). TNS is zero in both modes at every corner.
 
 Port budgets
 ------------

@@ -284,11 +284,11 @@ Keep-outs
 ---------
 
 * Each memory has a 2 um halo without rows.
-* A row narrower than 14 um is not made, because a row that short beside a memory can hold no tap. The plan has no such sliver. The narrowest region, the east strip, keeps 15.7 um of rows.
+* A row narrower than 14 um is not made, because a row that short beside a memory can hold no tap. The plan has no such sliver. The narrowest region, the east strip, keeps 14.9 um of rows.
 * Tap cells (``TAPCELL_ASAP7_75t_R``, also used as end caps) are inserted at the 25 um distance setting. Sign-off holds every cell within 30 um of a tap.
 * The core power grid keeps 1 um clear of each memory, where the memory's own grid takes over.
 
-No other placement blockage is used. The floorplan check in CI holds the placed design and the flow's settings to the utilization, keep-outs, pin sides, memory orientations, scan chains and routing layers above.
+No other placement blockage is used. Global placement spreads the cells to a target density of 0.45, which keeps the filter bank's densest 40 um square near the power budget of the grid (section Static IR drop). The floorplan check in CI holds the placed design and the flow's settings to the utilization, keep-outs, pin sides, memory orientations, scan chains and routing layers above.
 
 Power grid
 ----------
@@ -398,6 +398,6 @@ The estimate below is a hand estimate. It takes sheet resistances from the platf
      -
      - 11.2 (1.6% of 0.7 V)
 
-The drop grows with the power density of the square, so the budget holds while the power averaged over any 40 um square stays under about 2 uW/um2 (3.2 mW a square). The delay memories use about half of that. The core, where the cells are densest, must stay under it with its cells' power from the workload. ``make power-report`` holds the final layout to this budget. The densest square of the release layout, in the filter bank, is over it (run 15: 3.63 mW on the gate-level activity, 9.95 mW on the RTL activity), while sign-off's analysis of the same layout keeps the drop within the limit (specification, section Power). The model above puts about three times the analysed drop on that square, so it overstates the drop of a dense square, and the miss stands among the open items.
+The drop grows with the power density of the square, so the budget holds while the power averaged over any 40 um square stays under about 2 uW/um2 (3.2 mW a square). The delay memories use about half of that. The core, where the cells are densest, must stay under it with its cells' power from the workload. ``make power-report`` holds the final layout to this budget. Global placement packed the filter bank to its target density of 0.60, so that its densest square held 59% of its area in cells and drew 3.63 mW on the gate-level activity (run 15). At a target density of 0.45 that square holds 43.5% and draws 3.17 mW, within the budget, but 9.37 mW on the RTL activity, which counts the filter bank's arithmetic about twice, and ``make power-report`` judges the latter (run 16). Sign-off's analysis of the same layout keeps the drop within the limit (specification, section Power), and the model above puts about three times the analysed drop on that square, so it overstates the drop of a dense square.
 
-On the grid with 2.3 um M7 straps sign-off measured a static drop of 1.25% on VDD and 1.83% on VSS, most of it in the M1 rails (run 06). On the final grid of bundled 0.544 um M7 wires and the 50% outline, with 45 VDD and 40 VSS feed points, it measured 1.95% (13.7 mV) on VDD and 2.52% (17.7 mV) on VSS at 82.3 mW, a figure that counts each memory at its Liberty power and its estimate together (run 15).
+On the grid with 2.3 um M7 straps sign-off measured a static drop of 1.25% on VDD and 1.83% on VSS, most of it in the M1 rails (run 06). On the final grid of bundled 0.544 um M7 wires and the 50% outline, with 45 VDD and 40 VSS feed points, it measured 1.74% (12.2 mV) on VDD and 2.39% (16.7 mV) on VSS at 82.4 mW, a figure that counts each memory at its Liberty power and its estimate together (run 16).

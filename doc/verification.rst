@@ -172,7 +172,7 @@ Simulation budget
 
 Sign-off runs all seven runs in Verilator within 40 seconds together. With the traffic above and an estimated 0.4 million cycles of set-up and APB sweeps, that is about 8 million cycles, which needs about 200,000 cycles a second. The gate-level check repeats every run on the synthesized and the final netlists, each from three random starts and from all ones, that is eight times, and the mutant check repeats the runs for each of 50 mutants until one run fails. The simulator's speed was to be measured on the first correlator RTL, and the runs' times are recorded with the runs.
 
-Measured on the RTL on a loaded machine (load 6 to 14), the seven runs took 8.29 million cycles before ``collide`` gained the sync of the decoding slot, which added 0.40 million (2,035,110 cycles for that run in the simulator). Sign-off's testbench check (``-j 3``) then measured 37.4 s of RTL simulation for the seven runs, against its 40 s. Before that change the runs took 31 to 39 s of CPU in Verilator (190,000 to 300,000 cycles a second, set by the design, with the testbench at about 2% of the time) and 19 to 24 s in the simulator including compilation (0.5 to 0.75 million cycles a second on the long runs). On the final netlist the workload alone took 1,079 to 1,106 s of CPU in sign-off's gate-level run, within 10% of that check's limit of 20 minutes a run, so a slower machine can time it out. The configuration therefore sets ``patience = 2``, which doubles every tool's time-out. In the whole run of the release (run 15), on an otherwise idle machine, sign-off measured 32.2 s of RTL simulation for the seven runs, and each workload run on the final netlist took 17 to 27 minutes with eight runs side by side, so the gate-level check passed. In run 09, on a machine shared with other jobs, it had timed out.
+Measured on the RTL on a loaded machine (load 6 to 14), the seven runs took 8.29 million cycles before ``collide`` gained the sync of the decoding slot, which added 0.40 million (2,035,110 cycles for that run in the simulator). Sign-off's testbench check (``-j 3``) then measured 37.4 s of RTL simulation for the seven runs, against its 40 s. Before that change the runs took 31 to 39 s of CPU in Verilator (190,000 to 300,000 cycles a second, set by the design, with the testbench at about 2% of the time) and 19 to 24 s in the simulator including compilation (0.5 to 0.75 million cycles a second on the long runs). On the final netlist the workload alone took 1,079 to 1,106 s of CPU in sign-off's gate-level run, within 10% of that check's limit of 20 minutes a run, so a slower machine can time it out. The configuration therefore sets ``patience = 2``, which doubles every tool's time-out. In the whole runs 15 and 16, on an otherwise idle machine, sign-off measured 32.2 s and 25.8 s of RTL simulation for the seven runs, and in run 15 each workload run on the final netlist took 17 to 27 minutes with eight runs side by side, so the gate-level check passed in both. In run 09, on a machine shared with other jobs, it had timed out.
 
 Sign-off bars
 -------------
@@ -201,7 +201,7 @@ Sign-off bars
 
 A mutant that survives is answered with a better test. CI runs the lock, design and testbench checks on every landing, with mutants and coverage as the table says, then the flow through global placement and an equivalence check of its last netlist against the RTL. ``make signoff`` rebuilds every level from a clean checkout and runs every check and the scripts below.
 
-In run 12, and again in the whole run 15, sign-off's coverage check passes with 98.5% of lines (2,433 of 2,469) and 98.2% of branches (1,403 of 1,429), and 6 points in constant code are not counted. Its mutant check catches 28 of 30 mutants drawn over all modules (93.3%, against 85%) and 18 of 20 in control logic (90%). The workload catches the three decoder datapath mutants in the interpolator, the twiddle table and the cross spectrum through station A's record, with exactly the records that the bit-exact model gives for them. Three planted faults (``tests/faults/``) are caught by the testbench under sign-off's fault check.
+In run 12, and again in the whole runs 15 and 16, sign-off's coverage check passes with 98.5% of lines (2,433 of 2,469) and 98.2% of branches (1,403 of 1,429), and 6 points in constant code are not counted. Its mutant check catches 28 of 30 mutants drawn over all modules (93.3%, against 85%) and 18 of 20 in control logic (90%). The workload catches the three decoder datapath mutants in the interpolator, the twiddle table and the cross spectrum through station A's record, with exactly the records that the bit-exact model gives for them. Three planted faults (``tests/faults/``) are caught by the testbench under sign-off's fault check.
 
 The two survivors over all modules can reach no output, and sign-off's proof leaves both undecided within its 20 s of CPU (its logs are empty):
 

@@ -1,7 +1,7 @@
-Run 15: release 1.0, the whole sign-off from a clean checkout
-==============================================================
+Run 15: the whole sign-off from a clean checkout
+================================================
 
-``make signoff SIGNOFF_FLAGS=--record FLOW_THREADS=8`` ran once on a clean checkout of commit ``e85a817`` with an empty build folder, on an otherwise idle machine. It rebuilt the stack cut, synthesis, the floorplan, grid, scan, placement, clock tree, routing, the ECO stage, fill and the GDS in 5 minutes, and the rebuilt ``final.def`` is identical to that of run 13. The whole sign-off run then took 56 minutes and ended in SIGNOFF PASS, and every own check of ``make signoff`` passed (``make signoff`` exited 0). ``--record`` renewed ``runs/signoff.csv``.
+``make signoff SIGNOFF_FLAGS=--record FLOW_THREADS=8`` ran once on a clean checkout of commit ``e85a817`` with an empty build folder, on an otherwise idle machine. It rebuilt the stack cut, synthesis, the floorplan, grid, scan, placement, clock tree, routing, the ECO stage, fill and the GDS in 5 minutes, and the rebuilt ``final.def`` is identical to that of run 13. The whole sign-off run then took 56 minutes and ended in SIGNOFF PASS, and every own check of ``make signoff`` passed (``make signoff`` exited 0). ``--record`` renewed ``runs/signoff.csv``. The power report that followed found the densest 40 um square over its budget, which run 16 answered.
 
 .. code-block:: text
 

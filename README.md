@@ -2,7 +2,7 @@
 
 Undercroft-BSS is the ATSC 3.0 bootstrap scanner of a broadcast gateway SoC. It takes a 192 Msps, 10-bit I/Q capture of the UHF band on its west edge, splits it into 32 channels of 6 Msps with a polyphase filter bank and a 32-point FFT, sends 24 of them as channel slots to the demodulator bank on its east edge, and watches every slot for the bootstrap of ATSC A/321 (System Discovery and Signaling). A detected sync symbol starts a decoder that reads the signaling and emergency wake-up bits of that channel and reports them as 64-bit event records on the north edge. The host programs the block over APB.
 
-The block is `bss_top`, one flat level on ASAP7 cut to seven metal layers (M1 to M7), clocked at 1.06 GHz, with 51,862 cells after synthesis, 61,502 after routing, and ten SRAM macros. Release 1.0 is commit `e85a817`, and it is signed off: the installed `signoff` command, which is the project's sign-off, gave SIGNOFF PASS on it in a whole run from a clean checkout (run 15).
+The block is `bss_top`, one flat level on ASAP7 cut to seven metal layers (M1 to M7), clocked at 1.06 GHz, with 51,862 cells after synthesis, 60,332 after routing, and ten SRAM macros. Release 1.0 is commit `ac46318`, and it is signed off: the installed `signoff` command, which is the project's sign-off, gave SIGNOFF PASS on it in a whole run from a clean checkout (run 16).
 
 ![bss_top after routing](doc/images/bss_top_routed.png)
 
@@ -10,27 +10,27 @@ The block is `bss_top`, one flat level on ASAP7 cut to seven metal layers (M1 to
 
 | target | specification | measured | from |
 |---|---|---|---|
-| clock `clk` | 1.06 GHz (943.4 ps), setup at SS with 5% OCV | setup slack +28.8 ps at SS; shift mode +181.8 ps | sign-off slack |
-| hold | SS and FF, 8 ps uncertainty | +26.2 ps at SS, +9.3 ps at FF, both modes | sign-off slack |
+| clock `clk` | 1.06 GHz (943.4 ps), setup at SS with 5% OCV | setup slack +32.6 ps at SS; shift mode +171.1 ps | sign-off slack |
+| hold | SS and FF, 8 ps uncertainty | +29.1 ps at SS, +9.2 ps at FF, both modes | sign-off slack |
 | capture-to-output latency | at most 128 cycles, the same for every block | 108 cycles on every block | sign-off bench |
 | capture rate | 192 Msps | 212 Msps sustained; samples 4 cycles apart accepted | sign-off bench, `workload` |
-| size | about 50,000 instances plus 10 macros | 51,862 cells after synthesis; 61,502 cells and 8,564 taps routed | sign-off size, `scripts/check_vt.py` |
+| size | about 50,000 instances plus 10 macros | 51,862 cells after synthesis; 60,332 cells and 8,564 taps routed | sign-off size, `scripts/check_vt.py` |
 | outline | about 2:1, 50% starting utilization | 375.840 x 187.920 um (70,628 um2, goal at most 70,700), 49.3% of cells, taps and macros | sign-off goals, floorplan check |
 | SLVT share | at most 32% of cells | 0% | `scripts/check_vt.py` |
 | grid straps | M7 at most 25% of tracks, M4 to M6 at most 15% | M7 20.8%, M6 13.4%, M5 14.0%, M4 0% | `scripts/check_straps.py` |
-| static IR drop | within 3% a rail | VDD 1.95% (13.7 mV), VSS 2.52% (17.7 mV) | sign-off ir |
+| static IR drop | within 3% a rail | VDD 1.74% (12.2 mV), VSS 2.39% (16.7 mV) | sign-off ir |
 | layers | no shape above M7 in the GDS | none | `scripts/check_layers.py` |
 | DRC, LVS | no class of error beyond a stock block's | 0 judged markers in 145 of 722 windows; LVS passes | sign-off drc, lvs |
 | mutants, coverage | 26 of 30 and 14 of 20 caught; 90% of lines and branches | 28 of 30 and 18 of 20; 98.5% and 98.2% | sign-off mutants, coverage |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed and 5 not applicable | run 15 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed and 5 not applicable | run 16 |
 
-Every figure is from run 15, `make signoff` on a clean checkout of commit `e85a817` with an empty build folder (`runs/15_release_signoff.rst`). `make handoff` on the same build wrote the hand-off views.
+Every figure is from run 16, `make signoff` on a clean checkout of commit `ac46318` with an empty build folder (`runs/16_release_density.rst`). `make handoff` on the same build wrote the hand-off views.
 
 ## Status
 
 Closed: the specification and interface, the bit-exact reference model of every unit, decoder included, and its test cases, the RTL of all four units (frozen at `dd53163`), the self-checking testbench (seven runs, passing on the RTL, the synthesized and the final netlist), coverage and mutants, the constraints of both modes, the seven-layer stack cut, the flow to GDS with its ECO stage, and every check of sign-off and of the own scripts that `make signoff` runs, at the 50% outline.
 
-Open in `signoff/pending`: the densest 40 um square of the layout draws more than the power budget that the floorplan document derives by hand, although the static drop, which is the specification's limit, passes in sign-off at 1.95% and 2.52%. The layout tool's own drop analysis on the RTL activity, an upper bound that counts the filter bank's arithmetic about twice, gives 3.09% on VDD (row `power-density`, with its figures). Known weaknesses: the decoder's catching case rests on a rounding margin of 0.008% of a peak, sign-off's DRC samples 145 of 722 windows, the memories' timing and power are typical-only estimates, and sign-off counts each memory's Liberty power and its estimate together, which makes its power and drop figures an upper bound.
+Open in `signoff/pending`: `make power-report` judges the densest 40 um square on the RTL activity mapped to the netlist, which counts the filter bank's arithmetic about twice, and finds it over the floorplan's hand budget (9.37 mW against 3.2 mW). On sign-off's gate-level activity the same square draws 3.17 mW, within the budget, and the static drop, which is the specification's limit, passes in sign-off at 1.74% and 2.39% (row `power-density`, with its figures). Known weaknesses: the decoder's catching case rests on a rounding margin of 0.008% of a peak, sign-off's DRC samples 145 of 722 windows, the memories' timing and power are typical-only estimates, and sign-off counts each memory's Liberty power and its estimate together, which makes its power and drop figures an upper bound.
 
 ## Layout of the repository
 
