@@ -136,7 +136,7 @@ index 853dd0c..fc5d8ec 100644
      .evt_ready          (evt_ready),
      .evt_data           (evt_data)
 diff --git a/rtl/dec_spectrum.sv b/rtl/dec_spectrum.sv
-index f084a6e..90ad613 100644
+index f084a6e..3ae0d94 100644
 --- a/rtl/dec_spectrum.sv
 +++ b/rtl/dec_spectrum.sv
 @@ -5,6 +5,7 @@ module dec_spectrum (
@@ -161,7 +161,7 @@ index f084a6e..90ad613 100644
    localparam logic [11:0] BIN_LAST = 12'd3007;
    localparam logic [11:0] ZERO_LAST = 12'd549;
    localparam logic [11:0] SCAN_LAST = 12'd2057;
-+  localparam logic [11:0] RANK_LAST = 12'd2058;
++  localparam logic [11:0] RANK_LAST = 12'd2080;
 +
 +  // outputs within this cyclic distance of the peak are left out of the runner-up
 +  localparam logic [10:0] GUARD = 11'd520;
@@ -202,55 +202,56 @@ index f084a6e..90ad613 100644
  
    always_ff @(posedge clk) begin
      if (reset | clear) begin
-@@ -376,7 +393,7 @@ module dec_spectrum (
+@@ -371,20 +388,54 @@ module dec_spectrum (
+   logic [31:0] best;
+   logic [10:0] index;
+ 
++  // In the second pass index counts (j - peak + GUARD) mod 2048, which is at most
++  // 2 * GUARD inside the guard.
+   always_ff @(posedge clk) begin
+     if (reset | start) begin
        best <= 32'd0;
        peak <= 11'd0;
        index <= 11'd0;
--    end else if (mode_q == SEARCH && valid[9]) begin
-+    end else if (state == SCAN && valid[9]) begin
++    end else if (state == SCAN && count == SCAN_LAST) begin
++      index <= GUARD - peak;
+     end else if (mode_q == SEARCH && valid[9]) begin
        index <= index + 11'd1;
-       if (total[31:0] > best) begin
+-      if (total[31:0] > best) begin
++      if (state == SCAN && total[31:0] > best) begin
          best <= total[31:0];
-@@ -385,6 +402,45 @@ module dec_spectrum (
+         peak <= index;
+       end
      end
    end
  
 +  // second pass: largest power outside the guard, in the same order
-+  logic [10:0] distance;
-+  logic [31:0] runner;
++  logic [31:0] runner_up;
 +  logic        judged;
++  logic        doubling;
++  logic        overflow;
 +
-+  // distance counts (j - peak + GUARD) mod 2048, which is at most 2 * GUARD inside the guard
-+  assign judged = distance >= JUDGED_FIRST;
++  assign judged = index >= JUDGED_FIRST;
++
++  // the runner-up is doubled quality_shift times in place, in cycles 2064 to 2079 of the pass
++  assign doubling = (state == RANK) && (count[11:4] == 8'h81) && (count[3:0] < quality_shift);
 +
 +  always_ff @(posedge clk) begin
 +    if (reset | start) begin
-+      runner <= 32'd0;
-+    end else if (state == RANK && valid[9] && judged && total[31:0] > runner) begin
-+      runner <= total[31:0];
++      runner_up <= 32'd0;
++      overflow <= 1'b0;
++    end else if (doubling) begin
++      runner_up <= runner_up << 1;
++      overflow <= overflow | runner_up[31];
++    end else if (state == RANK && valid[9] && judged && total[31:0] > runner_up) begin
++      runner_up <= total[31:0];
 +    end
 +  end
 +
++  // verdict in the last cycle of the pass
 +  always_ff @(posedge clk) begin
-+    if (state == SCAN && count == SCAN_LAST) begin
-+      distance <= GUARD - peak;
-+    end else if (state == RANK && valid[9]) begin
-+      distance <= distance + 11'd1;
-+    end
-+  end
-+
-+  // verdict: peak power against the runner-up shifted without truncation
-+  logic        scaled_high;
-+  logic [31:0] scaled;
-+  logic [46:0] shifted;
-+
-+  assign shifted = {15'd0, runner} << quality_shift;
-+
-+  always_ff @(posedge clk) begin
-+    if (state == RANK) begin
-+      scaled_high <= |shifted[46:32];
-+      scaled <= shifted[31:0];
-+      passed <= (quality_shift == 4'd0) || (!scaled_high && best > scaled);
++    if (state == RANK && count == RANK_LAST) begin
++      passed <= (quality_shift == 4'd0) || (!overflow && best > runner_up);
 +    end
 +  end
 +
