@@ -118,20 +118,19 @@ xprop-netlist-bad: $(SCAN_BUILD)/cells.v $(XPROP_NETLIST) $(SCAN_CHAINS)
 	    > $(XPROP_BUILD)/netlist_bad.log 2>&1; then echo "xprop-netlist-bad: a chain end without reset passed"; exit 1; fi
 	@grep -m 3 "BENCH FAIL" $(XPROP_BUILD)/netlist_bad.log
 
-# Power at TT on the workload, by unit and rail, and the densest 40 um square
-# against the grid's budget (specification and floorplan). The activity of
-# the workload's RTL run is mapped to the final netlist by name. RUN names
-# the run whose record the generated tables go to. COMPARE may name another
+# Power at TT on the workload, by unit and rail, on the activity of the
+# workload's RTL run mapped to the final netlist by name. It overstates the
+# arithmetic, so its densest square is for comparison only. RUN names the run
+# whose record the generated tables go to. COMPARE may name another
 # per-instance power table, such as that of sign-off's power check, to be
 # summed the same way, and COMPARE_RUN the run that made it.
 include tools/activity.mk
 
 POWER_BUILD := build/power
-SQUARE_BUDGET_MW := 3.2
 POWER_SOURCES = $(wildcard rtl/models/*.sv) +test=workload +period_ns=0.9434
 POWER_SUMMARY = python3 flow/power_summary.py $(POWER_BUILD)/instances.tsv $(POWER_BUILD)/workload_power.log $(FLOW_BUILD)/final.def
 
-.PHONY: power-report power-report-bad integration-figures
+.PHONY: power-report power-density integration-figures
 
 $(POWER_BUILD)/workload.saif: $(RTL_LIST) $(RTL_SOURCES) tb/bench.f $(wildcard tb/*.sv) $(wildcard tests/cases/workload/*)
 	@mkdir -p $(@D)
@@ -153,14 +152,19 @@ $(POWER_BUILD)/instances.tsv $(POWER_BUILD)/workload_power.log &: $(POWER_BUILD)
 power-report: $(POWER_BUILD)/instances.tsv
 	@test -n "$(RUN)" || { echo "power-report: name the run, as in make power-report RUN=11"; exit 1; }
 	@mkdir -p doc/generated
-	$(POWER_SUMMARY) --run $(RUN) --budget-mw $(SQUARE_BUDGET_MW) --json $(POWER_BUILD)/power.json \
+	$(POWER_SUMMARY) --run $(RUN) --json $(POWER_BUILD)/power.json \
 	    --rst doc/generated/power.inc $(if $(COMPARE),--compare $(COMPARE) --compare-run $(COMPARE_RUN))
 
-# the density check must fail against a budget below the layout's densest square
-power-report-bad: $(POWER_BUILD)/instances.tsv
-	@if $(POWER_SUMMARY) --run bad --budget-mw 1.0 > $(POWER_BUILD)/power_bad.log 2>&1; then \
-	    echo "power-report-bad: a square over its budget passed"; exit 1; fi
-	@grep FAIL $(POWER_BUILD)/power_bad.log
+# The densest 40 um square on the gate-level activity of the workload, which
+# the sign-off run in SIGNOFF_OUT computed on the final netlist, against the
+# floorplan's budget, with that run's static drop in the square. make signoff
+# runs it on its own run; RUN writes the floorplan's table of its figures.
+SQUARE_BUDGET_MW := 3.2
+
+power-density: $(FLOW_BUILD)/final.def
+	@mkdir -p $(POWER_BUILD)
+	python3 scripts/check_power_density.py $< $(SIGNOFF_OUT) --lef $(GDS_LEFS) --budget-mw $(SQUARE_BUDGET_MW) \
+	    --json $(POWER_BUILD)/density.json $(if $(RUN),--run $(RUN) --rst doc/generated/power_density.inc)
 
 # Figures of the integration notes from the final layout, its constraints and
 # the last whole sign-off run (SIGNOFF_OUT, numbered SIGNOFF_RUN).
@@ -171,8 +175,7 @@ $(POWER_BUILD)/clock_latency_%.tsv: $(FLOW_BUILD)/final.odb flow/clock_latency.t
 	@MODE=$* $(LAYOUT) flow/clock_latency.tcl > $(POWER_BUILD)/clock_latency_$*.log 2>&1 \
 	    || { tail -n 30 $(POWER_BUILD)/clock_latency_$*.log; exit 1; }
 
-# The power figures are those of the last power-report, which fails while the
-# densest square is over its budget and so is not a prerequisite here.
+# The power figures are those of the last power-report.
 integration-figures: $(POWER_BUILD)/clock_latency_func.tsv $(POWER_BUILD)/clock_latency_shift.tsv
 	@test -n "$(RUN)" -a -n "$(SIGNOFF_RUN)" || { echo "integration-figures: name the runs, as in RUN=11 SIGNOFF_RUN=09"; exit 1; }
 	@test -f $(POWER_BUILD)/power.json || { echo "integration-figures: make power-report first"; exit 1; }

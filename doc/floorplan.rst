@@ -398,6 +398,14 @@ The estimate below is a hand estimate. It takes sheet resistances from the platf
      -
      - 11.2 (1.6% of 0.7 V)
 
-The drop grows with the power density of the square, so the budget holds while the power averaged over any 40 um square stays under about 2 uW/um2 (3.2 mW a square). The delay memories use about half of that. The core, where the cells are densest, must stay under it with its cells' power from the workload. ``make power-report`` holds the final layout to this budget. Global placement packed the filter bank to its target density of 0.60, so that its densest square held 59% of its area in cells and drew 3.63 mW on the gate-level activity (run 15). At a target density of 0.45 that square holds 43.5% and draws 3.17 mW, within the budget, but 9.37 mW on the RTL activity, which counts the filter bank's arithmetic about twice, and ``make power-report`` judges the latter (run 16). Sign-off's analysis of the same layout keeps the drop within the limit (specification, section Power), and the model above puts about three times the analysed drop on that square, so it overstates the drop of a dense square.
+The drop grows with the power density of the square, so the budget holds while the power averaged over any 40 um square stays under about 2 uW/um2 (3.2 mW a square). The delay memories use about half of that. The core, where the cells are densest, must stay under it with its cells' power from the workload.
+
+``make signoff`` holds the final layout to this budget with ``make power-density``, on the gate-level activity of the workload that its own sign-off run records on the final netlist, which is the activity of sign-off's power and drop checks. The check spreads each memory's estimate evenly over its area, takes each cell's power at its centre, sums every 40 um square on a 1 um raster, and fails when the densest square is over the budget. It also reads sign-off's static drop at every supply pin inside that square. The activity of the workload's RTL run, mapped to the netlist by name, is not used, because the timer propagates it through the filter bank's arithmetic as if every gate input were independent and so counts that arithmetic about twice (9.37 mW for the same square in run 16).
+
+Global placement packed the filter bank to its target density of 0.60, so that its densest square held 59% of its area in cells and drew 3.63 mW (run 15). At a target density of 0.45 that square holds 43.5% of its area in cells. Its figures:
+
+.. include:: generated/power_density.inc
+
+The square therefore has about 1% to spare against its budget. At 3.17 mW the hand model above gives about 20.6 mV, which is close to the limit, while sign-off's analysis of the final layout reads 12.1 mV on VDD and 15.3 mV on VSS in that square (run 16). On that square the hand model reads 1.3 to 1.7 times the analysed drop, so the budget is conservative, and it stays as derived.
 
 On the grid with 2.3 um M7 straps sign-off measured a static drop of 1.25% on VDD and 1.83% on VSS, most of it in the M1 rails (run 06). On the final grid of bundled 0.544 um M7 wires and the 50% outline, with 45 VDD and 40 VSS feed points, it measured 1.74% (12.2 mV) on VDD and 2.39% (16.7 mV) on VSS at 82.4 mW, a figure that counts each memory at its Liberty power and its estimate together (run 16).

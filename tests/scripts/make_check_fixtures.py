@@ -258,6 +258,31 @@ def lef_files(folder):
     abstract_lef(os.path.join(folder, "lef_truncated.lef"), truncated=True)
 
 
+# Cells of 0.04 mW on a 200 um die: spread on a 10 um raster (16 in a 40 um
+# square, 0.64 mW), or 100 of them packed into one 20 um square (4 mW).
+def density_files(folder):
+    write(os.path.join(folder, "density_cells.lef"), [
+        "VERSION 5.8 ;", f"MACRO {CELL[0]}", "  SIZE 1.08 BY 0.27 ;", f"END {CELL[0]}", "END LIBRARY"])
+    spread = [(f"spread_{i}", 5 + 10 * (i % 20), 5 + 10 * (i // 20)) for i in range(400)]
+    packed = [(f"packed_{i}", 100 + 2 * (i % 10), 100 + 2 * (i // 10)) for i in range(100)]
+    for name, cells in (("density_spread", spread), ("density_packed", packed)):
+        lines = header(200 * UNITS, 200 * UNITS) + [f"COMPONENTS {len(cells)} ;"]
+        lines += [f"    - {cell} {CELL[0]} + PLACED ( {x * UNITS} {y * UNITS} ) N ;" for cell, x, y in cells]
+        write(os.path.join(folder, name + ".def"), lines + ["END COMPONENTS", "END DESIGN"])
+        os.makedirs(os.path.join(folder, name, "power"), exist_ok=True)
+        os.makedirs(os.path.join(folder, name, "ir"), exist_ok=True)
+        table = ["instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w"]
+        table += [f"{cell}\t{CELL[0]}\t3e-05\t1e-05\t0.0\t4e-05" for cell, _, _ in cells]
+        write(os.path.join(folder, name, "power", "instances.tsv"), table)
+        for net, volts in (("VDD", 0.695), ("VSS", 0.004)):
+            rows = ["Instance,Terminal,Layer,X location,Y location,Voltage"]
+            rows += [f"{cell},{net},M1,{x + 0.5},{y},{volts}" for cell, x, y in cells]
+            write(os.path.join(folder, name, "ir", f"{net}.voltage.csv"), rows)
+    write(os.path.join(folder, "density_short.tsv"),
+          ["instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w"] +
+          [f"{cell}\t{CELL[0]}\t3e-05\t1e-05\t0.0\t4e-05" for cell, _, _ in spread[1:]])
+
+
 def write(path, lines):
     with open(path, "w") as stream:
         stream.write("\n".join(lines) + "\n")
@@ -270,6 +295,7 @@ def main():
 
     gds_files(folder, real)
     lef_files(folder)
+    density_files(folder)
 
     strap_def(os.path.join(folder, "straps_plan.def"))
     strap_def(os.path.join(folder, "straps_m7_wide.def"), m7=(2850, 1000, 7150, 20000))

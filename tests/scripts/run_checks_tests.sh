@@ -69,6 +69,19 @@ check 1 scripts/check_lef.py $fixtures/lef_m8.lef $lef_inputs
 check 1 scripts/check_lef.py $fixtures/lef_feeds_off.lef $lef_inputs
 check 2 scripts/check_lef.py $fixtures/lef_truncated.lef $lef_inputs
 
+# densest 40 um square on a sign-off run's activity
+density() {
+    expected=$1
+    name=$2
+    shift 2
+    check "$expected" scripts/check_power_density.py "$fixtures/$name.def" "$fixtures/$name" \
+        --lef "$fixtures/density_cells.lef" --budget-mw 3.2 "$@"
+}
+density 0 density_spread
+density 1 density_packed
+density 2 density_spread --powers "$fixtures/density_short.tsv"
+density 2 density_packed --powers "$fixtures/absent.tsv"
+
 # stock layout
 # Its die is square and under 9 um wide, so four M6 straps of the stock grid
 # already take a fifth of the M6 tracks.

@@ -61,8 +61,17 @@ The project needs the installed `signoff` command, which is its sign-off, and th
     make handoff     # GDS, netlist with scan chains, SDC per mode, M1-M7 abstract, SPEF and Liberty
                      # per corner, the stack-cut script and a manifest in build/handoff/
     make paths       # the worst ten paths of each class on a sign-off run's parasitics
-    make power-report RUN=N   # power by unit and rail on the workload, and the densest 40 um square
+    make power-density        # the densest 40 um square on a sign-off run's gate-level activity,
+                              # against the floorplan's budget (make signoff runs it)
+    make power-report RUN=N   # power by unit and rail on the workload's RTL activity
     make unit        # the unit testbenches
     make cases       # regenerate tests/cases from the model
 
 `.ci/run` runs `make ci` on a clean checkout.
+
+A release is built in this order, so that the hand-off views and their manifest come from an unmodified checkout of the release commit:
+
+1. Commit the release, and clone it into a new folder with an empty build folder.
+2. `make handoff` in the clone. The manifest records the commit and that the checkout is clean.
+3. `make signoff SIGNOFF_FLAGS=--record` in the same clone. `--record` rewrites `runs/signoff.csv` in the checkout, which is why it comes after the hand-off.
+4. Copy the renewed `runs/signoff.csv` and the run's figures into the repository in a commit of their own, which names the release commit.
