@@ -159,9 +159,11 @@ power-report: $(POWER_BUILD)/instances.tsv
 # the sign-off run in SIGNOFF_OUT computed on the final netlist, against the
 # floorplan's budget, with that run's static drop in the square. make signoff
 # runs it on its own run; RUN writes the floorplan's table of its figures.
+# DENSITY_DEF and SIGNOFF_OUT name another layout and its sign-off run.
 SQUARE_BUDGET_MW := 3.2
+DENSITY_DEF ?= $(FLOW_BUILD)/final.def
 
-power-density: $(FLOW_BUILD)/final.def
+power-density: $(DENSITY_DEF)
 	@mkdir -p $(POWER_BUILD)
 	python3 scripts/check_power_density.py $< $(SIGNOFF_OUT) --lef $(GDS_LEFS) --budget-mw $(SQUARE_BUDGET_MW) \
 	    --json $(POWER_BUILD)/density.json $(if $(RUN),--run $(RUN) --rst doc/generated/power_density.inc)
