@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work, and a second review added cases S1 to S5. Cases F1 to F3 were found after the RTL freeze, in the model, the scan chains and the four-state check. Each row gives the failing case, its severity, the fix that the specification and the RTL carry, and the testbench run or layout run that covers it. Runs are named by their ``+test`` plusarg.
+The plan was reviewed against the requirements before design work, and a second review added cases S1 to S5. Cases F1 to F3 were found after the RTL freeze, in the model, the scan chains and the four-state check. Cases E1 to E8 come from the review of the plan of ECO 1 (release 1.1), before its work began. Each row gives the failing case, its severity, the fix that the specification and the RTL carry, and the testbench run or layout run that covers it. Runs are named by their ``+test`` plusarg, and the decoder unit testbench's runs by the names that its script prints. The ECO's unit runs, planted faults and model tests run on the patched copy.
 
 .. list-table::
    :header-rows: 1
@@ -112,3 +112,43 @@ The plan was reviewed against the requirements before design work, and a second 
      - minor
      - The check also runs on the final netlist in ``make signoff``, and the verification plan states what it covers.
      - ``make xprop-netlist``, which must fail on a netlist whose chain 0 ends on a flop without reset (``make xprop-netlist-bad``).
+   * - E1
+     - A noise-free DC offset interpolates to a constant whose only bin (0) is not an active subcarrier, so the inverse transform is all zeros. Peak and runner-up are 0, ``0 << s >= 0`` passes, and the slot gets ``DECODED``.
+     - serious
+     - The comparison is strict (``peak_power > runner_up << quality_shift``), so an all-zero output fails at every shift but 0.
+     - Decoder unit testbench ``quality_dc``, the verdict bit for bit against the model. Planted fault ``quality_not_strict`` (the comparison made non-strict) fails the quality runs. Model tests of the DC offset and of the strict comparison.
+   * - E2
+     - A station with a tone 8 dB under it on one active subcarrier has a peak near 0.016 of the total output power, below any shift that still fails noise, so a check against the total would reject a wake-up that release 1.0 decodes.
+     - serious
+     - A second pass judges the peak against the largest output outside a guard of 520 outputs on each side of it, not against the total.
+     - Decoder unit testbench ``quality_tone`` and ``quality_echo`` (an echo at the guard's edge). Planted fault ``guard_short`` (one output short) fails them. The specification's derivation passes 16 tone positions by a factor of 2.02 or more at the reset value. Model test of the guard.
+   * - E3
+     - APB has no byte strobes, and the testbench and a release 1.0 driver write ``CTRL`` whole, so a field there is set to 0 (off) by every enable and the derived reset value never acts.
+     - serious
+     - A register of its own, ``QUALITY`` at 0x02C, read by the decoder when a decode starts.
+     - The register checks of ``resets`` (reset value, write and read back, bits above 3:0 read 0), and every run passing with the check at its reset value. Decoder unit testbench ``quality_start_cycle_on`` and ``quality_start_cycle_off``: the shift is taken in the cycle of ``dec_start``.
+   * - E4
+     - With the queue full, a station's ``DECODED`` record waits in the decoder's record register, the idle decoder starts on a carrier, and a quality abort that ended at once would overwrite the wake-up or drop itself.
+     - serious
+     - The cause-3 record leaves by the same rule as ``DECODED``: it waits for the record register, and ``dec_busy`` stays high until it is stored.
+     - Decoder unit testbench ``quality_held``. Planted fault ``held_record_overwritten`` fails it. ``evtq``: the cause-3 record enters the reserved entry with ``evt_ready`` held low.
+   * - E5
+     - A carrier in the workload either blocks station A's decode or reaches no verdict in its window, and a new run with a carrier and a decoded station would break the testbench's 40 s budget.
+     - serious
+     - The carrier goes into ``evtq``, whose 6,360 blocks are long enough for a verdict on symbol 1, and that run's records are derived again from the model. A station decoded after a carrier's abort is covered in the model and the unit testbenches.
+     - ``evtq``: ``DECODE_ABORT`` cause 3 on symbol 1 at block 6,278. The other six runs keep the records of release 1.0 at the reset value, checked by running the patched model on every case. Model test of a pending slot decoded after a quality abort.
+   * - E6
+     - The verdict on symbol 1 comes about 3,700 samples after the sync, not 1 ms, and every second sync of a carrier falls within its own decode, so the plan overstated the gain.
+     - minor
+     - The plan and the specification give 0.6 ms and about three fifths of the decoder's time.
+     - The specification's figures: 3,615 samples at a capture spacing of 5, measured in the decoder unit testbench, and 59.3% of the time for a carrier alone in the model.
+   * - E7
+     - A preemption or bin-map abort in the cycle before, of or after a quality abort gives two ``DECODE_ABORT`` records for one decode, and a preempted slot stays pending.
+     - minor
+     - One record. A ``dec_abort`` up to the cycle of the store drops the decoder's record, and the correlator decides no abort while ``dec_ending`` is high. The specification gives the outcome in each cycle.
+     - Decoder unit testbench ``quality_abort_-1``, ``_0``, ``_1`` and ``quality_preempt_-1``, ``_0``, ``_1``, with ``dec_abort`` in the cycle before, of and after the store. Planted fault ``abort_at_store_ignored`` fails them. The correlator's side of the rule has no directed case yet.
+   * - E8
+     - Tens of new flops joined to the nearest chain leave it far longer than the others, where the floorplan check allows a difference of two.
+     - minor
+     - The new flops are spread over chains 0 to 6.
+     - The floorplan check and the scan shift simulation through every chain of the ECO's netlist.
