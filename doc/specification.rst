@@ -239,7 +239,7 @@ Every value below is an integer, ``>>`` is an arithmetic shift (a floor division
 Interpolator
 ~~~~~~~~~~~~
 
-The interpolator takes 2,003 samples ``x[0..2002]`` for each symbol: the history codes of samples ``ts - 2493`` to ``ts - 491`` times 256 for symbol 0, and the live samples ``ts + 3000*k - 2000`` to ``ts + 3000*k + 2002`` for symbol ``k``. A history sample that was cleared reads as zero. Output ``j`` uses the four samples around base ``b`` and the fraction ``mu`` in units of 1/128, starting with ``b = 1`` and ``mu = 104`` for symbol 0 and ``mu = 0`` for the others:
+The interpolator takes 2,003 samples ``x[0..2002]`` for each symbol: the history codes of samples ``ts - 2493`` to ``ts - 491`` times 256 for symbol 0, and the live samples ``ts + 3000*k - 2000`` to ``ts + 3000*k + 2`` for symbol ``k``. A history sample that was cleared reads as zero. Output ``j`` uses the four samples around base ``b`` and the fraction ``mu`` in units of 1/128, starting with ``b = 1`` and ``mu = 104`` for symbol 0 and ``mu = 0`` for the others:
 
 .. code-block:: text
 
