@@ -435,7 +435,7 @@ The guard excludes the peak and 520 outputs on each side of it, cyclically, so 1
 
 A Zadoff-Chu cross spectrum puts one peak far above every judged output. A carrier spreads its power over all outputs and noise leaves the largest output close to the next, so both give ``runner_up`` close to ``peak_power``. A noise-free DC offset interpolates to a constant whose only bin (0) is not an active subcarrier, so its inverse transform is all zero.
 
-The second pass always runs, whatever ``quality_shift``, and takes 2,059 cycles a symbol in the RTL. With ``quality_shift`` at 0 its verdict is ignored, so the records equal those of release 1.0 and only their timing moves.
+The second pass always runs, whatever ``quality_shift``, and takes 2,081 cycles a symbol in the RTL. With ``quality_shift`` at 0 its verdict is ignored, so the records equal those of release 1.0 and only their timing moves.
 
 QUALITY register
 ~~~~~~~~~~~~~~~~
@@ -447,7 +447,7 @@ Quality abort
 
 The first symbol that fails ends the decode, and no later symbol is processed. The decoder then offers a ``DECODE_ABORT`` record (type 6) with the slot of the decode, the time ``ts``, cause 3 (no code peak) in bits 4:0 and the failing symbol (1, 2 or 3) in bits 9:8. Every other bit is 0. The record leaves by the same rule as ``DECODED``: it waits in the decoder's record register until that is free, and ``dec_busy`` stays high until it is stored, so a held wake-up is never overwritten. No ``DECODED`` record follows. The slot is then neither decoding nor pending, and its next sync is treated as that of any other slot. The block keeps no memory of rejections.
 
-The verdict on symbol ``k`` comes 98,147 cycles after the symbol's last live sample (``ts + 3000*k + 2``), against 96,088 cycles to the bits in release 1.0. With the record register free, the decoder is idle again in these blocks (decoder unit testbench, slot 13):
+The verdict on symbol ``k`` comes 98,169 cycles after the symbol's last live sample (``ts + 3000*k + 2``), against 96,088 cycles to the bits in release 1.0. With the record register free, the decoder is idle again in these blocks (decoder unit testbench, slot 13):
 
 .. list-table::
    :header-rows: 1
