@@ -1,5 +1,169 @@
+diff --git a/tb/bss_tb.sv b/tb/bss_tb.sv
+index 8a6f260..b746f02 100644
+--- a/tb/bss_tb.sv
++++ b/tb/bss_tb.sv
+@@ -12,6 +12,7 @@ module bss_tb;
+   localparam logic [11:0] OVERRUN = 12'h020;
+   localparam logic [11:0] COEF_BRANCH = 12'h024;
+   localparam logic [11:0] COEF_COMMIT = 12'h028;
++  localparam logic [11:0] QUALITY = 12'h02C;
+   localparam logic [11:0] COEF_DATA0 = 12'h040;
+   localparam logic [11:0] BIN_MAP0 = 12'h080;
+ 
+@@ -19,6 +20,7 @@ module bss_tb;
+   localparam logic [31:0] SYNC_THR_RESET = 32'd77;
+   localparam logic [31:0] CONFIRM_THR_RESET = 32'd64;
+   localparam logic [31:0] PEND_TIMEOUT_RESET = 32'hFFFFFF;
++  localparam logic [31:0] QUALITY_RESET = 32'd3;
+ 
+   localparam real PCLK_PERIOD = 10.0;
+   localparam real PCLK_PHASE = 3.7;
+@@ -697,15 +699,11 @@ module bss_tb;
+   task automatic run_evtq();
+     int kept;
+     budget = longint'(samples) * spacing + 400000;
+-    expected_drop = u_events.excuse_after(7);
++    expected_drop = u_events.excuse_held(kept);
+     start_case(1, u_events.READY_HELD);
+     traffic(0, samples);
+     wait_cycles(5000);
+ 
+-    kept = u_events.count - expected_drop;
+-    if (kept > 7) begin
+-      kept = 7;
+-    end
+     expect_reg(STATUS, kept << 16, 32'hF0000);
+     expect_reg(EVT_DROP, expected_drop);
+     if (evt_irq !== 1'b1 && kept > 0) begin
+@@ -755,10 +753,14 @@ module bss_tb;
+     power_up();
+     check_registers();
+     sweep_clk_reset(1);
++    expect_reg(QUALITY, QUALITY_RESET);
+     sweep_clk_reset(0);
++    write_reg(QUALITY, 5);
+     sweep_pclk_reset(1);
+     sweep_pclk_reset(0);
++    expect_reg(QUALITY, 5);
+     refused_in_reset();
++    expect_reg(QUALITY, QUALITY_RESET);
+     write_reg(CTRL, 2);
+     shortest_reset(0, 1);
+     shortest_reset(1, 0);
+@@ -786,6 +788,7 @@ module bss_tb;
+     join
+     wait_ready();
+     expect_reg(SYNC_THR, SYNC_THR_RESET);
++    expect_reg(QUALITY, QUALITY_RESET);
+     expect_reg(CTRL, 0);
+     expect_reg(BIN_MAP0, 0);
+ 
+@@ -814,6 +817,7 @@ module bss_tb;
+     expect_reg(EVT_DROP, 0);
+     expect_reg(OVERRUN, 0);
+     expect_reg(COEF_BRANCH, 0);
++    expect_reg(QUALITY, QUALITY_RESET);
+     for (int t = 0; t < 12; t++) begin
+       expect_reg(COEF_DATA0 + 12'(4 * t), 0);
+     end
+@@ -827,7 +831,7 @@ module bss_tb;
+     expect_reg(12'h003, ID_VALUE);
+ 
+     // no register there
+-    expect_refused(0, 12'h02C, 0);
++    expect_refused(0, 12'h030, 0);
+     expect_refused(1, 12'h030, 0);
+     expect_refused(0, 12'h03C, 0);
+     expect_refused(0, 12'h070, 0);
+@@ -855,6 +859,12 @@ module bss_tb;
+     expect_reg(PEND_TIMEOUT, 32'hFFFFFF);
+     write_reg(COEF_BRANCH, '1);
+     expect_reg(COEF_BRANCH, 32'h1F);
++    write_reg(QUALITY, '1);
++    expect_reg(QUALITY, 32'hF);
++    write_reg(QUALITY, 32'hFFFFFFF0);
++    expect_reg(QUALITY, 0);
++    write_reg(12'h02F, 32'h5A5A5A5A);
++    expect_reg(QUALITY, 32'hA);
+     for (int t = 0; t < 12; t++) begin
+       write_reg(COEF_DATA0 + 12'(4 * t), 32'hFFFC0000 | 32'(t * 4099));
+       expect_reg(COEF_DATA0 + 12'(4 * t), 32'(t * 4099) & 32'h3FFFF);
+diff --git a/tb/event_checker.sv b/tb/event_checker.sv
+index d50d284..832db99 100644
+--- a/tb/event_checker.sv
++++ b/tb/event_checker.sv
+@@ -106,21 +106,26 @@ module event_checker (
+     return $sformatf("%s slot %0d time %0d bits %06h", name, record[60:56], record[55:24], record[23:0]);
+   endfunction
+ 
++  // the decoder offers DECODED and DECODE_ABORT with cause 3 (no code peak)
++  function automatic bit from_decoder(input logic [63:0] record);
++    return kind(record) == DECODED || (kind(record) == DECODE_ABORT && record[4:0] == 5'd3);
++  endfunction
++
+   // correlator records of this slot, in order
+   function automatic int next_of_slot(input int s);
+     int i = next_index[s];
+-    while (i < count && (slot_of(expected[i]) != s || kind(expected[i]) == DECODED || excused[i])) begin
++    while (i < count && (slot_of(expected[i]) != s || from_decoder(expected[i]) || excused[i])) begin
+       i++;
+     end
+     return i;
+   endfunction
+ 
+-  // a decoded record may come at any time after the sync record of its decode
++  // a decoder record may come at any time after the sync record of its decode
+   task automatic take_decoded(input logic [63:0] record);
+     int found = -1;
+     bit started = 0;
+     for (int i = 0; i < count; i++) begin
+-      if (kind(expected[i]) == DECODED && expected[i][60:24] == record[60:24] && !received[i] && !excused[i]) begin
++      if (from_decoder(expected[i]) && expected[i][60:24] == record[60:24] && !received[i] && !excused[i]) begin
+         found = i;
+         break;
+       end
+@@ -159,7 +164,7 @@ module event_checker (
+     if (skipped_slots[s]) begin
+       return;
+     end
+-    if (kind(record) == DECODED) begin
++    if (from_decoder(record)) begin
+       take_decoded(record);
+       return;
+     end
+@@ -210,18 +215,22 @@ module event_checker (
+     return total;
+   endfunction
+ 
+-  // correlator records past the first n are not expected (a full queue drops them)
+-  function automatic int excuse_after(input int n);
+-    int kept = 0;
++  // Records that a queue never read drops, in the order of the file: a correlator record
++  // finds no room once seven entries are taken, and a decoder record takes the eighth or
++  // waits in the decoder. Returns the drops; kept is what the queue then holds.
++  function automatic int excuse_held(output int kept);
+     int dropped = 0;
++    kept = 0;
+     for (int i = 0; i < count; i++) begin
+-      if (kind(expected[i]) != DECODED) begin
+-        if (kept < n) begin
++      if (from_decoder(expected[i])) begin
++        if (kept < 8) begin
+           kept++;
+-        end else begin
+-          excused[i] = 1;
+-          dropped++;
+         end
++      end else if (kept < 7) begin
++        kept++;
++      end else begin
++        excused[i] = 1;
++        dropped++;
+       end
+     end
+     return dropped;
 diff --git a/tests/unit/dec/dec_tb.sv b/tests/unit/dec/dec_tb.sv
-index 9761449..e523a46 100644
+index 9761449..c787f74 100644
 --- a/tests/unit/dec/dec_tb.sv
 +++ b/tests/unit/dec/dec_tb.sv
 @@ -5,6 +5,7 @@ module dec_tb;
@@ -34,25 +198,29 @@ index 9761449..e523a46 100644
    string       folder;
    string       test;
    int          block_cycles;
-@@ -251,6 +255,7 @@ module dec_tb;
+@@ -251,6 +255,8 @@ module dec_tb;
  
    always @(negedge clk) begin
      logic [19:0] wanted;
 +    logic [79:0] judged;
++    logic [46:0] scaled;
      if (!reset && case_index >= 0) begin
        wanted = search[4 * case_index + int'(dut.symbol)];
        if (dut.fft_done && !dut.fft_inverse) begin
-@@ -269,10 +274,43 @@ module dec_tb;
+@@ -269,10 +275,46 @@ module dec_tb;
        if (dut.spectrum_done && dut.state == dut.PEAK) begin
          check_value("search shift", int'(dut.u_spectrum.scale), int'(wanted[14:12]));
          check_value("peak", int'(dut.peak), int'(wanted[10:0]));
++        // the runner-up is shifted in place by the verdict, and a bit shifted out is kept
 +        judged = quality[4 * case_index + int'(dut.symbol)];
++        scaled = {15'd0, judged[31:0]} << shift;
 +        check_value("peak power", int'(dut.u_spectrum.best), int'(judged[63:32]));
-+        check_value("runner-up", int'(dut.u_spectrum.runner), int'(judged[31:0]));
++        check_value("shifted runner-up", int'(dut.u_spectrum.runner_up), int'(scaled[31:0]));
++        check_value("runner-up overflow", int'(dut.u_spectrum.overflow), int'(|scaled[46:32]));
 +        check_value("verdict", int'(dut.u_spectrum.passed), int'(judged[64 + int'(shift)]));
 +        if (verbose) begin
-+          $display("case %0d symbol %0d: peak power %0d runner-up %0d verdict %0d", case_index, dut.symbol,
-+                   dut.u_spectrum.best, dut.u_spectrum.runner, dut.u_spectrum.passed);
++          $display("case %0d symbol %0d: peak power %0d shifted runner-up %0d verdict %0d", case_index, dut.symbol,
++                   dut.u_spectrum.best, dut.u_spectrum.runner_up, dut.u_spectrum.passed);
 +        end
        end
      end
@@ -86,7 +254,7 @@ index 9761449..e523a46 100644
    // cycle budget from the last sample of a live symbol to its bits
    int last_sample_cycle;
    int worst_budget = 0;
-@@ -315,6 +353,7 @@ module dec_tb;
+@@ -315,6 +357,7 @@ module dec_tb;
      repeat (block_cycles - 24) @(negedge clk);
    endtask
  
@@ -94,7 +262,7 @@ index 9761449..e523a46 100644
    task automatic start_decode(input int ts);
      if (dec_busy) begin
        $error("decoder busy at a start");
-@@ -324,13 +363,38 @@ module dec_tb;
+@@ -324,13 +367,38 @@ module dec_tb;
      dec_start = 1'b1;
      dec_slot = 5'(SLOT);
      dec_sync_time = 32'(ts);
@@ -133,7 +301,7 @@ index 9761449..e523a46 100644
      @(negedge clk);
      dec_abort = 1'b0;
      waited = 1;
-@@ -347,9 +411,14 @@ module dec_tb;
+@@ -347,9 +415,14 @@ module dec_tb;
  
    // records
    int records = 0;
@@ -149,7 +317,7 @@ index 9761449..e523a46 100644
      if (!reset && evt_valid && evt_ready) begin
        record_seen[records] = evt_data;
        records = records + 1;
-@@ -357,17 +426,56 @@ module dec_tb;
+@@ -357,17 +430,56 @@ module dec_tb;
      end
    end
  
@@ -208,7 +376,7 @@ index 9761449..e523a46 100644
    int first;
    int last;
    int n;
-@@ -383,6 +491,13 @@ module dec_tb;
+@@ -383,6 +495,13 @@ module dec_tb;
      $readmemh({folder, "/codes.hex"}, codes);
      $readmemh({folder, "/params.hex"}, params);
      $readmemh({folder, "/search.hex"}, search);
@@ -222,7 +390,7 @@ index 9761449..e523a46 100644
      for (int c = 0; c < 2; c++) begin
        for (int s = 0; s < 4; s++) begin
          $readmemh($sformatf("%s/farrow%0d%0d.hex", folder, c, s), farrow, 8192 * c + 2048 * s, 8192 * c + 2048 * s + 2047);
-@@ -416,36 +531,53 @@ module dec_tb;
+@@ -416,36 +535,53 @@ module dec_tb;
        errors++;
      end
  
@@ -281,11 +449,11 @@ index 9761449..e523a46 100644
        errors++;
      end
 -    // 24 checks a decode; an aborted decode adds those of the stages it finished
-+    // 3 checks for symbol 0 and 10 for each later symbol that runs; an aborted decode adds
++    // 3 checks for symbol 0 and 11 for each later symbol that runs; an aborted decode adds
 +    // those of the stages it finished
 +    wanted_checks = 0;
 +    for (int k = 0; k < wanted_records; k++) begin
-+      if (wanted[k] >= 0) wanted_checks += 3 + 10 * ((failing_symbol(wanted[k]) == 0) ? 3 : failing_symbol(wanted[k]));
++      if (wanted[k] >= 0) wanted_checks += 3 + 11 * ((failing_symbol(wanted[k]) == 0) ? 3 : failing_symbol(wanted[k]));
 +    end
      $display("%0d stage checks, %0d differ from the model", stages_checked, stage_errors);
 -    if (stage_errors != 0 || stages_checked < 24 * records) begin
@@ -293,7 +461,7 @@ index 9761449..e523a46 100644
        $error("%0d of %0d stage checks differ from the model, for %0d records", stage_errors, stages_checked, records);
        errors++;
      end
-@@ -468,48 +600,111 @@ module dec_tb;
+@@ -468,48 +604,111 @@ module dec_tb;
  
    // scenario events at block boundaries
    task automatic send_block_with_events(input int time_now);
@@ -580,10 +748,10 @@ index df09bbc..c6627e8 100755
 -test $failed -eq 0
 +test $failed -eq 0 -a $passed -gt 0
 diff --git a/tests/unit/dec/vectors.py b/tests/unit/dec/vectors.py
-index 6b7223c..379ce5a 100644
+index 6b7223c..359ca22 100644
 --- a/tests/unit/dec/vectors.py
 +++ b/tests/unit/dec/vectors.py
-@@ -12,6 +12,16 @@ from tests.decoder_faults import FAULTS  # noqa: E402
+@@ -12,6 +12,15 @@ from tests.decoder_faults import FAULTS  # noqa: E402
  FIELD_LIMITS = {"ea_wake_up_1": 2, "min_time_to_next": 32, "system_bandwidth": 4,
                  "ea_wake_up_2": 2, "bsr_coefficient": 128, "preamble_structure": 256}
  
@@ -594,43 +762,29 @@ index 6b7223c..379ce5a 100644
 +CARRIER_HZ = 21e3
 +DC_LEVEL = (412, -263)
 +
-+GUARD = 520
 +SHIFTS = 16
 +
  
  def history_codes(real, imag):
      # gain and 3-bit codes of the correlator, one slot from its reset
-@@ -19,6 +29,64 @@ def history_codes(real, imag):
+@@ -19,6 +28,51 @@ def history_codes(real, imag):
      return code_i, code_q
  
  
-+def second_pass(trace):
-+    """Peak power and the largest power outside the guard, for every output of a symbol's search."""
-+    values = decoder.powers(trace)
-+    judged = [power for index, power in enumerate(values)
-+              if min((index - trace.peak) % fft2048.SIZE, (trace.peak - index) % fft2048.SIZE) > GUARD]
-+    assert len(judged) == fft2048.SIZE - 2 * GUARD - 1
-+    return values[trace.peak], max(judged)
-+
-+
-+def verdicts(peak_power, runner_up):
++def verdicts(trace):
 +    # bit s: the symbol passes with quality_shift s
-+    mask = 0
-+    for shift in range(SHIFTS):
-+        if shift == 0 or peak_power > (runner_up << shift):
-+            mask |= 1 << shift
-+    return mask
++    return sum(1 << shift for shift in range(SHIFTS) if decoder.passes(trace.peak_power, trace.runner_up, shift))
 +
 +
 +def echoed_channel(length, start, words, level, seed, echo_db):
-+    # a second path exactly GUARD samples (6.144 Msps) late puts code peaks at the guard's edge
++    # a second path exactly one guard (6.144 Msps samples) late puts code peaks at the guard's edge
 +    rng = np.random.default_rng(seed)
 +    up, down = capture.CHANNEL_RATIO
 +    starts, delay, _ = capture.place([start], capture.CHANNEL_RATIO)
 +    source_length = -(-length * down // up)
 +    source_length += (-source_length) % down
 +    source = capture.station_waveform(source_length, [(starts[0], words)], rng)
-+    source = capture.propagate(source, echo=(GUARD, echo_db, 0.0, 0.0))
++    source = capture.propagate(source, echo=(decoder.QUALITY_GUARD, echo_db, 0.0, 0.0))
 +    signal = capture.resample(source, up, down, delay)[:length] * capture.amplitude(level, capture.CHANNEL_BITS)
 +    noise = rng.standard_normal(length) + 1j * rng.standard_normal(length)
 +    signal += noise * capture.amplitude(-60.0, capture.CHANNEL_BITS) / np.sqrt(2)
@@ -665,7 +819,7 @@ index 6b7223c..379ce5a 100644
  def packed(values, flags=None):
      flags = flags or [0] * len(values)
      return [fft2048.pack_word(value, flag) for value, flag in zip(values, flags)]
-@@ -58,6 +126,10 @@ def main():
+@@ -58,6 +112,10 @@ def main():
      parser.add_argument("--levels", type=float, nargs=2, default=(-20.0, -32.0))
      parser.add_argument("--error", type=int, default=0, help="offset of ts from the nominal sync peak")
      parser.add_argument("--fault", choices=sorted(FAULTS), help="model a datapath fault, which the bench must find")
@@ -676,7 +830,7 @@ index 6b7223c..379ce5a 100644
      args = parser.parse_args()
  
      rng = np.random.default_rng(args.seed)
-@@ -77,12 +149,12 @@ def main():
+@@ -77,12 +135,12 @@ def main():
  
      real = np.zeros(length, dtype=np.int64)
      imag = np.zeros(length, dtype=np.int64)
@@ -692,7 +846,7 @@ index 6b7223c..379ce5a 100644
          real[lower:upper] = part_i[lower:upper]
          imag[lower:upper] = part_q[lower:upper]
      code_i, code_q = history_codes(real, imag)
-@@ -97,6 +169,7 @@ def main():
+@@ -97,6 +155,7 @@ def main():
  
      params = []
      searches = []
@@ -700,17 +854,16 @@ index 6b7223c..379ce5a 100644
      for index, (ts, words) in enumerate(zip(times, sent)):
          ts += args.error
          result = decoder.decode(real, imag, code_i, code_q, ts, arithmetic)
-@@ -105,12 +178,22 @@ def main():
+@@ -105,12 +164,21 @@ def main():
          params += [ts, result.bits]
          searches += [(trace.spectrum_shift << 16) | (trace.search_shift << 12) | trace.peak
                       for trace in result.symbols]
 +        qualities.append(0)
 +        for symbol, trace in enumerate(result.symbols[1:], start=1):
-+            peak_power, runner_up = second_pass(trace)
-+            mask = verdicts(peak_power, runner_up)
-+            qualities.append((mask << 64) | (peak_power << 32) | runner_up)
-+            print(f"  symbol {symbol} peak {trace.peak} power {peak_power} runner-up {runner_up} "
-+                  f"ratio {peak_power / max(runner_up, 1):.2f} passes with shifts up to "
++            mask = verdicts(trace)
++            qualities.append((mask << 64) | (trace.peak_power << 32) | trace.runner_up)
++            print(f"  symbol {symbol} peak {trace.peak} power {trace.peak_power} runner-up {trace.runner_up} "
++                  f"ratio {trace.peak_power / max(trace.runner_up, 1):.2f} passes with shifts up to "
 +                  f"{(mask + 1).bit_length() - 2}")
          write_decode(args.out, index, result)
      params.append(length)

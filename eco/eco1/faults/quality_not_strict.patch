@@ -2,12 +2,12 @@ deliberate test bug: the verdict compares the peak power with the shifted runner
 
 --- a/rtl/dec_spectrum.sv
 +++ b/rtl/dec_spectrum.sv
-@@ -437,7 +437,7 @@
-     if (state == RANK) begin
-       scaled_high <= |shifted[46:32];
-       scaled <= shifted[31:0];
--      passed <= (quality_shift == 4'd0) || (!scaled_high && best > scaled);
-+      passed <= (quality_shift == 4'd0) || (!scaled_high && best >= scaled);
+@@ -432,7 +432,7 @@
+   // verdict in the last cycle of the pass
+   always_ff @(posedge clk) begin
+     if (state == RANK && count == RANK_LAST) begin
+-      passed <= (quality_shift == 4'd0) || (!overflow && best > runner_up);
++      passed <= (quality_shift == 4'd0) || (!overflow && best >= runner_up);
      end
    end
  
