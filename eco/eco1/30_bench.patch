@@ -1,5 +1,5 @@
 diff --git a/tb/bss_tb.sv b/tb/bss_tb.sv
-index 8a6f260..b746f02 100644
+index 8a6f260..988cb35 100644
 --- a/tb/bss_tb.sv
 +++ b/tb/bss_tb.sv
 @@ -12,6 +12,7 @@ module bss_tb;
@@ -18,7 +18,24 @@ index 8a6f260..b746f02 100644
  
    localparam real PCLK_PERIOD = 10.0;
    localparam real PCLK_PHASE = 3.7;
-@@ -697,15 +699,11 @@ module bss_tb;
+@@ -42,6 +44,7 @@ module bss_tb;
+   string test = "workload";
+   string case_name = "";
+   string folder = "";
++  string cases = "tests/cases/";
+   logic [31:0] params [0:31];
+   logic [17:0] coefficients [0:383];
+   logic [119:0] case_map = '0;
+@@ -295,7 +298,7 @@ module bss_tb;
+ 
+   // case files
+   task automatic load_case();
+-    folder = {"tests/cases/", case_name, "/"};
++    folder = {cases, case_name, "/"};
+     $readmemh({folder, "params.hex"}, params);
+     $readmemh({folder, "coef.hex"}, coefficients);
+     samples = int'(params[P_SAMPLES]);
+@@ -697,15 +700,11 @@ module bss_tb;
    task automatic run_evtq();
      int kept;
      budget = longint'(samples) * spacing + 400000;
@@ -35,7 +52,7 @@ index 8a6f260..b746f02 100644
      expect_reg(STATUS, kept << 16, 32'hF0000);
      expect_reg(EVT_DROP, expected_drop);
      if (evt_irq !== 1'b1 && kept > 0) begin
-@@ -755,10 +753,14 @@ module bss_tb;
+@@ -755,10 +754,14 @@ module bss_tb;
      power_up();
      check_registers();
      sweep_clk_reset(1);
@@ -50,7 +67,7 @@ index 8a6f260..b746f02 100644
      write_reg(CTRL, 2);
      shortest_reset(0, 1);
      shortest_reset(1, 0);
-@@ -786,6 +788,7 @@ module bss_tb;
+@@ -786,6 +789,7 @@ module bss_tb;
      join
      wait_ready();
      expect_reg(SYNC_THR, SYNC_THR_RESET);
@@ -58,7 +75,7 @@ index 8a6f260..b746f02 100644
      expect_reg(CTRL, 0);
      expect_reg(BIN_MAP0, 0);
  
-@@ -814,6 +817,7 @@ module bss_tb;
+@@ -814,6 +818,7 @@ module bss_tb;
      expect_reg(EVT_DROP, 0);
      expect_reg(OVERRUN, 0);
      expect_reg(COEF_BRANCH, 0);
@@ -66,7 +83,7 @@ index 8a6f260..b746f02 100644
      for (int t = 0; t < 12; t++) begin
        expect_reg(COEF_DATA0 + 12'(4 * t), 0);
      end
-@@ -827,7 +831,7 @@ module bss_tb;
+@@ -827,7 +832,7 @@ module bss_tb;
      expect_reg(12'h003, ID_VALUE);
  
      // no register there
@@ -75,7 +92,7 @@ index 8a6f260..b746f02 100644
      expect_refused(1, 12'h030, 0);
      expect_refused(0, 12'h03C, 0);
      expect_refused(0, 12'h070, 0);
-@@ -855,6 +859,12 @@ module bss_tb;
+@@ -855,6 +860,12 @@ module bss_tb;
      expect_reg(PEND_TIMEOUT, 32'hFFFFFF);
      write_reg(COEF_BRANCH, '1);
      expect_reg(COEF_BRANCH, 32'h1F);
@@ -88,6 +105,16 @@ index 8a6f260..b746f02 100644
      for (int t = 0; t < 12; t++) begin
        write_reg(COEF_DATA0 + 12'(4 * t), 32'hFFFC0000 | 32'(t * 4099));
        expect_reg(COEF_DATA0 + 12'(4 * t), 32'(t * 4099) & 32'h3FFFF);
+@@ -1017,6 +1028,9 @@ module bss_tb;
+ 
+   initial begin
+     void'($value$plusargs("test=%s", test));
++
++    // the runs of a patched copy read its own cases
++    void'($value$plusargs("cases=%s", cases));
+     if (!$value$plusargs("case=%s", case_name)) begin
+       case_name = test;
+     end
 diff --git a/tb/event_checker.sv b/tb/event_checker.sv
 index d50d284..832db99 100644
 --- a/tb/event_checker.sv
