@@ -189,6 +189,160 @@ index d50d284..832db99 100644
        end
      end
      return dropped;
+diff --git a/tests/unit/corr/corr_ref.py b/tests/unit/corr/corr_ref.py
+index e82a3fd..9f6b14b 100644
+--- a/tests/unit/corr/corr_ref.py
++++ b/tests/unit/corr/corr_ref.py
+@@ -88,11 +88,12 @@ class Slot:
+ 
+ 
+ class Correlator:
+-    def __init__(self, sync_thr, confirm_thr, pend_timeout, decode_blocks):
++    def __init__(self, sync_thr, confirm_thr, pend_timeout, decode_blocks, ending_blocks=0):
+         self.sync_thr = sync_thr
+         self.confirm_thr = confirm_thr
+         self.pend_timeout = pend_timeout
+         self.decode_blocks = decode_blocks
++        self.ending_blocks = ending_blocks
+         self.slots = [Slot() for _ in range(SLOTS)]
+         self.history = [dict() for _ in range(SLOTS)]
+         self.run_valid = False
+@@ -167,13 +168,17 @@ class Correlator:
+         since = min(c.since + 1, SINCE_MAX)
+         age = c.age
+ 
++        # a decode that signals its end is neither preempted nor aborted
++        ending = (self.ending_blocks > 0 and self.run_valid
++                  and n >= self.run_ts + self.decode_blocks - self.ending_blocks)
++
+         declared = False
+         confirm_fail = False
+         state, count, confirmed, peak = c.state, c.count, c.confirmed, c.metric
+         ts = n - 16
+         if restart:
+             state, count, confirmed = FILL, 1, 0
+-            if running_here:
++            if running_here and not ending:
+                 self.record(6, s, self.run_ts, 2)
+                 self.run_valid = False
+             claim, by_sync = 0, 0
+@@ -211,7 +216,7 @@ class Correlator:
+                 self.record(1, s, ts, 0)
+                 self.run_valid, self.run_slot, self.run_ts, self.run_age = True, s, ts, start_age
+                 claim, by_sync, age = 1, 0, start_age
+-            elif pending and ((age - self.run_age) & 0xFFFFFFFF) > 1 << 31:
++            elif pending and ((age - self.run_age) & 0xFFFFFFFF) > 1 << 31 and not ending:
+                 self.record(6, self.run_slot, self.run_ts, 1)
+                 self.record(1, s, ts, 0)
+                 self.run_valid, self.run_slot, self.run_ts, self.run_age = True, s, ts, age
+@@ -224,7 +229,7 @@ class Correlator:
+         if c.state == CONFIRM and not restart and c.count + 1 == 3016:
+             if confirm_fail:
+                 tsf = n - 3016
+-                aborted = self.run_valid and self.run_slot == s and self.run_ts == tsf
++                aborted = self.run_valid and self.run_slot == s and self.run_ts == tsf and not ending
+                 self.record(3, s, tsf, 1 if aborted else 0)
+                 if aborted:
+                     self.run_valid = False
+@@ -303,6 +308,8 @@ def main():
+     parser.add_argument("--confirm-thr", type=int, default=64)
+     parser.add_argument("--pend-timeout", type=int, default=7000)
+     parser.add_argument("--decode-blocks", type=int, default=3400)
++    parser.add_argument("--ending-blocks", type=int, default=0,
++                        help="the decoder signals its end over the last blocks of each decode")
+     parser.add_argument("--restart", default="20:14500")
+     parser.add_argument("--new-thresholds", default="12500:77:200",
+                         help="block:sync:confirm, the thresholds committed for that block on")
+@@ -321,7 +328,7 @@ def main():
+             slot, n = item.split(":")
+             restarts.setdefault(int(n), set()).add(int(slot))
+ 
+-    model = Correlator(args.sync_thr, args.confirm_thr, args.pend_timeout, args.decode_blocks)
++    model = Correlator(args.sync_thr, args.confirm_thr, args.pend_timeout, args.decode_blocks, args.ending_blocks)
+     with open(os.path.join(args.out, "stream.hex"), "w") as stream_file, \
+             open(os.path.join(args.out, "codes.hex"), "w") as code_file, \
+             open(os.path.join(args.out, "sums.hex"), "w") as sum_file:
+@@ -348,7 +355,8 @@ def main():
+             f.write("%016x\n" % e)
+     with open(os.path.join(args.out, "params.hex"), "w") as f:
+         for value in (args.blocks, args.sync_thr, args.confirm_thr, args.pend_timeout,
+-                      args.decode_blocks, len(model.events), change_block, new_sync, new_confirm):
++                      args.decode_blocks, len(model.events), change_block, new_sync, new_confirm,
++                      args.ending_blocks):
+             f.write("%08x\n" % value)
+     names = {1: "SYNC_DECODE", 2: "SYNC_PENDING", 3: "CONFIRM_FAIL", 4: "PENDING_DROP", 6: "DECODE_ABORT"}
+     for e in model.events:
+diff --git a/tests/unit/corr/corr_tb.sv b/tests/unit/corr/corr_tb.sv
+index 92b10a3..ca3943f 100644
+--- a/tests/unit/corr/corr_tb.sv
++++ b/tests/unit/corr/corr_tb.sv
+@@ -15,11 +15,12 @@ module corr_tb;
+   logic [5:0]  codes [MAX_BLOCKS * 24];
+   logic [95:0] sums [MAX_BLOCKS * 24];
+   logic [63:0] expected_events [MAX_EVENTS];
+-  logic [31:0] params [9];
++  logic [31:0] params [10];
+ 
+   int blocks;
+   int event_count;
+   int decode_blocks;
++  int ending_blocks;
+   int period;
+   int reset_block;
+   int errors = 0;
+@@ -55,6 +56,7 @@ module corr_tb;
+   logic [4:0]   dec_slot;
+   logic [31:0]  dec_sync_time;
+   logic         dec_busy = 1'b0;
++  logic         dec_ending = 1'b0;
+ 
+   logic         hist_req = 1'b0;
+   logic [2:0]   hist_lane = '0;
+@@ -96,6 +98,7 @@ module corr_tb;
+     .dec_slot           (dec_slot),
+     .dec_sync_time      (dec_sync_time),
+     .dec_busy           (dec_busy),
++    .dec_ending         (dec_ending),
+     .hist_req           (hist_req),
+     .hist_lane          (hist_lane),
+     .hist_addr          (hist_addr),
+@@ -275,6 +278,15 @@ module corr_tb;
+         copying = 0;
+       end
+ 
++      // the end of a decode signalled over its last blocks, which the correlator must not abort
++      if (dec_abort || !dec_busy || (stream_valid && stream_block_start && int'(stream_time) == decode_ts + decode_blocks)) begin
++        dec_ending <= 1'b0;
++      end else if (ending_blocks > 0 && stream_valid && stream_block_start
++                   && int'(stream_time) == decode_ts + decode_blocks - ending_blocks) begin
++        dec_ending <= 1'b1;
++      end
++
++
+       // symbol-0 copy
+       if (hist_valid && waiting_data) begin
+         for (int p = 0; p < 42; p++) begin
+@@ -371,6 +383,7 @@ module corr_tb;
+     confirm_thr = params[2][7:0];
+     pend_timeout = params[3][23:0];
+     decode_blocks = int'(params[4]);
++    ending_blocks = int'(params[9]);
+     event_count = int'(params[5]);
+     $readmemh({data, "/stream.hex"}, stream_data);
+     $readmemh({data, "/codes.hex"}, codes);
+diff --git a/tests/unit/corr/run.sh b/tests/unit/corr/run.sh
+index 3f84ac1..1f8b53f 100755
+--- a/tests/unit/corr/run.sh
++++ b/tests/unit/corr/run.sh
+@@ -10,4 +10,7 @@ verilator --binary --timing -j 4 -O2 --x-initial unique --x-assign unique \
+   "$root"/rtl/corr_*.sv "$root/rtl/sram_64x256.sv" "$root/rtl/sram_256x256.sv" \
+   "$root/rtl/models/fakeram7_64x256.sv" "$root/rtl/models/fakeram7_256x256.sv" > "$out.build.log"
+ cd "$root"
+-"$out/obj/Vcorr_tb" +data="$out" +verilator+rand+reset+2 +verilator+seed+7
++"$out/obj/Vcorr_tb" +data="$out" +verilator+rand+reset+2 +verilator+seed+7 | tee "$out.log"
++
++# the simulation ends without an exit status of its own
++grep -q "^1 passed, 0 failed" "$out.log"
 diff --git a/tests/unit/dec/dec_tb.sv b/tests/unit/dec/dec_tb.sv
 index 9761449..c787f74 100644
 --- a/tests/unit/dec/dec_tb.sv
