@@ -330,19 +330,6 @@ index 92b10a3..ca3943f 100644
      event_count = int'(params[5]);
      $readmemh({data, "/stream.hex"}, stream_data);
      $readmemh({data, "/codes.hex"}, codes);
-diff --git a/tests/unit/corr/run.sh b/tests/unit/corr/run.sh
-index 3f84ac1..1f8b53f 100755
---- a/tests/unit/corr/run.sh
-+++ b/tests/unit/corr/run.sh
-@@ -10,4 +10,7 @@ verilator --binary --timing -j 4 -O2 --x-initial unique --x-assign unique \
-   "$root"/rtl/corr_*.sv "$root/rtl/sram_64x256.sv" "$root/rtl/sram_256x256.sv" \
-   "$root/rtl/models/fakeram7_64x256.sv" "$root/rtl/models/fakeram7_256x256.sv" > "$out.build.log"
- cd "$root"
--"$out/obj/Vcorr_tb" +data="$out" +verilator+rand+reset+2 +verilator+seed+7
-+"$out/obj/Vcorr_tb" +data="$out" +verilator+rand+reset+2 +verilator+seed+7 | tee "$out.log"
-+
-+# the simulation ends without an exit status of its own
-+grep -q "^1 passed, 0 failed" "$out.log"
 diff --git a/tests/unit/dec/dec_tb.sv b/tests/unit/dec/dec_tb.sv
 index 9761449..c787f74 100644
 --- a/tests/unit/dec/dec_tb.sv

@@ -10,4 +10,7 @@ verilator --binary --timing -j 4 -O2 --x-initial unique --x-assign unique \
   "$root"/rtl/corr_*.sv "$root/rtl/sram_64x256.sv" "$root/rtl/sram_256x256.sv" \
   "$root/rtl/models/fakeram7_64x256.sv" "$root/rtl/models/fakeram7_256x256.sv" > "$out.build.log"
 cd "$root"
-"$out/obj/Vcorr_tb" +data="$out" +verilator+rand+reset+2 +verilator+seed+7
+"$out/obj/Vcorr_tb" +data="$out" +verilator+rand+reset+2 +verilator+seed+7 | tee "$out.log"
+
+# the simulation ends without an exit status of its own
+grep -q "^1 passed, 0 failed" "$out.log"
