@@ -15,3 +15,4 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
 14,power,,,,,,,14_power.rst
 15,signoff,28.8,0.0,9.3,0,0,36345,15_clean_signoff.rst
 16,signoff,32.6,0.0,9.2,0,0,36273,16_release_density.rst
+17,signoff,32.6,0.0,9.2,0,0,36273,17_release_1_0_1.rst

@@ -2,7 +2,7 @@
 
 Undercroft-BSS is the ATSC 3.0 bootstrap scanner of a broadcast gateway SoC. It takes a 192 Msps, 10-bit I/Q capture of the UHF band on its west edge, splits it into 32 channels of 6 Msps with a polyphase filter bank and a 32-point FFT, sends 24 of them as channel slots to the demodulator bank on its east edge, and watches every slot for the bootstrap of ATSC A/321 (System Discovery and Signaling). A detected sync symbol starts a decoder that reads the signaling and emergency wake-up bits of that channel and reports them as 64-bit event records on the north edge. The host programs the block over APB.
 
-The block is `bss_top`, one flat level on ASAP7 cut to seven metal layers (M1 to M7), clocked at 1.06 GHz, with 51,862 cells after synthesis, 60,332 after routing, and ten SRAM macros. Release 1.0 is commit `ac46318`, and it is signed off: the installed `signoff` command, which is the project's sign-off, gave SIGNOFF PASS on it in a whole run from a clean checkout (run 16).
+The block is `bss_top`, one flat level on ASAP7 cut to seven metal layers (M1 to M7), clocked at 1.06 GHz, with 51,862 cells after synthesis, 60,332 after routing, and ten SRAM macros. Release 1.0.1 is commit `95b41e0`, and it is signed off: the installed `signoff` command, which is the project's sign-off, gave SIGNOFF PASS on it in a whole run from a clean checkout, and every own check of `make signoff` passed (run 17). It has the layout of release 1.0 (`ac46318`, run 16) and judges the power density on the gate-level activity.
 
 ![bss_top after routing](doc/images/bss_top_routed.png)
 
@@ -19,18 +19,19 @@ The block is `bss_top`, one flat level on ASAP7 cut to seven metal layers (M1 to
 | SLVT share | at most 32% of cells | 0% | `scripts/check_vt.py` |
 | grid straps | M7 at most 25% of tracks, M4 to M6 at most 15% | M7 20.8%, M6 13.4%, M5 14.0%, M4 0% | `scripts/check_straps.py` |
 | static IR drop | within 3% a rail | VDD 1.74% (12.2 mV), VSS 2.39% (16.7 mV) | sign-off ir |
+| power density | the floorplan's budget of 3.2 mW in any 40 um square | 3.17 mW in the densest square, with 12.1 mV VDD and 15.3 mV VSS of drop there | `scripts/check_power_density.py` |
 | layers | no shape above M7 in the GDS | none | `scripts/check_layers.py` |
 | DRC, LVS | no class of error beyond a stock block's | 0 judged markers in 145 of 722 windows; LVS passes | sign-off drc, lvs |
 | mutants, coverage | 26 of 30 and 14 of 20 caught; 90% of lines and branches | 28 of 30 and 18 of 20; 98.5% and 98.2% | sign-off mutants, coverage |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed and 5 not applicable | run 16 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed and 5 not applicable | run 17 |
 
-Every figure is from run 16, `make signoff` on a clean checkout of commit `ac46318` with an empty build folder (`runs/16_release_density.rst`). `make handoff` on the same build wrote the hand-off views.
+Every figure is from run 17, `make handoff` and then `make signoff` on a clean checkout of commit `95b41e0` with an empty build folder (`runs/17_release_1_0_1.rst`). Its layout is byte for byte that of run 16 (`runs/16_release_density.rst`), and so are its sign-off figures.
 
 ## Status
 
 Closed: the specification and interface, the bit-exact reference model of every unit, decoder included, and its test cases, the RTL of all four units (frozen at `dd53163`), the self-checking testbench (seven runs, passing on the RTL, the synthesized and the final netlist), coverage and mutants, the constraints of both modes, the seven-layer stack cut, the flow to GDS with its ECO stage, and every check of sign-off and of the own scripts that `make signoff` runs, at the 50% outline.
 
-Open in `signoff/pending`: `make power-report` judges the densest 40 um square on the RTL activity mapped to the netlist, which counts the filter bank's arithmetic about twice, and finds it over the floorplan's hand budget (9.37 mW against 3.2 mW). On sign-off's gate-level activity the same square draws 3.17 mW, within the budget, and the static drop, which is the specification's limit, passes in sign-off at 1.74% and 2.39% (row `power-density`, with its figures). Known weaknesses: the decoder's catching case rests on a rounding margin of 0.008% of a peak, sign-off's DRC samples 145 of 722 windows, the memories' timing and power are typical-only estimates, and sign-off counts each memory's Liberty power and its estimate together, which makes its power and drop figures an upper bound.
+Open: nothing in `signoff/pending`. The densest 40 um square, in the filter bank, has less than 1% to spare against its budget on the gate-level activity. Known weaknesses: the decoder's catching case rests on a rounding margin of 0.008% of a peak, sign-off's DRC samples 145 of 722 windows, the memories' timing and power are typical-only estimates, and sign-off counts each memory's Liberty power and its estimate together, which makes its power and drop figures an upper bound.
 
 ## Layout of the repository
 
