@@ -28,7 +28,7 @@ The model in ``model/`` is written in Python from the specification.
      - bit-exact, and the bits of every ``DECODED`` record
    * - decoder timing
      - ``correlator.py``
-     - a decode that starts at sync time ``ts`` ends at channel sample ``ts + 9000 + DECODE_TAIL``, with ``DECODE_TAIL`` 700 samples at a capture spacing of 5 cycles and 800 at 4
+     - a decode that starts at sync time ``ts`` ends at channel sample ``ts + 9000 + DECODE_TAIL``. ``DECODE_TAIL`` is 700 samples at a capture spacing of 5 cycles and 800 at 4 in release 1.0, and 615 and 769 in the patched model of release 1.1, which also ends a quality abort on symbol ``k`` at ``ts + 3000*k + DECODE_TAIL``
    * - whole block
      - ``bss_model.py``
      - channel samples of all 32 bins and every event record, with bin-map commits and slot restarts
@@ -133,7 +133,7 @@ Runs
      - 4
      - 203,520
      - 6,360
-     - 24
+     - 24 (27 in release 1.1)
      - 814,080
      - 1,214,080
    * - total
@@ -166,6 +166,8 @@ Traffic is the capture as played, which for ``resets`` and ``scan`` includes a f
 
 ``evtq``
    Twelve lone sync symbols on adjacent slots, 23 samples apart, at -19 to -32 dBFS so that the weaker ones are found only with their slot's own gain, with ``evt_ready`` held low. The queue must keep 7 correlator records and count the rest in ``EVT_DROP``, ``STATUS`` must show its count, ``evt_irq`` must follow ``CTRL.irq_enable``, and the records must leave one at a time, in order, when ``evt_ready`` is given. ``EVT_DROP`` must clear on a write.
+
+   In release 1.1 the case also holds a carrier without a frame in slot 17 (bin 20, 0.30 MHz below its centre, -20 dBFS), and the twelve sync symbols come 200 samples earlier. The carrier syncs at 2,509 and takes the decoder, so the twelve stations and the carrier's own next sync are logged as ``SYNC_PENDING`` and the stations end in ``CONFIRM_FAIL`` with bit 0 clear. The carrier's decode fails on symbol 1 and gives ``DECODE_ABORT`` with bits 0x103 at block 6,278, 209 blocks after the last correlator record and 82 blocks before the end of the case. Of the 27 records, 26 come from the correlator. The queue keeps 7 of them and counts 19 in ``EVT_DROP``, and the cause-3 record must take the reserved entry, so ``STATUS`` shows 8 records.
 
 Simulation budget
 -----------------
@@ -235,6 +237,8 @@ Each unit has a short testbench under ``tests/unit/``, run by its ``run.sh`` in 
      - the FFT engine's bit-exact model
    * - host (``host``)
      - the specification's registers, commits, a clk reset during a transfer, refused accesses and the event queue
+
+Until release 1.1 the correlator's ``run.sh`` ended with the simulation's exit status, which is 0 whether the records match or not, so a correlator mismatch failed neither the script nor ``make unit``. This was found while the correlator run of ECO 1 was written. The script now requires the simulation's summary line ``1 passed, 0 failed``, in the released tree as well as in the patched copy. Both runs of release 1.0 pass with it.
 
 Own scripts
 -----------
@@ -387,7 +391,7 @@ Each finding of the design review maps to the run or layout step that would fail
 Not covered
 -----------
 
-* No top-level run lets a decode end normally after a sync of its own slot. That sync comes at least 6,000 samples into the decode, the decode ends 3,800 samples later, and only a further sync or a timeout after that would show whether the slot is pending, which the ``collide`` budget does not allow. The model's own test and the correlator's unit testbench (second plan, with a shortened timeout) check that the slot is then not pending, and ``collide`` covers the sync itself and the abort of the decode after it.
+* No top-level run lets a decode end normally after a sync of its own slot. That sync comes at least 6,000 samples into the decode, the decode ends 3,800 samples later (3,769 in release 1.1), and only a further sync or a timeout after that would show whether the slot is pending, which the ``collide`` budget does not allow. The model's own test and the correlator's unit testbench (second plan, with a shortened timeout) check that the slot is then not pending, and ``collide`` covers the sync itself and the abort of the decode after it.
 * The cycle at which a coefficient commit takes effect is free, and no run checks it. ``binswap`` checks only that the output changes.
 * At top level the decoder's arithmetic is checked through the records of two decodes, and value by value only in the unit testbench. The time at which a ``DECODED`` record leaves is not checked, because the model of the decoder's timing is not cycle-exact.
 * Scan capture cycles are not simulated. The scan shift simulation covers shift only.
