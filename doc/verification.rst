@@ -319,7 +319,7 @@ The RTL run fails on a copy whose event count has no reset (``make xprop-bad``).
 Review findings
 ---------------
 
-Each finding of the design review maps to the run or layout step that would fail if the fix were undone.
+Each finding of the design review maps to the run or layout step that would fail if the fix were undone. Findings E1 to E8 are mapped in the section on ECO 1.
 
 .. list-table::
    :header-rows: 1
@@ -398,3 +398,207 @@ Not covered
 * Metastability is not simulated. The crossing check of sign-off covers the synchronizer structure.
 * Station A of ``workload``, whose record the decoder's rounding decides, rests on a margin of 0.0078% of its search power in one symbol. The committed case and the tests that read it agree, but regenerating the cases with another numerical library or processor could move the capture's rounding and with it the record.
 * Sign-off's DRC runs the deck on 145 of the die's 722 windows, and the other windows were not checked.
+
+ECO 1 (release 1.1)
+-------------------
+
+Release 1.1 adds the decoder's quality check, as the specification describes in its section on ECO 1. The released RTL, model, cases and testbench stay as they are, so that release 1.0 still rebuilds and its sign-off runs the release 1.0 testbench. Every change for release 1.1 is a patch in ``eco/eco1/``. ``make eco1-src`` copies the tracked files except ``eco/`` and ``runs/`` into ``build/eco1/src`` and applies the patches there in name order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - patch
+     - changes
+   * - ``10_rtl.patch``
+     - ``rtl/``: the second pass and verdict, the cause-3 abort, ``QUALITY`` and ``dec_ending``
+   * - ``20_model.patch``
+     - ``model/``, ``tests/test_model.py``, the regenerated ``evtq`` case and the workload case's README
+   * - ``30_bench.patch``
+     - ``tb/`` and ``tests/unit/``: the top-level testbench and the decoder, correlator and host unit testbenches
+
+``make eco1-unit`` runs the host unit testbench, the two correlator runs of release 1.0, the correlator run with the decode ending and the whole decoder unit testbench on the copy. ``make eco1-faults`` applies each planted fault to a copy of its own and runs the testbench of the unit that the fault changes. The model tests run in the copy with ``make model-test``. The top-level testbench runs from the project's root, so its runs on the patched copy must be given ``+cases=build/eco1/src/tests/cases/``. Without it they read the release 1.0 cases, where ``evtq`` has no carrier and still passes.
+
+On two threads ``make eco1-unit`` takes about 3 minutes and passes every run: the host unit testbench with 0 errors, each correlator run with ``1 passed, 0 failed``, and the decoder unit testbench with 26 passed and 0 failed. ``make eco1-faults`` takes about 5.5 minutes and catches all seven planted faults.
+
+Model
+~~~~~
+
+The patched model computes the second pass bit for bit. ``decoder.py`` keeps each symbol's ``peak_power`` and ``runner_up``, and its ``decode`` takes ``quality_shift``, stops at the first failing symbol and reports it. ``bss_model.run`` takes ``quality_shift`` (3 by default), and the arbiter of ``correlator.py`` asks for each symbol's verdict when the decoder would give it. A failing symbol ends the decode with ``DECODE_ABORT``, cause 3 and the symbol in bits 9:8. Regenerated at the reset value, every case keeps its records except ``evtq``. The workload's README moves its two ``DECODED`` records 85 blocks earlier, which the testbench does not check.
+
+``tests/test_model.py`` adds these checks:
+
+* the guard holds 1,041 outputs for peaks at 0, 7, 1024 and 2047, with distance 520 guarded and 521 judged on both sides,
+* the comparison is strict at shifts 3 and 15, all-zero outputs fail at every shift but 0, and shift 0 passes anything,
+* a clean station passes with a factor of two to spare, and the workload's decodes pass at the reset value with their bits unchanged,
+* a carrier fails on symbol 1 and decodes with the check off as in release 1.0, a noise-free DC offset fails with ``peak_power`` and ``runner_up`` both 0, and an empty slot fails at forced sync times,
+* a quality abort on symbol 1, 2 or 3 ends the decode and frees the decoder for a pending slot, a preempted or restarted decode gives its own record and no verdict, and the whole-block model's verdicts equal the decoder's,
+* the layout of a cause-3 record, the ``DECODED`` record of a clean bootstrap at ``ts + 9615``, and ``evtq`` ending in its single quality abort with bits 0x103.
+
+``model/quality_table.py`` derives the reset value of ``quality_shift``. It builds each input of the specification's derivation as a capture, runs the whole-block model with the check off, and judges the symbols of each decode. It prints a row per decode, the summary that the specification gives, the share of the decoder's time that a carrier takes at shifts 0 and 3, both margins at every shift, and the chosen shift, and it exits with 1 when no shift meets a factor of two on both sides. It covers the test cases' decoded bootstraps over the symbols that each case holds, 16 tone positions at 8 dB under a station at -20 dBFS, three carriers, a noise-free DC offset, noise and frame stand-ins at forced sync times, and the empty slots beside a station at -14 dBFS. It varies neither the tone's level nor the station's. The script is run by hand in the copy (``python3 model/quality_table.py``), not by make or CI.
+
+Decoder unit testbench
+~~~~~~~~~~~~~~~~~~~~~~
+
+At each symbol's verdict the decoder unit testbench compares four values with the model's vectors: ``peak_power``, the runner-up as the RTL holds it, the overflow bit, and the verdict. The RTL doubles the runner-up in place ``quality_shift`` times before the verdict, so the testbench compares ``runner_up << quality_shift`` in 32 bits, and the overflow bit, which is set when any bit is shifted out. It also checks that no symbol runs after a failing one, that every decode gives its record (``DECODE_ABORT`` with cause 3 and the failing symbol, or ``DECODED``), that ``dec_busy`` falls only once the record is stored unless the decode was aborted, and that a record held in the register never changes. A decode has 3 stage checks for symbol 0 and 11 for each later symbol that runs. The six runs of release 1.0 keep their stimulus and now also check the second pass at shift 3 on their stations. The longest time from a symbol's last live sample to its verdict is 98,169 cycles, within the testbench's budget of 100,000.
+
+Each run has two decodes on slot 13. Unless the table says otherwise, the shift is 3 and held for the whole run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - decodes
+     - expected
+   * - ``quality_stations``
+     - two stations, -20 and -32 dBFS
+     - every symbol passes, with ratios of 2,187 to 43,965
+   * - ``quality_tone``
+     - stations at -20 and -30 dBFS with a tone 8 dB under each on active subcarrier 300
+     - every symbol passes, with ratios of 23.0 to 39.2
+   * - ``quality_echo``
+     - stations at -20 and -24 dBFS with a second path 6 dB weaker and exactly 520 outputs late, at the guard's edge
+     - every symbol passes, with ratios of 34.8 to 39.3
+   * - ``quality_carrier``
+     - a carrier at -20 dBFS, 21 kHz from the slot's centre, then a station at -26 dBFS
+     - the carrier fails on symbol 1 (ratio 1.00, with the shifted runner-up overflowing) and gives cause 3 with bits 0x103, and the station is decoded
+   * - ``quality_dc``
+     - a noise-free DC offset (412 - 263j) in both
+     - all outputs are 0, and both decodes fail on symbol 1
+   * - ``quality_noise``
+     - noise at -18 and -24 dBFS
+     - both decodes fail on symbol 1, with ratios of 1.06 to 1.60
+   * - ``quality_off_carrier``
+     - as ``quality_carrier``, shift 0
+     - the carrier runs all three symbols and gives ``DECODED`` as in release 1.0
+   * - ``quality_start_cycle_on``
+     - as ``quality_carrier``, shift 3 in the cycle of ``dec_start`` only and 0 otherwise
+     - the carrier fails on symbol 1
+   * - ``quality_start_cycle_off``
+     - as ``quality_carrier``, shift 0 in the cycle of ``dec_start`` only and 15 otherwise
+     - the carrier gives ``DECODED``
+   * - ``quality_abort_-1``, ``_0``, ``_1``
+     - as ``quality_carrier``, with ``dec_abort`` for one cycle before, in or after the cycle in which the carrier's record is stored
+     - before and in that cycle the record is dropped, after it the record stands, and the station is decoded in every run
+   * - ``quality_preempt_-1``, ``_0``, ``_1``
+     - as the three runs above, with a new decode of the carrier started as soon as ``dec_busy`` falls after ``dec_abort`` (a preemption)
+     - as above, and the new decode gives its own cause-3 record
+   * - ``quality_held``
+     - a station at -22 dBFS, then a carrier at -20 dBFS, with ``evt_ready`` low from the first decode on
+     - the carrier's decode fails on symbol 1 and waits busy behind the held ``DECODED`` record, which does not change, and both records leave in order once ``evt_ready`` rises
+
+The cycle of the store is taken from a run of the carrier without an abort. The ratios in the table are ``peak_power / runner_up`` as the model's vectors give them.
+
+Correlator and host unit testbenches
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The two correlator runs of release 1.0 run on the patched correlator with ``dec_ending`` low and give the records of release 1.0. A third run (``--ending-blocks 3000``) raises ``dec_ending`` over the last 3,000 of each decode's 3,400 blocks, and the Python reference then neither preempts nor aborts a decode in that window. Against the first run of the same plan it must give these records:
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - ``dec_ending`` low
+     - ``dec_ending`` high
+   * - slot 8, decoding, fails its confirmation
+     - ``CONFIRM_FAIL`` with bit 0 set, and the decode ends
+     - ``CONFIRM_FAIL`` with bit 0 clear, and the decode runs on
+   * - slot 17, pending and older, syncs during slot 3's decode
+     - ``DECODE_ABORT`` cause 1 for slot 3, then ``SYNC_DECODE`` for slot 17
+     - ``SYNC_PENDING`` for slot 17 with slot 3 in its bits, and slot 17 is later dropped (``PENDING_DROP``)
+   * - slot 20, decoding, restarts at a bin-map commit
+     - ``DECODE_ABORT`` cause 2, and slot 11's sync then starts the idle decoder
+     - no record, and the decode runs on, so slot 11's sync is logged as ``SYNC_PENDING``
+   * - records in all
+     - 14
+     - 12
+
+The host unit testbench reads ``QUALITY`` as 3 after reset, both on APB and at ``quality_shift``, writes 0xFFFFFFF9 and reads 9 in both places, and reads 3 again after a reset of the clk domain.
+
+Top-level testbench
+~~~~~~~~~~~~~~~~~~~
+
+The patched testbench keeps the seven runs, their cases' lengths and their budgets. Its changes are these:
+
+* ``resets`` reads ``QUALITY`` at its reset value among the reset values, writes 0xFFFFFFFF and reads 0xF, writes 0xFFFFFFF0 and reads 0, and writes 0x5A5A5A5A to byte address 0x02F and reads 0xA. ``QUALITY`` must read 3 after the sweep of ``rst_n``, keep a written 5 over the sweeps of ``presetn``, and return to 3 after each reset of the clk domain. The refused-access check moves from 0x02C, which is now mapped, to 0x030.
+* The event checker takes ``DECODE_ABORT`` with cause 3 as a decoder record, which, like ``DECODED``, may arrive at any time after the sync record of its decode. With ``evt_ready`` held low it counts every correlator record after the seventh as dropped, and a decoder record takes the eighth entry.
+* ``+cases=FOLDER/`` gives the folder of the case files, ``tests/cases/`` by default.
+* ``evtq`` plays the patched case with the carrier and its 27 records, as given under Runs above.
+
+At the reset value of ``QUALITY`` the other six runs expect the records of release 1.0. All seven runs pass on the patched copy with its cases.
+
+Planted faults
+~~~~~~~~~~~~~~
+
+Each fault in ``eco/eco1/faults/`` is a patch on the patched copy. ``make eco1-faults`` applies it, runs the decoder's quality runs for a decoder fault and the correlator run with the decode ending for a correlator fault, and fails when the testbench passes or does not run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - change
+     - caught by
+   * - ``quality_not_strict``
+     - the verdict compares with ``>=``, so all-zero outputs pass
+     - ``quality_dc``
+   * - ``guard_short``
+     - the judged outputs start at distance 520 on the late side of the peak
+     - ``quality_echo``
+   * - ``held_record_overwritten``
+     - the decoder stores its record without waiting for the record register
+     - ``quality_held``
+   * - ``abort_at_store_ignored``
+     - a ``dec_abort`` in the cycle of the store no longer drops the record
+     - ``quality_abort_0``, ``quality_preempt_0``
+   * - ``shift_taken_live``
+     - the verdict uses ``quality_shift`` as it is at the verdict, not as it was at the start
+     - ``quality_start_cycle_on``, ``quality_start_cycle_off``
+   * - ``later_symbol_runs``
+     - a failing symbol ends the decode only when it is symbol 3
+     - ``quality_carrier``, ``quality_dc``, ``quality_noise``, ``quality_start_cycle_on``, ``quality_held`` and the six abort and preemption runs
+   * - ``preempt_while_ending``
+     - the correlator preempts a decode while ``dec_ending`` is high
+     - the correlator run with the decode ending (10 errors)
+
+Review findings of ECO 1
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - finding
+     - covered by
+     - what fails without the fix
+   * - E1
+     - ``quality_dc``, fault ``quality_not_strict``
+     - a noise-free DC offset passes
+   * - E2
+     - ``quality_tone``, ``quality_echo``, fault ``guard_short``
+     - a station with an in-band tone, or with an echo at the guard's edge, fails
+   * - E3
+     - ``resets``, ``quality_start_cycle_on`` and ``_off``, fault ``shift_taken_live``
+     - ``QUALITY`` is missing or changes a running decode
+   * - E4
+     - ``quality_held``, ``evtq``, fault ``held_record_overwritten``
+     - a held ``DECODED`` record is overwritten, or the cause-3 record is lost
+   * - E5
+     - ``evtq``, and the other six runs at the reset value
+     - no top-level run gives a cause-3 record
+   * - E6
+     - the verdict times measured in the decoder unit testbench, and the carrier run of ``model/quality_table.py``
+     - the specification's figures differ from the measured ones
+   * - E7
+     - ``quality_abort_*`` and ``quality_preempt_*``, the correlator run with the decode ending, faults ``abort_at_store_ignored`` and ``preempt_while_ending``
+     - a decode gives two records, or a preempted slot stays pending
+   * - E8
+     - the floorplan check and the scan shift simulation of the ECO's netlist
+     - the chains differ in length by more than two
+
+Not covered
+~~~~~~~~~~~
+
+* The runner-up itself is compared only in the two shift-0 runs (``quality_off_carrier`` and ``quality_start_cycle_off``). Every other run compares it after the RTL's in-place shift, in 32 bits with the overflow bit.
+* No run has a symbol whose verdict the overflow bit decides. The bit is set and compared on the carrier's symbol 1 at shift 3 and on one symbol of ``quality_noise``, but there the truncated shifted runner-up already exceeds ``peak_power``. The carrier's symbols 2 and 3 would need the bit, and the decode ends before them.
+* The correlator run holds ``dec_ending`` high for 3,000 blocks, not the decoder's four cycles, so the correlator's side of the rule is checked per decision and not cycle by cycle around the store. The decoder's side is checked in each cycle around the store by the decoder unit testbench.
+* No top-level run has a correlator decision meet the end of a decode. In ``evtq`` the cause-3 record comes 209 blocks after the last correlator record.
+* At top level the time at which the cause-3 record leaves is not checked, as for ``DECODED``.
+* Sign-off's mutant and coverage checks of the patched design run only in ``make signoff``, not in the unit testbenches or in CI.
