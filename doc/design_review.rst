@@ -121,12 +121,12 @@ The plan was reviewed against the requirements before design work, and a second 
      - A station with a tone 8 dB under it on one active subcarrier has a peak near 0.016 of the total output power, below any shift that still fails noise, so a check against the total would reject a wake-up that release 1.0 decodes.
      - serious
      - A second pass judges the peak against the largest output outside a guard of 520 outputs on each side of it, not against the total.
-     - Decoder unit testbench ``quality_tone`` and ``quality_echo`` (an echo at the guard's edge). Planted fault ``guard_short`` (one output short) fails them. The specification's derivation passes 16 tone positions by a factor of 2.02 or more at the reset value. Model test of the guard.
+     - Decoder unit testbench ``quality_tone`` and ``quality_echo`` (an echo at the guard's edge). Planted fault ``guard_short`` (one output short) fails ``quality_echo``. The specification's derivation passes 16 tone positions by a factor of 2.02 or more at the reset value. Model test of the guard.
    * - E3
      - APB has no byte strobes, and the testbench and a release 1.0 driver write ``CTRL`` whole, so a field there is set to 0 (off) by every enable and the derived reset value never acts.
      - serious
      - A register of its own, ``QUALITY`` at 0x02C, read by the decoder when a decode starts.
-     - The register checks of ``resets`` (reset value, write and read back, bits above 3:0 read 0), and every run passing with the check at its reset value. Decoder unit testbench ``quality_start_cycle_on`` and ``quality_start_cycle_off``: the shift is taken in the cycle of ``dec_start``.
+     - The register checks of ``resets`` (reset value, write and read back, bits above 3:0 read 0), and every run passing with the check at its reset value. Decoder unit testbench ``quality_start_cycle_on`` and ``quality_start_cycle_off``: the shift is taken in the cycle of ``dec_start``. Planted fault ``shift_taken_live`` fails both.
    * - E4
      - With the queue full, a station's ``DECODED`` record waits in the decoder's record register, the idle decoder starts on a carrier, and a quality abort that ended at once would overwrite the wake-up or drop itself.
      - serious
@@ -146,7 +146,7 @@ The plan was reviewed against the requirements before design work, and a second 
      - A preemption or bin-map abort in the cycle before, of or after a quality abort gives two ``DECODE_ABORT`` records for one decode, and a preempted slot stays pending.
      - minor
      - One record. A ``dec_abort`` up to the cycle of the store drops the decoder's record, and the correlator decides no abort while ``dec_ending`` is high. The specification gives the outcome in each cycle.
-     - Decoder unit testbench ``quality_abort_-1``, ``_0``, ``_1`` and ``quality_preempt_-1``, ``_0``, ``_1``, with ``dec_abort`` in the cycle before, of and after the store. Planted fault ``abort_at_store_ignored`` fails them. The correlator's side of the rule has no directed case yet.
+     - Decoder unit testbench ``quality_abort_-1``, ``_0``, ``_1`` and ``quality_preempt_-1``, ``_0``, ``_1``, with ``dec_abort`` in the cycle before, of and after the store. Planted fault ``abort_at_store_ignored`` fails ``quality_abort_0`` and ``quality_preempt_0``. On the correlator's side, the correlator unit testbench's run with ``--ending-blocks 3000`` raises ``dec_ending`` over the last 3,000 blocks of each decode, not for the decoder's four cycles, and checks that a preemption, a failed confirmation and a restart in that window abort nothing. Planted fault ``preempt_while_ending`` fails it.
    * - E8
      - Tens of new flops joined to the nearest chain leave it far longer than the others, where the floorplan check allows a difference of two.
      - minor
