@@ -85,6 +85,22 @@ def read_def(path):
     return design
 
 
+# loads of every net of a routed DEF, its wiring left out
+def read_net_loads(path):
+    with open(path) as source:
+        text = source.read()
+    match = re.search(r'^NETS \d+ ;\n(.*?)^END NETS', text, re.M | re.S)
+    if not match:
+        sys.exit(f'check_floorplan: {path} has no NETS section')
+    loads = {}
+    for entry in match.group(1).split(';'):
+        name = re.match(r'\s*- (\S+)', entry)
+        if name:
+            connections = re.findall(r'\( (\S+) (\S+) \)', re.split(r'\+ (?:ROUTED|FIXED|COVER|SHIELD|USE)', entry)[0])
+            loads[name.group(1)] = len([c for c in connections if c[0] != 'PIN']) - 1
+    return loads
+
+
 def unescape(name):
     return name.replace('\\', '')
 
@@ -145,6 +161,8 @@ def main():
     parser.add_argument('--floorplan', help='the floorplan DEF (default: floorplan.def beside the placed DEF)')
     parser.add_argument('--settings', default='flow/settings')
     parser.add_argument('--reset-flops', help='flops known after a reset, on which every chain must end')
+    parser.add_argument('--fanout-reference', metavar='DEF',
+                        help='a layout whose scan enable nets may keep their loads above the fanout limit')
     parser.add_argument('--set', action='append', default=[], metavar='NAME=VALUE',
                         help='replace a setting, to see the check fail on a wrong target')
     args = parser.parse_args()
@@ -340,9 +358,13 @@ def main():
     extra = sorted(set(chains) - set(range(len(expected_clocks))))
     report.item('scan chain count', not extra, f'{len(expected_clocks)} chains expected, extra: {extra or "none"}')
 
-    # scan enable tree
+    # scan enable tree, where a net of the reference layout may keep the
+    # loads that it has there
+    fanout_limit = int(settings['max_fanout'])
+    reference = read_net_loads(args.fanout_reference) if args.fanout_reference else {}
     tree = [port_net.get('scan_en')]
     widest = 0
+    over = []
     while tree:
         net = tree.pop()
         fanout = 0
@@ -354,9 +376,15 @@ def main():
             if re.match(r'(BUF|INV|HB)', master):
                 tree.extend(pins_of[(component, out)] for out in outputs[master] if (component, out) in pins_of)
         widest = max(widest, fanout)
-    fanout_limit = int(settings['max_fanout'])
-    report.item('scan enable tree', widest <= fanout_limit,
-                f'widest net of the scan_en tree drives {widest} pins (at most {fanout_limit})')
+        if fanout > max(fanout_limit, reference.get(net, 0)):
+            over.append(f'{unescape(net)} drives {fanout}')
+    if args.fanout_reference:
+        report.item('scan enable tree', not over,
+                    f'widest net of the scan_en tree drives {widest} pins (at most {fanout_limit}, or a net\'s '
+                    f'loads in {args.fanout_reference})' + (f', over: {", ".join(over[:3])}' if over else ''))
+    else:
+        report.item('scan enable tree', widest <= fanout_limit,
+                    f'widest net of the scan_en tree drives {widest} pins (at most {fanout_limit})')
 
     print(f'check_floorplan: {"FAIL" if report.failures else "PASS"}, {report.failures} failed')
     return 1 if report.failures else 0
