@@ -1,0 +1,20 @@
+source flow/settings/libraries.tcl
+source flow/settings/finish.tcl
+source flow/libraries.tcl
+read_db build/eco1/repair.odb
+
+filler_placement $filler_cells
+global_connect
+check_placement -verbose
+
+write_db build/eco1/final.odb
+write_def build/eco1/final.def
+write_verilog -remove_cells $filler_cells build/eco1/final.v
+
+# constraints as the final layout resolves them, for the hand-off
+source $platform_dir/setRC.tcl
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+set ::clock_tree_built 1
+read_sdc constraints/bss_top.func.sdc
+set_propagated_clock [all_clocks]
+write_sdc build/eco1/final.sdc
