@@ -18,3 +18,13 @@ set ::clock_tree_built 1
 read_sdc constraints/bss_top.func.sdc
 set_propagated_clock [all_clocks]
 write_sdc build/eco1/final.sdc
+
+# the floorplan check reads placement and connections from a DEF without
+# wires, as at the placement stage
+foreach net [[ord::get_db_block] getNets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+write_def build/eco1/placed.def

@@ -53,10 +53,80 @@ $(ECO1)/repair.odb: $(ECO1)/insert_routed.odb eco/eco1/repair.tcl flow/settings/
 	$(call run-stage,eco1_repair,$(LAYOUT) eco/eco1/repair.tcl)
 	@grep "^eco1[: ]" $(FLOW_BUILD)/eco1_repair.log
 
-$(ECO1)/final.odb $(ECO1)/final.def $(ECO1)/final.v $(ECO1)/final.sdc &: $(ECO1)/repair.odb eco/eco1/finish.tcl \
+$(ECO1)/final.odb $(ECO1)/final.def $(ECO1)/final.v $(ECO1)/final.sdc $(ECO1)/placed.def &: $(ECO1)/repair.odb eco/eco1/finish.tcl \
     flow/settings/finish.tcl $(ECO1_COMMON)
 	$(call run-stage,eco1_finish,$(LAYOUT) eco/eco1/finish.tcl)
 
 $(ECO1)/final.gds: $(ECO1)/final.def flow/gds.py $(GDS_LEFS) $(GDS_CELLS)
 	$(call run-stage,eco1_gds,klayout -zz -r flow/gds.py -rd design=$(ECO1)/final.def -rd out=$@ \
 	    -rd lyt=$(KIT_DIR)/KLayout/asap7.lyt -rd lefs="$(abspath $(GDS_LEFS))" -rd cells="$(GDS_CELLS)" -rd empty='fakeram7_.*')
+
+# equivalence of the final netlist with the patched RTL
+include tools/eco1.mk
+
+.PHONY: eco1-equivalence
+
+eco1-equivalence: $(ECO1_EQUIVALENCE_DIR)/final.pass
+
+$(ECO1_EQUIVALENCE_DIR)/in/reference.v: $(ECO1)/synth/bss_top.v
+	@mkdir -p $(@D)
+	$(call run-stage,eco1_reference,$(ECO1_REFERENCE))
+
+$(ECO1_EQUIVALENCE_DIR)/final.pass: $(ECO1)/final.v $(ECO1_EQUIVALENCE_DIR)/in/reference.v $(EQUIVALENCE_INPUTS)
+	@rm -f $@
+	$(call run-stage,eco1_equivalence,$(eco1_prove))
+	@cat $@
+
+# The own checks on the ECO database: layers, straps, Vt share, floorplan
+# and chains, outline, scan shift and the four-state run of the final
+# netlist, equivalence with the patched RTL, the worst paths and the power
+# density on the sign-off run's parasitics and activity. Every check runs,
+# and the target fails if any of them did.
+ECO1_SIGNOFF_OUT = build/signoff/eco1
+ECO1_SCAN = SCAN_NETLIST=$(ECO1)/final.v SCAN_CHAINS=$(ECO1)/scan_chains.txt SCAN_BUILD=$(ECO1)/scan
+
+eco1-checks: $(ECO1)/final.gds $(ECO1)/placed.def $(ECO1)/final.def $(ECO1)/final.v $(ECO1)/scan_chains.txt
+	@status=0; \
+	python3 scripts/check_layers.py $(ECO1)/final.gds || status=1; \
+	python3 scripts/check_straps.py $(ECO1)/final.def --lef $(PLATFORM_BUILD)/asap7_tech_m7.lef || status=1; \
+	python3 scripts/check_vt.py $(ECO1)/final.v || status=1; \
+	python3 flow/check_floorplan.py $(ECO1)/placed.def $(ECO1)/scan_chains.txt --floorplan $(FLOW_BUILD)/floorplan.def \
+	    --reset-flops $(FLOW_BUILD)/reset_flops.txt || status=1; \
+	python3 scripts/check_outline.py $(FLOW_BUILD)/floorplan.def || status=1; \
+	$(MAKE) --no-print-directory scan-shift $(ECO1_SCAN) || status=1; \
+	$(MAKE) --no-print-directory xprop-netlist XPROP_NETLIST=$(ECO1)/final.v XPROP_BUILD=$(ECO1)/xprop || status=1; \
+	$(MAKE) --no-print-directory eco1-equivalence || status=1; \
+	$(MAKE) --no-print-directory eco1-paths || status=1; \
+	$(MAKE) --no-print-directory power-density DENSITY_DEF=$(ECO1)/final.def SIGNOFF_OUT=$(ECO1_SIGNOFF_OUT) \
+	    POWER_BUILD=$(ECO1)/power || status=1; \
+	exit $$status
+
+# the whole sign-off of the ECO, then its own checks
+eco1-signoff: $(ECO1)/final.gds $(ECO1)/final.def $(ECO1)/final.v $(ECO1)/synth/bss_top.v $(ECO1)/design.json
+	@status=0; \
+	signoff run signoff/bss_top_eco1.toml -j $(FLOW_THREADS) --out $(ECO1_SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory eco1-checks || status=1; \
+	exit $$status
+
+# sign-off's function checks on the patched copy, for every landing
+eco1-function: $(ECO1)/design.json platform
+	signoff run signoff/bss_top_eco1.toml -j $(FLOW_THREADS) --only lock,design,bench --out build/signoff/eco1_function
+
+# the worst paths through the ECO's cells and flops, on the parasitics of
+# its sign-off run; one session a corner and mode
+ECO1_PATHS = $(ECO1)/paths
+ECO1_NEW_FLOPS = $(shell sed -n 's/^  \(.*\) in chain .*/\1/p' $(ECO1)/patch_report.txt)
+
+eco1-paths: $(ECO1)/final.odb $(ECO1)/patch_report.txt
+	@mkdir -p $(ECO1_PATHS)
+	@for mode in func shift; do for corner in SS FF; do \
+	    CORNER=$$corner MODE=$$mode SPEF=$(ECO1_SIGNOFF_OUT)/parasitics/$$corner.spef OUT=$(ECO1_PATHS)/$${mode}_$$corner \
+	        NEW_FLOPS='$(ECO1_NEW_FLOPS)' $(LAYOUT) eco/eco1/paths.tcl > $(ECO1_PATHS)/$${mode}_$$corner.log 2>&1 \
+	        || { tail -n 20 $(ECO1_PATHS)/$${mode}_$$corner.log; exit 1; }; \
+	done; done
+	@{ for mode in func shift; do \
+	    python3 scripts/path_table.py $(ECO1_PATHS)/$${mode}_SS.max.json --title "$$mode, setup at SS through the ECO" && \
+	    python3 scripts/path_table.py $(ECO1_PATHS)/$${mode}_SS.min.json --title "$$mode, hold at SS through the ECO" && \
+	    python3 scripts/path_table.py $(ECO1_PATHS)/$${mode}_FF.min.json --title "$$mode, hold at FF through the ECO" || exit 1; \
+	done; } > $(ECO1_PATHS)/paths.txt
+	@cat $(ECO1_PATHS)/paths.txt

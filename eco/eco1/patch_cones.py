@@ -16,7 +16,7 @@ import re
 import sys
 from collections import defaultdict
 
-PATTERNS = 4096
+PATTERNS = 16384
 MASK = (1 << PATTERNS) - 1
 # a net that is 0 or 1 on fewer patterns than this is never matched, since
 # two rare decodes can agree on every pattern
@@ -143,9 +143,39 @@ def is_register(master):
     return master.startswith(('DFF', 'SDF'))
 
 
-def leaf_value(name):
-    digest = hashlib.shake_256(name.encode()).digest(PATTERNS // 8)
-    return int.from_bytes(digest, 'little')
+# Uniform values alone seldom hit a decode of a whole bus (an address, a
+# state), so a quarter of the patterns each gives every bus a value under 16,
+# a value under 64, or sparse ones.
+FAMILIES = [None, 16, 64, 'sparse']
+FAMILY_SIZE = PATTERNS // len(FAMILIES)
+
+
+def random_bits(seed, count):
+    return int.from_bytes(hashlib.shake_256(seed.encode()).digest(count // 8), 'little')
+
+
+def leaf_value(name, inverted=False):
+    match = re.match(r'^(.*)\\?\[(\d+)\\?\]$', name)
+    bus, bit = (match.group(1), int(match.group(2))) if match else (name, 0)
+    value = 0
+    for index, family in enumerate(FAMILIES):
+        if family is None:
+            part = random_bits(f'{name} uniform', FAMILY_SIZE)
+        elif family == 'sparse':
+            part = random_bits(f'{name} a', FAMILY_SIZE) & random_bits(f'{name} b', FAMILY_SIZE) \
+                & random_bits(f'{name} c', FAMILY_SIZE)
+        elif bit >= family.bit_length() - 1:
+            part = 0
+        else:
+            # bit of a per-pattern bus value below the family's bound
+            part = 0
+            for power in range(family.bit_length() - 1):
+                if power == bit:
+                    part = random_bits(f'{bus} {family} {power}', FAMILY_SIZE)
+        if inverted and family is not None and family != 'sparse':
+            part ^= (1 << FAMILY_SIZE) - 1
+        value |= part << (index * FAMILY_SIZE)
+    return value
 
 
 def simulate(netlist, functions):
@@ -161,9 +191,9 @@ def simulate(netlist, functions):
             if direction != 'OUTPUT':
                 continue
             if is_register(master):
-                value[net] = leaf_value('register ' + register_key(name) + ' ' + pin)
+                value[net] = leaf_value('register ' + register_key(name), inverted=pin == 'QN')
             elif pin not in compiled:
-                value[net] = leaf_value('cell ' + name + ' ' + pin)
+                value[net] = leaf_value('cell ' + name + '.' + pin)
             else:
                 pending[net] = (name, pin)
     sys.setrecursionlimit(100000)
