@@ -21,6 +21,10 @@ proc touch {net} {
     }
 }
 
+proc touch_inst {inst} {
+    foreach iterm [$inst getITerms] { touch [$iterm getNet] }
+}
+
 proc net_named {name} {
     global block
     set net [$block findNet $name]
@@ -99,11 +103,66 @@ foreach inst [$block getInsts] {
 }
 check_placement -verbose
 global_connect
+
+# A first repair on placement estimates sizes and buffers the new logic.
+# The released cells are held, so that it neither sizes, moves nor rebuilds
+# them, and every cell returns to its place before the new ones are
+# legalized again.
+set ::clock_tree_built 1
+read_sdc constraints/bss_top.func.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+set released {}
+foreach inst [$block getInsts] {
+    if {![dict exists $added [$inst getName]] && ![$inst isDoNotTouch]} {
+        $inst setDoNotTouch 1
+        lappend released $inst
+    }
+}
+repair_design_both_modes
+repair_timing -setup -setup_margin $eco1_place_setup_margin
+foreach inst $released {
+    $inst setDoNotTouch 0
+}
+report_worst_slack -max -digits 1
+set count 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} {
+        $inst rename eco1_place_[incr count]
+        touch_inst $inst
+    } else {
+        $inst setLocation {*}[lindex [dict get $before $name] 1]
+        if {[dict exists $added $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+            touch_inst $inst
+        } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+        }
+    }
+}
+detailed_placement -max_displacement $eco1_repair_displacement
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+        $inst setPlacementStatus PLACED
+    }
+}
+check_placement -verbose
+global_connect
 write_db build/eco1/insert.odb
 
 # touched nets are routed again
 foreach name [dict keys $touched] {
-    set wire [[$block findNet $name] getWire]
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        dict unset touched $name
+        continue
+    }
+    set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
     }

@@ -44,7 +44,7 @@ $(ECO1)/patch.txt $(ECO1)/scan_chains.txt $(ECO1)/patch_report.txt &: $(ECO1)/la
 	@cat $(ECO1)/patch_report.txt | grep -v '^  '
 
 $(ECO1)/insert_routed.odb: $(ECO1)/patch.txt $(FLOW_BUILD)/final.odb eco/eco1/insert.tcl flow/settings/place.tcl \
-    flow/settings/route.tcl flow/settings/finish.tcl $(ECO1_COMMON)
+    flow/settings/route.tcl flow/settings/finish.tcl $(ECO1_COMMON) $(FUNC_SDC)
 	$(call run-stage,eco1_insert,$(LAYOUT) eco/eco1/insert.tcl)
 	@grep "^eco1:" $(FLOW_BUILD)/eco1_insert.log
 

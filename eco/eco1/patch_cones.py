@@ -522,9 +522,14 @@ def main():
                       and len(members_of[net]) < 40]
             if points:
                 place[name] = (sum(p[0] for p in points) // len(points), sum(p[1] for p in points) // len(points))
+    # a cell on wide nets alone goes to the mean of every cell on them
     for name in kept_new:
         if place[name] is None:
-            sys.exit(f'patch_cones: no place found for {name}')
+            points = [place[other] for net in cells[name][1].values() for other in members_of[net]
+                      if other != name and place.get(other) is not None]
+            if not points:
+                sys.exit(f'patch_cones: no place found for {name}')
+            place[name] = (sum(p[0] for p in points) // len(points), sum(p[1] for p in points) // len(points))
 
     # new flops: the clock net of the nearest register on the same clock
     # source, and a place in the shortest chains of clk
@@ -626,6 +631,8 @@ def main():
             out.write(f'  {name}\n')
         out.write(f'gates copied: {copied}\n')
         out.write(f'gates swept: {len(swept_original)}\n')
+        for name in sorted(swept_original):
+            out.write(f'  {name}\n')
         out.write(f'chain lengths: {" ".join(str(len(chains[i])) for i in sorted(chains))}\n')
     with open(args.report) as summary:
         print(''.join(line for line in summary if not line.startswith('  ')), end='')

@@ -45,9 +45,33 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
+# The released cells are held while the repair works on the ECO's own
+# cells, so that it neither moves, resizes nor rebuilds logic outside the
+# patch; the cells that the released layout already held stay held.
+set added [dict create]
+set edits [open build/eco1/patch.txt]
+while {[gets $edits line] >= 0} {
+    set fields [split $line " "]
+    if {[lindex $fields 0] eq "cell"} {
+        dict set added [lindex $fields 1] 1
+    }
+}
+close $edits
+set released {}
+foreach inst [$block getInsts] {
+    if {![dict exists $added [$inst getName]] && ![$inst isDoNotTouch]} {
+        $inst setDoNotTouch 1
+        lappend released $inst
+    }
+}
+
 global_route -start_incremental
 repair_design_both_modes
-repair_timing -setup -hold -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin
+repair_timing -setup -setup_margin $eco_setup_margin
+repair_timing -hold -hold_margin $eco_hold_margin
+foreach inst $released {
+    $inst setDoNotTouch 0
+}
 
 # The repair's own cells take the ECO's prefix, so that the frozen check
 # can name them.
