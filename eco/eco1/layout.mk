@@ -37,10 +37,11 @@ $(ECO1)/new.cells: $(ECO1)/synth/bss_top.v eco/eco1/dump.tcl $(ECO1_COMMON)
 
 # the cones whose function changed, and the chains with the new flops
 $(ECO1)/patch.txt $(ECO1)/scan_chains.txt $(ECO1)/patch_report.txt &: $(ECO1)/layout.cells $(ECO1)/new.cells \
-    $(FLOW_BUILD)/scan_chains.txt eco/eco1/patch_cones.py
+    $(FLOW_BUILD)/scan_chains.txt eco/eco1/patch_cones.py eco/eco1/also_changed.txt flow/settings/place.tcl
 	$(call run-stage,eco1_patch,python3 eco/eco1/patch_cones.py $(ECO1)/layout.cells $(ECO1)/new.cells \
 	    $(FLOW_BUILD)/scan_chains.txt --liberty $(CELL_LIBERTY) --patch $(ECO1)/patch.txt \
-	    --chains-out $(ECO1)/scan_chains.txt --report $(ECO1)/patch_report.txt)
+	    --chains-out $(ECO1)/scan_chains.txt --report $(ECO1)/patch_report.txt \
+	    --also eco/eco1/also_changed.txt --max-fanout $(shell sed -n 's/^set max_fanout //p' flow/settings/place.tcl))
 	@cat $(ECO1)/patch_report.txt | grep -v '^  '
 
 $(ECO1)/insert_routed.odb: $(ECO1)/patch.txt $(FLOW_BUILD)/final.odb eco/eco1/insert.tcl flow/settings/place.tcl \
@@ -130,3 +131,28 @@ eco1-paths: $(ECO1)/final.odb $(ECO1)/patch_report.txt
 	    python3 scripts/path_table.py $(ECO1_PATHS)/$${mode}_FF.min.json --title "$$mode, hold at FF through the ECO" || exit 1; \
 	done; } > $(ECO1_PATHS)/paths.txt
 	@cat $(ECO1_PATHS)/paths.txt
+
+# The 1.1 hand-off views come from the released hand-off rules, run in a
+# view of the project whose build/flow holds the ECO's layout. The manifest
+# then names the ECO and the ECO's own files.
+ECO1_VIEW = $(ECO1)/view
+ECO1_HANDOFF = $(ECO1)/handoff
+ECO1_VIEW_FILES = final.odb final.def final.gds final.v final.sdc scan_chains.txt
+
+.PHONY: eco1-handoff
+
+eco1-handoff: $(ECO1)/final.gds $(ECO1)/final.odb $(ECO1)/final.v $(ECO1)/scan_chains.txt
+	@rm -rf $(ECO1_VIEW)
+	@mkdir -p $(ECO1_VIEW)/build/flow
+	@for name in Makefile Makefile.flow flow scripts tools constraints signoff rtl tb tests eco; do \
+	    ln -s $(CURDIR)/$$name $(ECO1_VIEW)/$$name; done
+	@ln -s $(abspath $(PLATFORM_BUILD)) $(ECO1_VIEW)/build/platform
+	@for name in $(ECO1_VIEW_FILES); do ln -s $(abspath $(ECO1))/$$name $(ECO1_VIEW)/build/flow/$$name; done
+	GIT_DIR=$$(git rev-parse --absolute-git-dir) GIT_WORK_TREE=$(CURDIR) $(MAKE) --no-print-directory -C $(ECO1_VIEW) handoff \
+	    FLOW_THREADS=$(FLOW_THREADS) $(addprefix -o build/flow/,$(ECO1_VIEW_FILES)) $(addprefix -o ,$(PLATFORM_FILES))
+	@rm -rf $(ECO1_HANDOFF)
+	@cp -r $(ECO1_VIEW)/build/handoff $(ECO1_HANDOFF)
+	@{ sed -n '1p' $(ECO1_VIEW)/build/handoff/MANIFEST | sed 's/$$/, release 1.1 (ECO 1, decode quality check)/'; \
+	    echo; echo "eco        ECO 1 on the routed database of release 1.0, patches $(notdir $(ECO1_PATCHES))"; \
+	    sed '1d; s#build/flow/#$(ECO1)/#g' $(ECO1_VIEW)/build/handoff/MANIFEST; } > $(ECO1_HANDOFF)/MANIFEST
+	@cat $(ECO1_HANDOFF)/MANIFEST

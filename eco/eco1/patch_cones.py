@@ -16,7 +16,7 @@ import re
 import sys
 from collections import defaultdict
 
-PATTERNS = 16384
+PATTERNS = 24576
 MASK = (1 << PATTERNS) - 1
 # a net that is 0 or 1 on fewer patterns than this is never matched, since
 # two rare decodes can agree on every pattern
@@ -144,9 +144,9 @@ def is_register(master):
 
 
 # Uniform values alone seldom hit a decode of a whole bus (an address, a
-# state), so a quarter of the patterns each gives every bus a value under 16,
-# a value under 64, or sparse ones.
-FAMILIES = [None, 16, 64, 'sparse']
+# state, a count at its end), so a sixth of the patterns each gives every bus
+# a value under 16 or 64, within 16 or 64 of its top, or sparse ones.
+FAMILIES = [None, 16, 64, -16, -64, 'sparse']
 FAMILY_SIZE = PATTERNS // len(FAMILIES)
 
 
@@ -164,26 +164,33 @@ def leaf_value(name, inverted=False):
         elif family == 'sparse':
             part = random_bits(f'{name} a', FAMILY_SIZE) & random_bits(f'{name} b', FAMILY_SIZE) \
                 & random_bits(f'{name} c', FAMILY_SIZE)
-        elif bit >= family.bit_length() - 1:
-            part = 0
+        elif bit >= abs(family).bit_length() - 1:
+            part = 0 if family > 0 else (1 << FAMILY_SIZE) - 1
         else:
-            # bit of a per-pattern bus value below the family's bound
-            part = 0
-            for power in range(family.bit_length() - 1):
-                if power == bit:
-                    part = random_bits(f'{bus} {family} {power}', FAMILY_SIZE)
+            # bit of a per-pattern bus value within the family's bound
+            part = random_bits(f'{bus} {family} {bit}', FAMILY_SIZE)
         if inverted and family is not None and family != 'sparse':
             part ^= (1 << FAMILY_SIZE) - 1
         value |= part << (index * FAMILY_SIZE)
     return value
 
 
+LEAVES = {}
+
+
+def leaf_bit(name):
+    return 1 << LEAVES.setdefault(name, len(LEAVES))
+
+
 def simulate(netlist, functions):
-    """Signature of every net; leaves are ports, register, macro and clock gate outputs."""
+    """Signature and support (the set of leaves in its cone) of every net;
+    leaves are ports, register, macro and clock gate outputs."""
     value = {}
+    support = {}
     for name, (direction, net) in netlist.ports.items():
         if direction == 'INPUT':
             value[net] = leaf_value('port ' + name)
+            support[net] = leaf_bit('port ' + name)
     pending = {}
     for name, (master, _, _, _, pins) in netlist.cells.items():
         inputs, compiled = functions.get(master, ([], {}))
@@ -192,8 +199,10 @@ def simulate(netlist, functions):
                 continue
             if is_register(master):
                 value[net] = leaf_value('register ' + register_key(name), inverted=pin == 'QN')
+                support[net] = leaf_bit('register ' + register_key(name))
             elif pin not in compiled:
                 value[net] = leaf_value('cell ' + name + '.' + pin)
+                support[net] = leaf_bit('cell ' + name + '.' + pin)
             else:
                 pending[net] = (name, pin)
     sys.setrecursionlimit(100000)
@@ -203,6 +212,7 @@ def simulate(netlist, functions):
             return value[net]
         if net not in pending:
             value[net] = 0
+            support[net] = 0
             return 0
         stack = [net]
         while stack:
@@ -219,12 +229,17 @@ def simulate(netlist, functions):
                 continue
             arguments = {i: value.get(pins[i][1], 0) if i in pins else 0 for i in inputs}
             value[top] = compiled[pin](arguments, MASK)
+            cone = 0
+            for i in inputs:
+                if i in pins:
+                    cone |= support.get(pins[i][1], 0)
+            support[top] = cone
             stack.pop()
         return value[net]
 
     for net in list(pending):
         evaluate(net)
-    return value
+    return value, support
 
 
 def sinks(netlist):
@@ -261,13 +276,16 @@ def main():
     parser.add_argument('--chains-out', required=True)
     parser.add_argument('--report', required=True)
     parser.add_argument('--scan-chains', type=int, default=7, help='chains of clk that take new flops')
+    parser.add_argument('--also', help='sinks that changed although no pattern shows it, one register a line')
+    parser.add_argument('--max-fanout', type=int, default=32, help='loads of a scan enable net')
+    parser.add_argument('--clock-additions', type=int, default=4, help='new flops on one clock net')
     args = parser.parse_args()
 
     functions = read_liberty(args.liberty)
     layout = Netlist(args.layout)
     new = Netlist(args.new)
-    layout_value = simulate(layout, functions)
-    new_value = simulate(new, functions)
+    layout_value, layout_support = simulate(layout, functions)
+    new_value, new_support = simulate(new, functions)
     layout_sinks = sinks(layout)
     new_sinks = sinks(new)
 
@@ -280,25 +298,46 @@ def main():
     if new_clock_gates:
         sys.exit(f'patch_cones: new clock gates are not handled: {new_clock_gates}')
 
+    # A sink has changed when its signature or its support differs, or when
+    # a new register is in its cone. Random patterns alone can miss a change
+    # that needs a rare state; the support and the new registers catch most
+    # of those, and the equivalence proof of the result the rest.
+    fresh_leaves = 0
+    for key in added_registers:
+        fresh_leaves |= leaf_bit('register ' + key)
+    also = set()
+    if args.also:
+        with open(args.also) as source:
+            also = {('register', line.split()[0]) for line in source if line.strip() and not line.startswith('#')}
+    missing = sorted(key[1] for key in also - set(new_sinks))
+    if missing:
+        sys.exit(f'patch_cones: {args.also} names registers that the new netlist lacks: {missing[:5]}')
     changed = []
     for key, sink in sorted(new_sinks.items()):
-        new_signature = new_value.get(sink_net(new, sink), 0)
+        net = sink_net(new, sink)
+        if key in also:
+            changed.append(key)
+            continue
         if key not in layout_sinks:
             if key[0] != 'register':
                 sys.exit(f'patch_cones: sink {key} is not in the routed database')
             changed.append(key)
-        elif layout_value.get(sink_net(layout, layout_sinks[key]), 0) != new_signature:
+            continue
+        old = sink_net(layout, layout_sinks[key])
+        if layout_value.get(old, 0) != new_value.get(net, 0) or layout_support.get(old, 0) != new_support.get(net, 0) \
+                or new_support.get(net, 0) & fresh_leaves:
             changed.append(key)
     dropped_sinks = [key for key in layout_sinks if key not in new_sinks and key[0] != 'register']
     if dropped_sinks:
         sys.exit(f'patch_cones: sinks of the routed database missing from the new netlist: {dropped_sinks[:5]}')
 
-    # routed nets by signature; rare values are never matched
+    # routed nets by signature and support; rare values are never matched
     by_signature = {}
-    for net, signature in layout_value.items():
-        ones = bin(signature).count('1')
+    for net, value in layout_value.items():
+        ones = bin(value).count('1')
         if min(ones, PATTERNS - ones) < RARE:
             continue
+        signature = (value, layout_support.get(net, 0))
         driver = layout.driver.get(net)
         if driver is None:
             continue
@@ -361,8 +400,8 @@ def main():
                 resolved[top] = layout.cells[name][4][pin][1]
                 stack.pop()
                 continue
-            signature = new_value.get(top, 0)
-            if signature in by_signature:
+            signature = (new_value.get(top, 0), new_support.get(top, 0))
+            if signature in by_signature and not signature[1] & fresh_leaves:
                 resolved[top] = by_signature[signature][1]
                 stack.pop()
                 continue
@@ -555,6 +594,12 @@ def main():
         if master.startswith('SDFH') and name not in removed:
             layout_flops_by_source[clock_source(layout, name)].append(name)
 
+    # each clock net takes a few new flops at most, and each scan enable net
+    # stays within the fanout limit
+    clock_added = defaultdict(int)
+    enable_load = defaultdict(int)
+    for net, loads in layout.loads.items():
+        enable_load[net] = len(loads)
     length = {index: len(chains[index]) for index in chains}
     added_order = sorted((new_registers[key] for key in added_registers), key=lambda n: place[n])
     stitched = []
@@ -564,7 +609,17 @@ def main():
         if not candidates:
             sys.exit(f'patch_cones: no register of the database shares the clock {source} of {name}')
         x, y = place[name]
-        nearest = min(candidates, key=lambda n: abs(place[n][0] - x) + abs(place[n][1] - y))
+        nearest = None
+        for other in sorted(candidates, key=lambda n: abs(place[n][0] - x) + abs(place[n][1] - y)):
+            clock_net = layout.cells[other][4]['CLK'][1]
+            enable_net = layout.cells[other][4]['SE'][1]
+            if clock_added[clock_net] < args.clock_additions and enable_load[enable_net] < args.max_fanout:
+                nearest = other
+                break
+        if nearest is None:
+            sys.exit(f'patch_cones: no clock and scan enable net left for {name}')
+        clock_added[layout.cells[nearest][4]['CLK'][1]] += 1
+        enable_load[layout.cells[nearest][4]['SE'][1]] += 1
         cells[name][1]['CLK'] = layout.cells[nearest][4]['CLK'][1]
         cells[name][1]['SE'] = layout.cells[nearest][4]['SE'][1]
         cells[name][2].update(CLK='INPUT', SE='INPUT', SI='INPUT')
