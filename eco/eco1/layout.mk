@@ -154,5 +154,6 @@ eco1-handoff: $(ECO1)/final.gds $(ECO1)/final.odb $(ECO1)/final.v $(ECO1)/scan_c
 	@cp -r $(ECO1_VIEW)/build/handoff $(ECO1_HANDOFF)
 	@{ sed -n '1p' $(ECO1_VIEW)/build/handoff/MANIFEST | sed 's/$$/, release 1.1 (ECO 1, decode quality check)/'; \
 	    echo; echo "eco        ECO 1 on the routed database of release 1.0, patches $(notdir $(ECO1_PATCHES))"; \
+	    echo "stages     the databases below come from eco/eco1/layout.mk (insert, repair, finish), the chains from eco/eco1/patch_cones.py"; \
 	    sed '1d; s#build/flow/#$(ECO1)/#g' $(ECO1_VIEW)/build/handoff/MANIFEST; } > $(ECO1_HANDOFF)/MANIFEST
 	@cat $(ECO1_HANDOFF)/MANIFEST
