@@ -27,6 +27,11 @@ def main():
     for key in ('files', 'inc', 'data'):
         if bench.get(key):
             bench[key] = [moved(path) for path in bench[key]]
+
+    # the testbench runs from the root, so each run is told where the
+    # patched copy's cases lie
+    cases = moved('tests/cases') + '/'
+    bench['plusargs'] = [f'{run} +cases={cases}' for run in bench.get('plusargs', [])]
     flow = design.get('flow') or {}
     if flow.get('sdc'):
         flow['sdc'] = [moved(path) for path in flow['sdc']]
