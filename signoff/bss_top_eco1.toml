@@ -161,89 +161,46 @@ except = [
     "u_dec.rejected$_SDFFE_PP0P_",
     "u_dec.settle[0]$_SDFFE_PP0P_",
     "u_dec.settle[1]$_SDFFE_PP0P_",
-    "u_dec.u_spectrum.distance[0]$_DFFE_PP_",
-    "u_dec.u_spectrum.distance[10]$_DFFE_PP_",
-    "u_dec.u_spectrum.distance[1]$_DFFE_PP_",
-    "u_dec.u_spectrum.distance[2]$_DFFE_PP_",
-    "u_dec.u_spectrum.distance[3]$_DFFE_PP_",
-    "u_dec.u_spectrum.distance[4]$_DFFE_PP_",
-    "u_dec.u_spectrum.distance[5]$_DFFE_PP_",
-    "u_dec.u_spectrum.distance[6]$_DFFE_PP_",
-    "u_dec.u_spectrum.distance[7]$_DFFE_PP_",
-    "u_dec.u_spectrum.distance[8]$_DFFE_PP_",
-    "u_dec.u_spectrum.distance[9]$_DFFE_PP_",
+    "u_dec.u_spectrum.overflow$_SDFFE_PP0P_",
     "u_dec.u_spectrum.passed$_DFFE_PP_",
-    "u_dec.u_spectrum.runner[0]$_SDFFE_PP0P_",
-    "u_dec.u_spectrum.runner[10]$_SDFFE_PP0P_",
-    "u_dec.u_spectrum.runner[11]$_SDFFE_PP0P_",
-    "u_dec.u_spectrum.runner[12]$_SDFFE_PP0P_",
-    "u_dec.u_spectrum.runner[13]$_SDFFE_PP0P_",
-    "u_dec.u_spectrum.runner[14]$_SDFFE_PP0P_",
-    "u_dec.u_spectrum.runner[15]$_SDFFE_PP0P_",
-    "u_dec.u_spectrum.runner[16]$_SDFFE_PP0P_",
-    "u_dec.u_spectrum.runner[17]$_SDFFE_PP0P_",
-    "u_dec.u_spectrum.runner[18]$_SDFFE_PP0P_",
-    "u_dec.u_spectrum.runner[19]$_SDFFE_PP0P_",
-    "u_dec.u_spectrum.runner[1]$_SDFFE_PP0P_",
-    "u_dec.u_spectrum.runner[20]$_SDFFE_PP0P_",
-    "u_dec.u_spectrum.runner[21]$_SDFFE_PP0P_",
-    "u_dec.u_spectrum.runner[22]$_SDFFE_PP0P_",
-    "u_dec.u_spectrum.runner[23]$_SDFFE_PP0P_",
-    "u_dec.u_spectrum.runner[24]$_SDFFE_PP0P_",
-    "u_dec.u_spectrum.runner[25]$_SDFFE_PP0P_",
-    "u_dec.u_spectrum.runner[26]$_SDFFE_PP0P_",
-    "u_dec.u_spectrum.runner[27]$_SDFFE_PP0P_",
-    "u_dec.u_spectrum.runner[28]$_SDFFE_PP0P_",
-    "u_dec.u_spectrum.runner[29]$_SDFFE_PP0P_",
-    "u_dec.u_spectrum.runner[2]$_SDFFE_PP0P_",
-    "u_dec.u_spectrum.runner[30]$_SDFFE_PP0P_",
-    "u_dec.u_spectrum.runner[31]$_SDFFE_PP0P_",
-    "u_dec.u_spectrum.runner[3]$_SDFFE_PP0P_",
-    "u_dec.u_spectrum.runner[4]$_SDFFE_PP0P_",
-    "u_dec.u_spectrum.runner[5]$_SDFFE_PP0P_",
-    "u_dec.u_spectrum.runner[6]$_SDFFE_PP0P_",
-    "u_dec.u_spectrum.runner[7]$_SDFFE_PP0P_",
-    "u_dec.u_spectrum.runner[8]$_SDFFE_PP0P_",
-    "u_dec.u_spectrum.runner[9]$_SDFFE_PP0P_",
-    "u_dec.u_spectrum.scaled[0]$_DFFE_PP_",
-    "u_dec.u_spectrum.scaled[10]$_DFFE_PP_",
-    "u_dec.u_spectrum.scaled[11]$_DFFE_PP_",
-    "u_dec.u_spectrum.scaled[12]$_DFFE_PP_",
-    "u_dec.u_spectrum.scaled[13]$_DFFE_PP_",
-    "u_dec.u_spectrum.scaled[14]$_DFFE_PP_",
-    "u_dec.u_spectrum.scaled[15]$_DFFE_PP_",
-    "u_dec.u_spectrum.scaled[16]$_DFFE_PP_",
-    "u_dec.u_spectrum.scaled[17]$_DFFE_PP_",
-    "u_dec.u_spectrum.scaled[18]$_DFFE_PP_",
-    "u_dec.u_spectrum.scaled[19]$_DFFE_PP_",
-    "u_dec.u_spectrum.scaled[1]$_DFFE_PP_",
-    "u_dec.u_spectrum.scaled[20]$_DFFE_PP_",
-    "u_dec.u_spectrum.scaled[21]$_DFFE_PP_",
-    "u_dec.u_spectrum.scaled[22]$_DFFE_PP_",
-    "u_dec.u_spectrum.scaled[23]$_DFFE_PP_",
-    "u_dec.u_spectrum.scaled[24]$_DFFE_PP_",
-    "u_dec.u_spectrum.scaled[25]$_DFFE_PP_",
-    "u_dec.u_spectrum.scaled[26]$_DFFE_PP_",
-    "u_dec.u_spectrum.scaled[27]$_DFFE_PP_",
-    "u_dec.u_spectrum.scaled[28]$_DFFE_PP_",
-    "u_dec.u_spectrum.scaled[29]$_DFFE_PP_",
-    "u_dec.u_spectrum.scaled[2]$_DFFE_PP_",
-    "u_dec.u_spectrum.scaled[30]$_DFFE_PP_",
-    "u_dec.u_spectrum.scaled[31]$_DFFE_PP_",
-    "u_dec.u_spectrum.scaled[3]$_DFFE_PP_",
-    "u_dec.u_spectrum.scaled[4]$_DFFE_PP_",
-    "u_dec.u_spectrum.scaled[5]$_DFFE_PP_",
-    "u_dec.u_spectrum.scaled[6]$_DFFE_PP_",
-    "u_dec.u_spectrum.scaled[7]$_DFFE_PP_",
-    "u_dec.u_spectrum.scaled[8]$_DFFE_PP_",
-    "u_dec.u_spectrum.scaled[9]$_DFFE_PP_",
-    "u_dec.u_spectrum.scaled_high$_DFFE_PP_",
+    "u_dec.u_spectrum.runner_up[0]$_SDFFE_PP0P_",
+    "u_dec.u_spectrum.runner_up[10]$_SDFFE_PP0P_",
+    "u_dec.u_spectrum.runner_up[11]$_SDFFE_PP0P_",
+    "u_dec.u_spectrum.runner_up[12]$_SDFFE_PP0P_",
+    "u_dec.u_spectrum.runner_up[13]$_SDFFE_PP0P_",
+    "u_dec.u_spectrum.runner_up[14]$_SDFFE_PP0P_",
+    "u_dec.u_spectrum.runner_up[15]$_SDFFE_PP0P_",
+    "u_dec.u_spectrum.runner_up[16]$_SDFFE_PP0P_",
+    "u_dec.u_spectrum.runner_up[17]$_SDFFE_PP0P_",
+    "u_dec.u_spectrum.runner_up[18]$_SDFFE_PP0P_",
+    "u_dec.u_spectrum.runner_up[19]$_SDFFE_PP0P_",
+    "u_dec.u_spectrum.runner_up[1]$_SDFFE_PP0P_",
+    "u_dec.u_spectrum.runner_up[20]$_SDFFE_PP0P_",
+    "u_dec.u_spectrum.runner_up[21]$_SDFFE_PP0P_",
+    "u_dec.u_spectrum.runner_up[22]$_SDFFE_PP0P_",
+    "u_dec.u_spectrum.runner_up[23]$_SDFFE_PP0P_",
+    "u_dec.u_spectrum.runner_up[24]$_SDFFE_PP0P_",
+    "u_dec.u_spectrum.runner_up[25]$_SDFFE_PP0P_",
+    "u_dec.u_spectrum.runner_up[26]$_SDFFE_PP0P_",
+    "u_dec.u_spectrum.runner_up[27]$_SDFFE_PP0P_",
+    "u_dec.u_spectrum.runner_up[28]$_SDFFE_PP0P_",
+    "u_dec.u_spectrum.runner_up[29]$_SDFFE_PP0P_",
+    "u_dec.u_spectrum.runner_up[2]$_SDFFE_PP0P_",
+    "u_dec.u_spectrum.runner_up[30]$_SDFFE_PP0P_",
+    "u_dec.u_spectrum.runner_up[31]$_SDFFE_PP0P_",
+    "u_dec.u_spectrum.runner_up[3]$_SDFFE_PP0P_",
+    "u_dec.u_spectrum.runner_up[4]$_SDFFE_PP0P_",
+    "u_dec.u_spectrum.runner_up[5]$_SDFFE_PP0P_",
+    "u_dec.u_spectrum.runner_up[6]$_SDFFE_PP0P_",
+    "u_dec.u_spectrum.runner_up[7]$_SDFFE_PP0P_",
+    "u_dec.u_spectrum.runner_up[8]$_SDFFE_PP0P_",
+    "u_dec.u_spectrum.runner_up[9]$_SDFFE_PP0P_",
     "u_host.u_regs.quality_shift[0]$_SDFFE_PP1P_",
     "u_host.u_regs.quality_shift[1]$_SDFFE_PP1P_",
     "u_host.u_regs.quality_shift[2]$_SDFFE_PP0P_",
     "u_host.u_regs.quality_shift[3]$_SDFFE_PP0P_",
     # routed gates whose loads the ECO took over, removed
-    "_058140_",
+    "_058100_",
     "_058174_",
     "_058175_",
     "_058176_",
@@ -266,66 +223,51 @@ except = [
     "_058248_",
     "_058249_",
     "_058250_",
+    "_058266_",
     "_058267_",
     "_058268_",
     "_058269_",
     "_058270_",
     "_058271_",
     "_058272_",
-    "_058443_",
-    "_058453_",
-    "_058455_",
-    "_058472_",
-    "_058473_",
-    "_058474_",
-    "_058475_",
-    "_058476_",
-    "_058478_",
-    "_058479_",
-    "_058480_",
-    "_058481_",
-    "_058482_",
-    "_058483_",
-    "_058484_",
-    "_058485_",
-    "_058486_",
-    "_058487_",
-    "_058488_",
-    "_058489_",
-    "_058490_",
-    "_058491_",
-    "_058492_",
+    "_058429_",
+    "_058447_",
+    "_058448_",
+    "_058449_",
+    "_058452_",
+    "_058454_",
+    "_058457_",
+    "_058458_",
+    "_058469_",
+    "_058470_",
     "_058493_",
-    "_058494_",
-    "_058495_",
-    "_058504_",
-    "_058621_",
+    "_058500_",
+    "_058501_",
     "_058765_",
     "_058770_",
+    "_058822_",
     "_058823_",
     "_058830_",
     "_058833_",
-    "_058834_",
     "_058835_",
     "_058837_",
+    "_058844_",
+    "_058845_",
     "_058846_",
     "_058847_",
     "_058848_",
     "_058855_",
     "_058856_",
     "_058857_",
+    "_058861_",
+    "_058862_",
+    "_058870_",
     "_058883_",
     "_058886_",
     "_058887_",
     "_058888_",
     "_058893_",
     "_058896_",
-    "_058898_",
-    "_058904_",
-    "_058905_",
-    "_058909_",
-    "_058917_",
-    "_058918_",
     "_058922_",
     "_058929_",
     "_058931_",
@@ -333,25 +275,32 @@ except = [
     "_058937_",
     "_058939_",
     "_058940_",
+    "_058947_",
     "_058949_",
     "_058956_",
     "_058959_",
     "_058960_",
-    "_058989_",
-    "_058991_",
-    "_058992_",
-    "_058993_",
-    "_058995_",
-    "_058997_",
     "_059000_",
     "_059038_",
     "_059039_",
     "_059040_",
     "_059048_",
-    "_059078_",
+    "_059056_",
+    "_059060_",
     "_064735_",
     "_064736_",
+    "_073881_",
+    "_073882_",
+    "_073883_",
+    "_073884_",
+    "_073885_",
+    "_073887_",
+    "_073898_",
+    "_073900_",
+    "_073901_",
     "_074358_",
+    "_075542_",
+    "_075543_",
     "_075544_",
     "_075545_",
     "_075546_",
@@ -504,18 +453,16 @@ except = [
     "_078718_",
     "_082443_",
     "_082444_",
-    "_082468_",
     "_082473_",
     "_082475_",
     "_082476_",
-    "_082477_",
     "_082478_",
     "_082488_",
-    "_082490_",
     "_082491_",
     "_082493_",
     "_082494_",
     "_082495_",
+    "_082499_",
     "_082502_",
     "_082503_",
     "_082504_",
@@ -529,7 +476,6 @@ except = [
     "_082514_",
     "_082515_",
     "_082516_",
-    "_082517_",
     "_082519_",
     "_082520_",
     "_082521_",
@@ -553,6 +499,7 @@ except = [
     "_082958_",
     "_082959_",
     "_082986_",
+    "_083012_",
     "_083278_",
     "_085029_",
     "_085030_",
@@ -561,7 +508,7 @@ except = [
     "_085671_",
     "_086236_",
     "_086237_",
-    "_086247_",
+    "_086249_",
     "_086250_",
     "_086251_",
     "_086252_",
@@ -577,7 +524,7 @@ except = [
     "_086262_",
     "_086263_",
     "_086285_",
-    "_086396_",
+    "_086395_",
     "_087786_",
     "_087788_",
     "_088693_",
@@ -597,8 +544,13 @@ except = [
     "_088707_",
     "_088708_",
     "_088709_",
+    "_088727_",
+    "_088924_",
+    "_088951_",
+    "_088956_",
     "_089047_",
     "_089048_",
+    "_089050_",
     "_089369_",
     "_089623_",
     "_089624_",
@@ -632,10 +584,8 @@ except = [
     "_089652_",
     "_089653_",
     "_089654_",
-    "_089683_",
-    "_089684_",
-    "_089695_",
-    "_089696_",
+    "_089681_",
+    "_089682_",
     "_089715_",
     "_089717_",
     "_089719_",
@@ -648,7 +598,6 @@ except = [
     "_089727_",
     "_089885_",
     "_089903_",
-    "_089904_",
     "_089978_",
     "_090355_",
     "_090356_",
@@ -947,7 +896,8 @@ except = [
     "_091715_",
     "_091762_",
     "_091763_",
-    "_092103_",
+    "_092107_",
+    "_092108_",
     "_092109_",
     "_092110_",
     "_092111_",
@@ -956,6 +906,8 @@ except = [
     "_092114_",
     "_092115_",
     "_092116_",
+    "_092225_",
+    "_092229_",
     "_092594_",
     "_092596_",
     "_092597_",
@@ -1038,6 +990,8 @@ except = [
     "_093748_",
     "_093749_",
     "_093750_",
+    "_093862_",
+    "_093864_",
     "_093870_",
     "_094205_",
     "_094206_",
@@ -1072,11 +1026,9 @@ except = [
     "_094257_",
     "_094258_",
     "_094370_",
-    "_094625_",
     "_094830_",
     "_094831_",
     "_094832_",
-    "_095127_",
     "fanout6601",
     "fanout6653",
     "fanout6823",
@@ -1155,16 +1107,19 @@ except = [
     "rebuffer8194",
     "rebuffer843",
     "rebuffer844",
+    "rebuffer858",
     "u_dec.u_spectrum.state[2]$_SDFFE_PP0P__6378",
 ]
 reason = "the ECO's new flops, each stitched into a scan chain of clk, and the gates that only the ECO's changed cones read"
 
-# The synthesized netlist of the patched RTL holds 53,331 cells against
-# 51,872 for release 1.0, so the ECO is estimated at 1,459 cells. Released
+# The patched RTL synthesizes to 52,113 cells against 51,872 for release
+# 1.0, but its changed cones are built anew: 1,239 of their gates match no
+# net of the routed layout and 909 routed gates go, so the ECO is estimated
+# at those 1,239 gates and its 47 new flops, 1,286 cells in all. Released
 # cells are held in every repair, so none of them may move.
 [[goal]]
 figure = "cells_added"
-max = 2918
+max = 2572
 
 [[goal]]
 figure = "cells_moved"
