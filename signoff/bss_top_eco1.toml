@@ -57,56 +57,67 @@ stage = "layout"
 reason = "the scan flops are swapped in and stitched after the floorplan, and the RTL ties the scan outputs low"
 
 # Planted faults, each applied to the patched copy that the design names:
-# those of release 1.0, then those of the ECO.
+# those of release 1.0, then those of the ECO. The build folder is over
+# 3 GB, so the copy of each fault takes the patched copy's case files by name.
 [[fault]]
 name = "ca_age_limit"
 build = "patch -s -d build/eco1/src -p1 < tests/faults/ca_age_limit.patch"
 fails = "bench"
+needs = ["build/eco1/src/tests/cases/*/*.hex"]
 
 [[fault]]
 name = "twiddle_sign"
 build = "patch -s -d build/eco1/src -p1 < tests/faults/twiddle_sign.patch"
 fails = "bench"
+needs = ["build/eco1/src/tests/cases/*/*.hex"]
 
 [[fault]]
 name = "reserved_entry"
 build = "patch -s -d build/eco1/src -p1 < tests/faults/reserved_entry.patch"
 fails = "bench"
+needs = ["build/eco1/src/tests/cases/*/*.hex"]
 
 [[fault]]
 name = "abort_at_store_ignored"
 build = "patch -s -d build/eco1/src -p1 < eco/eco1/faults/abort_at_store_ignored.patch"
 fails = "bench"
+needs = ["build/eco1/src/tests/cases/*/*.hex"]
 
 [[fault]]
 name = "guard_short"
 build = "patch -s -d build/eco1/src -p1 < eco/eco1/faults/guard_short.patch"
 fails = "bench"
+needs = ["build/eco1/src/tests/cases/*/*.hex"]
 
 [[fault]]
 name = "held_record_overwritten"
 build = "patch -s -d build/eco1/src -p1 < eco/eco1/faults/held_record_overwritten.patch"
 fails = "bench"
+needs = ["build/eco1/src/tests/cases/*/*.hex"]
 
 [[fault]]
 name = "later_symbol_runs"
 build = "patch -s -d build/eco1/src -p1 < eco/eco1/faults/later_symbol_runs.patch"
 fails = "bench"
+needs = ["build/eco1/src/tests/cases/*/*.hex"]
 
 [[fault]]
 name = "preempt_while_ending"
 build = "patch -s -d build/eco1/src -p1 < eco/eco1/faults/preempt_while_ending.patch"
 fails = "bench"
+needs = ["build/eco1/src/tests/cases/*/*.hex"]
 
 [[fault]]
 name = "quality_not_strict"
 build = "patch -s -d build/eco1/src -p1 < eco/eco1/faults/quality_not_strict.patch"
 fails = "bench"
+needs = ["build/eco1/src/tests/cases/*/*.hex"]
 
 [[fault]]
 name = "shift_taken_live"
 build = "patch -s -d build/eco1/src -p1 < eco/eco1/faults/shift_taken_live.patch"
 fails = "bench"
+needs = ["build/eco1/src/tests/cases/*/*.hex"]
 
 # clock-domain crossings, all in the host's register handshake
 [[crossing]]
