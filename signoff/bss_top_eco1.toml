@@ -58,7 +58,10 @@ reason = "the scan flops are swapped in and stitched after the floorplan, and th
 
 # Planted faults, each applied to the patched copy that the design names:
 # those of release 1.0, then those of the ECO. The build folder is over
-# 3 GB, so the copy of each fault takes the patched copy's case files by name.
+# 3 GB, so the copy of each fault that the testbench must catch takes the
+# patched copy's case files by name. The ECO's faults inside the decoder's
+# second pass and the correlator's end of decode show in the unit benches of
+# those units, not in the top-level runs.
 [[fault]]
 name = "ca_age_limit"
 build = "patch -s -d build/eco1/src -p1 < tests/faults/ca_age_limit.patch"
@@ -80,20 +83,20 @@ needs = ["build/eco1/src/tests/cases/*/*.hex"]
 [[fault]]
 name = "abort_at_store_ignored"
 build = "patch -s -d build/eco1/src -p1 < eco/eco1/faults/abort_at_store_ignored.patch"
-fails = "bench"
-needs = ["build/eco1/src/tests/cases/*/*.hex"]
+command = "cd build/eco1/src && sh tests/unit/dec/run.sh 'quality_*'"
+says = "FAIL quality"
 
 [[fault]]
 name = "guard_short"
 build = "patch -s -d build/eco1/src -p1 < eco/eco1/faults/guard_short.patch"
-fails = "bench"
-needs = ["build/eco1/src/tests/cases/*/*.hex"]
+command = "cd build/eco1/src && sh tests/unit/dec/run.sh 'quality_*'"
+says = "FAIL quality"
 
 [[fault]]
 name = "held_record_overwritten"
 build = "patch -s -d build/eco1/src -p1 < eco/eco1/faults/held_record_overwritten.patch"
-fails = "bench"
-needs = ["build/eco1/src/tests/cases/*/*.hex"]
+command = "cd build/eco1/src && sh tests/unit/dec/run.sh 'quality_*'"
+says = "FAIL quality"
 
 [[fault]]
 name = "later_symbol_runs"
@@ -104,20 +107,20 @@ needs = ["build/eco1/src/tests/cases/*/*.hex"]
 [[fault]]
 name = "preempt_while_ending"
 build = "patch -s -d build/eco1/src -p1 < eco/eco1/faults/preempt_while_ending.patch"
-fails = "bench"
-needs = ["build/eco1/src/tests/cases/*/*.hex"]
+command = "cd build/eco1/src && mkdir -p build/corr && sh tests/unit/corr/run.sh --ending-blocks 3000"
+says = "ERROR event"
 
 [[fault]]
 name = "quality_not_strict"
 build = "patch -s -d build/eco1/src -p1 < eco/eco1/faults/quality_not_strict.patch"
-fails = "bench"
-needs = ["build/eco1/src/tests/cases/*/*.hex"]
+command = "cd build/eco1/src && sh tests/unit/dec/run.sh 'quality_*'"
+says = "FAIL quality"
 
 [[fault]]
 name = "shift_taken_live"
 build = "patch -s -d build/eco1/src -p1 < eco/eco1/faults/shift_taken_live.patch"
-fails = "bench"
-needs = ["build/eco1/src/tests/cases/*/*.hex"]
+command = "cd build/eco1/src && sh tests/unit/dec/run.sh 'quality_*'"
+says = "FAIL quality"
 
 # clock-domain crossings, all in the host's register handshake
 [[crossing]]
