@@ -36,7 +36,7 @@ function: platform
 
 # what every landing runs
 ci: model-test script-test function place equivalence-place early check-floorplan check-floorplan-bad \
-    scan-shift scan-shift-bad xprop xprop-bad
+    scan-shift scan-shift-bad xprop xprop-bad eco1-function eco1-unit
 	@echo "ci: $(words $^) passed, 0 failed"
 
 # scan shift through every chain of a netlist, placed.v or final.v

@@ -92,7 +92,8 @@ eco1-checks: $(ECO1)/final.gds $(ECO1)/placed.def $(ECO1)/final.def $(ECO1)/fina
 	python3 scripts/check_straps.py $(ECO1)/final.def --lef $(PLATFORM_BUILD)/asap7_tech_m7.lef || status=1; \
 	python3 scripts/check_vt.py $(ECO1)/final.v || status=1; \
 	python3 flow/check_floorplan.py $(ECO1)/placed.def $(ECO1)/scan_chains.txt --floorplan $(FLOW_BUILD)/floorplan.def \
-	    --reset-flops $(FLOW_BUILD)/reset_flops.txt || status=1; \
+	    --reset-flops $(FLOW_BUILD)/reset_flops.txt --fanout-reference $(FLOW_BUILD)/final.def || status=1; \
+	$(MAKE) --no-print-directory eco1-check-floorplan-bad || status=1; \
 	python3 scripts/check_outline.py $(FLOW_BUILD)/floorplan.def || status=1; \
 	$(MAKE) --no-print-directory scan-shift $(ECO1_SCAN) || status=1; \
 	$(MAKE) --no-print-directory xprop-netlist XPROP_NETLIST=$(ECO1)/final.v XPROP_BUILD=$(ECO1)/xprop || status=1; \
@@ -101,6 +102,18 @@ eco1-checks: $(ECO1)/final.gds $(ECO1)/placed.def $(ECO1)/final.def $(ECO1)/fina
 	$(MAKE) --no-print-directory power-density DENSITY_DEF=$(ECO1)/final.def SIGNOFF_OUT=$(ECO1_SIGNOFF_OUT) \
 	    POWER_BUILD=$(ECO1)/power || status=1; \
 	exit $$status
+
+# The released final layout already holds scan enable nets of up to 45
+# loads, so the ECO is held to adding none above the limit. Against the
+# released placement, whose nets keep to it, the same check must fail.
+.PHONY: eco1-check-floorplan-bad
+
+eco1-check-floorplan-bad: $(ECO1)/placed.def $(ECO1)/scan_chains.txt $(FLOW_BUILD)/placed.def
+	@if python3 flow/check_floorplan.py $(ECO1)/placed.def $(ECO1)/scan_chains.txt --floorplan $(FLOW_BUILD)/floorplan.def \
+	    --reset-flops $(FLOW_BUILD)/reset_flops.txt --fanout-reference $(FLOW_BUILD)/placed.def \
+	    > $(ECO1)/check_floorplan_bad.log 2>&1; then \
+	    echo "eco1-check-floorplan-bad: scan enable nets over the limit passed"; exit 1; fi
+	@grep "scan enable tree.*FAIL" $(ECO1)/check_floorplan_bad.log
 
 # the whole sign-off of the ECO, then its own checks
 eco1-signoff: $(ECO1)/final.gds $(ECO1)/final.def $(ECO1)/final.v $(ECO1)/synth/bss_top.v $(ECO1)/design.json
@@ -148,7 +161,7 @@ eco1-handoff: $(ECO1)/final.gds $(ECO1)/final.odb $(ECO1)/final.v $(ECO1)/scan_c
 	    ln -s $(CURDIR)/$$name $(ECO1_VIEW)/$$name; done
 	@ln -s $(abspath $(PLATFORM_BUILD)) $(ECO1_VIEW)/build/platform
 	@for name in $(ECO1_VIEW_FILES); do ln -s $(abspath $(ECO1))/$$name $(ECO1_VIEW)/build/flow/$$name; done
-	GIT_DIR=$$(git rev-parse --absolute-git-dir) GIT_WORK_TREE=$(CURDIR) $(MAKE) --no-print-directory -C $(ECO1_VIEW) handoff \
+	GIT_DIR=$$(git rev-parse --absolute-git-dir) GIT_WORK_TREE=$(CURDIR) $(MAKE) --no-print-directory -C $(ECO1_VIEW) handoff-views \
 	    FLOW_THREADS=$(FLOW_THREADS) $(addprefix -o build/flow/,$(ECO1_VIEW_FILES)) $(addprefix -o ,$(PLATFORM_FILES))
 	@rm -rf $(ECO1_HANDOFF)
 	@cp -r $(ECO1_VIEW)/build/handoff $(ECO1_HANDOFF)
