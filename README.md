@@ -46,7 +46,8 @@ Open: nothing in `signoff/pending`. The densest 40 um square, in the filter bank
 | `flow/` | the layout scripts, one a stage, with their settings by stage in `flow/settings/` |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools; see `tools/README.rst` |
 | `scripts/` | the project's own checks of targets that sign-off does not measure |
-| `signoff/` | the sign-off configuration, the locked limits and the open items |
+| `eco/eco1/` | ECO 1 (release 1.1): the patches of the RTL, model, cases and testbench that `make eco1-src` applies to a copy of the project, its planted faults, and the scripts of its layout stage on the routed database of release 1.0 |
+| `signoff/` | the sign-off configurations of release 1.0 (`bss_top`) and of ECO 1 (`bss_top_eco1`), the locked limits and the open items |
 | `runs/` | the table of runs and a record of each run that decided something |
 
 ## Building and testing
@@ -58,9 +59,13 @@ The project needs the installed `signoff` command, which is its sign-off, and th
                      # scan shift and four-state runs, each own check with its bad-input test
     make place       # synthesis to placement
     make gds         # on to the routed GDS
-    make signoff     # the whole sign-off and the own checks (SIGNOFF_FLAGS=--record renews runs/signoff.csv)
+    make signoff     # the whole sign-off and the own checks of release 1.0, then the ECO's layout,
+                     # sign-off and own checks (SIGNOFF_FLAGS=--record renews runs/signoff.csv)
     make handoff     # GDS, netlist with scan chains, SDC per mode, M1-M7 abstract, SPEF and Liberty
-                     # per corner, the stack-cut script and a manifest in build/handoff/
+                     # per corner, the stack-cut script and a manifest, for release 1.0 in
+                     # build/handoff/ and for release 1.1 in build/eco1/handoff/
+    make eco1-layout # the ECO's layout on the routed database of release 1.0, in build/eco1/
+    make eco1-unit   # the ECO's unit testbenches on the patched copy (eco1-faults: its planted faults)
     make paths       # the worst ten paths of each class on a sign-off run's parasitics
     make power-density        # the densest 40 um square on a sign-off run's gate-level activity,
                               # against the floorplan's budget (make signoff runs it)
