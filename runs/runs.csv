@@ -16,3 +16,4 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
 15,signoff,28.8,0.0,9.3,0,0,36345,15_clean_signoff.rst
 16,signoff,32.6,0.0,9.2,0,0,36273,16_release_density.rst
 17,signoff,32.6,0.0,9.2,0,0,36273,17_release_1_0_1.rst
+18,eco,19.5,0.0,10.2,0,,,18_eco1_layout.rst
