@@ -602,3 +602,5 @@ Not covered
 * No top-level run has a correlator decision meet the end of a decode. In ``evtq`` the cause-3 record comes 209 blocks after the last correlator record.
 * At top level the time at which the cause-3 record leaves is not checked, as for ``DECODED``.
 * Sign-off's mutant and coverage checks of the patched design run only in ``make signoff``, not in the unit testbenches or in CI.
+
+In run 19, sign-off's coverage and mutant checks of the patched design passed. Its mutant check drew one new control survivor, in the ECO's logic: ``state == SCAN`` held at one in ``state == SCAN && total > best`` (``dec_spectrum.sv``, line 402), which lets ``best`` and ``peak`` follow the outputs in every state of a search. The second pass reads the outputs of the search that set ``best`` to their largest power, so none of them exceeds it, and both registers are cleared at the start of each pass, so the mutant changes no verdict and no record. The survivors 0 and 1 of release 1.0 were drawn again.
