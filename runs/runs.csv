@@ -18,3 +18,4 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
 17,signoff,32.6,0.0,9.2,0,0,36273,17_release_1_0_1.rst
 18,eco,19.5,0.0,10.2,0,,,18_eco1_layout.rst
 19,signoff,,,,0,0,,19_eco1_trial_signoff.rst
+20,signoff,35.7,0.0,9.8,0,0,,20_release_1_1.rst

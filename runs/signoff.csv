@@ -15,3 +15,19 @@ bss_top,setup_slack_ns,0.032639
 bss_top,synth_cells,51862
 bss_top,timed_endpoints,56544
 bss_top,wire_length_um,544390
+bss_top_eco1,bench_capture_msps,212
+bss_top_eco1,bench_cycles,3.75648e+06
+bss_top_eco1,bench_latency_cycles,108
+bss_top_eco1,cell_area_um2,9715.69
+bss_top_eco1,core_area_um2,70627.9
+bss_top_eco1,die_area_um2,70627.9
+bss_top_eco1,excepted_endpoints,1980
+bss_top_eco1,exceptions,8
+bss_top_eco1,hold_slack_ns,0.00981
+bss_top_eco1,max_delays_ns,0.9434
+bss_top_eco1,period_ns,0.9434
+bss_top_eco1,power_mw,82.579
+bss_top_eco1,setup_slack_ns,0.03572
+bss_top_eco1,synth_cells,52103
+bss_top_eco1,timed_endpoints,56734
+bss_top_eco1,wire_length_um,567142

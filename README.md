@@ -2,36 +2,39 @@
 
 Undercroft-BSS is the ATSC 3.0 bootstrap scanner of a broadcast gateway SoC. It takes a 192 Msps, 10-bit I/Q capture of the UHF band on its west edge, splits it into 32 channels of 6 Msps with a polyphase filter bank and a 32-point FFT, sends 24 of them as channel slots to the demodulator bank on its east edge, and watches every slot for the bootstrap of ATSC A/321 (System Discovery and Signaling). A detected sync symbol starts a decoder that reads the signaling and emergency wake-up bits of that channel and reports them as 64-bit event records on the north edge. The host programs the block over APB.
 
-The block is `bss_top`, one flat level on ASAP7 cut to seven metal layers (M1 to M7), clocked at 1.06 GHz, with 51,862 cells after synthesis, 60,332 after routing, and ten SRAM macros. Release 1.0.1 is commit `95b41e0`, and it is signed off: the installed `signoff` command, which is the project's sign-off, gave SIGNOFF PASS on it in a whole run from a clean checkout, and every own check of `make signoff` passed (run 17). It has the layout of release 1.0 (`ac46318`, run 16) and judges the power density on the gate-level activity.
+The block is `bss_top`, one flat level on ASAP7 cut to seven metal layers (M1 to M7), clocked at 1.06 GHz, with about 52,000 cells after synthesis, 61,000 after routing, and ten SRAM macros. Release 1.1 is commit `806d524`. It is release 1.0.1 with ECO 1, a decode quality check that rejects a carrier, a DC offset or a narrow spur with a `DECODE_ABORT` record (cause 3) instead of decoding it, made as a functional ECO on the routed database of release 1.0 (`bss_top_eco1`). Both levels are signed off: the installed `signoff` command, which is the project's sign-off, gave SIGNOFF PASS on `bss_top` and on `bss_top_eco1` in one `make signoff` from a clean checkout, and every own check passed (run 20). Release 1.0.1 (`95b41e0`, run 17) is the same `bss_top`, and make still rebuilds it.
 
-![bss_top after routing](doc/images/bss_top_routed.png)
+![bss_top after ECO 1, release 1.1 (run 20)](doc/images/bss_top_routed.png)
 
 ## Targets and results
 
-| target | specification | measured | from |
-|---|---|---|---|
-| clock `clk` | 1.06 GHz (943.4 ps), setup at SS with 5% OCV | setup slack +32.6 ps at SS; shift mode +171.1 ps | sign-off slack |
-| hold | SS and FF, 8 ps uncertainty | +29.1 ps at SS, +9.2 ps at FF, both modes | sign-off slack |
-| capture-to-output latency | at most 128 cycles, the same for every block | 108 cycles on every block | sign-off bench |
-| capture rate | 192 Msps | 212 Msps sustained; samples 4 cycles apart accepted | sign-off bench, `workload` |
-| size | about 50,000 instances plus 10 macros | 51,862 cells after synthesis; 60,332 cells and 8,564 taps routed | sign-off size, `scripts/check_vt.py` |
-| outline | about 2:1, 50% starting utilization | 375.840 x 187.920 um (70,628 um2, goal at most 70,700), 49.3% of cells, taps and macros | sign-off goals, floorplan check |
-| SLVT share | at most 32% of cells | 0% | `scripts/check_vt.py` |
-| grid straps | M7 at most 25% of tracks, M4 to M6 at most 15% | M7 20.8%, M6 13.4%, M5 14.0%, M4 0% | `scripts/check_straps.py` |
-| static IR drop | within 3% a rail | VDD 1.74% (12.2 mV), VSS 2.39% (16.7 mV) | sign-off ir |
-| power density | the floorplan's budget of 3.2 mW in any 40 um square | 3.17 mW in the densest square, with 12.1 mV VDD and 15.3 mV VSS of drop there | `scripts/check_power_density.py` |
-| layers | no shape above M7 in the GDS | none | `scripts/check_layers.py` |
-| DRC, LVS | no class of error beyond a stock block's | 0 judged markers in 145 of 722 windows; LVS passes | sign-off drc, lvs |
-| mutants, coverage | 26 of 30 and 14 of 20 caught; 90% of lines and branches | 28 of 30 and 18 of 20; 98.5% and 98.2% | sign-off mutants, coverage |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed and 5 not applicable | run 17 |
+| target | specification | release 1.0.1, `bss_top` | release 1.1, `bss_top_eco1` | from |
+|---|---|---|---|---|
+| clock `clk` | 1.06 GHz (943.4 ps), setup at SS with 5% OCV | setup slack +32.6 ps at SS; shift mode +171.1 ps | setup slack +35.7 ps at SS; shift mode +110.2 ps | sign-off slack |
+| hold | SS and FF, 8 ps uncertainty | +29.1 ps at SS, +9.2 ps at FF, both modes | +30.5 ps at SS, +9.8 ps at FF, both modes | sign-off slack |
+| capture-to-output latency | at most 128 cycles, the same for every block | 108 cycles on every block | 108 cycles on every block | sign-off bench |
+| capture rate | 192 Msps | 212 Msps sustained; samples 4 cycles apart accepted | 212 Msps sustained | sign-off bench, `workload` |
+| size | about 50,000 instances plus 10 macros | 51,862 cells after synthesis; 60,332 cells and 8,564 taps routed | 52,103 cells after synthesis; 61,168 cells routed | sign-off size, frozen, `scripts/check_vt.py` |
+| outline | about 2:1, 50% starting utilization | 375.840 x 187.920 um (70,628 um2, goal at most 70,700), 49.3% of cells, taps and macros | the same outline, kept by the ECO | sign-off goals and frozen, floorplan check |
+| SLVT share | at most 32% of cells | 0% | 0% | `scripts/check_vt.py` |
+| grid straps | M7 at most 25% of tracks, M4 to M6 at most 15% | M7 20.8%, M6 13.4%, M5 14.0%, M4 0% | M7 20.8%, M6 13.4%, M5 14.0%, M4 0% | `scripts/check_straps.py` |
+| static IR drop | within 3% a rail | VDD 1.74% (12.2 mV), VSS 2.39% (16.7 mV) | VDD 1.74% (12.2 mV), VSS 2.39% (16.7 mV) | sign-off ir |
+| power density | the floorplan's budget of 3.2 mW in any 40 um square | 3.17 mW in the densest square, with 12.1 mV VDD and 15.3 mV VSS of drop there | 3.18 mW in the densest square, with 12.1 mV VDD and 15.3 mV VSS of drop there | `scripts/check_power_density.py` |
+| layers | no shape above M7 in the GDS | none | none | `scripts/check_layers.py` |
+| DRC, LVS | no class of error beyond a stock block's | 0 judged markers in 145 of 722 windows; LVS passes | 0 judged markers in the sampled windows; LVS passes | sign-off drc, lvs |
+| mutants, coverage | 26 of 30 and 14 of 20 caught; 90% of lines and branches | 28 of 30 and 18 of 20; 98.5% and 98.2% | 28 of 30 and 19 of 20; 98.7% and 98.3% | sign-off mutants, coverage |
+| ECO size | cells added at most twice the estimate (2,572), no released cell moved |  | 1,745 cells added, 909 removed, 0 moved or resized; 4,181 nets rerouted | sign-off frozen and goals |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed and 5 not applicable (run 17) | SIGNOFF PASS, 30 checks passed and 4 not applicable (run 20) | runs 17 and 20 |
 
-Every figure is from run 17, `make handoff` and then `make signoff` on a clean checkout of commit `95b41e0` with an empty build folder (`runs/17_release_1_0_1.rst`). Its layout is byte for byte that of run 16 (`runs/16_release_density.rst`), and so are its sign-off figures.
+The figures of release 1.0.1 are from run 17, `make handoff` and then `make signoff` on a clean checkout of commit `95b41e0` (`runs/17_release_1_0_1.rst`), whose layout is byte for byte that of run 16. Those of release 1.1 are from run 20, the same steps on a clean checkout of commit `806d524` on an idle machine (`runs/20_release_1_1.rst`), which signed off `bss_top` again with the same figures.
 
 ## Status
 
 Closed: the specification and interface, the bit-exact reference model of every unit, decoder included, and its test cases, the RTL of all four units (frozen at `dd53163`), the self-checking testbench (seven runs, passing on the RTL, the synthesized and the final netlist), coverage and mutants, the constraints of both modes, the seven-layer stack cut, the flow to GDS with its ECO stage, and every check of sign-off and of the own scripts that `make signoff` runs, at the 50% outline.
 
-Open: nothing in `signoff/pending`. The densest 40 um square, in the filter bank, has less than 1% to spare against its budget on the gate-level activity. Known weaknesses: the decoder's catching case rests on a rounding margin of 0.008% of a peak, sign-off's DRC samples 145 of 722 windows, the memories' timing and power are typical-only estimates, and sign-off counts each memory's Liberty power and its estimate together, which makes its power and drop figures an upper bound.
+Closed in release 1.1: ECO 1 as patches of the RTL, model, cases and testbenches in `eco/eco1/`, its specification, interface, review rows E1 to E8 and verification plan, its layout stage on the routed database of release 1.0, its own sign-off configuration with the frozen table and goals, and its hand-off views.
+
+Open: nothing in `signoff/pending`. The densest 40 um square, in the filter bank, has less than 1% to spare against its budget on the gate-level activity. The check passes a station with an in-band tone 8 dB under it by a factor of two only. The ECO copies every changed cone whole, so it adds 1,745 cells where the synthesized netlist grows by about 240. Known weaknesses: the decoder's catching case rests on a rounding margin of 0.008% of a peak, sign-off's DRC samples 145 of 722 windows, the memories' timing and power are typical-only estimates, sign-off counts each memory's Liberty power and its estimate together, which makes its power and drop figures an upper bound, and release 1.0's routed scan enable tree holds nets of up to 45 loads where placement keeps to 32.
 
 ## Layout of the repository
 
