@@ -4,7 +4,6 @@ FLOW_THREADS ?= 8
 RTL_LIST := rtl/files.f
 
 include Makefile.flow
-include $(sort $(wildcard eco/*/*.mk))
 
 .PHONY: all ci model-test script-test unit cases function
 
@@ -21,13 +20,50 @@ cases:
 	OMP_NUM_THREADS=4 OPENBLAS_NUM_THREADS=4 python3 -m model.make_cases
 
 unit:
+	mkdir -p build/corr build/dec build/host build/chan build/dec_fft
 	sh tests/unit/host/run.sh
 	sh tests/unit/chan/run.sh 6
 	sh tests/unit/corr/run.sh
 	sh tests/unit/corr/run.sh --plan 5:0:2,5:6000:2,9:12000:2 --decode-blocks 6600 --pend-timeout 2000 \
 	    --blocks 16000 --restart "" --new-thresholds 20000:77:64
+	sh tests/unit/corr/run.sh $(CORR_ENDING)
 	sh tests/unit/dec_fft/run.sh
 	sh tests/unit/dec/run.sh
+
+# the last blocks of each decode in which the correlator's decoder signals its end
+CORR_ENDING = --ending-blocks 3000
+
+# Each planted fault of the decode quality check (tests/faults/quality) is
+# applied to its own copy of the sources and must fail the bench of the unit
+# that it changes; a fault that the bench passes, or that breaks the build,
+# is not caught.
+QUALITY_FAULTS = $(sort $(wildcard tests/faults/quality/*.patch))
+FAULTS_BUILD := build/faults
+
+.PHONY: quality-faults
+
+quality-faults:
+	@for patch in $(QUALITY_FAULTS); do \
+	    name=$$(basename $$patch .patch); \
+	    copy=$(FAULTS_BUILD)/$$name; \
+	    rm -rf $$copy; \
+	    mkdir -p $$copy/build/corr; \
+	    cp -r rtl tests model $$copy/; \
+	    patch -d $$copy -p1 -s --no-backup-if-mismatch < $$patch || { echo "quality-faults: $$patch does not apply"; exit 1; }; \
+	    if grep -q '^+++ b/rtl/corr_' $$patch; then \
+	        if (cd $$copy && sh tests/unit/corr/run.sh $(CORR_ENDING)) > $$copy/run.log 2>&1; then \
+	            echo "quality-faults: $$name passed the correlator bench"; exit 1; \
+	        fi; \
+	        grep -q "^ERROR event" $$copy/run.log || { echo "quality-faults: $$name did not run"; tail -n 5 $$copy/run.log; exit 1; }; \
+	        echo "quality-faults: $$name caught by the correlator bench, $$(grep -c '^ERROR' $$copy/run.log) errors"; \
+	    else \
+	        if (cd $$copy && sh tests/unit/dec/run.sh 'quality_*') > $$copy/run.log 2>&1; then \
+	            echo "quality-faults: $$name passed the quality runs"; exit 1; \
+	        fi; \
+	        grep -q "^FAIL quality" $$copy/run.log || { echo "quality-faults: $$name did not run"; tail -n 5 $$copy/run.log; exit 1; }; \
+	        echo "quality-faults: $$name caught by $$(sed -n 's/^FAIL \(quality[^ ]*\).*/\1/p' $$copy/run.log | tr '\n' ' ')"; \
+	    fi; \
+	done
 
 # sign-off's function checks on the RTL and the testbench; the configuration
 # names the seven-layer platform, so the stack cut comes first
@@ -36,7 +72,7 @@ function: platform
 
 # what every landing runs
 ci: model-test script-test function place equivalence-place early check-floorplan check-floorplan-bad \
-    scan-shift scan-shift-bad xprop xprop-bad eco1-function eco1-unit
+    scan-shift scan-shift-bad xprop xprop-bad unit
 	@echo "ci: $(words $^) passed, 0 failed"
 
 # scan shift through every chain of a netlist, placed.v or final.v

@@ -2,7 +2,7 @@ from dataclasses import dataclass, field
 
 import numpy as np
 
-from model import channelizer, correlator
+from model import channelizer, correlator, decoder
 
 IDENTITY_MAP = tuple(range(correlator.SLOTS))
 
@@ -54,9 +54,26 @@ def schedule(blocks, bin_map, sync_thr, confirm_thr, commits):
     return maps, sync, confirm, restarts
 
 
+class Quality:
+    """Verdicts of the bit-exact decoder, each symbol decoded when the arbiter asks for it."""
+
+    def __init__(self, slot_i, slot_q, code_i, code_q, quality_shift):
+        self.streams = slot_i, slot_q, code_i, code_q
+        self.quality_shift = quality_shift
+        self.decodes = {}
+
+    def __call__(self, slot, ts, symbol):
+        decode = self.decodes.get((slot, ts))
+        if decode is None or (len(decode.symbols) <= symbol and not decode.failed):
+            streams = [stream[:, slot] for stream in self.streams]
+            decode = decoder.decode(*streams, ts, quality_shift=self.quality_shift, symbols=symbol + 1)
+            self.decodes[slot, ts] = decode
+        return decode.failed != symbol
+
+
 def run(capture_i, capture_q, coefficients, bin_map=IDENTITY_MAP, sync_thr=correlator.SYNC_THR,
         confirm_thr=correlator.CONFIRM_THR, pend_timeout=correlator.PEND_TIMEOUT, spacing=5,
-        arrivals=None, commits=(), truth=None):
+        arrivals=None, commits=(), truth=None, quality_shift=decoder.QUALITY_RESET):
     """Capture samples in, channel samples of every bin and event records out."""
     capture_i = np.asarray(capture_i, dtype=np.int64)
     capture_q = np.asarray(capture_q, dtype=np.int64)
@@ -79,7 +96,8 @@ def run(capture_i, capture_q, coefficients, bin_map=IDENTITY_MAP, sync_thr=corre
         mba[:, slot], sync_hit, confirm_hit = correlator.metrics(sums, sync, confirm)
         outcomes.append(correlator.detect(mba[:, slot], sync_hit, confirm_hit, restarts[slot]))
 
-    arbiter = correlator.Arbiter(blocks, pend_timeout, correlator.DECODE_TAIL[spacing], truth)
+    quality = Quality(slot_i, slot_q, code_i, code_q, quality_shift) if quality_shift else None
+    arbiter = correlator.Arbiter(blocks, pend_timeout, correlator.DECODE_TAIL[spacing], truth, quality)
     events = arbiter.run(outcomes, restarts)
     return Result(accepted, y_i, y_q, maps, slot_i, slot_q, code_i, code_q, mba, outcomes,
                   restarts, events)

@@ -30,9 +30,11 @@ CONFIRM_THR = 64
 PEND_TIMEOUT = 0xFFFFFF
 METRIC_SHIFT = 8
 
-# decoder timing model: record at ts + 9000 + tail, tail by capture spacing
-DECODE_SPAN = 9000
-DECODE_TAIL = {5: 700, 4: 800}
+# decoder timing model: the decoder frees at ts + 3000 k + tail after its verdict on symbol k, tail by
+# capture spacing, and a full decode ends with the verdict on symbol 3
+SYMBOL_SPAN = 3000
+DECODE_SPAN = 3 * SYMBOL_SPAN
+DECODE_TAIL = {5: 615, 4: 769}
 
 SYNC_DECODE = 1
 SYNC_PENDING = 2
@@ -44,6 +46,7 @@ EVENT_NAMES = {SYNC_DECODE: "SYNC_DECODE", SYNC_PENDING: "SYNC_PENDING", CONFIRM
                PENDING_DROP: "PENDING_DROP", DECODED: "DECODED", DECODE_ABORT: "DECODE_ABORT"}
 ABORT_PREEMPTED = 1
 ABORT_BIN_MAP = 2
+ABORT_NO_CODE_PEAK = 3
 
 TIME_MASK = (1 << 32) - 1
 
@@ -215,7 +218,11 @@ class Decode:
     slot: int
     sync_time: int
     age: int
-    end: int
+    verdicts: list
+
+    @property
+    def end(self):
+        return self.verdicts[-1]
 
 
 @dataclass
@@ -249,6 +256,7 @@ class Arbiter:
     pend_timeout: int = PEND_TIMEOUT
     decode_tail: int = DECODE_TAIL[5]
     truth: object = None
+    quality: object = None
     events: list = field(default_factory=list)
 
     def run(self, outcomes, restarts):
@@ -263,10 +271,8 @@ class Arbiter:
         self.slots = [SlotState() for _ in range(SLOTS)]
         self.decode = None
         for n in range(self.blocks):
-            if self.decode is not None and n == self.decode.end:
-                bits = self.truth(self.decode.slot, self.decode.sync_time) if self.truth else 0
-                self.emit(n, DECODED, self.decode.slot, self.decode.sync_time, bits)
-                self.decode = None
+            if self.decode is not None and n in self.decode.verdicts:
+                self.verdict(n, self.decode.verdicts.index(n) + 1)
 
             actions = sorted(by_block.get(n, []), key=lambda item: (item[0], item[1] != "restart"))
             active = {slot for slot, _, _ in actions}
@@ -278,8 +284,19 @@ class Arbiter:
     def emit(self, n, kind, slot, time, bits=0):
         self.events.append(Event(n, kind, slot, time & TIME_MASK, bits))
 
+    def verdict(self, n, symbol):
+        decode = self.decode
+        if self.quality is not None and not self.quality(decode.slot, decode.sync_time, symbol):
+            self.emit(n, DECODE_ABORT, decode.slot, decode.sync_time, ABORT_NO_CODE_PEAK | symbol << 8)
+            self.decode = None
+        elif symbol == len(decode.verdicts):
+            bits = self.truth(decode.slot, decode.sync_time) if self.truth else 0
+            self.emit(n, DECODED, decode.slot, decode.sync_time, bits)
+            self.decode = None
+
     def start(self, n, slot, ts, age):
-        self.decode = Decode(slot, ts, age, ts + DECODE_SPAN + self.decode_tail)
+        verdicts = [ts + SYMBOL_SPAN * symbol + self.decode_tail for symbol in (1, 2, 3)]
+        self.decode = Decode(slot, ts, age, verdicts)
         self.slots[slot].pending = False
         self.emit(n, SYNC_DECODE, slot, ts)
 

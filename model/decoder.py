@@ -19,6 +19,9 @@ ROUND_CROSS = 1 << 14
 LIMIT = (1 << 15) - 1
 LEAD_FLOOR = 11
 
+QUALITY_GUARD = 520
+QUALITY_RESET = 3
+
 
 def wrap(value, bits):
     """Two's complement value of the low bits of an integer."""
@@ -155,12 +158,15 @@ class SymbolTrace:
     search_shift: int = 0
     peak: int = 0
     word: int = 0
+    peak_power: int = 0
+    runner_up: int = 0
 
 
 @dataclass
 class Decode:
     words: list
     symbols: list = field(default_factory=list)
+    failed: int = 0
 
     @property
     def bits(self):
@@ -178,13 +184,33 @@ def source(channel_i, channel_q, code_i, code_q, sync_time, symbol):
     return [(int(channel_i[t]), int(channel_q[t])) for t in times]
 
 
-def decode(channel_i, channel_q, code_i, code_q, sync_time, arithmetic=EXACT):
-    """Record bits of a decode that starts at sync time ts, with every intermediate value."""
+def guarded(index, peak):
+    distance = (index - peak) % SIZE
+    return min(distance, SIZE - distance) <= QUALITY_GUARD
+
+
+def runner_up(values, peak):
+    """Largest power outside the guard around the peak, 0 when all are 0."""
+    return max(power for index, power in enumerate(values) if not guarded(index, peak))
+
+
+def passes(peak_power, runner_up, quality_shift):
+    return quality_shift == 0 or peak_power > runner_up << quality_shift
+
+
+def decode(channel_i, channel_q, code_i, code_q, sync_time, arithmetic=EXACT, quality_shift=0,
+           symbols=SYMBOLS):
+    """Record bits of a decode that starts at sync time ts, with every intermediate value.
+
+    The decode stops after the first symbol that fails the quality check, or
+    after the given number of symbols (symbol 0 included).
+    """
     chips = pn_chips(SYMBOLS * HALF_WIDTH)
     previous = [(0, 0)] * SIZE
     previous_flags = [0] * SIZE
     traces = []
-    for symbol in range(SYMBOLS):
+    failed = 0
+    for symbol in range(symbols):
         samples = source(channel_i, channel_q, code_i, code_q, sync_time, symbol)
         real = interpolate([i for i, _ in samples], FIRST_PHASE[symbol], arithmetic)
         imag = interpolate([q for _, q in samples], FIRST_PHASE[symbol], arithmetic)
@@ -216,12 +242,14 @@ def decode(channel_i, channel_q, code_i, code_q, sync_time, arithmetic=EXACT):
         if symbol > 0:
             correlation, inverse_exponent = fft2048.transform(cross, inverse=True, rotate=arithmetic.rotate)
             search_shift = normalising_shift(correlation)
+            values = []
             best = -1
             peak = 0
             for index, (real_part, imag_part) in enumerate(correlation):
                 x_re = limit(real_part, search_shift)
                 x_im = limit(imag_part, search_shift)
                 power = x_re * x_re + x_im * x_im
+                values.append(power)
                 if power > best:
                     best, peak = power, index
             trace.cross = cross
@@ -230,9 +258,16 @@ def decode(channel_i, channel_q, code_i, code_q, sync_time, arithmetic=EXACT):
             trace.search_shift = search_shift
             trace.peak = peak
             trace.word = gray_word(peak)
+
+            # second pass over the same powers
+            trace.peak_power = best
+            trace.runner_up = runner_up(values, peak)
         traces.append(trace)
         previous, previous_flags = current, flags
-    return Decode([trace.word for trace in traces[1:]], traces)
+        if symbol > 0 and not passes(trace.peak_power, trace.runner_up, quality_shift):
+            failed = symbol
+            break
+    return Decode([trace.word for trace in traces[1:]], traces, failed)
 
 
 def powers(trace):

@@ -60,6 +60,7 @@ class Transmitter:
     echo: tuple = None
     carrier: tuple = None
     marginal: bool = False
+    frame: bool = True
 
 
 @dataclass
@@ -111,6 +112,7 @@ def build_capture(case):
     for transmitter in case.transmitters:
         bursts = [(case.lead + burst.time, burst.words()) for burst in transmitter.bursts]
         stations.append(capture.Station(transmitter.bin, transmitter.level_db, bursts,
+                                        background_db=0.0 if transmitter.frame else None,
                                         echo=transmitter.echo, carrier=transmitter.carrier))
         end = max([end] + [time + SYMBOL_SPAN * (len(words) + 1) for time, words in bursts])
 
@@ -234,10 +236,15 @@ def copy_position(slot, ts):
 A_ECHO = (8, -1.0, 899.30274482396248, 0.0)
 A_CARRIER = (2.4e6, -7.0)
 
+# B's next sync comes 569 samples after A's decode ends
+B_FOLLOWS = 10184
+
+EVTQ_CARRIER_BIN = 20
+EVTQ_CARRIER = (-0.3e6, -20.0)
+
 
 # workload: A decoded, B logged while busy, B's next bootstrap decoded right after
 def workload():
-    tail = correlator.DECODE_TAIL[5]
     a_fields = fields(1, 0, 9, 2, 33, 171)
     b_fields = fields(0, 1, 22, 1, 64, 37)
     b_short = fields(0, 0, 3, 1, 12, 0)
@@ -272,7 +279,7 @@ def workload():
         a_sync = sync_times(outcome, "A")[0]
         b_sync = sync_times(outcome, "B")
         a_target = aligned(0, a_sync - 20)
-        b_target = aligned(41, a_target + correlator.DECODE_SPAN + tail + 500 - correlator.PEAK_HOLD)
+        b_target = aligned(41, a_target + B_FOLLOWS)
         if a_sync == a_target and b_sync[1] == b_target:
             break
         a, b = case.transmitter("A"), case.transmitter("B")
@@ -281,8 +288,8 @@ def workload():
     else:
         raise AssertionError("workload: the decoded bootstraps could not be aligned")
 
-    end = b_sync[1] + correlator.DECODE_SPAN + tail
-    if not end < case.blocks <= end + 100:
+    end = b_sync[1] + correlator.DECODE_SPAN + correlator.DECODE_TAIL[case.spacing]
+    if not end < case.blocks <= end + 200:
         raise AssertionError(f"workload: B's decode ends at {end}, the case has {case.blocks} blocks")
     check_sequence(outcome, [
         ("SYNC_DECODE", "A"), ("SYNC_PENDING", "B"), ("DECODED", "A"),
@@ -408,21 +415,36 @@ def scan():
     return outcome
 
 
-# evtq: twelve lone syncs close together, 24 correlator records
+# evtq: a carrier holds the decoder, twelve lone syncs close together, then its quality abort
 def evtq():
     names = [f"S{index}" for index in range(12)]
     case = Case(
         name="evtq", spacing=4, blocks=6360, lead=400, seed=17,
-        summary="Twelve stations on adjacent bins, from -19 to -32 dBFS, send one lone sync symbol each, 23 channel "
-                "samples apart. The first starts the decoder, the rest are logged, and none "
-                "is confirmed.",
+        summary="A carrier in an otherwise unused slot gives a sync as soon as its slot leaves fill "
+                "and starts the decoder. Twelve stations on adjacent bins, from -19 to -32 dBFS, "
+                "then send one lone sync symbol each, 23 channel samples apart. They are logged "
+                "and none is confirmed. The carrier is confirmed, its next sync is logged, and "
+                "its decode ends on symbol 1 with DECODE_ABORT, cause 3.",
+        detail=f"The carrier lies {abs(EVTQ_CARRIER[0]) / 1e6:.2f} MHz "
+               f"{'above' if EVTQ_CARRIER[0] > 0 else 'below'} the centre of bin {EVTQ_CARRIER_BIN} "
+               f"and carries no frame. The records assume QUALITY at its reset value "
+               f"({decoder.QUALITY_RESET}).",
         bin_map=tuple(list(range(1, 13)) + list(range(15, 27))),
-        transmitters=[Transmitter(name, index + 1, -19.0 - 1.2 * index, [Burst(-4 + 23 * index)])
-                      for index, name in enumerate(names)])
+        transmitters=[Transmitter(name, index + 1, -19.0 - 1.2 * index, [Burst(-204 + 23 * index)])
+                      for index, name in enumerate(names)]
+        + [Transmitter("C", EVTQ_CARRIER_BIN, EVTQ_CARRIER[1], carrier=(EVTQ_CARRIER[0], 0.0), frame=False)])
     outcome = simulate(case)
-    expected = [("SYNC_DECODE", names[0])] + [("SYNC_PENDING", name) for name in names[1:]]
-    expected += [("CONFIRM_FAIL", name) for name in names]
+    expected = [("SYNC_DECODE", "C")] + [("SYNC_PENDING", name) for name in names]
+    expected += [("SYNC_PENDING", "C")] + [("CONFIRM_FAIL", name) for name in names]
+    expected += [("DECODE_ABORT", "C")]
     check_sequence(outcome, expected)
+
+    # the abort must stay clear of the last correlator record and of the end of the run
+    abort = outcome.result.events[-1]
+    if abort.bits != correlator.ABORT_NO_CODE_PEAK | 1 << 8:
+        raise AssertionError(f"evtq: the carrier's decode does not end on symbol 1: {abort}")
+    if not outcome.result.events[-2].issued + 30 <= abort.issued <= case.blocks - 30:
+        raise AssertionError(f"evtq: the abort at block {abort.issued} is too close to its neighbours")
     return outcome
 
 

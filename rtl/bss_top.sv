@@ -75,6 +75,7 @@ module bss_top (
   logic [7:0]   live_sync_thr;
   logic [7:0]   live_confirm_thr;
   logic [23:0]  cfg_pend_timeout;
+  logic [3:0]   quality_shift;
   logic         coef_req;
   logic [4:0]   coef_branch;
   logic [215:0] coef_word;
@@ -91,6 +92,7 @@ module bss_top (
   logic [4:0]  dec_slot;
   logic [31:0] dec_sync_time;
   logic        dec_busy;
+  logic        dec_ending;
 
   // symbol-0 copy
   logic         hist_req;
@@ -209,6 +211,7 @@ module bss_top (
     .dec_slot           (dec_slot),
     .dec_sync_time      (dec_sync_time),
     .dec_busy           (dec_busy),
+    .dec_ending         (dec_ending),
     .hist_req           (hist_req),
     .hist_lane          (hist_lane),
     .hist_addr          (hist_addr),
@@ -234,7 +237,9 @@ module bss_top (
     .dec_abort          (dec_abort),
     .dec_slot           (dec_slot),
     .dec_sync_time      (dec_sync_time),
+    .quality_shift      (quality_shift),
     .dec_busy           (dec_busy),
+    .dec_ending         (dec_ending),
     .hist_req           (hist_req),
     .hist_lane          (hist_lane),
     .hist_addr          (hist_addr),
@@ -277,6 +282,7 @@ module bss_top (
     .commit_req         (commit_req),
     .commit_ack         (commit_ack),
     .cfg_pend_timeout   (cfg_pend_timeout),
+    .quality_shift      (quality_shift),
     .coef_req           (coef_req),
     .coef_branch        (coef_branch),
     .coef_word          (coef_word),

@@ -37,6 +37,7 @@ module corr_core (
   output logic [4:0]   dec_slot,
   output logic [31:0]  dec_sync_time,
   input  logic         dec_busy,
+  input  logic         dec_ending,
 
   output logic         evt_valid,
   input  logic         evt_ready,
@@ -798,6 +799,7 @@ module corr_core (
     .second_valid   (second_valid),
     .second_record  (second_record),
     .dec_busy       (dec_busy),
+    .dec_ending     (dec_ending),
     .dec_start      (dec_start),
     .dec_abort      (dec_abort),
     .dec_slot       (dec_slot),

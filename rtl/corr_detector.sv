@@ -38,6 +38,7 @@ module corr_detector (
   output logic [44:0]  second_record,
 
   input  logic         dec_busy,
+  input  logic         dec_ending,
   output logic         dec_start,
   output logic         dec_abort,
   output logic [4:0]   dec_slot,
@@ -162,6 +163,7 @@ module corr_detector (
   end
 
   // arbitration
+  logic        ending;
   logic        cleared_here;
   logic        claim_held;
   logic        by_sync_held;
@@ -175,16 +177,27 @@ module corr_detector (
   logic        drop;
   logic [31:0] start_age;
 
+  // registered, because the decoder lies across the block
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      ending <= 1'b0;
+    end else begin
+      ending <= dec_ending;
+    end
+  end
+
   assign cleared_here = clear_valid & clear_slot == slot;
   assign claim_held = claim & ~cleared_here;
   assign by_sync_held = by_sync & ~cleared_here;
   assign running_here = run_valid & run_slot == slot;
   assign pending = claim_held & ~running_here;
   assign start_idle = declared & ~run_valid;
-  assign preempt = declared & run_valid & pending & older;
+
+  // a decode that is about to store its record is left to finish
+  assign preempt = declared & run_valid & pending & older & ~ending;
   assign log_pending = declared & ~start_idle & ~preempt;
-  assign fail_abort = confirm_fail & running_here & started;
-  assign restart_abort = restart & running_here;
+  assign fail_abort = confirm_fail & running_here & started & ~ending;
+  assign restart_abort = restart & running_here & ~ending;
   assign start_age = pending ? age : sync_time;
 
   always_comb begin

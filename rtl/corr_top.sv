@@ -32,6 +32,7 @@ module corr_top (
   output logic [4:0]        dec_slot,
   output logic [31:0]       dec_sync_time,
   input  logic              dec_busy,
+  input  logic              dec_ending,
 
   input  logic              hist_req,
   input  logic [2:0]        hist_lane,
@@ -90,6 +91,7 @@ module corr_top (
     .dec_slot           (dec_slot),
     .dec_sync_time      (dec_sync_time),
     .dec_busy           (dec_busy),
+    .dec_ending         (dec_ending),
     .evt_valid          (evt_valid),
     .evt_ready          (evt_ready),
     .evt_data           (evt_data)

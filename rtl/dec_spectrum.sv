@@ -5,6 +5,7 @@ module dec_spectrum (
   input  logic        seed,
   input  logic        start,
   input  logic [1:0]  mode,
+  input  logic [3:0]  quality_shift,
 
   input  logic        fft_start,
   input  logic        fft_we,
@@ -23,7 +24,8 @@ module dec_spectrum (
   input  logic [38:0] prev_rdata,
 
   output logic        done,
-  output logic [10:0] peak
+  output logic [10:0] peak,
+  output logic        passed
 );
 
   // mode 0 copies the spectrum to the previous-symbol memory
@@ -38,12 +40,18 @@ module dec_spectrum (
   localparam logic [11:0] BIN_LAST = 12'd3007;
   localparam logic [11:0] ZERO_LAST = 12'd549;
   localparam logic [11:0] SCAN_LAST = 12'd2057;
+  localparam logic [11:0] RANK_LAST = 12'd2080;
+
+  // outputs within this cyclic distance of the peak are left out of the runner-up
+  localparam logic [10:0] GUARD = 11'd520;
+  localparam logic [10:0] JUDGED_FIRST = 11'd1041;
 
   typedef enum logic [2:0] {
     IDLE,
     ZERO,
     BINS,
-    SCAN
+    SCAN,
+    RANK
   } state_t;
 
   function automatic logic [10:0] reverse(input logic [10:0] value);
@@ -195,6 +203,15 @@ module dec_spectrum (
 
         SCAN: begin
           if (count == SCAN_LAST) begin
+            count <= 12'd0;
+            state <= RANK;
+          end else begin
+            count <= count + 12'd1;
+          end
+        end
+
+        RANK: begin
+          if (count == RANK_LAST) begin
             done <= 1'b1;
             state <= IDLE;
           end else begin
@@ -222,7 +239,7 @@ module dec_spectrum (
   logic [5:1]  chip;
   logic        scan_read;
 
-  assign scan_read = (state == SCAN) && (count < 12'd2048);
+  assign scan_read = (state == SCAN || state == RANK) && (count < 12'd2048);
 
   always_ff @(posedge clk) begin
     if (reset | clear) begin
@@ -371,17 +388,51 @@ module dec_spectrum (
   logic [31:0] best;
   logic [10:0] index;
 
+  // In the second pass index counts (j - peak + GUARD) mod 2048, which is at most
+  // 2 * GUARD inside the guard.
   always_ff @(posedge clk) begin
     if (reset | start) begin
       best <= 32'd0;
       peak <= 11'd0;
       index <= 11'd0;
+    end else if (state == SCAN && count == SCAN_LAST) begin
+      index <= GUARD - peak;
     end else if (mode_q == SEARCH && valid[9]) begin
       index <= index + 11'd1;
-      if (total[31:0] > best) begin
+      if (state == SCAN && total[31:0] > best) begin
         best <= total[31:0];
         peak <= index;
       end
+    end
+  end
+
+  // second pass: largest power outside the guard, in the same order
+  logic [31:0] runner_up;
+  logic        judged;
+  logic        doubling;
+  logic        overflow;
+
+  assign judged = index >= JUDGED_FIRST;
+
+  // the runner-up is doubled quality_shift times in place, in cycles 2064 to 2079 of the pass
+  assign doubling = (state == RANK) && (count[11:4] == 8'h81) && (count[3:0] < quality_shift);
+
+  always_ff @(posedge clk) begin
+    if (reset | start) begin
+      runner_up <= 32'd0;
+      overflow <= 1'b0;
+    end else if (doubling) begin
+      runner_up <= runner_up << 1;
+      overflow <= overflow | runner_up[31];
+    end else if (state == RANK && valid[9] && judged && total[31:0] > runner_up) begin
+      runner_up <= total[31:0];
+    end
+  end
+
+  // verdict in the last cycle of the pass
+  always_ff @(posedge clk) begin
+    if (state == RANK && count == RANK_LAST) begin
+      passed <= (quality_shift == 4'd0) || (!overflow && best > runner_up);
     end
   end
 

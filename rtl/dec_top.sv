@@ -14,7 +14,9 @@ module dec_top (
   input  logic         dec_abort,
   input  logic [4:0]   dec_slot,
   input  logic [31:0]  dec_sync_time,
+  input  logic [3:0]   quality_shift,
   output logic         dec_busy,
+  output logic         dec_ending,
 
   output logic         hist_req,
   output logic [2:0]   hist_lane,
@@ -41,6 +43,8 @@ module dec_top (
 );
 
   localparam logic [2:0] DECODED = 3'd5;
+  localparam logic [2:0] DECODE_ABORT = 3'd6;
+  localparam logic [4:0] NO_PEAK = 5'd3;
   localparam logic [1:0] COPY = 2'd0;
   localparam logic [1:0] CROSS = 2'd1;
   localparam logic [1:0] SEARCH = 2'd2;
@@ -85,10 +89,14 @@ module dec_top (
   logic [1:0]  spectrum_mode;
   logic [7:0]  bits [2];
   logic [7:0]  word;
+  logic [3:0]  quality;
+  logic        rejected;
+  logic [1:0]  settle;
 
   logic        farrow_done;
   logic        spectrum_done;
   logic [10:0] peak;
+  logic        passed;
   logic        fft_busy;
   logic        fft_done;
   logic [10:0] shift;
@@ -120,6 +128,9 @@ module dec_top (
       spectrum_mode <= COPY;
       record_valid <= 1'b0;
       slot <= 5'd0;
+      rejected <= 1'b0;
+      dec_ending <= 1'b0;
+      settle <= 2'd0;
     end else begin
       kick <= 1'b0;
       fft_start <= 1'b0;
@@ -130,13 +141,18 @@ module dec_top (
       end
 
       if (abort && state != IDLE) begin
+        dec_ending <= 1'b0;
+        settle <= 2'd0;
         state <= DRAIN;
       end else begin
         case (state)
           IDLE: begin
+            dec_ending <= 1'b0;
             if (dec_start) begin
               slot <= dec_slot;
               sync_time <= dec_sync_time;
+              quality <= quality_shift;
+              rejected <= 1'b0;
               symbol <= 2'd0;
               kick <= 1'b1;
               dec_busy <= 1'b1;
@@ -186,9 +202,13 @@ module dec_top (
             end
           end
 
+          // a failing symbol ends the decode and keeps its number for the record
           PEAK: begin
             if (spectrum_done) begin
-              if (symbol == 2'd3) begin
+              if (!passed) begin
+                rejected <= 1'b1;
+                state <= FINISH;
+              end else if (symbol == 2'd3) begin
                 state <= FINISH;
               end else begin
                 bits[symbol[1]] <= word;
@@ -199,14 +219,27 @@ module dec_top (
             end
           end
 
-          // the record register may still hold the last decode's record; an abort in this
-          // cycle still drops the new one
+          // The record register may still hold the last decode's record. Once it is free,
+          // dec_ending is high for the three cycles before dec_busy falls and the first cycle
+          // after, so that the correlator, which registers it, aborts only a decode that can
+          // still drop its record. An abort up to the cycle of the store drops the new record.
           FINISH: begin
-            if (!record_valid && !dec_abort) begin
-              evt_data <= {DECODED, slot, sync_time, bits[0], bits[1], word};
-              record_valid <= 1'b1;
-              dec_busy <= 1'b0;
-              state <= IDLE;
+            if (!dec_abort) begin
+              if (!dec_ending) begin
+                dec_ending <= !record_valid;
+              end else if (settle != 2'd2) begin
+                settle <= settle + 2'd1;
+              end else begin
+                if (rejected) begin
+                  evt_data <= {DECODE_ABORT, slot, sync_time, 14'd0, symbol, 3'd0, NO_PEAK};
+                end else begin
+                  evt_data <= {DECODED, slot, sync_time, bits[0], bits[1], word};
+                end
+                record_valid <= 1'b1;
+                dec_busy <= 1'b0;
+                settle <= 2'd0;
+                state <= IDLE;
+              end
             end
           end
 
@@ -338,6 +371,7 @@ module dec_top (
     .seed       (kick & (symbol == 2'd0)),
     .start      (spectrum_start),
     .mode       (spectrum_mode),
+    .quality_shift (quality),
     .fft_start  (fft_start),
     .fft_we     (fft_we),
     .fft_wdata  (fft_wdata),
@@ -352,7 +386,8 @@ module dec_top (
     .prev_wdata (prev_wdata),
     .prev_rdata (prev_rdata),
     .done       (spectrum_done),
-    .peak       (peak)
+    .peak       (peak),
+    .passed     (passed)
   );
 
   // the transform engine drives the memory from its own registers while it owns it

@@ -16,6 +16,7 @@ module host_regs (
   output logic         commit_req,
   input  logic         commit_ack,
   output logic [23:0]  cfg_pend_timeout,
+  output logic [3:0]   quality_shift,
   output logic         coef_req,
   output logic [4:0]   coef_branch,
   output logic [215:0] coef_word,
@@ -39,7 +40,9 @@ module host_regs (
   localparam logic [9:0] ADDR_OVERRUN = 10'h008;
   localparam logic [9:0] ADDR_COEF_BRANCH = 10'h009;
   localparam logic [9:0] ADDR_COEF_COMMIT = 10'h00A;
+  localparam logic [9:0] ADDR_QUALITY = 10'h00B;
   localparam logic [31:0] BLOCK_ID = 32'h4253_5301;
+  localparam logic [3:0] QUALITY_RESET = 4'd3;
 
   // request synchronizer
   logic req_sync;
@@ -64,7 +67,7 @@ module host_regs (
   assign bin_index = held_addr[4:0];
   assign is_coef_data = (held_addr[9:4] == 6'h01) && (coef_index < 4'd12);
   assign is_bin_map = (held_addr[9:5] == 5'h01) && (bin_index < 5'd24);
-  assign mapped = (held_addr <= ADDR_COEF_COMMIT) || is_coef_data || is_bin_map;
+  assign mapped = (held_addr <= ADDR_QUALITY) || is_coef_data || is_bin_map;
 
   // read data of the arrays, zero out of range
   logic [17:0] coef_read;
@@ -137,6 +140,7 @@ module host_regs (
       shadow_sync_thr <= 8'd77;
       shadow_confirm_thr <= 8'd64;
       cfg_pend_timeout <= 24'hFFFFFF;
+      quality_shift <= QUALITY_RESET;
       coef_branch <= 5'd0;
     end else if (write_strobe) begin
       case (held_addr)
@@ -147,6 +151,7 @@ module host_regs (
         ADDR_SYNC_THR: shadow_sync_thr <= held_wdata[7:0];
         ADDR_CONFIRM_THR: shadow_confirm_thr <= held_wdata[7:0];
         ADDR_PEND_TIMEOUT: cfg_pend_timeout <= held_wdata[23:0];
+        ADDR_QUALITY: quality_shift <= held_wdata[3:0];
         ADDR_COEF_BRANCH: coef_branch <= held_wdata[4:0];
         default: begin
         end
@@ -225,6 +230,7 @@ module host_regs (
         ADDR_EVT_DROP: read_value = {16'b0, drop_count};
         ADDR_OVERRUN: read_value = {16'b0, overrun_count};
         ADDR_COEF_BRANCH: read_value = {27'b0, coef_branch};
+        ADDR_QUALITY: read_value = {28'b0, quality_shift};
         default: read_value = 32'b0;
       endcase
     end

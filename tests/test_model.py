@@ -236,7 +236,7 @@ def test_events_of_a_clean_bootstrap(clean_channel):
     # the later symbols' B-against-A peaks on slot 2 are rejected
     assert kinds == [(SYNC_DECODE, 2), (SYNC_PENDING, 3), (CONFIRM_FAIL, 3), (DECODED, 2)]
     decoded = next(event for event in result.events if event.kind == DECODED)
-    assert (decoded.issued, decoded.time, decoded.bits) == (ts + 9700, ts, 0xABCDEF)
+    assert (decoded.issued, decoded.time, decoded.bits) == (ts + 9615, ts, 0xABCDEF)
     assert result.events[1].bits == 2
     assert result.events[2].time == lone and result.events[2].bits == 0
 
@@ -250,6 +250,93 @@ def test_exact_decoder_reads_a_clean_bootstrap(clean_channel):
     assert decode.words == words
     for trace in decode.symbols[1:]:
         assert decoder.margin(trace)[1] > decoder.powers(trace)[trace.peak] // 2
+
+
+def test_guard_is_520_outputs_on_each_side():
+    for peak in (0, 7, 1024, 2047):
+        guarded = [index for index in range(decoder.SIZE) if decoder.guarded(index, peak)]
+        assert len(guarded) == 2 * decoder.QUALITY_GUARD + 1 == 1041
+        for distance in (520, -520):
+            assert decoder.guarded((peak + distance) % decoder.SIZE, peak)
+        for distance in (521, -521):
+            assert not decoder.guarded((peak + distance) % decoder.SIZE, peak)
+
+        # an output at distance 520 is not judged, one at 521 is
+        values = [0] * decoder.SIZE
+        values[peak] = 1000
+        values[(peak + 520) % decoder.SIZE] = 900
+        values[(peak - 520) % decoder.SIZE] = 800
+        assert decoder.runner_up(values, peak) == 0
+        values[(peak - 521) % decoder.SIZE] = 7
+        values[(peak + 521) % decoder.SIZE] = 5
+        assert decoder.runner_up(values, peak) == 7
+
+
+def test_quality_comparison_is_strict():
+    assert not decoder.passes(8 * 1234, 1234, 3)
+    assert decoder.passes(8 * 1234 + 1, 1234, 3)
+    assert not decoder.passes(2 ** 30, 2 ** 15, 15)
+    assert decoder.passes(2 ** 30 + 1, 2 ** 15, 15)
+
+    # all outputs zero fails at every shift but 0, which turns the check off
+    assert not any(decoder.passes(0, 0, shift) for shift in range(1, 16))
+    assert decoder.passes(0, 0, 0) and decoder.passes(1, 2 ** 30, 0)
+
+
+def test_clean_station_passes_the_quality_check(clean_channel):
+    result, _ = clean_channel
+    ts = result.outcomes[2][0][2]
+    streams = (result.slot_i[:, 2], result.slot_q[:, 2], result.code_i[:, 2], result.code_q[:, 2])
+    decode = decoder.decode(*streams, ts, quality_shift=decoder.QUALITY_RESET)
+    assert decode.failed == 0 and len(decode.words) == 3
+    for trace in decode.symbols[1:]:
+        assert trace.peak_power == decoder.powers(trace)[trace.peak]
+        assert trace.peak_power >= trace.runner_up << (decoder.QUALITY_RESET + 1)
+
+
+def slot_streams(result, slot):
+    return result.slot_i[:, slot], result.slot_q[:, slot], result.code_i[:, slot], result.code_q[:, slot]
+
+
+@pytest.fixture(scope="module")
+def narrowband(coefficients):
+    """A carrier on bin 7 and a constant capture (bin 0), each with the syncs it gives."""
+    carrier = capture.Station(7, -20.0, [], background_db=None, carrier=(0.25e6, 0.0))
+    real, imag, _ = capture.build_capture(32 * 12000, [carrier], seed=6)
+    carrier_run = bss_model.run(real, imag, coefficients, spacing=4, quality_shift=0)
+    constant = np.full(32 * 6000, 24), np.full(32 * 6000, -10)
+    dc_run = bss_model.run(*constant, coefficients, spacing=4, quality_shift=0)
+    return carrier_run, dc_run
+
+
+def test_carrier_fails_on_symbol_1(narrowband):
+    result, _ = narrowband
+    ts = result.outcomes[7][0][2]
+    decode = decoder.decode(*slot_streams(result, 7), ts, quality_shift=decoder.QUALITY_RESET)
+    assert decode.failed == 1 and len(decode.symbols) == 2
+    trace = decode.symbols[1]
+    assert trace.peak_power <= trace.runner_up << (decoder.QUALITY_RESET - 1)
+
+    # with the check off the carrier decodes as in release 1.0
+    off = decoder.decode(*slot_streams(result, 7), ts, quality_shift=0)
+    assert off.failed == 0 and len(off.words) == 3 and off.words[0] == decode.words[0]
+
+
+def test_noise_free_dc_offset_fails(narrowband):
+    _, result = narrowband
+    syncs = [ts for _, kind, ts in result.outcomes[0] if kind == "sync"]
+    assert syncs
+    decode = decoder.decode(*slot_streams(result, 0), syncs[0], quality_shift=1)
+    assert decode.failed == 1
+    assert decode.symbols[1].peak_power == decode.symbols[1].runner_up == 0
+
+
+def test_noise_fails(clean_channel):
+    # an empty slot at a forced sync time
+    result, _ = clean_channel
+    for ts in (3000, 6000):
+        decode = decoder.decode(*slot_streams(result, 12), ts, quality_shift=decoder.QUALITY_RESET)
+        assert decode.failed == 1
 
 
 def test_decoder_rotation_is_the_transform_rotation():
@@ -283,14 +370,21 @@ def test_normalisation_and_limit():
 def test_record_layout():
     assert correlator.record(SYNC_PENDING, 23, 0x12345678, 0x1F) == 0x5712345678_00001F
     assert correlator.record(DECODED, 1, 0xFFFFFFFF, 0xA621AB) == 0xA1FFFFFFFFA621AB
+    assert correlator.record(DECODE_ABORT, 17, 2509, 0x103) == 0xD1000009CD000103
 
 
-def arbitrate(outcomes, blocks=40000, pend_timeout=correlator.PEND_TIMEOUT, restarts=None):
+def arbitrate(outcomes, blocks=40000, pend_timeout=correlator.PEND_TIMEOUT, restarts=None, failing=None):
+    """failing maps a decode's (slot, ts) to the symbol that fails its quality check."""
     slots = [[] for _ in range(24)]
     for n, slot, kind, ts in outcomes:
         slots[slot].append((n, kind, ts))
     restarts = restarts or [[] for _ in range(24)]
-    arbiter = correlator.Arbiter(blocks, pend_timeout, 700, truth=lambda slot, ts: 0x100 * slot + 1)
+    quality = None
+    if failing is not None:
+        def quality(slot, ts, symbol):
+            return failing.get((slot, ts)) != symbol
+    arbiter = correlator.Arbiter(blocks, pend_timeout, 700, truth=lambda slot, ts: 0x100 * slot + 1,
+                                 quality=quality)
     return [(event.issued, event.kind, event.slot, event.time, event.bits)
             for event in arbiter.run(slots, restarts)]
 
@@ -366,6 +460,52 @@ def test_restart_aborts_the_decode():
     events = arbitrate([(1016, 4, "sync", 1000), (2016, 9, "sync", 2000)], restarts=restarts)
     assert events == [(1016, SYNC_DECODE, 4, 1000, 0), (2016, SYNC_PENDING, 9, 2000, 4),
                       (5000, DECODE_ABORT, 4, 1000, 2)]
+
+
+def test_quality_abort_ends_the_decode():
+    # the verdict on symbol k comes at ts + 3000 k + 700, and the slot is then free
+    for symbol in (1, 2, 3):
+        events = arbitrate([*sync(4, 1000), *sync(9, 2000), *sync(4, 12000)], failing={(4, 1000): symbol})
+        abort = 1000 + 3000 * symbol + 700
+        assert events[:3] == [(1016, SYNC_DECODE, 4, 1000, 0), (2016, SYNC_PENDING, 9, 2000, 4),
+                              (abort, DECODE_ABORT, 4, 1000, 3 | symbol << 8)]
+        assert events[3:] == [(12016, SYNC_DECODE, 4, 12000, 0), (21700, DECODED, 4, 12000, 0x401)]
+
+    # a failing decode of another slot does not touch the pending slot, whose next sync starts
+    events = arbitrate([*sync(4, 1000), *sync(9, 2000), *sync(9, 6000)], failing={(4, 1000): 1})
+    assert events == [(1016, SYNC_DECODE, 4, 1000, 0), (2016, SYNC_PENDING, 9, 2000, 4),
+                      (4700, DECODE_ABORT, 4, 1000, 0x103), (6016, SYNC_DECODE, 9, 6000, 0),
+                      (15700, DECODED, 9, 6000, 0x901)]
+
+
+def test_quality_abort_after_preemption_and_restart():
+    # a preempted or restarted decode gives its own record and never a verdict
+    outcomes = [*sync(4, 1000, False), *sync(9, 2000), *sync(4, 5000), *sync(9, 8000)]
+    events = arbitrate(outcomes, failing={(4, 5000): 1, (9, 8000): 2})
+    assert events[4:] == [(8016, DECODE_ABORT, 4, 5000, 1), (8016, SYNC_DECODE, 9, 8000, 0),
+                          (14700, DECODE_ABORT, 9, 8000, 0x203)]
+
+    restarts = [[] for _ in range(24)]
+    restarts[4] = [3000]
+    events = arbitrate([(1016, 4, "sync", 1000)], restarts=restarts, failing={(4, 1000): 1})
+    assert events == [(1016, SYNC_DECODE, 4, 1000, 0), (3000, DECODE_ABORT, 4, 1000, 2)]
+
+
+def test_verdicts_follow_the_decoder(clean_channel):
+    result, _ = clean_channel
+    ts = result.outcomes[2][0][2]
+    quality = bss_model.Quality(result.slot_i, result.slot_q, result.code_i, result.code_q, 1)
+    assert quality(2, ts, 1)
+    assert len(quality.decodes[2, ts].symbols) == 2
+    verdicts = [quality(2, ts, symbol) for symbol in (2, 3)]
+    assert len(quality.decodes[2, ts].symbols) == 4
+    decode = quality.decodes[2, ts]
+    expected = [decoder.passes(trace.peak_power, trace.runner_up, 1) for trace in decode.symbols[2:]]
+    assert verdicts == expected == [True, True]
+
+    # an empty slot fails on symbol 1 and is not decoded further
+    assert not quality(12, 3000, 1)
+    assert quality.decodes[12, 3000].failed == 1
 
 
 def test_detector_fill_and_restart():
@@ -464,6 +604,19 @@ def test_workload_records_are_the_exact_decodes(workload_decodes):
     assert len(workload_decodes) == 2
     for bits, stream in workload_decodes:
         assert decoder.decode(*stream).bits == bits
+
+
+def test_workload_decodes_pass_the_quality_check(workload_decodes):
+    for bits, stream in workload_decodes:
+        decode = decoder.decode(*stream, quality_shift=decoder.QUALITY_RESET)
+        assert decode.failed == 0 and decode.bits == bits
+
+
+def test_evtq_ends_with_a_quality_abort():
+    records = read_case("evtq", "events.hex")
+    aborts = [word for word in records if word >> 61 == DECODE_ABORT]
+    assert len(aborts) == 1 and aborts[0] == records[-1]
+    assert aborts[0] & 0xFFFFFF == correlator.ABORT_NO_CODE_PEAK | 1 << 8
 
 
 @pytest.mark.parametrize("fault", sorted(FAULTS))

@@ -88,11 +88,12 @@ class Slot:
 
 
 class Correlator:
-    def __init__(self, sync_thr, confirm_thr, pend_timeout, decode_blocks):
+    def __init__(self, sync_thr, confirm_thr, pend_timeout, decode_blocks, ending_blocks=0):
         self.sync_thr = sync_thr
         self.confirm_thr = confirm_thr
         self.pend_timeout = pend_timeout
         self.decode_blocks = decode_blocks
+        self.ending_blocks = ending_blocks
         self.slots = [Slot() for _ in range(SLOTS)]
         self.history = [dict() for _ in range(SLOTS)]
         self.run_valid = False
@@ -167,13 +168,17 @@ class Correlator:
         since = min(c.since + 1, SINCE_MAX)
         age = c.age
 
+        # a decode that signals its end is neither preempted nor aborted
+        ending = (self.ending_blocks > 0 and self.run_valid
+                  and n >= self.run_ts + self.decode_blocks - self.ending_blocks)
+
         declared = False
         confirm_fail = False
         state, count, confirmed, peak = c.state, c.count, c.confirmed, c.metric
         ts = n - 16
         if restart:
             state, count, confirmed = FILL, 1, 0
-            if running_here:
+            if running_here and not ending:
                 self.record(6, s, self.run_ts, 2)
                 self.run_valid = False
             claim, by_sync = 0, 0
@@ -211,7 +216,7 @@ class Correlator:
                 self.record(1, s, ts, 0)
                 self.run_valid, self.run_slot, self.run_ts, self.run_age = True, s, ts, start_age
                 claim, by_sync, age = 1, 0, start_age
-            elif pending and ((age - self.run_age) & 0xFFFFFFFF) > 1 << 31:
+            elif pending and ((age - self.run_age) & 0xFFFFFFFF) > 1 << 31 and not ending:
                 self.record(6, self.run_slot, self.run_ts, 1)
                 self.record(1, s, ts, 0)
                 self.run_valid, self.run_slot, self.run_ts, self.run_age = True, s, ts, age
@@ -224,7 +229,7 @@ class Correlator:
         if c.state == CONFIRM and not restart and c.count + 1 == 3016:
             if confirm_fail:
                 tsf = n - 3016
-                aborted = self.run_valid and self.run_slot == s and self.run_ts == tsf
+                aborted = self.run_valid and self.run_slot == s and self.run_ts == tsf and not ending
                 self.record(3, s, tsf, 1 if aborted else 0)
                 if aborted:
                     self.run_valid = False
@@ -303,6 +308,8 @@ def main():
     parser.add_argument("--confirm-thr", type=int, default=64)
     parser.add_argument("--pend-timeout", type=int, default=7000)
     parser.add_argument("--decode-blocks", type=int, default=3400)
+    parser.add_argument("--ending-blocks", type=int, default=0,
+                        help="the decoder signals its end over the last blocks of each decode")
     parser.add_argument("--restart", default="20:14500")
     parser.add_argument("--new-thresholds", default="12500:77:200",
                         help="block:sync:confirm, the thresholds committed for that block on")
@@ -321,7 +328,7 @@ def main():
             slot, n = item.split(":")
             restarts.setdefault(int(n), set()).add(int(slot))
 
-    model = Correlator(args.sync_thr, args.confirm_thr, args.pend_timeout, args.decode_blocks)
+    model = Correlator(args.sync_thr, args.confirm_thr, args.pend_timeout, args.decode_blocks, args.ending_blocks)
     with open(os.path.join(args.out, "stream.hex"), "w") as stream_file, \
             open(os.path.join(args.out, "codes.hex"), "w") as code_file, \
             open(os.path.join(args.out, "sums.hex"), "w") as sum_file:
@@ -348,7 +355,8 @@ def main():
             f.write("%016x\n" % e)
     with open(os.path.join(args.out, "params.hex"), "w") as f:
         for value in (args.blocks, args.sync_thr, args.confirm_thr, args.pend_timeout,
-                      args.decode_blocks, len(model.events), change_block, new_sync, new_confirm):
+                      args.decode_blocks, len(model.events), change_block, new_sync, new_confirm,
+                      args.ending_blocks):
             f.write("%08x\n" % value)
     names = {1: "SYNC_DECODE", 2: "SYNC_PENDING", 3: "CONFIRM_FAIL", 4: "PENDING_DROP", 6: "DECODE_ABORT"}
     for e in model.events:

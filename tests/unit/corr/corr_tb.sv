@@ -15,11 +15,12 @@ module corr_tb;
   logic [5:0]  codes [MAX_BLOCKS * 24];
   logic [95:0] sums [MAX_BLOCKS * 24];
   logic [63:0] expected_events [MAX_EVENTS];
-  logic [31:0] params [9];
+  logic [31:0] params [10];
 
   int blocks;
   int event_count;
   int decode_blocks;
+  int ending_blocks;
   int period;
   int reset_block;
   int errors = 0;
@@ -55,6 +56,7 @@ module corr_tb;
   logic [4:0]   dec_slot;
   logic [31:0]  dec_sync_time;
   logic         dec_busy = 1'b0;
+  logic         dec_ending = 1'b0;
 
   logic         hist_req = 1'b0;
   logic [2:0]   hist_lane = '0;
@@ -96,6 +98,7 @@ module corr_tb;
     .dec_slot           (dec_slot),
     .dec_sync_time      (dec_sync_time),
     .dec_busy           (dec_busy),
+    .dec_ending         (dec_ending),
     .hist_req           (hist_req),
     .hist_lane          (hist_lane),
     .hist_addr          (hist_addr),
@@ -275,6 +278,15 @@ module corr_tb;
         copying = 0;
       end
 
+      // the end of a decode signalled over its last blocks, which the correlator must not abort
+      if (dec_abort || !dec_busy || (stream_valid && stream_block_start && int'(stream_time) == decode_ts + decode_blocks)) begin
+        dec_ending <= 1'b0;
+      end else if (ending_blocks > 0 && stream_valid && stream_block_start
+                   && int'(stream_time) == decode_ts + decode_blocks - ending_blocks) begin
+        dec_ending <= 1'b1;
+      end
+
+
       // symbol-0 copy
       if (hist_valid && waiting_data) begin
         for (int p = 0; p < 42; p++) begin
@@ -371,6 +383,7 @@ module corr_tb;
     confirm_thr = params[2][7:0];
     pend_timeout = params[3][23:0];
     decode_blocks = int'(params[4]);
+    ending_blocks = int'(params[9]);
     event_count = int'(params[5]);
     $readmemh({data, "/stream.hex"}, stream_data);
     $readmemh({data, "/codes.hex"}, codes);

@@ -5,6 +5,7 @@ module dec_tb;
   localparam int SLOT = 13;
   localparam int LANE_DEPTH = 4;
   localparam int BUDGET = 100000;
+  localparam logic [3:0] QUALITY_RESET = 4'd3;
 
   logic clk = 1'b0;
   logic reset = 1'b1;
@@ -20,6 +21,7 @@ module dec_tb;
   logic         dec_abort;
   logic [4:0]   dec_slot;
   logic [31:0]  dec_sync_time;
+  logic [3:0]   quality_shift;
   logic         dec_busy;
   logic         hist_req;
   logic [2:0]   hist_lane;
@@ -55,6 +57,7 @@ module dec_tb;
     .dec_abort      (dec_abort),
     .dec_slot       (dec_slot),
     .dec_sync_time  (dec_sync_time),
+    .quality_shift  (quality_shift),
     .dec_busy       (dec_busy),
     .hist_req       (hist_req),
     .hist_lane      (hist_lane),
@@ -107,6 +110,7 @@ module dec_tb;
   logic [39:0] cross_spectrum [0:16383];
   logic [39:0] inverse [0:16383];
   logic [19:0] search [0:7];
+  logic [79:0] quality [0:7];
   string       folder;
   string       test;
   int          block_cycles;
@@ -251,6 +255,8 @@ module dec_tb;
 
   always @(negedge clk) begin
     logic [19:0] wanted;
+    logic [79:0] judged;
+    logic [46:0] scaled;
     if (!reset && case_index >= 0) begin
       wanted = search[4 * case_index + int'(dut.symbol)];
       if (dut.fft_done && !dut.fft_inverse) begin
@@ -269,9 +275,45 @@ module dec_tb;
       if (dut.spectrum_done && dut.state == dut.PEAK) begin
         check_value("search shift", int'(dut.u_spectrum.scale), int'(wanted[14:12]));
         check_value("peak", int'(dut.peak), int'(wanted[10:0]));
+        // the runner-up is shifted in place by the verdict, and a bit shifted out is kept
+        judged = quality[4 * case_index + int'(dut.symbol)];
+        scaled = {15'd0, judged[31:0]} << shift;
+        check_value("peak power", int'(dut.u_spectrum.best), int'(judged[63:32]));
+        check_value("shifted runner-up", int'(dut.u_spectrum.runner_up), int'(scaled[31:0]));
+        check_value("runner-up overflow", int'(dut.u_spectrum.overflow), int'(|scaled[46:32]));
+        check_value("verdict", int'(dut.u_spectrum.passed), int'(judged[64 + int'(shift)]));
+        if (verbose) begin
+          $display("case %0d symbol %0d: peak power %0d shifted runner-up %0d verdict %0d", case_index, dut.symbol,
+                   dut.u_spectrum.best, dut.u_spectrum.runner_up, dut.u_spectrum.passed);
+        end
       end
     end
   end
+
+  // a decode that the model rejects on symbol k runs no later symbol
+  int later_errors = 0;
+
+  always @(posedge clk) begin
+    if (!reset && dec_busy && case_index >= 0 && failing_symbol(case_index) != 0
+        && int'(dut.symbol) > failing_symbol(case_index)) begin
+      if (later_errors == 0) $display("case %0d: symbol %0d runs after a rejected symbol", case_index, dut.symbol);
+      later_errors++;
+    end
+  end
+
+  // the shift in force when the decode was accepted
+  logic [3:0] shift;
+  logic [3:0] shift_other;
+
+  // first symbol that fails with the shift under test, 0 for none
+  function automatic int failing_symbol(input int index);
+    logic [79:0] judged;
+    for (int k = 1; k < 4; k++) begin
+      judged = quality[4 * index + k];
+      if (!judged[64 + int'(shift)]) return k;
+    end
+    return 0;
+  endfunction
 
   // cycle budget from the last sample of a live symbol to its bits
   int last_sample_cycle;
@@ -315,6 +357,7 @@ module dec_tb;
     repeat (block_cycles - 24) @(negedge clk);
   endtask
 
+  // the shift under test is offered only in the cycle of the start
   task automatic start_decode(input int ts);
     if (dec_busy) begin
       $error("decoder busy at a start");
@@ -324,13 +367,38 @@ module dec_tb;
     dec_start = 1'b1;
     dec_slot = 5'(SLOT);
     dec_sync_time = 32'(ts);
+    quality_shift = shift;
     @(negedge clk);
     dec_start = 1'b0;
+    quality_shift = shift_other;
+  endtask
+
+  // one cycle of dec_abort whatever the decoder does; only an abort before the store counts
+  task automatic abort_around_store();
+    int waited;
+    int raised;
+    raised = cycle;
+    dec_abort = 1'b1;
+    aborted = records == 0 && !evt_valid;
+    @(negedge clk);
+    dec_abort = 1'b0;
+    waited = 1;
+    while (dec_busy) begin
+      @(negedge clk);
+      waited++;
+    end
+    $display("abort in cycle %0d, %0d from the store: busy low after %0d cycles", raised,
+             raised - abort_store, waited);
+    if (waited > 8) begin
+      $error("busy held %0d cycles after an abort", waited);
+      errors++;
+    end
   endtask
 
   task automatic abort_decode();
     int waited;
     dec_abort = 1'b1;
+    aborted = 1;
     @(negedge clk);
     dec_abort = 1'b0;
     waited = 1;
@@ -347,9 +415,14 @@ module dec_tb;
 
   // records
   int records = 0;
-  logic [63:0] record_seen [0:3];
+  logic [63:0] record_seen [0:7];
+  int store_cycle = -1;
 
   always @(negedge clk) begin
+    if (!reset && evt_valid && store_cycle < 0) begin
+      store_cycle = cycle - 1;
+      $display("first record stored in cycle %0d", store_cycle);
+    end
     if (!reset && evt_valid && evt_ready) begin
       record_seen[records] = evt_data;
       records = records + 1;
@@ -357,17 +430,56 @@ module dec_tb;
     end
   end
 
-  task automatic check_record(input int index, input int ts, input logic [23:0] bits);
+  function automatic logic [63:0] expected_record(input int index, input int ts, input logic [23:0] bits);
+    int k;
+    k = failing_symbol(index);
+    if (k != 0) return {3'd6, 5'(SLOT), 32'(ts), 14'd0, 2'(k), 3'd0, 5'd3};
+    return {3'd5, 5'(SLOT), 32'(ts), bits};
+  endfunction
+
+  task automatic check_record(input int index, input int case_number);
     logic [63:0] expected;
-    expected = {3'd5, 5'(SLOT), 32'(ts), bits};
+    expected = expected_record(case_number, int'(params[2 * case_number]), params[2 * case_number + 1][23:0]);
     if (record_seen[index] !== expected) begin
       $error("record %0d is %h, expected %h", index, record_seen[index], expected);
       errors++;
     end
   endtask
 
+  // a decode that no abort ends has stored its record when busy falls, and a held record stays
+  logic       busy_before = 1'b0;
+  bit         aborted = 0;
+  logic       held = 1'b0;
+  logic [63:0] held_data;
+
+  always @(posedge clk) begin
+    if (!reset) begin
+      if (!busy_before && dec_busy) begin
+        aborted = 0;
+      end
+      if (busy_before && !dec_busy && !aborted && !(evt_valid && evt_data[55:24] == dec_sync_time)) begin
+        $error("busy fell at cycle %0d without the record of ts %0d", cycle, dec_sync_time);
+        errors++;
+      end
+      if (held && (!evt_valid || evt_data !== held_data)) begin
+        $error("held record %h changed to %h (valid %b)", held_data, evt_data, evt_valid);
+        errors++;
+      end
+      busy_before <= dec_busy;
+      held <= evt_valid && !evt_ready;
+      held_data <= evt_data;
+    end
+  end
+
   int ts_a;
   int ts_b;
+  int wanted [3];
+  int wanted_records;
+  int wanted_checks;
+  int abort_store;
+  int abort_offset;
+  bit restart;
+  int restart_ts = -1;
   int first;
   int last;
   int n;
@@ -383,6 +495,13 @@ module dec_tb;
     $readmemh({folder, "/codes.hex"}, codes);
     $readmemh({folder, "/params.hex"}, params);
     $readmemh({folder, "/search.hex"}, search);
+    $readmemh({folder, "/quality.hex"}, quality);
+    if (!$value$plusargs("shift=%d", shift)) shift = QUALITY_RESET;
+    if (!$value$plusargs("shift_other=%d", shift_other)) shift_other = shift;
+    if (!$value$plusargs("store=%d", abort_store)) abort_store = -1;
+    if (!$value$plusargs("offset=%d", abort_offset)) abort_offset = 0;
+    restart = $test$plusargs("restart");
+    quality_shift = shift_other;
     for (int c = 0; c < 2; c++) begin
       for (int s = 0; s < 4; s++) begin
         $readmemh($sformatf("%s/farrow%0d%0d.hex", folder, c, s), farrow, 8192 * c + 2048 * s, 8192 * c + 2048 * s + 2047);
@@ -416,36 +535,53 @@ module dec_tb;
       errors++;
     end
 
+    // records of decodes A and B that the run keeps, and one of a restarted decode
+    wanted = '{0, 1, -1};
+    if (test == "abort") wanted = '{1, -1, -1};
+    if (test == "qabort") begin
+      if (abort_offset <= 0) wanted = '{1, -1, -1};
+      if (restart) wanted = (abort_offset <= 0) ? '{-2, 1, -1} : '{0, -2, 1};
+    end
+    wanted_records = 0;
+    foreach (wanted[k]) if (wanted[k] != -1) wanted_records++;
+
     for (n = first; n < last; n++) begin
       send_block_with_events(n);
-      if (test != "abort" && records == 2) break;
-      if (test == "abort" && records == 1) break;
+      if (records == wanted_records) break;
     end
+    repeat (400) @(negedge clk);
 
-    if (test != "abort") begin
-      if (records != 2) begin
-        $error("%0d records, expected 2", records);
-        errors++;
-      end else begin
-        check_record(0, ts_a, params[1][23:0]);
-        check_record(1, ts_b, params[3][23:0]);
-      end
+    if (records != wanted_records) begin
+      $error("%0d records, expected %0d", records, wanted_records);
+      errors++;
     end else begin
-      if (records != 1) begin
-        $error("%0d records, expected 1", records);
-        errors++;
-      end else begin
-        check_record(0, ts_b, params[3][23:0]);
+      for (int k = 0; k < wanted_records; k++) begin
+        if (wanted[k] >= 0) begin
+          check_record(k, wanted[k]);
+        end else if (record_seen[k][63:56] != {3'd6, 5'(SLOT)} || record_seen[k][55:24] != restart_ts
+                     || record_seen[k][23:0] & 24'hFFFCE0 || record_seen[k][4:0] != 5'd3 || record_seen[k][9:8] == 2'd0) begin
+          $error("record %0d is %h, expected a cause-3 abort of ts %0d", k, record_seen[k], restart_ts);
+          errors++;
+        end
       end
+    end
+    if (later_errors != 0) begin
+      $error("%0d cycles of a symbol after a rejected one", later_errors);
+      errors++;
     end
 
     if (farrow_errors != 0) begin
       $error("%0d interpolator outputs differ from the model", farrow_errors);
       errors++;
     end
-    // 24 checks a decode; an aborted decode adds those of the stages it finished
+    // 3 checks for symbol 0 and 11 for each later symbol that runs; an aborted decode adds
+    // those of the stages it finished
+    wanted_checks = 0;
+    for (int k = 0; k < wanted_records; k++) begin
+      if (wanted[k] >= 0) wanted_checks += 3 + 11 * ((failing_symbol(wanted[k]) == 0) ? 3 : failing_symbol(wanted[k]));
+    end
     $display("%0d stage checks, %0d differ from the model", stages_checked, stage_errors);
-    if (stage_errors != 0 || stages_checked < 24 * records) begin
+    if (stage_errors != 0 || stages_checked < wanted_checks) begin
       $error("%0d of %0d stage checks differ from the model, for %0d records", stage_errors, stages_checked, records);
       errors++;
     end
@@ -468,48 +604,111 @@ module dec_tb;
 
   // scenario events at block boundaries
   task automatic send_block_with_events(input int time_now);
-    if (test != "abort") begin
-      if (time_now == ts_a + 16) fork start_later(ts_a, 60); join_none
-      if (time_now == ts_b + 16) begin
-        case_index = 1;
-        fork start_later(ts_b, 90); join_none
-      end
-      // hold the first record while the second decode starts
-      if (time_now == ts_a + 9000) evt_ready = 1'b0;
-      if (test == "basic" && time_now == ts_b + 40) evt_ready = 1'b1;
+    case (test)
+      "basic", "hold": begin
+        if (time_now == ts_a + 16) fork start_later(ts_a, 60); join_none
+        if (time_now == ts_b + 16) begin
+          case_index = 1;
+          fork start_later(ts_b, 90); join_none
+        end
+        // hold the first record while the second decode starts
+        if (time_now == ts_a + 9000) evt_ready = 1'b0;
+        if (test == "basic" && time_now == ts_b + 40) evt_ready = 1'b1;
 
-      // with the first record still held, the second decode waits busy at its end
-      if (test == "hold" && time_now == ts_b + 9900) begin
-        if (!dec_busy || dut.state != dut.FINISH || records != 0) begin
-          $error("second decode not waiting for the record register");
+        // with the first record still held, the second decode waits busy at its end
+        if (test == "hold" && time_now == ts_b + 9900) begin
+          if (!dec_busy || dut.state != dut.FINISH || records != 0) begin
+            $error("second decode not waiting for the record register");
+            errors++;
+          end
+          evt_ready = 1'b1;
+        end
+      end
+
+      "abort": begin
+        // abort with a history read in flight, restart, then abort in the cross spectrum
+        if (time_now == ts_a + 16) begin
+          fork
+            begin
+              start_later(ts_a, 60);
+              abort_at_copy();
+              start_later(ts_a, 30);
+              abort_in(3'd3, 2'd1, 1500);
+              case_index = -1;
+              repeat (300) @(negedge clk);
+              start_decode(int'(stream_time) - 16);
+              abort_in(3'd5, 2'd1, 1000);
+              repeat (300) @(negedge clk);
+              start_decode(int'(stream_time) - 16);
+              abort_in(3'd4, 2'd1, 20000);
+            end
+          join_none
+        end
+        if (time_now == ts_b + 16) begin
+          case_index = 1;
+          fork start_later(ts_b, 100); join_none
+        end
+      end
+
+      // both decodes run to their records
+      "quality": begin
+        if (time_now == ts_a + 16) fork start_later(ts_a, 60); join_none
+        if (time_now == ts_b + 16) begin
+          case_index = 1;
+          fork start_later(ts_b, 100); join_none
+        end
+      end
+
+      // an abort in a cycle around the store of the first decode's record, which the
+      // quality run of the same case measured; a preemption starts a decode at once
+      "qabort": begin
+        if (time_now == ts_a + 16) begin
+          fork
+            begin
+              start_later(ts_a, 60);
+              while (cycle < abort_store + abort_offset) @(negedge clk);
+              abort_around_store();
+              if (restart) begin
+                case_index = -1;
+                restart_ts = int'(stream_time) - 16;
+                start_decode(restart_ts);
+              end
+            end
+          join_none
+        end
+        if (time_now == ts_b + 16) begin
+          case_index = 1;
+          fork start_later(ts_b, 100); join_none
+        end
+      end
+
+      // the first record held in the register while the second decode is rejected
+      "qhold": begin
+        if (time_now == ts_a + 16) begin
+          evt_ready = 1'b0;
+          fork start_later(ts_a, 60); join_none
+        end
+        if (time_now == ts_b + 16) begin
+          case_index = 1;
+          fork start_later(ts_b, 100); join_none
+        end
+        if (time_now == ts_b + 3000 * failing_symbol(1) + 1500) begin
+          if (!dec_busy || records != 0 || !evt_valid || evt_data[55:24] != 32'(ts_a)) begin
+            $error("rejected decode not waiting behind the held record: busy %b, %0d records, register %h",
+                   dec_busy, records, evt_data);
+            errors++;
+          end
+          evt_ready = 1'b1;
+        end
+      end
+
+      default: begin
+        if (time_now == first) begin
+          $error("no test named %s", test);
           errors++;
         end
-        evt_ready = 1'b1;
       end
-    end else begin
-      // abort with a history read in flight, restart, then abort in the cross spectrum
-      if (time_now == ts_a + 16) begin
-        fork
-          begin
-            start_later(ts_a, 60);
-            abort_at_copy();
-            start_later(ts_a, 30);
-            abort_in(3'd3, 2'd1, 1500);
-            case_index = -1;
-            repeat (300) @(negedge clk);
-            start_decode(int'(stream_time) - 16);
-            abort_in(3'd5, 2'd1, 1000);
-            repeat (300) @(negedge clk);
-            start_decode(int'(stream_time) - 16);
-            abort_in(3'd4, 2'd1, 20000);
-          end
-        join_none
-      end
-      if (time_now == ts_b + 16) begin
-        case_index = 1;
-        fork start_later(ts_b, 100); join_none
-      end
-    end
+    endcase
     send_block(time_now);
   endtask
 

@@ -12,11 +12,65 @@ from tests.decoder_faults import FAULTS  # noqa: E402
 FIELD_LIMITS = {"ea_wake_up_1": 2, "min_time_to_next": 32, "system_bandwidth": 4,
                 "ea_wake_up_2": 2, "bsr_coefficient": 128, "preamble_structure": 256}
 
+KINDS = ("station", "tone", "echo", "carrier", "dc", "noise")
+
+# the in-band tone sits on active subcarrier 300, 3 kHz apart at 6.144 Msps
+TONE_SUBCARRIER = 300
+CARRIER_HZ = 21e3
+DC_LEVEL = (412, -263)
+
+SHIFTS = 16
+
 
 def history_codes(real, imag):
     # gain and 3-bit codes of the correlator, one slot from its reset
     code_i, code_q = correlator.codes(real, imag)
     return code_i, code_q
+
+
+def verdicts(trace):
+    # bit s: the symbol passes with quality_shift s
+    return sum(1 << shift for shift in range(SHIFTS) if decoder.passes(trace.peak_power, trace.runner_up, shift))
+
+
+def echoed_channel(length, start, words, level, seed, echo_db):
+    # a second path exactly one guard (6.144 Msps samples) late puts code peaks at the guard's edge
+    rng = np.random.default_rng(seed)
+    up, down = capture.CHANNEL_RATIO
+    starts, delay, _ = capture.place([start], capture.CHANNEL_RATIO)
+    source_length = -(-length * down // up)
+    source_length += (-source_length) % down
+    source = capture.station_waveform(source_length, [(starts[0], words)], rng)
+    source = capture.propagate(source, echo=(decoder.QUALITY_GUARD, echo_db, 0.0, 0.0))
+    signal = capture.resample(source, up, down, delay)[:length] * capture.amplitude(level, capture.CHANNEL_BITS)
+    noise = rng.standard_normal(length) + 1j * rng.standard_normal(length)
+    signal += noise * capture.amplitude(-60.0, capture.CHANNEL_BITS) / np.sqrt(2)
+    return capture.quantize(signal, capture.CHANNEL_BITS)
+
+
+def segment(kind, length, start, words, level, seed, tone_db, echo_db):
+    """One slot's samples, a bootstrap from start for a station."""
+    time = np.arange(length)
+    if kind == "echo":
+        return echoed_channel(length, start, words, level, seed, echo_db)
+    if kind in ("station", "tone"):
+        real, imag, _ = capture.build_channel(length, [(start, words)], level_db=level, seed=seed)
+        if kind == "station":
+            return real, imag
+        signal = real + 1j * imag
+        tone = capture.amplitude(level + tone_db, capture.CHANNEL_BITS)
+        signal = signal + tone * np.exp(2j * np.pi * TONE_SUBCARRIER * bootstrap.SAMPLE_RATE / fft2048.SIZE
+                                        / capture.CHANNEL_RATE * time)
+        return capture.quantize(signal, capture.CHANNEL_BITS)
+    if kind == "carrier":
+        signal = capture.amplitude(level, capture.CHANNEL_BITS) * np.exp(
+            2j * np.pi * CARRIER_HZ / capture.CHANNEL_RATE * time + 0.7)
+        return capture.quantize(signal, capture.CHANNEL_BITS)
+    if kind == "dc":
+        return np.full(length, DC_LEVEL[0]), np.full(length, DC_LEVEL[1])
+    rng = np.random.default_rng(seed)
+    noise = (rng.standard_normal(length) + 1j * rng.standard_normal(length)) / np.sqrt(2)
+    return capture.quantize(noise * capture.amplitude(level, capture.CHANNEL_BITS), capture.CHANNEL_BITS)
 
 
 def packed(values, flags=None):
@@ -58,6 +112,10 @@ def main():
     parser.add_argument("--levels", type=float, nargs=2, default=(-20.0, -32.0))
     parser.add_argument("--error", type=int, default=0, help="offset of ts from the nominal sync peak")
     parser.add_argument("--fault", choices=sorted(FAULTS), help="model a datapath fault, which the bench must find")
+    parser.add_argument("--kinds", choices=KINDS, nargs=2, default=("station", "station"),
+                        help="signal in the slot around each decode")
+    parser.add_argument("--tone", type=float, default=-8.0, help="level of the in-band tone against the station, dB")
+    parser.add_argument("--echo", type=float, default=-6.0, help="level of the late path against the station, dB")
     args = parser.parse_args()
 
     rng = np.random.default_rng(args.seed)
@@ -77,12 +135,12 @@ def main():
 
     real = np.zeros(length, dtype=np.int64)
     imag = np.zeros(length, dtype=np.int64)
-    for index, (ts, words, level) in enumerate(zip(times, sent, args.levels)):
+    for index, (ts, words, level, kind) in enumerate(zip(times, sent, args.levels, args.kinds)):
         lower = 0 if index == 0 else times[index - 1] + 9100
         upper = length if index == len(times) - 1 else ts + 9100
         start = ts + 1 - 3000 + rng.uniform(-0.4, 0.4)
-        part_i, part_q, _ = capture.build_channel(length, [(start, words)], level_db=level,
-                                                  seed=args.seed + index)
+        part_i, part_q = segment(kind, length, start, words, level, args.seed + index, args.tone,
+                                 args.echo)
         real[lower:upper] = part_i[lower:upper]
         imag[lower:upper] = part_q[lower:upper]
     code_i, code_q = history_codes(real, imag)
@@ -97,6 +155,7 @@ def main():
 
     params = []
     searches = []
+    qualities = []
     for index, (ts, words) in enumerate(zip(times, sent)):
         ts += args.error
         result = decoder.decode(real, imag, code_i, code_q, ts, arithmetic)
@@ -105,12 +164,21 @@ def main():
         params += [ts, result.bits]
         searches += [(trace.spectrum_shift << 16) | (trace.search_shift << 12) | trace.peak
                      for trace in result.symbols]
+        qualities.append(0)
+        for symbol, trace in enumerate(result.symbols[1:], start=1):
+            mask = verdicts(trace)
+            qualities.append((mask << 64) | (trace.peak_power << 32) | trace.runner_up)
+            print(f"  symbol {symbol} peak {trace.peak} power {trace.peak_power} runner-up {trace.runner_up} "
+                  f"ratio {trace.peak_power / max(trace.runner_up, 1):.2f} passes with shifts up to "
+                  f"{(mask + 1).bit_length() - 2}")
         write_decode(args.out, index, result)
     params.append(length)
     with open(os.path.join(args.out, "params.hex"), "w") as handle:
         handle.writelines(f"{value:08x}\n" for value in params)
     with open(os.path.join(args.out, "search.hex"), "w") as handle:
         handle.writelines(f"{value:05x}\n" for value in searches)
+    with open(os.path.join(args.out, "quality.hex"), "w") as handle:
+        handle.writelines(f"{value:020x}\n" for value in qualities)
 
 
 if __name__ == "__main__":

@@ -22,6 +22,7 @@ module host_unit_tb;
   logic commit_req;
   logic commit_ack = 0;
   logic [23:0] cfg_pend_timeout;
+  logic [3:0] quality_shift;
   logic coef_req;
   logic [4:0] coef_branch;
   logic [215:0] coef_word;
@@ -63,6 +64,7 @@ module host_unit_tb;
     .cfg_enable(cfg_enable), .shadow_bin_map(shadow_bin_map),
     .shadow_sync_thr(shadow_sync_thr), .shadow_confirm_thr(shadow_confirm_thr),
     .commit_req(commit_req), .commit_ack(commit_ack), .cfg_pend_timeout(cfg_pend_timeout),
+    .quality_shift(quality_shift),
     .coef_req(coef_req), .coef_branch(coef_branch), .coef_word(coef_word), .coef_ack(coef_ack),
     .chan_ready(1'b1), .corr_ready(1'b1), .overrun(1'b0), .dec_busy(1'b0), .dec_slot(5'd0),
     .corr_evt_valid(corr_evt_valid), .corr_evt_ready(corr_evt_ready), .corr_evt_data(corr_evt_data),
@@ -110,6 +112,13 @@ module host_unit_tb;
     if (value !== 32'hFFFFFFFF) begin errors++; $display("coef %h", value); end
     apb(0, 12'h300, 0, value, err);
     if (!err) begin errors++; $display("unmapped no error"); end
+
+    // quality shift: reset value, the field alone, and the decoder's copy
+    apb(0, 12'h02C, 0, value, err);
+    if (value !== 32'd3 || err || quality_shift !== 4'd3) begin errors++; $display("quality %h %b %h", value, err, quality_shift); end
+    apb(1, 12'h02C, 32'hFFFFFFF9, value, err);
+    apb(0, 12'h02C, 0, value, err);
+    if (value !== 32'd9 || err || quality_shift !== 4'd9) begin errors++; $display("quality %h %b %h", value, err, quality_shift); end
     $display("regs done %0d", errors);
     // commit handshake
     apb(1, 12'h014, 1, value, err);
@@ -140,6 +149,8 @@ module host_unit_tb;
       if (err) begin errors++; $display("offset %0d err after reset", offset); end
     end
     $display("offsets done %0d", errors);
+    apb(0, 12'h02C, 0, value, err);
+    if (value !== 32'd3 || quality_shift !== 4'd3) begin errors++; $display("quality after reset %h %h", value, quality_shift); end
     // access while clk in reset
     rst_n = 0;
     #60;
