@@ -67,6 +67,42 @@ fails = "bench"
 patch = "tests/faults/reserved_entry.patch"
 fails = "bench"
 
+# faults of the decode quality check, caught by the unit benches of the
+# decoder's second pass and of the correlator's end of decode
+[[fault]]
+patch = "tests/faults/quality/abort_at_store_ignored.patch"
+command = "sh tests/unit/dec/run.sh 'quality_*'"
+says = "FAIL quality"
+
+[[fault]]
+patch = "tests/faults/quality/guard_short.patch"
+command = "sh tests/unit/dec/run.sh 'quality_*'"
+says = "FAIL quality"
+
+[[fault]]
+patch = "tests/faults/quality/held_record_overwritten.patch"
+command = "sh tests/unit/dec/run.sh 'quality_*'"
+says = "FAIL quality"
+
+[[fault]]
+patch = "tests/faults/quality/later_symbol_runs.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/quality/preempt_while_ending.patch"
+command = "mkdir -p build/corr && sh tests/unit/corr/run.sh --ending-blocks 3000"
+says = "ERROR event"
+
+[[fault]]
+patch = "tests/faults/quality/quality_not_strict.patch"
+command = "sh tests/unit/dec/run.sh 'quality_*'"
+says = "FAIL quality"
+
+[[fault]]
+patch = "tests/faults/quality/shift_taken_live.patch"
+command = "sh tests/unit/dec/run.sh 'quality_*'"
+says = "FAIL quality"
+
 # clock-domain crossings, all in the host's register handshake
 [[crossing]]
 scheme = "synchroniser"
