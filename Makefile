@@ -4,6 +4,7 @@ FLOW_THREADS ?= 8
 RTL_LIST := rtl/files.f
 
 include Makefile.flow
+include flow/eco/eco.mk
 
 .PHONY: all ci model-test script-test unit cases function
 

@@ -36,7 +36,7 @@ def main():
     if flow.get('sdc'):
         flow['sdc'] = [moved(path) for path in flow['sdc']]
     if flow.get('config'):
-        flow['config'] = 'eco/eco1/layout.mk'
+        flow['config'] = 'flow/eco/eco.mk'
 
     with open(args.output, 'w') as out:
         json.dump(design, out, indent=2)

@@ -1,15 +1,15 @@
 source flow/settings/libraries.tcl
 source flow/settings/finish.tcl
 source flow/libraries.tcl
-read_db build/eco1/repair.odb
+read_db $::env(ECO_BUILD)/repair.odb
 
 filler_placement $filler_cells
 global_connect
 check_placement -verbose
 
-write_db build/eco1/final.odb
-write_def build/eco1/final.def
-write_verilog -remove_cells $filler_cells build/eco1/final.v
+write_db $::env(ECO_BUILD)/final.odb
+write_def $::env(ECO_BUILD)/final.def
+write_verilog -remove_cells $filler_cells $::env(ECO_BUILD)/final.v
 
 # constraints as the final layout resolves them, for the hand-off
 source $platform_dir/setRC.tcl
@@ -17,7 +17,7 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 set ::clock_tree_built 1
 read_sdc constraints/bss_top.func.sdc
 set_propagated_clock [all_clocks]
-write_sdc build/eco1/final.sdc
+write_sdc $::env(ECO_BUILD)/final.sdc
 
 # the floorplan check reads placement and connections from a DEF without
 # wires, as at the placement stage
@@ -27,4 +27,4 @@ foreach net [[ord::get_db_block] getNets] {
         odb::dbWire_destroy $wire
     }
 }
-write_def build/eco1/placed.def
+write_def $::env(ECO_BUILD)/placed.def

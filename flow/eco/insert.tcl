@@ -2,7 +2,7 @@ source flow/settings/libraries.tcl
 source flow/settings/place.tcl
 source flow/settings/route.tcl
 source flow/settings/finish.tcl
-source eco/eco1/settings.tcl
+source $::env(ECO_SETTINGS)
 source flow/libraries.tcl
 read_db build/flow/final.odb
 source flow/timing.tcl
@@ -37,7 +37,7 @@ proc net_named {name} {
 # The edits come from the functional comparison of the new netlist with
 # this database: cells to remove, new cells at the mean place of what they
 # connect to, and pins to connect.
-set edits [open build/eco1/patch.txt]
+set edits [open $::env(ECO_BUILD)/patch.txt]
 set added [dict create]
 while {[gets $edits line] >= 0} {
     set fields [split $line " "]
@@ -74,7 +74,7 @@ while {[gets $edits line] >= 0} {
     }
 }
 close $edits
-puts "eco1: [dict size $added] cells added"
+puts "eco: [dict size $added] cells added"
 
 # nets left without pins go
 set emptied 0
@@ -86,7 +86,7 @@ foreach name [dict keys $touched] {
         incr emptied
     }
 }
-puts "eco1: $emptied nets without pins removed"
+puts "eco: $emptied nets without pins removed"
 
 # Only the new cells move: every other cell is locked while they are
 # legalized next to the logic that they serve.
@@ -95,7 +95,7 @@ foreach inst [$block getInsts] {
         $inst setPlacementStatus LOCKED
     }
 }
-detailed_placement -max_displacement $eco1_max_displacement
+detailed_placement -max_displacement $patch_max_displacement
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED"} {
         $inst setPlacementStatus PLACED
@@ -125,7 +125,7 @@ foreach inst [$block getInsts] {
     }
 }
 repair_design_both_modes
-repair_timing -setup -setup_margin $eco1_place_setup_margin
+repair_timing -setup -setup_margin $patch_place_setup_margin
 foreach inst $released {
     $inst setDoNotTouch 0
 }
@@ -134,7 +134,7 @@ set count 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $before $name]} {
-        $inst rename eco1_place_[incr count]
+        $inst rename $::env(ECO_PREFIX)place_[incr count]
         touch_inst $inst
     } else {
         $inst setLocation {*}[lindex [dict get $before $name] 1]
@@ -145,7 +145,7 @@ foreach inst [$block getInsts] {
         }
     }
 }
-detailed_placement -max_displacement $eco1_repair_displacement
+detailed_placement -max_displacement $patch_repair_displacement
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED"} {
         $inst setPlacementStatus PLACED
@@ -153,7 +153,7 @@ foreach inst [$block getInsts] {
 }
 check_placement -verbose
 global_connect
-write_db build/eco1/insert.odb
+write_db $::env(ECO_BUILD)/insert.odb
 
 # touched nets are routed again
 foreach name [dict keys $touched] {
@@ -167,7 +167,7 @@ foreach name [dict keys $touched] {
         odb::dbWire_destroy $wire
     }
 }
-puts "eco1: [dict size $touched] nets routed again"
-global_route -end_incremental -congestion_report_file build/eco1/insert_congestion.rpt
-detailed_route -output_drc build/eco1/insert_drc.rpt -droute_time_limit $route_time_limit
-write_db build/eco1/insert_routed.odb
+puts "eco: [dict size $touched] nets routed again"
+global_route -end_incremental -congestion_report_file $::env(ECO_BUILD)/insert_congestion.rpt
+detailed_route -output_drc $::env(ECO_BUILD)/insert_drc.rpt -droute_time_limit $route_time_limit
+write_db $::env(ECO_BUILD)/insert_routed.odb

@@ -21,7 +21,6 @@ MASK = (1 << PATTERNS) - 1
 # a net that is 0 or 1 on fewer patterns than this is never matched, since
 # two rare decodes can agree on every pattern
 RARE = 24
-PREFIX = 'eco1_'
 
 
 # cell functions
@@ -279,6 +278,7 @@ def main():
     parser.add_argument('--also', help='sinks that changed although no pattern shows it, one register a line')
     parser.add_argument('--max-fanout', type=int, default=32, help='loads of a scan enable net')
     parser.add_argument('--clock-additions', type=int, default=4, help='new flops on one clock net')
+    parser.add_argument('--prefix', default='eco_', help='start of the names of new cells and nets')
     args = parser.parse_args()
 
     functions = read_liberty(args.liberty)
@@ -355,7 +355,7 @@ def main():
 
     def fresh(kind):
         counter[0] += 1
-        return f'{PREFIX}{kind}{counter[0]}'
+        return f'{args.prefix}{kind}{counter[0]}'
 
     # new registers first, so that cones can end on them
     flop_master = {}

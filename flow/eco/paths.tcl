@@ -3,7 +3,7 @@ set corner $::env(CORNER)
 set mode $::env(MODE)
 set timing_corners [list $corner]
 source flow/corners.tcl
-read_db build/eco1/final.odb
+read_db $::env(ECO_BUILD)/final.odb
 read_spef $::env(SPEF)
 
 set ::clock_tree_built 1
@@ -12,7 +12,7 @@ set_propagated_clock [all_clocks]
 
 # the worst ten endpoints of each side among the paths through the ECO's
 # cells, its new flops included
-set new_logic [get_pins -of_objects [get_cells [list eco1_* {*}$::env(NEW_FLOPS)]]]
+set new_logic [get_pins -of_objects [get_cells [list $::env(ECO_PREFIX)* {*}$::env(NEW_FLOPS)]]]
 set out $::env(OUT)
 foreach side {max min} {
     with_output_to_variable report {

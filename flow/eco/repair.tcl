@@ -3,10 +3,10 @@ source flow/settings/place.tcl
 source flow/settings/cts.tcl
 source flow/settings/route.tcl
 source flow/settings/eco.tcl
-source eco/eco1/settings.tcl
-set timing_corners $eco1_timing_corners
+source $::env(ECO_SETTINGS)
+set timing_corners $patch_timing_corners
 source flow/corners.tcl
-read_db build/eco1/insert_routed.odb
+read_db $::env(ECO_BUILD)/insert_routed.odb
 source flow/timing.tcl
 
 # Timing sees extracted wires only once they are read back from a SPEF.
@@ -22,12 +22,12 @@ proc time_extracted {spef} {
 proc report_corners {stage} {
     global timing_corners
     foreach corner $timing_corners {
-        puts "eco1 $stage $corner: setup [format %.1f [worst_slack -max -corner $corner]] ps,\
+        puts "eco $stage $corner: setup [format %.1f [worst_slack -max -corner $corner]] ps,\
             hold [format %.1f [worst_slack -min -corner $corner]] ps"
     }
 }
 
-time_extracted build/eco1/repair_before.spef
+time_extracted $::env(ECO_BUILD)/repair_before.spef
 set ::clock_tree_built 1
 read_sdc constraints/bss_top.func.sdc
 set_propagated_clock [all_clocks]
@@ -36,7 +36,7 @@ report_tns -digits 1
 unset_case_analysis [get_ports scan_en]
 report_check_types -max_slew -max_capacitance -violators
 set_case_analysis 0 [get_ports scan_en]
-report_checks -path_delay max -through [get_pins eco1_*/*] -group_path_count 10 -digits 1 > build/eco1/repair_before_new_paths.txt
+report_checks -path_delay max -through [get_pins $::env(ECO_PREFIX)*/*] -group_path_count 10 -digits 1 > $::env(ECO_BUILD)/repair_before_new_paths.txt
 
 # each cell's master and place before the repair
 set block [ord::get_db_block]
@@ -49,7 +49,7 @@ foreach inst [$block getInsts] {
 # cells, so that it neither moves, resizes nor rebuilds logic outside the
 # patch; the cells that the released layout already held stay held.
 set added [dict create]
-set edits [open build/eco1/patch.txt]
+set edits [open $::env(ECO_BUILD)/patch.txt]
 while {[gets $edits line] >= 0} {
     set fields [split $line " "]
     if {[lindex $fields 0] eq "cell"} {
@@ -78,7 +78,7 @@ foreach inst $released {
 set count 0
 foreach inst [$block getInsts] {
     if {![dict exists $before [$inst getName]]} {
-        $inst rename eco1_repair_[incr count]
+        $inst rename $::env(ECO_PREFIX)repair_[incr count]
     }
 }
 
@@ -94,7 +94,7 @@ foreach inst [$block getInsts] {
         incr changed
     }
 }
-puts "eco1: $changed cells added or resized by the repair"
+puts "eco: $changed cells added or resized by the repair"
 detailed_placement -max_displacement $max_displacement
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED"} {
@@ -118,22 +118,22 @@ foreach inst [$block getInsts] {
         }
     }
 }
-puts "eco1: [dict size $touched] nets routed again by the repair"
+puts "eco: [dict size $touched] nets routed again by the repair"
 foreach net [dict values $touched] {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
     }
 }
-global_route -end_incremental -congestion_report_file build/eco1/repair_congestion.rpt
-detailed_route -output_drc build/eco1/repair_drc.rpt -droute_time_limit $route_time_limit
-write_db build/eco1/repair.odb
+global_route -end_incremental -congestion_report_file $::env(ECO_BUILD)/repair_congestion.rpt
+detailed_route -output_drc $::env(ECO_BUILD)/repair_drc.rpt -droute_time_limit $route_time_limit
+write_db $::env(ECO_BUILD)/repair.odb
 
-time_extracted build/eco1/repair_after.spef
+time_extracted $::env(ECO_BUILD)/repair_after.spef
 report_corners after
 report_tns -digits 1
 unset_case_analysis [get_ports scan_en]
 report_check_types -max_slew -max_capacitance -violators
 set_case_analysis 0 [get_ports scan_en]
-report_checks -path_delay max -through [get_pins eco1_*/*] -group_path_count 10 -digits 1 > build/eco1/repair_after_new_paths.txt
-report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -digits 1 > build/eco1/repair_after_hold_paths.txt
+report_checks -path_delay max -through [get_pins $::env(ECO_PREFIX)*/*] -group_path_count 10 -digits 1 > $::env(ECO_BUILD)/repair_after_new_paths.txt
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -digits 1 > $::env(ECO_BUILD)/repair_after_hold_paths.txt

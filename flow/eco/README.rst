@@ -1,0 +1,89 @@
+Functional ECO stage
+====================
+
+A functional ECO changes the function of a routed layout without building it again. The patched RTL is synthesized with the project's synthesis script, the two netlists are compared cone by cone, and only the cones whose function differs are copied into a copy of the base's routed database (``build/flow/final.odb``). There the new cells are placed, routed and repaired while every cell of the base is held. The project's own RTL and scripts are not changed by an ECO, so make still rebuilds the base layout. Release 1.1 (commit ``806d524``) was built this way, as ECO 1 on the layout of release 1.0.
+
+What an ECO supplies
+--------------------
+
+An ECO is a folder ``eco/NAME`` and is named to make as ``ECO=NAME`` (for example ``make eco-layout ECO=eco2``). No ECO is defined on main. An ``eco-*`` target stops with an error when ``ECO`` is not given, when its folder is missing or when the folder holds no patch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``eco/NAME/*.patch``
+     - changes of the RTL, model, cases and testbenches, from the project's root (``-p1``), applied in name order
+   * - ``eco/NAME/also_changed.txt``
+     - optional, one register a line: registers whose next state changes only in states that the cone search's random patterns do not reach. Each is given its cone from the new netlist. An equivalence failure of an earlier ECO layout names them.
+   * - ``eco/NAME/settings.tcl``
+     - optional, used in place of ``flow/eco/settings.tcl`` (legalization distances, repair corners, setup margin on placement estimates)
+   * - ``signoff/bss_top_NAME.toml``
+     - the ECO's sign-off configuration, described below
+
+Every cell and net that the ECO adds is named with the prefix ``NAME_``, so that the frozen check and the path reports can find them. The build goes to ``build/NAME/``, and the logs of its stages to ``build/flow/NAME_*.log``.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - step
+     - result in ``build/NAME/``
+   * - ``eco-src``
+     - copies the tracked files except ``eco/`` and ``runs/``, and applies the patches
+     - ``src/``
+   * - ``eco-synth``
+     - synthesis of the patched copy with the project's script and constraints
+     - ``synth/bss_top.v``
+   * - ``eco-layout``
+     - the cone search (``patch_cones.py``) on dumps of both netlists, which writes the edits, the new flops' places in the scan chains and a report
+     - ``patch.txt``, ``scan_chains.txt``, ``patch_report.txt``
+   * -
+     - insertion (``insert.tcl``): removal of the replaced gates, new cells at the mean place of what they connect to, legalization of the new cells alone, a first repair on placement estimates, and routing of the touched nets
+     - ``insert_routed.odb``
+   * -
+     - repair on extracted wires (``repair.tcl``), with the base cells held
+     - ``repair.odb``
+   * -
+     - fill and final views (``finish.tcl``), then the GDS
+     - ``final.odb``, ``final.def``, ``final.v``, ``final.sdc``, ``placed.def``, ``final.gds``
+   * - ``eco-design``
+     - the patched copy's design description, with paths from the project's root
+     - ``design.json``
+   * - ``eco-signoff``
+     - the whole sign-off on the ECO's configuration, then ``eco-checks``: layers, straps, Vt share, floorplan and chains with its bad-input run, outline, scan shift and four-state run of the final netlist, equivalence with the patched RTL (``eco-equivalence``), the paths through the ECO's cells (``eco-paths``) and the power density
+     - sign-off in ``build/signoff/NAME/``
+   * - ``eco-handoff``
+     - the hand-off views of the ECO's layout, made by the project's hand-off rules, with a manifest that names the ECO
+     - ``handoff/``
+
+``eco-unit`` runs ``make unit`` in the patched copy, and ``eco-function`` runs sign-off's function checks (lock, design, bench) on the ECO's configuration. A release that carries an ECO lets ``make signoff`` and ``make handoff`` go on to ``eco-signoff`` and ``eco-handoff``.
+
+The cone search stops when the new netlist holds a clock gate that the base lacks, when a sink of the base is missing from the new netlist, and when ``also_changed.txt`` names a register that the new netlist lacks. A change that adds clock gates therefore needs a layout built anew from synthesis.
+
+Sign-off configuration
+----------------------
+
+``signoff/bss_top_NAME.toml`` includes the same locked limits and power sources as ``signoff/bss_top.toml`` and repeats its corners, modes, macros and inserted scan. It differs in these entries:
+
+.. list-table::
+   :header-rows: 1
+
+   * - entry
+     - value
+   * - ``design``
+     - ``build/NAME/design.json``
+   * - ``[files]``
+     - ``synth``, ``def`` and ``gds`` from ``build/NAME/``
+   * - ``[frozen]``
+     - ``start = "build/flow/final.def"`` (the base's final DEF), ``keep = ["pins", "outline", "placement", "clock_tree"]``, and an ``except`` list with its reason
+   * - ``[[goal]]``
+     - ``cells_added`` at most twice the ECO's estimate, and ``cells_moved`` at most 0
+   * - ``[[fault]]``
+     - planted faults applied to the patched copy (``patch -s -d build/NAME/src -p1``). A fault that the testbench must catch names the copy's case files under ``needs``.
+
+The ``except`` list is printed by ``python3 flow/eco/frozen_except.py build/NAME/patch_report.txt`` after the first ``eco-layout``. It holds the flops that the ECO adds and the base gates that it removes, named as the frozen check prints them. The estimate is the sum of the report's ``gates copied`` (new gates that match no net of the routed layout) and ``registers added``. Cells that the repairs add are counted in ``cells_added``, and base cells are never moved, because every repair holds them.
