@@ -75,7 +75,7 @@ Resets
      - ``rst_n``
      - ``clk_in_reset``, on which the APB slave refuses every access
 
-The synchronized clk reset is an ordinary one-cycle path. It reaches every register that has a reset, across the whole block, within one ``clk`` period, so the reset net is buffered like a data net and timed at the full clock rate. A clock gate whose registers take the reset has the reset in its enable (``u_host.u_regs.u_config_gate`` and ``u_dec.u_gate``), so that the reset reaches those registers while the gate would otherwise be closed.
+The synchronized clk reset is an ordinary one-cycle path. It reaches every register that has a reset, across the whole block, within one ``clk`` period, so the reset net is buffered like a data net and timed at the full clock rate. A clock gate whose registers take the reset has the reset in its enable, so that the reset reaches those registers while the gate would otherwise be closed. ``u_dec.u_gate`` is the only such gate.
 
 Crossings
 ---------
@@ -184,11 +184,10 @@ Every clock gate is an ``ICGx1_ASAP7_75t_R`` behind the ``clock_gate`` wrapper, 
    * - ``u_dec.u_gate``
      - every register of the decoder
      - reset, a decode start, a running decode, a waiting record or a history read
-   * - ``u_host.u_regs.u_config_gate``
-     - the staged coefficients and the shadow bin map
-     - a write to them, or reset
 
 The four channelizer gates clock shift stores that have no reset. The gate's latch is open while its clock is low, so the enable must arrive before the rising edge at the gate. Because the gate sits above its registers in the tree, the enable path loses the latency between the gate and those registers. The gates are placed beside the registers that they feed to keep that latency short. Sign-off times the enables as gating checks.
+
+The host's staged coefficients and shadow bin map are not gated. Each coefficient and map entry is a register of its own on ``clk``, loaded when a write selects it.
 
 Clock tree
 ----------
