@@ -225,7 +225,7 @@ The decoder's reference for symbol 1 is the A part of the sync symbol, which has
 Decoder
 -------
 
-The decoder works on one slot at a time and decodes symbols 1 to 3 of the bootstrap. For each symbol it resamples the A part to 6.144 Msps with a cubic Farrow interpolator, writes 2048 samples to ``u_sym_ram``, takes a 2048-point FFT in place, forms the cross spectrum with the previous symbol's spectrum in ``u_prev_ram`` and multiplies each active subcarrier by both symbols' PN signs (ATSC A/321, System Discovery and Signaling, section 5.2), takes the inverse FFT, and finds the bin of largest magnitude. With the cross spectrum formed as ``X[k] * conj(X[k-1])`` the peak lies at the negative of the relative cyclic shift, so the shift is ``(2048 - index) mod 2048``. A/321 sets the shift from the symbol's eight bits as ``M = 8 * G + 4``, where the bits are the Gray code of ``G``, and the shifts of successive symbols add.
+The decoder works on one slot at a time and decodes symbols 1 to 3 of the bootstrap. For each symbol it resamples the A part to 6.144 Msps with a cubic Farrow interpolator, writes 2048 samples to ``u_sym_ram``, takes a 2048-point FFT in place, forms the cross spectrum with the previous symbol's spectrum in ``u_prev_ram`` and multiplies each active subcarrier by both symbols' PN signs (ATSC A/321, System Discovery and Signaling, section 5.2), takes the inverse FFT, finds the bin of largest magnitude, and judges the symbol in a second pass (section Decode quality check). With the cross spectrum formed as ``X[k] * conj(X[k-1])`` the peak lies at the negative of the relative cyclic shift, so the shift is ``(2048 - index) mod 2048``. A/321 sets the shift from the symbol's eight bits as ``M = 8 * G + 4``, where the bits are the Gray code of ``G``, and the shifts of successive symbols add.
 
 Symbol 0 is read from the history (3-bit samples, scaled by 256), and symbols 1 to 3 from the live 12-bit slot samples. Output ``j`` (0 to 2047) of symbol ``k`` lies at channel position ``start_k + j * 125 / 128``, with
 
@@ -312,6 +312,142 @@ The inverse transform of the cross spectrum is normalised as above, and the peak
 
 The decoded record carries the signaling bits of symbols 1, 2 and 3 in bits 23:16, 15:8 and 7:0, each right-aligned. The decoder holds a finished record in its own register until the event queue accepts it.
 
+Decode quality check
+--------------------
+
+The decoder judges each symbol's inverse transform before it takes the symbol's bits, and rejects a symbol that shows no clear code peak. A carrier, a DC offset or a narrow spur that passes sync and confirm therefore ends in a ``DECODE_ABORT`` record with cause 3, not in a ``DECODED`` record with meaningless bits. The check came with release 1.1.
+
+Second pass
+~~~~~~~~~~~
+
+After the peak search of each symbol ``k`` (1 to 3), the decoder reads the same 2048 outputs of the inverse transform again, normalised with the same shift as the peak search, and judges them:
+
+.. code-block:: text
+
+   p(j)       = x.re^2 + x.im^2                       (unsigned)
+   d(j)       = min((j - peak) mod 2048, (peak - j) mod 2048)
+   peak_power = p(peak)
+   runner_up  = largest p(j) with d(j) > 520, or 0 when every such p(j) is 0
+   pass       = (quality_shift == 0) or (peak_power > (runner_up << quality_shift))
+
+The guard excludes the peak and 520 outputs on each side of it, cyclically, so 1,041 outputs are excluded and 1,007 judged. 520 is the length of the C part, so echoes within the guard interval do not count against a station. The shifted value is computed without truncation, and the comparison is strict, so an all-zero output fails at every shift but 0.
+
+A Zadoff-Chu cross spectrum puts one peak far above every judged output. A carrier spreads its power over all outputs and noise leaves the largest output close to the next, so both give ``runner_up`` close to ``peak_power``. A noise-free DC offset interpolates to a constant whose only bin (0) is not an active subcarrier, so its inverse transform is all zero.
+
+The second pass always runs, whatever ``quality_shift``, and takes 2,081 cycles a symbol in the RTL. With ``quality_shift`` at 0 its verdict is ignored, so the records equal those of a decoder without the check and only their timing moves.
+
+QUALITY register
+~~~~~~~~~~~~~~~~
+
+``QUALITY`` (0x02C, bits 3:0 ``quality_shift``) is a register of its own because APB has no byte strobes and ``CTRL`` is written whole, so a field there would be set to 0 by every enable. Its reset value is 3 (see the derivation below), and 0 turns the check off. The decoder takes ``quality_shift`` in the cycle in which it accepts ``dec_start`` (state idle and ``dec_start`` high) and holds it for the whole decode. A write that lands in that same cycle applies from the next decode.
+
+Quality abort
+~~~~~~~~~~~~~
+
+The first symbol that fails ends the decode, and no later symbol is processed. The decoder then offers a ``DECODE_ABORT`` record (type 6) with the slot of the decode, the time ``ts``, cause 3 (no code peak) in bits 4:0 and the failing symbol (1, 2 or 3) in bits 9:8. Every other bit is 0. The record leaves by the same rule as ``DECODED``: it waits in the decoder's record register until that is free, and ``dec_busy`` stays high until it is stored, so a held wake-up is never overwritten. No ``DECODED`` record follows. The slot is then neither decoding nor pending, and its next sync is treated as that of any other slot. The block keeps no memory of rejections.
+
+The verdict on symbol ``k`` comes 98,169 cycles after the symbol's last live sample (``ts + 3000*k + 2``), of which the second pass takes 2,081. With the record register free, the decoder is idle again in these blocks (decoder unit testbench, slot 13):
+
+.. list-table::
+   :header-rows: 1
+
+   * - end of the decode
+     - capture spacing 4 (128 cycles a block)
+     - capture spacing 5 (160 cycles a block)
+   * - quality abort on symbol ``k``
+     - ``ts + 3000*k + 769``
+     - ``ts + 3000*k + 615``
+   * - ``DECODED``
+     - ``ts + 9769``
+     - ``ts + 9615``
+
+The block can move by one with the slot's position in the block. The model frees the decoder at these times (``DECODE_TAIL`` of 769 and 615 samples).
+
+Requests that meet
+~~~~~~~~~~~~~~~~~~
+
+Every decode gives exactly one record. The outcomes below count cycles from ``v``, the cycle in which the last symbol of the decode is judged (section Decoder control), with the record register free. A correlator decision (a preemption, a bin-map restart or a failed confirmation of the decoded slot) in cycle ``v + 2`` or earlier still reaches the decoder by ``v + 4``. The same rules hold for a ``DECODED`` record, where release 1.0 could give two records for one decode when a preemption was decided in the two cycles before the store or in the cycle after it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests
+     - outcome
+   * - preemption decided up to ``v + 2``
+     - ``DECODE_ABORT`` cause 1 only. The cause-3 record is dropped, the preempted slot becomes pending with the decode's age, and the preempting slot starts, as in release 1.0.
+   * - bin-map restart of the decoded slot up to ``v + 2``
+     - ``DECODE_ABORT`` cause 2 only. The cause-3 record is dropped and the slot restarts.
+   * - preemption or restart decided in ``v + 3``, ``v + 4`` (the cycle of the store) or ``v + 5``
+     - the cause-3 record only. The would-be preempting sync gives ``SYNC_PENDING`` and its slot becomes pending, and waits for its next sync. A restarted slot restarts without a record.
+   * - preemption or restart decided from ``v + 6`` on
+     - the decode is over. A sync starts the idle decoder (``SYNC_DECODE``), and a restart finds no decode.
+   * - quality abort while the record register holds a ``DECODED`` record (queue full)
+     - the decoder stays in its finish state with ``dec_busy`` high and ``dec_ending`` low until the register is free, so the decode still counts as running and can be preempted or restarted, which drops the cause-3 record. Once the register is free the rows above apply, counted from the cycle after it frees. Neither record is lost or overwritten.
+   * - write to ``QUALITY`` in the cycle in which the decoder accepts ``dec_start``
+     - the decode uses the old value and the next decode the new one
+
+The model resolves time to blocks only. It ends a decode at the start of the block in which the decoder frees, before any sync or restart of that block, so a test case keeps such events out of that block.
+
+Reset value
+~~~~~~~~~~~
+
+The reset value of ``quality_shift`` is derived from the bit-exact model, with the ratio ``peak_power / runner_up`` of every symbol judged. Stations must pass and every other input fail, each by at least a factor of two, so a shift ``s`` needs a ratio of at least ``2 * 2^s`` on every station symbol and at most ``2^s / 2`` on every other symbol. ``model/quality_table.py`` builds each input as a capture, finds its syncs with the model's channelizer and correlator, and runs the decoder at each sync with the check off. An input that gives no sync is judged at forced sync times. Its run gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - input
+     - decodes
+     - symbols
+     - smallest ratio
+     - largest ratio
+     - must
+   * - every bootstrap with signalling symbols in the test cases, over the symbols that each case holds (``workload`` A and both of B, ``resets`` A, ``collide`` A and both of B)
+     - 7
+     - 11
+     - 97.1
+     - 56,900
+     - pass
+   * - a station at -20 dBFS with a tone 8 dB under it on one active subcarrier, 16 subcarriers drawn at random
+     - 16
+     - 48
+     - 16.1
+     - 101
+     - pass
+   * - a carrier alone in a slot (+0.25 and -1.10 MHz at -20 dBFS, +2.00 MHz at -32 dBFS), first two syncs each
+     - 6
+     - 15
+     - 1.04
+     - 1.97
+     - fail
+   * - a noise-free DC offset (a constant capture of 24 - 10j, bin 0)
+     - 2
+     - 5
+     - 0 / 0
+     - 0 / 0
+     - fail
+   * - noise-only slots (thermal noise at -50 dBFS, frame stand-ins at -14, -20 and -26 dBFS), forced syncs
+     - 24
+     - 72
+     - 1.00
+     - 2.01
+     - fail
+   * - the empty slots on each side of a station at -14 dBFS with two bootstraps, forced syncs
+     - 8
+     - 22
+     - 1.02
+     - 1.40
+     - fail
+
+A symbol whose outputs are all zero is listed as 0 / 0. It fails at every shift but 0, because ``0 > 0`` is false. The noise run (40,000 blocks) gave no sync on any of its 24 slots, and the station at -14 dBFS (27,000 blocks) gave none on the slots beside it, so their symbols were judged at forced sync times. The station with a tone found its sync at every position.
+
+Shift 3 is the only value that meets both margins. Stations need a ratio of 16 and the smallest is 16.1, a factor of 2.02 over the threshold of 8. The others may reach 4 and the largest is 2.01, a factor of 3.98 under the threshold. The station with an in-band tone binds. Its tone lies on one subcarrier, so the tone's cross term is flat over all outputs, at about a sixth of the peak's amplitude for a tone 8 dB under the station (10^-0.8 of the station's power in one of 1,498 subcarriers). It sets ``runner_up`` and adds to or takes from the peak with its phase. Shift 2 would meet the noise margin by a factor of 1.99 only, and shift 4 the tone's by 1.01. The test cases' own stations pass at shift 3 by a factor of 12 or more.
+
+Decoder time held by a carrier
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A carrier alone in a slot gives a sync every 3,037 samples (the same run, capture spacing 5). At the reset value every decode that it starts ends with cause 3 on symbol 1, 3,615 samples (0.60 ms) after its sync. The next sync falls within that decode and is only logged, so every second sync starts a decode, and the carrier holds the decoder 59.3% of the time, about three fifths. With ``QUALITY`` at 0 the same run holds it 79.0% of the time, with a ``DECODED`` record for every fourth sync.
+
 Events
 ------
 
@@ -380,12 +516,20 @@ Decoder control
 
 The correlator pulses ``dec_start`` for one cycle with ``dec_slot`` and ``dec_sync_time`` (``ts``), which it holds until the next start, and only while ``dec_busy`` is low. ``dec_busy`` is high from the cycle after ``dec_start`` until the decode ends. A one-cycle ``dec_abort`` ends a decode without a record, and ``dec_busy`` falls at most 8 cycles later. To preempt, the correlator aborts, waits for ``dec_busy`` to fall, and then starts the new slot.
 
+The host drives ``quality_shift`` (4 bits) to the decoder. The decoder drives ``dec_ending`` to the correlator, which registers it. Let cycle ``v`` be the one in which the decoder's last symbol of a decode is judged (its verdict on a failing symbol, or on symbol 3). The decoder goes to its finish state in ``v + 1``. Once its record register is free, ``dec_ending`` is high for four cycles (``v + 2`` to ``v + 5`` when the register is free at once), the record is stored at the end of ``v + 4``, and ``dec_busy`` falls in ``v + 5``. ``dec_busy`` thus falls 3 cycles later than in release 1.0 at the end of every decode, ``DECODED`` included. While the correlator sees ``dec_ending`` high it aborts nothing:
+
+* a sync that would preempt the decode is logged as ``SYNC_PENDING``, and its slot becomes pending,
+* a restart of the decoded slot restarts it without a ``DECODE_ABORT`` record,
+* a failed confirmation of the decode's sync gives ``CONFIRM_FAIL`` with bit 0 clear.
+
+A ``dec_abort`` in any cycle up to and including the cycle in which the record is stored drops the record, and ``dec_busy`` falls as for any abort.
+
 The decoder reads history words for the symbol-0 copy through ``hist_req``, ``hist_lane`` (``s mod 6``) and ``hist_addr`` (``64 * (s div 6) + word``). It holds the request until the lane answers with a one-cycle ``hist_ack`` in the cycle it reads the memory, and ``hist_data`` (bits 251:0 of the word) arrives with a one-cycle ``hist_valid`` a fixed number of cycles later. Only one request is outstanding.
 
 Records
 ~~~~~~~
 
-``evt_valid`` and ``evt_ready`` of each unit follow the valid/ready rule of the event port: the data holds while valid is high and ready is low, and a record moves in a cycle with both high. The correlator offers types 1, 2, 3, 4 and 6 and the decoder type 5.
+``evt_valid`` and ``evt_ready`` of each unit follow the valid/ready rule of the event port: the data holds while valid is high and ready is low, and a record moves in a cycle with both high. The correlator offers types 1, 2, 3, 4 and 6, and the decoder types 5 and 6 (cause 3 only).
 
 Power
 -----
@@ -413,158 +557,11 @@ The floorplan derives a power budget of 3.2 mW for any 40 um square of the layou
 
 Sign-off's power check adds each memory's estimate to the power of its Liberty view, so its total counts the memories at about 55 mW in place of 25 mW (82.4 mW in all in run 16). Its static drop holds for that larger current.
 
-ECO 1: decode quality check (release 1.1)
------------------------------------------
-
-Release 1.1 is release 1.0 with one functional change, made as an ECO on the routed database of 1.0. The decoder rejects a symbol whose inverse transform shows no clear code peak, so that a carrier, a DC offset or a narrow spur that passes sync and confirm no longer ends in a ``DECODED`` record. The RTL, model and test changes are patches in ``eco/eco1/`` that make applies to a copy of the project (``make eco1-src``). Everything that this section does not name is as in release 1.0.
-
-Second pass
-~~~~~~~~~~~
-
-After the peak search of each symbol ``k`` (1 to 3), the decoder reads the same 2048 outputs of the inverse transform again, normalised with the same shift as the peak search, and judges them:
-
-.. code-block:: text
-
-   p(j)       = x.re^2 + x.im^2                       (unsigned)
-   d(j)       = min((j - peak) mod 2048, (peak - j) mod 2048)
-   peak_power = p(peak)
-   runner_up  = largest p(j) with d(j) > 520, or 0 when every such p(j) is 0
-   pass       = (quality_shift == 0) or (peak_power > (runner_up << quality_shift))
-
-The guard excludes the peak and 520 outputs on each side of it, cyclically, so 1,041 outputs are excluded and 1,007 judged. 520 is the length of the C part, so echoes within the guard interval do not count against a station. The shifted value is computed without truncation, and the comparison is strict, so an all-zero output fails at every shift but 0.
-
-A Zadoff-Chu cross spectrum puts one peak far above every judged output. A carrier spreads its power over all outputs and noise leaves the largest output close to the next, so both give ``runner_up`` close to ``peak_power``. A noise-free DC offset interpolates to a constant whose only bin (0) is not an active subcarrier, so its inverse transform is all zero.
-
-The second pass always runs, whatever ``quality_shift``, and takes 2,081 cycles a symbol in the RTL. With ``quality_shift`` at 0 its verdict is ignored, so the records equal those of release 1.0 and only their timing moves.
-
-QUALITY register
-~~~~~~~~~~~~~~~~
-
-``QUALITY`` (0x02C, bits 3:0 ``quality_shift``) is a register of its own because APB has no byte strobes and ``CTRL`` is written whole, so a field there would be set to 0 by every enable. Its reset value is 3 (see the derivation below), and 0 turns the check off. The decoder takes ``quality_shift`` in the cycle in which it accepts ``dec_start`` (state idle and ``dec_start`` high) and holds it for the whole decode. A write that lands in that same cycle applies from the next decode.
-
-Quality abort
-~~~~~~~~~~~~~
-
-The first symbol that fails ends the decode, and no later symbol is processed. The decoder then offers a ``DECODE_ABORT`` record (type 6) with the slot of the decode, the time ``ts``, cause 3 (no code peak) in bits 4:0 and the failing symbol (1, 2 or 3) in bits 9:8. Every other bit is 0. The record leaves by the same rule as ``DECODED``: it waits in the decoder's record register until that is free, and ``dec_busy`` stays high until it is stored, so a held wake-up is never overwritten. No ``DECODED`` record follows. The slot is then neither decoding nor pending, and its next sync is treated as that of any other slot. The block keeps no memory of rejections.
-
-The verdict on symbol ``k`` comes 98,169 cycles after the symbol's last live sample (``ts + 3000*k + 2``), against 96,088 cycles to the bits in release 1.0. With the record register free, the decoder is idle again in these blocks (decoder unit testbench, slot 13):
-
-.. list-table::
-   :header-rows: 1
-
-   * - end of the decode
-     - capture spacing 4 (128 cycles a block)
-     - capture spacing 5 (160 cycles a block)
-   * - quality abort on symbol ``k``
-     - ``ts + 3000*k + 769``
-     - ``ts + 3000*k + 615``
-   * - ``DECODED``
-     - ``ts + 9769``
-     - ``ts + 9615``
-
-The block can move by one with the slot's position in the block. The model frees the decoder at these times (``DECODE_TAIL`` of 769 and 615 samples), in place of release 1.0's 800 and 700.
-
-Unit interfaces
-~~~~~~~~~~~~~~~
-
-The host drives ``quality_shift`` (4 bits) to the decoder. The decoder drives ``dec_ending`` to the correlator, which registers it. Let cycle ``v`` be the one in which the decoder's last symbol of a decode is judged (its verdict on a failing symbol, or on symbol 3). The decoder goes to its finish state in ``v + 1``. Once its record register is free, ``dec_ending`` is high for four cycles (``v + 2`` to ``v + 5`` when the register is free at once), the record is stored at the end of ``v + 4``, and ``dec_busy`` falls in ``v + 5``. ``dec_busy`` thus falls 3 cycles later than in release 1.0 at the end of every decode, ``DECODED`` included. While the correlator sees ``dec_ending`` high it aborts nothing:
-
-* a sync that would preempt the decode is logged as ``SYNC_PENDING``, and its slot becomes pending,
-* a restart of the decoded slot restarts it without a ``DECODE_ABORT`` record,
-* a failed confirmation of the decode's sync gives ``CONFIRM_FAIL`` with bit 0 clear.
-
-A ``dec_abort`` in any cycle up to and including the cycle in which the record is stored drops the record, and ``dec_busy`` falls as for any abort.
-
-Requests that meet
-~~~~~~~~~~~~~~~~~~
-
-Every decode gives exactly one record. The outcomes below count cycles from ``v``, with the record register free. A correlator decision (a preemption, a bin-map restart or a failed confirmation of the decoded slot) in cycle ``v + 2`` or earlier still reaches the decoder by ``v + 4``. The same rules hold for a ``DECODED`` record, where release 1.0 could give two records for one decode when a preemption was decided in the two cycles before the store or in the cycle after it.
-
-.. list-table::
-   :header-rows: 1
-
-   * - requests
-     - outcome
-   * - preemption decided up to ``v + 2``
-     - ``DECODE_ABORT`` cause 1 only. The cause-3 record is dropped, the preempted slot becomes pending with the decode's age, and the preempting slot starts, as in release 1.0.
-   * - bin-map restart of the decoded slot up to ``v + 2``
-     - ``DECODE_ABORT`` cause 2 only. The cause-3 record is dropped and the slot restarts.
-   * - preemption or restart decided in ``v + 3``, ``v + 4`` (the cycle of the store) or ``v + 5``
-     - the cause-3 record only. The would-be preempting sync gives ``SYNC_PENDING`` and its slot becomes pending, and waits for its next sync. A restarted slot restarts without a record.
-   * - preemption or restart decided from ``v + 6`` on
-     - the decode is over. A sync starts the idle decoder (``SYNC_DECODE``), and a restart finds no decode.
-   * - quality abort while the record register holds a ``DECODED`` record (queue full)
-     - the decoder stays in its finish state with ``dec_busy`` high and ``dec_ending`` low until the register is free, so the decode still counts as running and can be preempted or restarted, which drops the cause-3 record. Once the register is free the rows above apply, counted from the cycle after it frees. Neither record is lost or overwritten.
-   * - write to ``QUALITY`` in the cycle in which the decoder accepts ``dec_start``
-     - the decode uses the old value and the next decode the new one
-
-The model resolves time to blocks only. It ends a decode at the start of the block in which the decoder frees, before any sync or restart of that block, so a test case keeps such events out of that block.
-
-Reset value
-~~~~~~~~~~~
-
-The reset value of ``quality_shift`` is derived from the bit-exact model, with the ratio ``peak_power / runner_up`` of every symbol judged. Stations must pass and every other input fail, each by at least a factor of two, so a shift ``s`` needs a ratio of at least ``2 * 2^s`` on every station symbol and at most ``2^s / 2`` on every other symbol. ``model/quality_table.py`` of the patched copy builds each input as a capture, finds its syncs with the model's channelizer and correlator, and runs the decoder at each sync with the check off. An input that gives no sync is judged at forced sync times. Its run gave:
-
-.. list-table::
-   :header-rows: 1
-
-   * - input
-     - decodes
-     - symbols
-     - smallest ratio
-     - largest ratio
-     - must
-   * - every bootstrap with signalling symbols in the test cases, over the symbols that each case holds (``workload`` A and both of B, ``resets`` A, ``collide`` A and both of B)
-     - 7
-     - 11
-     - 97.1
-     - 56,900
-     - pass
-   * - a station at -20 dBFS with a tone 8 dB under it on one active subcarrier, 16 subcarriers drawn at random
-     - 16
-     - 48
-     - 16.1
-     - 101
-     - pass
-   * - a carrier alone in a slot (+0.25 and -1.10 MHz at -20 dBFS, +2.00 MHz at -32 dBFS), first two syncs each
-     - 6
-     - 15
-     - 1.04
-     - 1.97
-     - fail
-   * - a noise-free DC offset (a constant capture of 24 - 10j, bin 0)
-     - 2
-     - 5
-     - 0 / 0
-     - 0 / 0
-     - fail
-   * - noise-only slots (thermal noise at -50 dBFS, frame stand-ins at -14, -20 and -26 dBFS), forced syncs
-     - 24
-     - 72
-     - 1.00
-     - 2.01
-     - fail
-   * - the empty slots on each side of a station at -14 dBFS with two bootstraps, forced syncs
-     - 8
-     - 22
-     - 1.02
-     - 1.40
-     - fail
-
-A symbol whose outputs are all zero is listed as 0 / 0. It fails at every shift but 0, because ``0 > 0`` is false. The noise run (40,000 blocks) gave no sync on any of its 24 slots, and the station at -14 dBFS (27,000 blocks) gave none on the slots beside it, so their symbols were judged at forced sync times. The station with a tone found its sync at every position.
-
-Shift 3 is the only value that meets both margins. Stations need a ratio of 16 and the smallest is 16.1, a factor of 2.02 over the threshold of 8. The others may reach 4 and the largest is 2.01, a factor of 3.98 under the threshold. The station with an in-band tone binds. Its tone lies on one subcarrier, so the tone's cross term is flat over all outputs, at about a sixth of the peak's amplitude for a tone 8 dB under the station (10^-0.8 of the station's power in one of 1,498 subcarriers). It sets ``runner_up`` and adds to or takes from the peak with its phase. Shift 2 would meet the noise margin by a factor of 1.99 only, and shift 4 the tone's by 1.01. The test cases' own stations pass at shift 3 by a factor of 12 or more.
-
-Decoder time held by a carrier
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-A carrier alone in a slot gives a sync every 3,037 samples (the same run, capture spacing 5). At the reset value every decode that it starts ends with cause 3 on symbol 1, 3,615 samples (0.60 ms) after its sync. The next sync falls within that decode and is only logged, so every second sync starts a decode, and the carrier holds the decoder 59.3% of the time, about three fifths. With ``QUALITY`` at 0 the same run holds it 79.0% of the time, with a ``DECODED`` record for every fourth sync.
-
 Known limits
 ------------
 
 A carrier, a DC offset or a narrow spur in a slot correlates with itself at every lag, so it passes both the sync and the confirm test and gives a sync and a confirmation about every 3,040 samples. The same was seen once in an empty slot next to a station at -14 dBFS, from the station's band edge leaking through the filter bank. The test cases keep empty bins away from stations.
 
-In release 1.0 every decode that such a slot starts ends in a ``DECODED`` record with meaningless bits. In release 1.1 at the reset value of ``QUALITY`` it ends in ``DECODE_ABORT`` with cause 3, but the slot still gives ``SYNC_DECODE`` and ``SYNC_PENDING`` records and holds the decoder about three fifths of the time, and the block does not take it out of service by itself. The host should take a slot that keeps giving cause 3 out of service with the bin map.
+With the decode quality check off (``QUALITY`` at 0, or release 1.0) every decode that such a slot starts ends in a ``DECODED`` record with meaningless bits. At the reset value of ``QUALITY`` it ends in ``DECODE_ABORT`` with cause 3, but the slot still gives ``SYNC_DECODE`` and ``SYNC_PENDING`` records and holds the decoder about three fifths of the time, and the block does not take it out of service by itself. The host should take a slot that keeps giving cause 3 out of service with the bin map.
 
-The check passes a station with an in-band tone 8 dB under it by a factor of two only. A stronger tone, or a weaker station with more noise beside the same tone, can make a station fail that release 1.0 decodes. Noise that reaches a ratio of 8 would be decoded as in release 1.0, and none of the 72 noise symbols of the derivation came within a factor of 3.98 of it.
+The check passes a station with an in-band tone 8 dB under it by a factor of two only. A stronger tone, or a weaker station with more noise beside the same tone, can make a station fail that the decoder would decode with the check off. Noise that reaches a ratio of 8 would be decoded as with the check off, and none of the 72 noise symbols of the derivation came within a factor of 3.98 of it.
