@@ -187,7 +187,7 @@ Registers
      - ``QUALITY``
      - RW
      - 3
-     - bits 3:0 ``quality_shift``, the decode quality check, 0 for off; the decoder reads it when a decode starts (release 1.1, ECO 1; release 1.0 has no register here)
+     - bits 3:0 ``quality_shift``, the decode quality check, 0 for off; the decoder reads it when a decode starts (added in release 1.1; release 1.0 has no register here)
    * - 0x040 + 4t
      - ``COEF_DATA0`` .. ``COEF_DATA11``
      - RW
@@ -225,9 +225,9 @@ Requests that meet
      - while the pclk side sees the clk domain in reset the access ends at once with ``apb_pslverr``; an access already handed over either completes entirely or not at all, and which is free
    * - APB access and ``presetn``
      - the access is abandoned; a write already handed over may or may not take effect, entirely
-   * - quality abort and a preemption or bin-map abort of the same decode (release 1.1, ECO 1)
-     - one record: the correlator's ``DECODE_ABORT`` (cause 1 or 2) when the correlator decides up to 2 cycles after the verdict, else the cause-3 record, with a would-be preempting sync logged as ``SYNC_PENDING`` and a restart without a record; the cycles are given in the specification's section ECO 1
-   * - quality abort and a ``DECODED`` record held in the decoder's record register (release 1.1, ECO 1)
+   * - quality abort and a preemption or bin-map abort of the same decode
+     - one record: the correlator's ``DECODE_ABORT`` (cause 1 or 2) when the correlator decides up to 2 cycles after the verdict, else the cause-3 record, with a would-be preempting sync logged as ``SYNC_PENDING`` and a restart without a record; the cycles are given in the specification's section Decode quality check
+   * - quality abort and a ``DECODED`` record held in the decoder's record register
      - the cause-3 record waits for the register with ``dec_busy`` high; neither record is lost or overwritten
-   * - write to ``QUALITY`` and the start of a decode (release 1.1, ECO 1)
+   * - write to ``QUALITY`` and the start of a decode
      - a write that lands in the cycle in which the decoder accepts ``dec_start`` applies from the next decode
