@@ -28,7 +28,7 @@ The model in ``model/`` is written in Python from the specification.
      - bit-exact, and the bits of every ``DECODED`` record
    * - decoder timing
      - ``correlator.py``
-     - a decode that starts at sync time ``ts`` ends at channel sample ``ts + 9000 + DECODE_TAIL``. ``DECODE_TAIL`` is 700 samples at a capture spacing of 5 cycles and 800 at 4 in release 1.0, and 615 and 769 in the patched model of release 1.1, which also ends a quality abort on symbol ``k`` at ``ts + 3000*k + DECODE_TAIL``
+     - a decode that starts at sync time ``ts`` ends at channel sample ``ts + 9000 + DECODE_TAIL``. ``DECODE_TAIL`` is 615 samples at a capture spacing of 5 cycles and 769 at 4 (700 and 800 in release 1.0). A quality abort on symbol ``k`` ends at ``ts + 3000*k + DECODE_TAIL``
    * - whole block
      - ``bss_model.py``
      - channel samples of all 32 bins and every event record, with bin-map commits and slot restarts
@@ -133,7 +133,7 @@ Runs
      - 4
      - 203,520
      - 6,360
-     - 24 (27 in release 1.1)
+     - 27 (24 in release 1.0)
      - 814,080
      - 1,214,080
    * - total
@@ -167,7 +167,7 @@ Traffic is the capture as played, which for ``resets`` and ``scan`` includes a f
 ``evtq``
    Twelve lone sync symbols on adjacent slots, 23 samples apart, at -19 to -32 dBFS so that the weaker ones are found only with their slot's own gain, with ``evt_ready`` held low. The queue must keep 7 correlator records and count the rest in ``EVT_DROP``, ``STATUS`` must show its count, ``evt_irq`` must follow ``CTRL.irq_enable``, and the records must leave one at a time, in order, when ``evt_ready`` is given. ``EVT_DROP`` must clear on a write.
 
-   In release 1.1 the case also holds a carrier without a frame in slot 17 (bin 20, 0.30 MHz below its centre, -20 dBFS), and the twelve sync symbols come 200 samples earlier. The carrier syncs at 2,509 and takes the decoder, so the twelve stations and the carrier's own next sync are logged as ``SYNC_PENDING`` and the stations end in ``CONFIRM_FAIL`` with bit 0 clear. The carrier's decode fails on symbol 1 and gives ``DECODE_ABORT`` with bits 0x103 at block 6,278, 209 blocks after the last correlator record and 82 blocks before the end of the case. Of the 27 records, 26 come from the correlator. The queue keeps 7 of them and counts 19 in ``EVT_DROP``, and the cause-3 record must take the reserved entry, so ``STATUS`` shows 8 records.
+   Since release 1.1 the case also holds a carrier without a frame in slot 17 (bin 20, 0.30 MHz below its centre, -20 dBFS), and the twelve sync symbols come 200 samples earlier. The carrier syncs at 2,509 and takes the decoder, so the twelve stations and the carrier's own next sync are logged as ``SYNC_PENDING`` and the stations end in ``CONFIRM_FAIL`` with bit 0 clear. The carrier's decode fails on symbol 1 and gives ``DECODE_ABORT`` with bits 0x103 at block 6,278, 209 blocks after the last correlator record and 82 blocks before the end of the case. Of the 27 records, 26 come from the correlator. The queue keeps 7 of them and counts 19 in ``EVT_DROP``, and the cause-3 record must take the reserved entry, so ``STATUS`` shows 8 records.
 
 Simulation budget
 -----------------
@@ -238,7 +238,7 @@ Each unit has a short testbench under ``tests/unit/``, run by its ``run.sh`` in 
    * - host (``host``)
      - the specification's registers, commits, a clk reset during a transfer, refused accesses and the event queue
 
-Until release 1.1 the correlator's ``run.sh`` ended with the simulation's exit status, which is 0 whether the records match or not, so a correlator mismatch failed neither the script nor ``make unit``. This was found while the correlator run of ECO 1 was written. The script now requires the simulation's summary line ``1 passed, 0 failed``, in the released tree as well as in the patched copy. Both runs of release 1.0 pass with it.
+Until release 1.1 the correlator's ``run.sh`` ended with the simulation's exit status, which is 0 whether the records match or not, so a correlator mismatch failed neither the script nor ``make unit``. This was found while the correlator run with the decode ending was written. The script now requires the simulation's summary line ``1 passed, 0 failed``. The two runs of release 1.0 passed with it.
 
 Own scripts
 -----------
@@ -319,7 +319,7 @@ The RTL run fails on a copy whose event count has no reset (``make xprop-bad``).
 Review findings
 ---------------
 
-Each finding of the design review maps to the run or layout step that would fail if the fix were undone. Findings E1 to E8 are mapped in the section on ECO 1.
+Each finding of the design review maps to the run or layout step that would fail if the fix were undone. Findings E1 to E8 are mapped in the section Decode quality check.
 
 .. list-table::
    :header-rows: 1
@@ -391,7 +391,7 @@ Each finding of the design review maps to the run or layout step that would fail
 Not covered
 -----------
 
-* No top-level run lets a decode end normally after a sync of its own slot. That sync comes at least 6,000 samples into the decode, the decode ends 3,800 samples later (3,769 in release 1.1), and only a further sync or a timeout after that would show whether the slot is pending, which the ``collide`` budget does not allow. The model's own test and the correlator's unit testbench (second plan, with a shortened timeout) check that the slot is then not pending, and ``collide`` covers the sync itself and the abort of the decode after it.
+* No top-level run lets a decode end normally after a sync of its own slot. That sync comes at least 6,000 samples into the decode, the decode ends 3,769 samples later (3,800 in release 1.0), and only a further sync or a timeout after that would show whether the slot is pending, which the ``collide`` budget does not allow. The model's own test and the correlator's unit testbench (second plan, with a shortened timeout) check that the slot is then not pending, and ``collide`` covers the sync itself and the abort of the decode after it.
 * The cycle at which a coefficient commit takes effect is free, and no run checks it. ``binswap`` checks only that the output changes.
 * At top level the decoder's arithmetic is checked through the records of two decodes, and value by value only in the unit testbench. The time at which a ``DECODED`` record leaves is not checked, because the model of the decoder's timing is not cycle-exact.
 * Scan capture cycles are not simulated. The scan shift simulation covers shift only.
@@ -399,33 +399,19 @@ Not covered
 * Station A of ``workload``, whose record the decoder's rounding decides, rests on a margin of 0.0078% of its search power in one symbol. The committed case and the tests that read it agree, but regenerating the cases with another numerical library or processor could move the capture's rounding and with it the record.
 * Sign-off's DRC runs the deck on 145 of the die's 722 windows, and the other windows were not checked.
 
-ECO 1 (release 1.1)
--------------------
+Decode quality check
+--------------------
 
-Release 1.1 adds the decoder's quality check, as the specification describes in its section on ECO 1. The released RTL, model, cases and testbench stay as they are, so that release 1.0 still rebuilds and its sign-off runs the release 1.0 testbench. Every change for release 1.1 is a patch in ``eco/eco1/``. ``make eco1-src`` copies the tracked files except ``eco/`` and ``runs/`` into ``build/eco1/src`` and applies the patches there in name order.
+The decoder's quality check came with release 1.1 (specification, section Decode quality check). Its tests are part of the model tests, the unit testbenches, the top-level testbench and the planted faults, and run with them. ``make unit`` runs the host unit testbench, the channelizer's, three correlator runs (the two of release 1.0 and the run with the decode ending), the decoder FFT's and the whole decoder unit testbench. The check's planted faults lie in ``tests/faults/quality/``. Sign-off's faults check applies each of them, and ``make quality-faults`` runs them outside sign-off.
 
-.. list-table::
-   :header-rows: 1
-
-   * - patch
-     - changes
-   * - ``10_rtl.patch``
-     - ``rtl/``: the second pass and verdict, the cause-3 abort, ``QUALITY`` and ``dec_ending``
-   * - ``20_model.patch``
-     - ``model/``, ``tests/test_model.py``, the regenerated ``evtq`` case and the workload case's README
-   * - ``30_bench.patch``
-     - ``tb/`` and ``tests/unit/``: the top-level testbench and the decoder, correlator and host unit testbenches
-
-``make eco1-unit`` runs the host unit testbench, the two correlator runs of release 1.0, the correlator run with the decode ending and the whole decoder unit testbench on the copy. ``make eco1-faults`` applies each planted fault to a copy of its own and runs the testbench of the unit that the fault changes. The model tests run in the copy with ``make model-test``. The top-level testbench runs from the project's root, so its runs on the patched copy must be given ``+cases=build/eco1/src/tests/cases/``. Without it they read the release 1.0 cases, where ``evtq`` has no carrier and still passes.
-
-On two threads ``make eco1-unit`` takes about 3 minutes and passes every run: the host unit testbench with 0 errors, each correlator run with ``1 passed, 0 failed``, and the decoder unit testbench with 26 passed and 0 failed. ``make eco1-faults`` takes about 5.5 minutes and catches all seven planted faults.
+In release 1.1 these tests ran on a patched copy of the project. On two threads its unit runs (host, the three correlator runs and the decoder) took about 3 minutes and passed every run: the host unit testbench with 0 errors, each correlator run with ``1 passed, 0 failed``, and the decoder unit testbench with 26 passed and 0 failed. The seven planted faults took about 5.5 minutes and were all caught. These figures were not measured again on the project's own files.
 
 Model
 ~~~~~
 
-The patched model computes the second pass bit for bit. ``decoder.py`` keeps each symbol's ``peak_power`` and ``runner_up``, and its ``decode`` takes ``quality_shift``, stops at the first failing symbol and reports it. ``bss_model.run`` takes ``quality_shift`` (3 by default), and the arbiter of ``correlator.py`` asks for each symbol's verdict when the decoder would give it. A failing symbol ends the decode with ``DECODE_ABORT``, cause 3 and the symbol in bits 9:8. Regenerated at the reset value, every case keeps its records except ``evtq``. The workload's README moves its two ``DECODED`` records 85 blocks earlier, which the testbench does not check.
+The model computes the second pass bit for bit. ``decoder.py`` keeps each symbol's ``peak_power`` and ``runner_up``, and its ``decode`` takes ``quality_shift``, stops at the first failing symbol and reports it. ``bss_model.run`` takes ``quality_shift`` (3 by default), and the arbiter of ``correlator.py`` asks for each symbol's verdict when the decoder would give it. A failing symbol ends the decode with ``DECODE_ABORT``, cause 3 and the symbol in bits 9:8. Regenerated at the reset value, every case kept the records of release 1.0 except ``evtq``. The workload's README moved its two ``DECODED`` records 85 blocks earlier, which the testbench does not check.
 
-``tests/test_model.py`` adds these checks:
+``tests/test_model.py`` checks the quality check as follows:
 
 * the guard holds 1,041 outputs for peaks at 0, 7, 1024 and 2047, with distance 520 guarded and 521 judged on both sides,
 * the comparison is strict at shifts 3 and 15, all-zero outputs fail at every shift but 0, and shift 0 passes anything,
@@ -434,12 +420,12 @@ The patched model computes the second pass bit for bit. ``decoder.py`` keeps eac
 * a quality abort on symbol 1, 2 or 3 ends the decode and frees the decoder for a pending slot, a preempted or restarted decode gives its own record and no verdict, and the whole-block model's verdicts equal the decoder's,
 * the layout of a cause-3 record, the ``DECODED`` record of a clean bootstrap at ``ts + 9615``, and ``evtq`` ending in its single quality abort with bits 0x103.
 
-``model/quality_table.py`` derives the reset value of ``quality_shift``. It builds each input of the specification's derivation as a capture, runs the whole-block model with the check off, and judges the symbols of each decode. It prints a row per decode, the summary that the specification gives, the share of the decoder's time that a carrier takes at shifts 0 and 3, both margins at every shift, and the chosen shift, and it exits with 1 when no shift meets a factor of two on both sides. It covers the test cases' decoded bootstraps over the symbols that each case holds, 16 tone positions at 8 dB under a station at -20 dBFS, three carriers, a noise-free DC offset, noise and frame stand-ins at forced sync times, and the empty slots beside a station at -14 dBFS. It varies neither the tone's level nor the station's. The script is run by hand in the copy (``python3 model/quality_table.py``), not by make or CI.
+``model/quality_table.py`` derives the reset value of ``quality_shift``. It builds each input of the specification's derivation as a capture, runs the whole-block model with the check off, and judges the symbols of each decode. It prints a row per decode, the summary that the specification gives, the share of the decoder's time that a carrier takes at shifts 0 and 3, both margins at every shift, and the chosen shift, and it exits with 1 when no shift meets a factor of two on both sides. It covers the test cases' decoded bootstraps over the symbols that each case holds, 16 tone positions at 8 dB under a station at -20 dBFS, three carriers, a noise-free DC offset, noise and frame stand-ins at forced sync times, and the empty slots beside a station at -14 dBFS. It varies neither the tone's level nor the station's. The script is run by hand (``python3 model/quality_table.py``), not by make or CI.
 
 Decoder unit testbench
 ~~~~~~~~~~~~~~~~~~~~~~
 
-At each symbol's verdict the decoder unit testbench compares four values with the model's vectors: ``peak_power``, the runner-up as the RTL holds it, the overflow bit, and the verdict. The RTL doubles the runner-up in place ``quality_shift`` times before the verdict, so the testbench compares ``runner_up << quality_shift`` in 32 bits, and the overflow bit, which is set when any bit is shifted out. It also checks that no symbol runs after a failing one, that every decode gives its record (``DECODE_ABORT`` with cause 3 and the failing symbol, or ``DECODED``), that ``dec_busy`` falls only once the record is stored unless the decode was aborted, and that a record held in the register never changes. A decode has 3 stage checks for symbol 0 and 11 for each later symbol that runs. The six runs of release 1.0 keep their stimulus and now also check the second pass at shift 3 on their stations. The longest time from a symbol's last live sample to its verdict is 98,169 cycles, within the testbench's budget of 100,000.
+At each symbol's verdict the decoder unit testbench compares four values with the model's vectors: ``peak_power``, the runner-up as the RTL holds it, the overflow bit, and the verdict. The RTL doubles the runner-up in place ``quality_shift`` times before the verdict, so the testbench compares ``runner_up << quality_shift`` in 32 bits, and the overflow bit, which is set when any bit is shifted out. It also checks that no symbol runs after a failing one, that every decode gives its record (``DECODE_ABORT`` with cause 3 and the failing symbol, or ``DECODED``), that ``dec_busy`` falls only once the record is stored unless the decode was aborted, and that a record held in the register never changes. A decode has 3 stage checks for symbol 0 and 11 for each later symbol that runs. The six runs of release 1.0 keep their stimulus and also check the second pass at shift 3 on their stations. The longest time from a symbol's last live sample to its verdict is 98,169 cycles, within the testbench's budget of 100,000.
 
 Each run has two decodes on slot 13. Unless the table says otherwise, the shift is 3 and held for the whole run.
 
@@ -491,7 +477,7 @@ The cycle of the store is taken from a run of the carrier without an abort. The 
 Correlator and host unit testbenches
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The two correlator runs of release 1.0 run on the patched correlator with ``dec_ending`` low and give the records of release 1.0. A third run (``--ending-blocks 3000``) raises ``dec_ending`` over the last 3,000 of each decode's 3,400 blocks, and the Python reference then neither preempts nor aborts a decode in that window. Against the first run of the same plan it must give these records:
+The two correlator runs of release 1.0 hold ``dec_ending`` low and give the records of release 1.0. A third run (``--ending-blocks 3000``) raises ``dec_ending`` over the last 3,000 of each decode's 3,400 blocks, and the Python reference then neither preempts nor aborts a decode in that window. Against the first run of the same plan it must give these records:
 
 .. list-table::
    :header-rows: 1
@@ -517,19 +503,19 @@ The host unit testbench reads ``QUALITY`` as 3 after reset, both on APB and at `
 Top-level testbench
 ~~~~~~~~~~~~~~~~~~~
 
-The patched testbench keeps the seven runs, their cases' lengths and their budgets. Its changes are these:
+Since release 1.1 the testbench checks the quality check as below, with the seven runs, their cases' lengths and their budgets unchanged:
 
 * ``resets`` reads ``QUALITY`` at its reset value among the reset values, writes 0xFFFFFFFF and reads 0xF, writes 0xFFFFFFF0 and reads 0, and writes 0x5A5A5A5A to byte address 0x02F and reads 0xA. ``QUALITY`` must read 3 after the sweep of ``rst_n``, keep a written 5 over the sweeps of ``presetn``, and return to 3 after each reset of the clk domain. The refused-access check moves from 0x02C, which is now mapped, to 0x030.
 * The event checker takes ``DECODE_ABORT`` with cause 3 as a decoder record, which, like ``DECODED``, may arrive at any time after the sync record of its decode. With ``evt_ready`` held low it counts every correlator record after the seventh as dropped, and a decoder record takes the eighth entry.
 * ``+cases=FOLDER/`` gives the folder of the case files, ``tests/cases/`` by default.
-* ``evtq`` plays the patched case with the carrier and its 27 records, as given under Runs above.
+* ``evtq`` plays the case with the carrier and its 27 records, as given under Runs above.
 
-At the reset value of ``QUALITY`` the other six runs expect the records of release 1.0. All seven runs pass on the patched copy with its cases.
+At the reset value of ``QUALITY`` the other six runs expect the records of release 1.0. All seven runs passed on the patched copy of release 1.1.
 
 Planted faults
 ~~~~~~~~~~~~~~
 
-Each fault in ``eco/eco1/faults/`` is a patch on the patched copy. ``make eco1-faults`` applies it, runs the decoder's quality runs for a decoder fault and the correlator run with the decode ending for a correlator fault, and fails when the testbench passes or does not run.
+Each fault in ``tests/faults/quality/`` is a patch of the project's files. ``make quality-faults`` applies each to its own copy of ``rtl/``, ``tests/`` and ``model/`` in ``build/faults/``, runs the decoder's quality runs for a decoder fault and the correlator run with the decode ending for a correlator fault, and fails when the testbench passes or does not run. Sign-off's faults check runs the same commands, except for ``later_symbol_runs``, which it judges by the top-level testbench. The runs that catch each fault below are those that the same target gave on the patched copy of release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -559,7 +545,7 @@ Each fault in ``eco/eco1/faults/`` is a patch on the patched copy. ``make eco1-f
      - the correlator preempts a decode while ``dec_ending`` is high
      - the correlator run with the decode ending (10 errors)
 
-Review findings of ECO 1
+Review findings E1 to E8
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
@@ -590,7 +576,7 @@ Review findings of ECO 1
      - ``quality_abort_*`` and ``quality_preempt_*``, the correlator run with the decode ending, faults ``abort_at_store_ignored`` and ``preempt_while_ending``
      - a decode gives two records, or a preempted slot stays pending
    * - E8
-     - the floorplan check and the scan shift simulation of the ECO's netlist
+     - the floorplan check and the scan shift simulation of the ECO's netlist in release 1.1, and of the block's own netlist since
      - the chains differ in length by more than two
 
 Not covered
@@ -601,6 +587,6 @@ Not covered
 * The correlator run holds ``dec_ending`` high for 3,000 blocks, not the decoder's four cycles, so the correlator's side of the rule is checked per decision and not cycle by cycle around the store. The decoder's side is checked in each cycle around the store by the decoder unit testbench.
 * No top-level run has a correlator decision meet the end of a decode. In ``evtq`` the cause-3 record comes 209 blocks after the last correlator record.
 * At top level the time at which the cause-3 record leaves is not checked, as for ``DECODED``.
-* Sign-off's mutant and coverage checks of the patched design run only in ``make signoff``, not in the unit testbenches or in CI.
+* Sign-off's mutant and coverage checks of the design with the check ran in release 1.1 only in ``make signoff``. Since the check is part of the block's own RTL they also run in ``make function``, which CI runs, but no such run is recorded yet.
 
-In run 19, sign-off's coverage and mutant checks of the patched design passed. Its mutant check drew one new control survivor, in the ECO's logic: ``state == SCAN`` held at one in ``state == SCAN && total > best`` (``dec_spectrum.sv``, line 402), which lets ``best`` and ``peak`` follow the outputs in every state of a search. The second pass reads the outputs of the search that set ``best`` to their largest power, so none of them exceeds it, and both registers are cleared at the start of each pass, so the mutant changes no verdict and no record. The survivors 0 and 1 of release 1.0 were drawn again.
+In run 19, sign-off's coverage and mutant checks of the patched design of release 1.1 passed. Its mutant check drew one new control survivor, in the check's logic: ``state == SCAN`` held at one in ``state == SCAN && total > best`` (``dec_spectrum.sv``, line 402), which lets ``best`` and ``peak`` follow the outputs in every state of a search. The second pass reads the outputs of the search that set ``best`` to their largest power, so none of them exceeds it, and both registers are cleared at the start of each pass, so the mutant changes no verdict and no record. The survivors 0 and 1 of release 1.0 were drawn again.
