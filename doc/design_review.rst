@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work, and a second review added cases S1 to S5. Cases F1 to F3 were found after the RTL freeze, in the model, the scan chains and the four-state check. Cases E1 to E8 come from the review of the plan of ECO 1 (release 1.1), before its work began. Each row gives the failing case, its severity, the fix that the specification and the RTL carry, and the testbench run or layout run that covers it. Runs are named by their ``+test`` plusarg, and the decoder unit testbench's runs by the names that its script prints. The ECO's unit runs, planted faults and model tests run on the patched copy.
+The plan was reviewed against the requirements before design work, and a second review added cases S1 to S5. Cases F1 to F3 were found after the RTL freeze, in the model, the scan chains and the four-state check. Cases E1 to E8 come from the review of the plan of ECO 1 (release 1.1), before its work began. Each row gives the failing case, its severity, the fix that the specification and the RTL carry, and the testbench run or layout run that covers it. Runs are named by their ``+test`` plusarg, and the decoder unit testbench's runs by the names that its script prints. The unit runs, planted faults and model tests of E1 to E8 ran on a patched copy in release 1.1 and are now part of the project's own tests.
 
 .. list-table::
    :header-rows: 1
@@ -136,7 +136,7 @@ The plan was reviewed against the requirements before design work, and a second 
      - A carrier in the workload either blocks station A's decode or reaches no verdict in its window, and a new run with a carrier and a decoded station would break the testbench's 40 s budget.
      - serious
      - The carrier goes into ``evtq``, whose 6,360 blocks are long enough for a verdict on symbol 1, and that run's records are derived again from the model. A station decoded after a carrier's abort is covered in the model and the unit testbenches.
-     - ``evtq``: ``DECODE_ABORT`` cause 3 on symbol 1 at block 6,278. The other six runs keep the records of release 1.0 at the reset value, checked by running the patched model on every case. Model test of a pending slot decoded after a quality abort.
+     - ``evtq``: ``DECODE_ABORT`` cause 3 on symbol 1 at block 6,278. The other six runs keep the records of release 1.0 at the reset value, checked by running the model with the check on every case. Model test of a pending slot decoded after a quality abort.
    * - E6
      - The verdict on symbol 1 comes about 3,700 samples after the sync, not 1 ms, and every second sync of a carrier falls within its own decode, so the plan overstated the gain.
      - minor
@@ -150,5 +150,5 @@ The plan was reviewed against the requirements before design work, and a second 
    * - E8
      - Tens of new flops joined to the nearest chain leave it far longer than the others, where the floorplan check allows a difference of two.
      - minor
-     - The new flops are spread over chains 0 to 6.
-     - The floorplan check and the scan shift simulation through every chain of the ECO's netlist.
+     - The new flops are spread over chains 0 to 6. Since the check is part of the block's own RTL, its flops are stitched with every other flop, and the finding applies to any later functional ECO.
+     - The floorplan check and the scan shift simulation through every chain of the ECO's netlist, and of the block's own netlist since.
