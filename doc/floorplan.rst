@@ -410,7 +410,9 @@ The square therefore has about 1% to spare against its budget. At 3.17 mW the ha
 
 On the grid with 2.3 um M7 straps sign-off measured a static drop of 1.25% on VDD and 1.83% on VSS, most of it in the M1 rails (run 06). On the final grid of bundled 0.544 um M7 wires and the 50% outline, with 45 VDD and 40 VSS feed points, it measured 1.74% (12.2 mV) on VDD and 2.39% (16.7 mV) on VSS at 82.4 mW, a figure that counts each memory at its Liberty power and its estimate together (run 16).
 
-ECO 1 (release 1.1)
--------------------
+Release 1.1 layout
+------------------
 
-ECO 1 keeps the outline, pins, memories, grid, clock tree and every placed cell of release 1.0, and removes only the 909 gates whose cones it replaces. Each new cell starts at the mean place of the cells and pins that it connects to, and is legalized into the free rows with every released cell locked, so the new logic lands beside the logic that it serves. Of the ECO's 1,698 cells in the final layout, three quarters lie between x = 240 and 320 um, in the decoder's region west of ``u_sym_ram`` and between it and ``u_prev_ram``, and the four flops of ``QUALITY`` lie at about (197, 93) um, between the host's other registers, which release 1.0 spreads over the middle of the core, and the decoder's copy of the shift at about (300, 138) um. The plan's place under the APB pins was not taken, because the host's registers of release 1.0 do not lie there either. The 47 new flops join chains 0 to 6 (1,854 or 1,855 flops each) and scan enable nets under the fanout limit. The densest 40 um square stays in the filter bank, which the ECO does not touch, at 3.18 mW (run 19).
+Release 1.1 was made as ECO 1 on the routed layout of release 1.0. It kept the outline, pins, memories, grid, clock tree and every placed cell of release 1.0, and removed only the 909 gates whose cones it replaced. Its new cells were legalized into the free rows beside the logic that they serve, with every released cell locked. Three quarters of its 1,698 cells in the final layout lay between x = 240 and 320 um, in the decoder's region around ``u_sym_ram`` and ``u_prev_ram``. The 47 new flops joined chains 0 to 6 (1,854 or 1,855 flops each), and the densest 40 um square stayed in the filter bank at 3.18 mW (run 19).
+
+The block's own RTL now holds the check, so its logic is placed with the rest of the decoder and the host by the flow from synthesis.
