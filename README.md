@@ -2,9 +2,19 @@
 
 Undercroft-BSS is the ATSC 3.0 bootstrap scanner of a broadcast gateway SoC. It takes a 192 Msps, 10-bit I/Q capture of the UHF band on its west edge, splits it into 32 channels of 6 Msps with a polyphase filter bank and a 32-point FFT, sends 24 of them as channel slots to the demodulator bank on its east edge, and watches every slot for the bootstrap of ATSC A/321 (System Discovery and Signaling). A detected sync symbol starts a decoder that reads the signaling and emergency wake-up bits of that channel and reports them as 64-bit event records on the north edge. The host programs the block over APB.
 
-The block is `bss_top`, one flat level on ASAP7 cut to seven metal layers (M1 to M7), clocked at 1.06 GHz, with about 52,000 cells after synthesis, 61,000 after routing, and ten SRAM macros. Release 1.1 is commit `806d524`. It is release 1.0.1 with ECO 1, a decode quality check that rejects a carrier, a DC offset or a narrow spur with a `DECODE_ABORT` record (cause 3) instead of decoding it, made as a functional ECO on the routed database of release 1.0 (`bss_top_eco1`). Both levels are signed off: the installed `signoff` command, which is the project's sign-off, gave SIGNOFF PASS on `bss_top` and on `bss_top_eco1` in one `make signoff` from a clean checkout, and every own check passed (run 20). Release 1.0.1 (`95b41e0`, run 17) is the same `bss_top`, and make still rebuilds it.
+The block is `bss_top`, one flat level on ASAP7 cut to seven metal layers (M1 to M7), clocked at 1.06 GHz, with about 52,000 cells after synthesis, 61,000 after routing (release 1.1), and ten SRAM macros. Its decoder holds a decode quality check, which rejects a carrier, a DC offset or a narrow spur with a `DECODE_ABORT` record (cause 3) instead of decoding it. The check came with release 1.1 as ECO 1, a functional ECO on the routed database of release 1.0, and is now part of the block's own RTL, model, cases and testbenches. The current commit builds this folded block from its RTL as the base of release 2.0, which is in progress and not signed off.
 
 ![bss_top after ECO 1, release 1.1 (run 20)](doc/images/bss_top_routed.png)
+
+## Releases
+
+| release | commit | contents | sign-off |
+|---|---|---|---|
+| 1.0.1 | `95b41e0` | `bss_top` | SIGNOFF PASS and every own check passed (run 17) |
+| 1.1 | `806d524` | `bss_top` of 1.0.1, and ECO 1 on its routed database (`bss_top_eco1`) | SIGNOFF PASS on both levels in one `make signoff`, and every own check passed on both (run 20) |
+| 2.0 | in progress | `bss_top` with the decode quality check, built from its own RTL | not run |
+
+Each release builds from its own commit: `git checkout 806d524` (or `95b41e0`) in a clean clone, then `make handoff` and `make signoff` as described below. The installed `signoff` command is the project's sign-off.
 
 ## Targets and results
 
@@ -26,15 +36,15 @@ The block is `bss_top`, one flat level on ASAP7 cut to seven metal layers (M1 to
 | ECO size | cells added at most twice the estimate (2,572), no released cell moved |  | 1,745 cells added, 909 removed, 0 moved or resized; 4,181 nets rerouted | sign-off frozen and goals |
 | sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed and 5 not applicable (run 17) | SIGNOFF PASS, 30 checks passed and 4 not applicable (run 20) | runs 17 and 20 |
 
-The figures of release 1.0.1 are from run 17, `make handoff` and then `make signoff` on a clean checkout of commit `95b41e0` (`runs/17_release_1_0_1.rst`), whose layout is byte for byte that of run 16. Those of release 1.1 are from run 20, the same steps on a clean checkout of commit `806d524` on an idle machine (`runs/20_release_1_1.rst`), which signed off `bss_top` again with the same figures.
+No layout of the current commit has been through sign-off, so the table gives the figures of the two releases. Those of release 1.0.1 are from run 17, `make handoff` and then `make signoff` on a clean checkout of commit `95b41e0` (`runs/17_release_1_0_1.rst`), whose layout is byte for byte that of run 16. Those of release 1.1 are from run 20, the same steps on a clean checkout of commit `806d524` on an idle machine (`runs/20_release_1_1.rst`), which signed off `bss_top` again with the same figures.
 
 ## Status
 
 Closed: the specification and interface, the bit-exact reference model of every unit, decoder included, and its test cases, the RTL of all four units (frozen at `dd53163`), the self-checking testbench (seven runs, passing on the RTL, the synthesized and the final netlist), coverage and mutants, the constraints of both modes, the seven-layer stack cut, the flow to GDS with its ECO stage, and every check of sign-off and of the own scripts that `make signoff` runs, at the 50% outline.
 
-Closed in release 1.1: ECO 1 as patches of the RTL, model, cases and testbenches in `eco/eco1/`, its specification, interface, review rows E1 to E8 and verification plan, its layout stage on the routed database of release 1.0, its own sign-off configuration with the frozen table and goals, and its hand-off views.
+Closed in release 1.1: ECO 1, the decode quality check, with its specification, interface, review rows E1 to E8 and verification plan, its layout on the routed database of release 1.0, its own sign-off configuration with the frozen table and goals, and its hand-off views. Since then the check has been folded into the block's own RTL, model, cases, testbench and unit testbenches, its planted faults into `tests/faults/quality/`, and the functional ECO stage serves any later ECO (`flow/eco/README.rst`).
 
-Open: nothing in `signoff/pending`. The densest 40 um square, in the filter bank, has less than 1% to spare against its budget on the gate-level activity. The check passes a station with an in-band tone 8 dB under it by a factor of two only. The ECO copies every changed cone whole, so it adds 1,745 cells where the synthesized netlist grows by about 240. Known weaknesses: the decoder's catching case rests on a rounding margin of 0.008% of a peak, sign-off's DRC samples 145 of 722 windows, the memories' timing and power are typical-only estimates, sign-off counts each memory's Liberty power and its estimate together, which makes its power and drop figures an upper bound, and release 1.0's routed scan enable tree holds nets of up to 45 loads where placement keeps to 32.
+Open: release 2.0, and the first sign-off of the folded block. The open items list is `tb/pending`, which is locked with the testbench. In release 1.1 the densest 40 um square, in the filter bank, had less than 1% to spare against its budget on the gate-level activity. The decode quality check passes a station with an in-band tone 8 dB under it by a factor of two only. The ECO stage copies every changed cone whole, so ECO 1 added 1,745 cells where the synthesized netlist grew by about 240. Known weaknesses: the decoder's catching case rests on a rounding margin of 0.008% of a peak, sign-off's DRC samples 145 of 722 windows, the memories' timing and power are typical-only estimates, sign-off counts each memory's Liberty power and its estimate together, which makes its power and drop figures an upper bound, and release 1.0's routed scan enable tree holds nets of up to 45 loads where placement keeps to 32.
 
 ## Layout of the repository
 
@@ -42,15 +52,14 @@ Open: nothing in `signoff/pending`. The densest 40 um square, in the filter bank
 |---|---|
 | `doc/` | the specification with its floorplan and clocking, the interface, integration notes, the verification plan and the design review |
 | `rtl/` | the RTL, one module a file; `rtl/files.f` lists it; `rtl/models/` holds simulation models of the memories and the clock-gate cell |
-| `tb/` | the self-checking testbench |
+| `tb/` | the self-checking testbench and the open items list, both locked |
 | `model/` | the bit-exact reference model, the ATSC A/321 bootstrap generator and the case generator |
 | `tests/` | the generated cases (`tests/cases/`), unit testbenches, model tests, the tests of the own scripts and planted faults |
 | `constraints/` | the constraints by mode |
-| `flow/` | the layout scripts, one a stage, with their settings by stage in `flow/settings/` |
+| `flow/` | the layout scripts, one a stage, with their settings by stage in `flow/settings/`, and the functional ECO stage in `flow/eco/` |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools; see `tools/README.rst` |
 | `scripts/` | the project's own checks of targets that sign-off does not measure |
-| `eco/eco1/` | ECO 1 (release 1.1): the patches of the RTL, model, cases and testbench that `make eco1-src` applies to a copy of the project, its planted faults, and the scripts of its layout stage on the routed database of release 1.0 |
-| `signoff/` | the sign-off configurations of release 1.0 (`bss_top`) and of ECO 1 (`bss_top_eco1`), the locked limits and the open items |
+| `signoff/` | the sign-off configuration of `bss_top`, its locked limits and its power sources |
 | `runs/` | the table of runs and a record of each run that decided something |
 
 ## Building and testing
@@ -62,18 +71,19 @@ The project needs the installed `signoff` command, which is its sign-off, and th
                      # scan shift and four-state runs, each own check with its bad-input test
     make place       # synthesis to placement
     make gds         # on to the routed GDS
-    make signoff     # the whole sign-off and the own checks of release 1.0, then the ECO's layout,
-                     # sign-off and own checks (SIGNOFF_FLAGS=--record renews runs/signoff.csv)
+    make signoff     # the whole sign-off and the own checks
+                     # (SIGNOFF_FLAGS=--record renews runs/signoff.csv)
     make handoff     # GDS, netlist with scan chains, SDC per mode, M1-M7 abstract, SPEF and Liberty
-                     # per corner, the stack-cut script and a manifest, for release 1.0 in
-                     # build/handoff/ and for release 1.1 in build/eco1/handoff/
-    make eco1-layout # the ECO's layout on the routed database of release 1.0, in build/eco1/
-    make eco1-unit   # the ECO's unit testbenches on the patched copy (eco1-faults: its planted faults)
+                     # per corner, the stack-cut script and a manifest, in build/handoff/
     make paths       # the worst ten paths of each class on a sign-off run's parasitics
     make power-density        # the densest 40 um square on a sign-off run's gate-level activity,
                               # against the floorplan's budget (make signoff runs it)
     make power-report RUN=N   # power by unit and rail on the workload's RTL activity
-    make unit        # the unit testbenches
+    make unit        # the unit testbenches, with the correlator's run with the decode ending
+    make quality-faults       # the decode quality check's planted faults, each of which a unit
+                              # testbench must catch
+    make eco-layout ECO=NAME  # a functional ECO's layout on the routed database, in build/NAME/
+                              # (flow/eco/README.rst)
     make cases       # regenerate tests/cases from the model
 
 `.ci/run` runs `make ci` on a clean checkout.
