@@ -1,5 +1,4 @@
-# ECO names a folder eco/ECO that holds the ECO's patches; every eco-* target
-# needs it (make eco-layout ECO=eco2)
+# the ECO's folder under eco/, as in make eco-layout ECO=eco2
 ECO ?=
 ECO_DIR = eco/$(ECO)
 ECO_BUILD = build/$(ECO)
