@@ -180,7 +180,7 @@ $(POWER_BUILD)/workload_nets.tsv: $(POWER_BUILD)/workload.saif flow/rtl_activity
 	python3 flow/rtl_activity.py $< bss_tb.dut $@
 
 $(POWER_BUILD)/instances.tsv $(POWER_BUILD)/workload_power.log &: $(POWER_BUILD)/workload_nets.tsv $(FLOW_BUILD)/final.odb \
-    flow/workload_power.tcl signoff/bss_top.sources.toml $(CORNER_COMMON) $(FUNC_SDC)
+    flow/workload_power.tcl flow/unit_rule.tcl signoff/bss_top.sources.toml $(CORNER_COMMON) $(FUNC_SDC)
 	@echo "power: workload power and static drop"
 	@$(LAYOUT) flow/workload_power.tcl > $(POWER_BUILD)/workload_power.log 2>&1 \
 	    || { tail -n 30 $(POWER_BUILD)/workload_power.log; exit 1; }
