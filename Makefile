@@ -166,7 +166,7 @@ POWER_BUILD := build/power
 POWER_SOURCES = $(wildcard rtl/models/*.sv) +test=workload +period_ns=0.9434
 POWER_SUMMARY = python3 flow/power_summary.py $(POWER_BUILD)/instances.tsv $(POWER_BUILD)/workload_power.log $(FLOW_BUILD)/final.def
 
-.PHONY: power-report power-density integration-figures
+.PHONY: power-report power-breakdown power-density integration-figures
 
 $(POWER_BUILD)/workload.saif: $(RTL_LIST) $(RTL_SOURCES) tb/bench.f $(wildcard tb/*.sv) $(wildcard tests/cases/workload/*)
 	@mkdir -p $(@D)
@@ -190,6 +190,24 @@ power-report: $(POWER_BUILD)/instances.tsv
 	@mkdir -p doc/generated
 	$(POWER_SUMMARY) --run $(RUN) --json $(POWER_BUILD)/power.json \
 	    --rst doc/generated/power.inc $(if $(COMPARE),--compare $(COMPARE) --compare-run $(COMPARE_RUN))
+
+# Power of the sign-off run in SIGNOFF_OUT on the workload's gate-level
+# activity, by unit, class of cell and register group, with each group's
+# load and change rates. The unit and clock gate of each cell are read from
+# BREAKDOWN_ODB, which must be that run's layout, so they are read again on
+# every call. RUN names the run for the generated table, and COMPARE may
+# name the breakdown.json of another run, copied aside, for before and after
+# columns.
+BREAKDOWN_ODB ?= $(FLOW_BUILD)/final.odb
+
+power-breakdown: $(BREAKDOWN_ODB) flow/cell_units.tcl flow/unit_rule.tcl flow/power_breakdown.py
+	@test -n "$(RUN)" || { echo "power-breakdown: name the run, as in make power-breakdown RUN=21"; exit 1; }
+	@mkdir -p $(POWER_BUILD) doc/generated
+	@echo "power: unit of each cell in $(BREAKDOWN_ODB)"
+	@LAYOUT_DB=$< UNITS_OUT=$(POWER_BUILD)/cell_units.tsv $(LAYOUT) flow/cell_units.tcl > $(POWER_BUILD)/cell_units.log 2>&1 \
+	    || { tail -n 30 $(POWER_BUILD)/cell_units.log; exit 1; }
+	python3 flow/power_breakdown.py $(SIGNOFF_OUT) $(POWER_BUILD)/cell_units.tsv --run $(RUN) \
+	    --json $(POWER_BUILD)/breakdown.json --rst doc/generated/power_breakdown.inc $(if $(COMPARE),--compare $(COMPARE))
 
 # The densest 40 um square on the gate-level activity of the workload, which
 # the sign-off run in SIGNOFF_OUT computed on the final netlist, against the
