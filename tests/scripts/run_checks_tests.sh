@@ -19,6 +19,7 @@ real=${real%/6_final.gds}
 rm -rf "$fixtures"
 mkdir -p "$fixtures"
 $python tests/scripts/make_check_fixtures.py "$fixtures" ${real:+"$real/6_final.gds"} || exit 2
+$python tests/scripts/make_breakdown_fixtures.py "$fixtures" || exit 2
 
 check() {
     local expected=$1
@@ -81,6 +82,28 @@ density 0 density_spread
 density 1 density_packed
 density 2 density_spread --powers "$fixtures/density_short.tsv"
 density 2 density_packed --powers "$fixtures/absent.tsv"
+
+# power breakdown of a sign-off run
+breakdown() {
+    expected=$1
+    run=$2
+    units=$3
+    shift 3
+    check "$expected" flow/power_breakdown.py "$fixtures/$run" "$fixtures/$units" --run fixture \
+        --limits "$fixtures/breakdown_limits.toml" "$@"
+}
+breakdown 0 breakdown_good breakdown_units.tsv --json $fixtures/breakdown.json --rst $fixtures/breakdown.inc
+check 0 tests/scripts/make_breakdown_fixtures.py --verify $fixtures/breakdown.json
+breakdown 0 breakdown_good breakdown_units.tsv --compare $fixtures/breakdown.json
+breakdown 0 breakdown_good breakdown_units_ungated.tsv --json $fixtures/breakdown_ungated.json
+check 1 tests/scripts/make_breakdown_fixtures.py --verify $fixtures/breakdown_ungated.json
+breakdown 2 breakdown_no_activity breakdown_units.tsv
+breakdown 2 breakdown_short_row breakdown_units.tsv
+breakdown 2 breakdown_bad_number breakdown_units.tsv
+breakdown 2 breakdown_no_clock breakdown_units.tsv
+breakdown 2 breakdown_cut breakdown_units.tsv
+breakdown 2 breakdown_good breakdown_units_short.tsv
+breakdown 2 breakdown_good breakdown_units.tsv --compare $fixtures/breakdown_compare_bad.json
 
 # stock layout
 # Its die is square and under 9 um wide, so four M6 straps of the stock grid
