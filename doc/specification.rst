@@ -413,6 +413,13 @@ The floorplan derives a power budget of 3.2 mW for any 40 um square of the layou
 
 Sign-off's power check adds each memory's estimate to the power of its Liberty view, so its total counts the memories at about 55 mW in place of 25 mW (82.4 mW in all in run 16). Its static drop holds for that larger current.
 
+Power on the gate-level activity
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A power change is judged by sign-off's power check, which records the gate-level activity of the same workload at every pin of the final netlist and gives the power of every placed cell. ``make power-breakdown`` sums that power by unit, with the rule above, by class of cell and by register group, and can set another run's figures beside it (``SIGNOFF_OUT`` names the sign-off run, ``BREAKDOWN_ODB`` its layout and ``COMPARE`` the other run's ``breakdown.json``). A register's clock gate is found by tracing its clock pin up through the clock tree's buffers and inverters. The breakdown fails on an input that it cannot read, on a layout whose cells differ from those of the power check, and on a register whose clock pin has no recorded activity.
+
+.. include:: generated/power_breakdown.inc
+
 ECO 1: decode quality check (release 1.1)
 -----------------------------------------
 
