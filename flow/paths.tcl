@@ -22,3 +22,16 @@ foreach side {max min} {
     puts $channel $report
     close $channel
 }
+
+# every clock gate's enable, worst path each
+set gate_enables [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*" *] -filter "direction == input && name == ENA"]
+foreach side {max min} {
+    with_output_to_variable report {
+        report_checks -path_delay $side -to $gate_enables -group_path_count [llength $gate_enables] -endpoint_path_count 1 \
+            -unique_paths_to_endpoint -sort_by_slack -fields {input_pins} -format json -digits 4
+    }
+    set channel [open $out.gates.$side.json w]
+    puts $channel $report
+    close $channel
+}
+puts "paths: [llength $gate_enables] clock gate enables"
