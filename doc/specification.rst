@@ -564,6 +564,39 @@ A power change is judged by sign-off's power check, which records the gate-level
 
 .. include:: generated/power_breakdown.inc
 
+Power reduction of release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0 must draw at most 77.0 mW in sign-off's power check, 5.6 mW under the 82.6 mW of release 1.1, with the memories clocked by ``clk`` directly as before. The breakdown of the folded base (run 21) sets where that can come from. The memories' 55 mW do not change. Of the 27.5 mW of logic and clock tree, the registers draw 15.7 mW and the clock tree 5.6 mW, while the combinational logic draws 4.8 mW and the hold buffers only 0.3 mW. A register that is clocked in every cycle draws about 1.2 uW even when its data holds, and about 0.4 uW behind a gate that is open one cycle in five, so nearly all of the saving must come from clocking fewer registers.
+
+The plan gates groups of registers that share an enable through the ``clock_gate`` wrapper. Each gate is placed by the layout tool beside its registers, its test enable is ``scan_en``, and its enable is timed by sign-off as a gating check. The saving of a group is estimated as its registers times 0.9 uW times the share of cycles in which its gate is closed on the workload.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - groups
+     - registers
+     - expected saving
+   * - channelizer
+     - the filter bank's sample-rate stores (sample and coefficient slots, products, lane sums, accumulators), which carry a new sample once in five cycles, the FFT's butterfly delay lines and twiddle stages outside each block's burst, and the output sequencer's configuration and block time
+     - about 2,700
+     - 2 to 3 mW
+   * - correlator
+     - the six lane memory words, which are needed only in the cycle after a read, the input buffer by slot, the step pipeline's groups by step cycle, the thresholds, the block time and the clearing sequencer
+     - about 3,000
+     - 2.3 mW
+   * - decoder and host
+     - the event queue's entries, the host's configuration, and the decoder's groups that load once a symbol or on a valid bit
+     - about 1,500
+     - 1 to 1.5 mW
+
+Registers with a load enable lose their recirculating multiplexers with the gate. The leaf buffers of the clock tree below a closed gate stop switching too, which adds to the saving, because the ungated part of the tree draws about 4 mW. Where a multiplier's inputs are registers behind such a gate, its inputs hold still between the cycles that use its result, so its switching power falls as well.
+
+A group is gated only where its enable comes from a register, or through a few gates from registers, because the gate sits a gate and a buffer above its registers in the tree and its enable must arrive that much earlier. The correlator's event registers and the detector's run registers, whose enable is the late detection decision, and the second pass's ``runner_up`` keep their multiplexers (design review, row P2). Every gate whose registers take the synchronous reset has the reset in its enable (row P1). The gates are listed in the clocking chapter, section Clock gates.
+
+The memories keep their direct clock, because their models carry the same clock-pin energy with chip enable low, and a gated memory clock would lower the figure with no model behind it. Each memory is clocked ahead of its registers instead, which lets hold at its inputs be met with far fewer buffers. That saves area and about 0.2 mW at most. Leakage is 0.02 mW at TT, so a change of threshold voltage saves nothing there.
+
 Known limits
 ------------
 
