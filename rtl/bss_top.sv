@@ -185,6 +185,7 @@ module bss_top (
   corr_top u_corr (
     .clk                (clk),
     .reset              (reset),
+    .scan_en            (scan_en),
     .stream_valid       (stream_valid),
     .stream_block_start (stream_block_start),
     .stream_slot        (stream_slot),

@@ -1,6 +1,7 @@
 module corr_core (
   input  logic         clk,
   input  logic         reset,
+  input  logic         scan_en,
 
   input  logic         stream_valid,
   input  logic         stream_block_start,

@@ -1,6 +1,7 @@
 module corr_lane (
   input  logic         clk,
   input  logic         reset,
+  input  logic         scan_en,
 
   input  logic         start,
   input  logic [1:0]   start_slot,
@@ -84,8 +85,32 @@ module corr_lane (
 
   // The new sample is merged as the read word is registered, so that the
   // write-back comes straight from this register. Clearing zeroes every field.
+  // The word is read only by the tap extraction, the write-back and the
+  // history output, each in the cycle after a memory read or a clearing
+  // write, so its clock runs only in the cycle in which read data arrives and
+  // while clearing.
+  logic         read_arrives;
+  logic         word_enable;
+  logic         word_clk;
   logic [251:0] word;
   logic [41:0]  merge;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      read_arrives <= 1'b0;
+    end else begin
+      read_arrives <= mem_ce & ~mem_we;
+    end
+  end
+
+  assign word_enable = read_arrives | clear;
+
+  clock_gate u_word_gate (
+    .clk       (clk),
+    .enable    (word_enable),
+    .scan_en   (scan_en),
+    .gated_clk (word_clk)
+  );
 
   always_comb begin
     for (int k = 0; k < 42; k++) begin
@@ -93,7 +118,7 @@ module corr_lane (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge word_clk) begin
     for (int k = 0; k < 42; k++) begin
       word[6*k +: 6] <= merge[k] ? (new_sample & {6{~clear}}) : mem_rdata[6*k +: 6];
     end

@@ -1,6 +1,7 @@
 module corr_top (
   input  logic              clk,
   input  logic              reset,
+  input  logic              scan_en,
 
   input  logic              stream_valid,
   input  logic              stream_block_start,
@@ -60,6 +61,7 @@ module corr_top (
   corr_core u_core (
     .clk                (clk),
     .reset              (reset),
+    .scan_en            (scan_en),
     .stream_valid       (stream_valid),
     .stream_block_start (stream_block_start),
     .stream_slot        (stream_slot),
@@ -107,6 +109,7 @@ module corr_top (
     corr_lane u_lane (
       .clk        (clk),
       .reset      (reset),
+      .scan_en    (scan_en),
       .start      (lane_start[l]),
       .start_slot (lane_slot),
       .tap_word   (tap_word),

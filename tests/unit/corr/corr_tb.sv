@@ -72,6 +72,7 @@ module corr_tb;
   corr_top dut (
     .clk                (clk),
     .reset              (reset),
+    .scan_en            (1'b0),
     .stream_valid       (stream_valid),
     .stream_block_start (stream_block_start),
     .stream_slot        (stream_slot),
