@@ -82,15 +82,29 @@ module corr_core (
   assign lane_clear = clearing;
   assign clear_addr = clear_count;
 
-  // input buffer
+  // input buffer, a gate for each slot's entry
   logic [23:0] buffer [24];
   logic [23:0] restart_flags;
 
-  always_ff @(posedge clk) begin
-    if (stream_valid) begin
-      buffer[stream_slot] <= {stream_i, stream_q};
-      restart_flags[stream_slot] <= stream_restart;
+  for (genvar s = 0; s < 24; s++) begin : g_buffer
+    logic        entry_clk;
+    logic [23:0] entry;
+    logic        restart;
+
+    clock_gate u_entry_gate (
+      .clk       (clk),
+      .enable    (stream_valid & (stream_slot == 5'(s))),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry <= {stream_i, stream_q};
+      restart <= stream_restart;
     end
+
+    assign buffer[s] = entry;
+    assign restart_flags[s] = restart;
   end
 
   // step issue, two cycles before the lane's first read
