@@ -59,22 +59,47 @@ module corr_core (
     end
   end
 
-  // clearing of the delay lines and contexts after reset
-  logic       clearing;
-  logic [7:0] clear_count;
+  // the step cycle again, one-hot, so that a gate enable comes from a register
+  logic [4:0] step_cycle;
 
   always_ff @(posedge clk) begin
     if (reset) begin
+      step_cycle <= 5'b00001;
+    end else begin
+      for (int k = 0; k < 5; k++) begin
+        step_cycle[k] <= phase_next == 3'(k);
+      end
+    end
+  end
+
+  // clearing of the delay lines and contexts after reset
+  logic       clearing;
+  logic [7:0] clear_count;
+  logic       clear_clk;
+
+  clock_gate u_clear_gate (
+    .clk       (clk),
+    .enable    (reset | clearing),
+    .scan_en   (scan_en),
+    .gated_clk (clear_clk)
+  );
+
+  always_ff @(posedge clear_clk) begin
+    if (reset) begin
       clearing <= 1'b1;
       clear_count <= '0;
+    end else begin
+      clear_count <= clear_count + 8'd1;
+      if (clear_count == 8'd255) begin
+        clearing <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
       corr_ready <= 1'b0;
     end else begin
-      if (clearing) begin
-        clear_count <= clear_count + 8'd1;
-        if (clear_count == 8'd255) begin
-          clearing <= 1'b0;
-        end
-      end
       corr_ready <= ~clearing;
     end
   end
@@ -174,20 +199,27 @@ module corr_core (
   logic [3:0]      step_restart;
   logic [2:0]      step_first;
 
-  always_ff @(posedge clk) begin
+  logic            step_clk;
+
+  clock_gate u_step_gate (
+    .clk       (clk),
+    .enable    (reset | step_cycle[4]),
+    .scan_en   (scan_en),
+    .gated_clk (step_clk)
+  );
+
+  always_ff @(posedge step_clk) begin
     if (reset) begin
       step_valid <= '0;
-    end else if (phase == 3'd4) begin
+    end else begin
       step_valid <= {step_valid[2:0], issued};
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (phase == 3'd4) begin
-      step_slot <= {step_slot[2:0], issued_slot};
-      step_restart <= {step_restart[2:0], issued_restart};
-      step_first <= {step_first[1:0], issued_first};
-    end
+  always_ff @(posedge step_clk) begin
+    step_slot <= {step_slot[2:0], issued_slot};
+    step_restart <= {step_restart[2:0], issued_restart};
+    step_first <= {step_first[1:0], issued_first};
   end
 
   // history position of the block, n mod 2688 as word and offset
@@ -383,22 +415,34 @@ module corr_core (
   // thresholds change when slot 0 of the next block reaches the multiplier
   logic [7:0] sync_threshold;
   logic [7:0] confirm_threshold;
+  logic       setting_clk;
 
-  always_ff @(posedge clk) begin
-    if ((phase == 3'd3) & step_valid[1] & step_first[1]) begin
-      sync_threshold <= sync_thr;
-      confirm_threshold <= confirm_thr;
-    end
+  clock_gate u_setting_gate (
+    .clk       (clk),
+    .enable    (step_cycle[3] & step_valid[1] & step_first[1]),
+    .scan_en   (scan_en),
+    .gated_clk (setting_clk)
+  );
+
+  always_ff @(posedge setting_clk) begin
+    sync_threshold <= sync_thr;
+    confirm_threshold <= confirm_thr;
   end
 
   // Block time for the detector and records, taken when slot 0 nears the
   // detector; the stream still shows this block then.
   logic [31:0] block_time;
+  logic        block_time_clk;
 
-  always_ff @(posedge clk) begin
-    if ((phase == 3'd4) & step_valid[2] & step_first[2]) begin
-      block_time <= stream_time;
-    end
+  clock_gate u_block_time_gate (
+    .clk       (clk),
+    .enable    (step_cycle[4] & step_valid[2] & step_first[2]),
+    .scan_en   (scan_en),
+    .gated_clk (block_time_clk)
+  );
+
+  always_ff @(posedge block_time_clk) begin
+    block_time <= stream_time;
   end
 
   // context memory: read A at step cycle 4, read B at 16, write at 20
@@ -446,10 +490,32 @@ module corr_core (
   logic signed [15:0] a_pba_re;
   logic signed [15:0] a_pba_im;
 
-  always_ff @(posedge clk) begin
+  logic               context_clk;
+  logic               running_a_clk;
+
+  clock_gate u_context_gate (
+    .clk       (clk),
+    .enable    (step_cycle[0]),
+    .scan_en   (scan_en),
+    .gated_clk (context_clk)
+  );
+
+  clock_gate u_running_a_gate (
+    .clk       (clk),
+    .enable    (step_cycle[0] | step_cycle[4]),
+    .scan_en   (scan_en),
+    .gated_clk (running_a_clk)
+  );
+
+  always_ff @(posedge context_clk) begin
+    {a_pba_im, a_pba_re} <= ctx_rdata[95:64];
+    a_level <= ctx_rdata[17:0];
+  end
+
+  always_ff @(posedge running_a_clk) begin
     if (phase == 3'd0) begin
-      {a_pba_im, a_pba_re, a_pca_im, a_pca_re, a_energy, a_level} <= ctx_rdata[95:0];
-    end else if (phase == 3'd4) begin
+      {a_pca_im, a_pca_re, a_energy} <= ctx_rdata[63:18];
+    end else begin
       a_energy <= a_energy + 14'(delta_energy);
       a_pca_re <= a_pca_re + 16'(delta_pca_re);
       a_pca_im <= a_pca_im + 16'(delta_pca_im);
@@ -463,20 +529,35 @@ module corr_core (
   logic [11:0] magnitude_q;
   logic [23:0] sample;
 
+  logic        sample_clk;
+
   assign sample = (step_slot[0] < 5'd24) ? buffer[step_slot[0]] : 24'd0;
 
-  always_ff @(posedge clk) begin
-    if (phase == 3'd2) begin
-      sign_i <= sample[23];
-      sign_q <= sample[11];
-      magnitude_i <= sample[23] ? -sample[23:12] : sample[23:12];
-      magnitude_q <= sample[11] ? -sample[11:0] : sample[11:0];
-    end
+  clock_gate u_sample_gate (
+    .clk       (clk),
+    .enable    (step_cycle[2]),
+    .scan_en   (scan_en),
+    .gated_clk (sample_clk)
+  );
+
+  always_ff @(posedge sample_clk) begin
+    sign_i <= sample[23];
+    sign_q <= sample[11];
+    magnitude_i <= sample[23] ? -sample[23:12] : sample[23:12];
+    magnitude_q <= sample[11] ? -sample[11:0] : sample[11:0];
   end
 
   // gain and level
   logic [3:0]  gain;
   logic [17:0] level_new;
+  logic        level_clk;
+
+  clock_gate u_level_gate (
+    .clk       (clk),
+    .enable    (step_cycle[1]),
+    .scan_en   (scan_en),
+    .gated_clk (level_clk)
+  );
 
   always_ff @(posedge clk) begin
     casez (a_level[17:9])
@@ -497,9 +578,10 @@ module corr_core (
 
   always_ff @(posedge clk) begin
     magnitude_sum <= {1'b0, magnitude_i} + {1'b0, magnitude_q};
-    if (phase == 3'd1) begin
-      level_new <= a_level - {6'b0, a_level[17:6]} + {5'b0, magnitude_sum};
-    end
+  end
+
+  always_ff @(posedge level_clk) begin
+    level_new <= a_level - {6'b0, a_level[17:6]} + {5'b0, magnitude_sum};
   end
 
   // The magnitude shifted down by 8 - gain is compared with 1, 3 and 5, which
@@ -522,10 +604,8 @@ module corr_core (
 
   logic [5:0] code;
 
-  always_ff @(posedge clk) begin
-    if (phase == 3'd2) begin
-      code <= {quantize(sign_i, magnitude_i, gain), quantize(sign_q, magnitude_q, gain)};
-    end
+  always_ff @(posedge sample_clk) begin
+    code <= {quantize(sign_i, magnitude_i, gain), quantize(sign_q, magnitude_q, gain)};
   end
 
   assign new_sample = code;
@@ -578,15 +658,21 @@ module corr_core (
 
   logic signed [5:0] early_re;
   logic signed [5:0] early_im;
+  logic              delta_clk;
 
-  always_ff @(posedge clk) begin
-    if (phase == 3'd3) begin
-      delta_pca_re <= 7'($signed(new_far[11:6])) - 7'($signed(old_far[11:6]));
-      delta_pca_im <= 7'($signed(new_far[5:0])) - 7'($signed(old_far[5:0]));
-      delta_energy <= new_power - old_power;
-      early_re <= near_mid[11:6];
-      early_im <= near_mid[5:0];
-    end
+  clock_gate u_delta_gate (
+    .clk       (clk),
+    .enable    (step_cycle[3]),
+    .scan_en   (scan_en),
+    .gated_clk (delta_clk)
+  );
+
+  always_ff @(posedge delta_clk) begin
+    delta_pca_re <= 7'($signed(new_far[11:6])) - 7'($signed(old_far[11:6]));
+    delta_pca_im <= 7'($signed(new_far[5:0])) - 7'($signed(old_far[5:0]));
+    delta_energy <= new_power - old_power;
+    early_re <= near_mid[11:6];
+    early_im <= near_mid[5:0];
   end
 
   // rotation of the late product, then of the early one
@@ -627,11 +713,12 @@ module corr_core (
   assign rounded_re = 15'(re_cos) + 15'(im_sin) + 15'sd32;
   assign rounded_im = 15'(im_cos) - 15'(re_sin) + 15'sd32;
 
+  always_ff @(posedge context_clk) begin
+    late_rotated_re <= rounded_re[14:6];
+    late_rotated_im <= rounded_im[14:6];
+  end
+
   always_ff @(posedge clk) begin
-    if (phase == 3'd0) begin
-      late_rotated_re <= rounded_re[14:6];
-      late_rotated_im <= rounded_im[14:6];
-    end
     early_rotated_re <= rounded_re[14:6];
     early_rotated_im <= rounded_im[14:6];
   end
@@ -644,15 +731,27 @@ module corr_core (
   logic signed [15:0] s2_pba_re;
   logic signed [15:0] s2_pba_im;
 
-  always_ff @(posedge clk) begin
+  logic               second_pba_clk;
+
+  clock_gate u_second_pba_gate (
+    .clk       (clk),
+    .enable    (step_cycle[0] | step_cycle[2]),
+    .scan_en   (scan_en),
+    .gated_clk (second_pba_clk)
+  );
+
+  always_ff @(posedge context_clk) begin
+    s2_level <= level_new;
+    s2_energy <= a_energy;
+    s2_pca_re <= a_pca_re;
+    s2_pca_im <= a_pca_im;
+  end
+
+  always_ff @(posedge second_pba_clk) begin
     if (phase == 3'd0) begin
-      s2_level <= level_new;
-      s2_energy <= a_energy;
-      s2_pca_re <= a_pca_re;
-      s2_pca_im <= a_pca_im;
       s2_pba_re <= a_pba_re;
       s2_pba_im <= a_pba_im;
-    end else if (phase == 3'd2) begin
+    end else begin
       s2_pba_re <= s2_pba_re + 16'(late_rotated_re) - 16'(early_rotated_re);
       s2_pba_im <= s2_pba_im + 16'(late_rotated_im) - 16'(early_rotated_im);
     end
@@ -702,32 +801,57 @@ module corr_core (
   logic [3:0][14:0] threshold_part;
   logic [35:0]      threshold;
 
-  always_ff @(posedge clk) begin
-    if (phase == 3'd3) begin
-      energy_square <= square[27:0];
-    end
+  always_ff @(posedge delta_clk) begin
+    energy_square <= square[27:0];
   end
 
   assign threshold_factor = (phase == 3'd3) ? confirm_threshold : sync_threshold;
   assign threshold_energy = (phase == 3'd3) ? square[27:0] : energy_square;
 
-  always_ff @(posedge clk) begin
+  // the parts are summed only at step cycles 4 and 1, so they are taken only a cycle before
+  logic             part_clk;
+  logic             threshold_clk;
+
+  clock_gate u_part_gate (
+    .clk       (clk),
+    .enable    (step_cycle[3] | step_cycle[0]),
+    .scan_en   (scan_en),
+    .gated_clk (part_clk)
+  );
+
+  clock_gate u_threshold_gate (
+    .clk       (clk),
+    .enable    (step_cycle[4] | step_cycle[1]),
+    .scan_en   (scan_en),
+    .gated_clk (threshold_clk)
+  );
+
+  always_ff @(posedge part_clk) begin
     for (int k = 0; k < 4; k++) begin
       threshold_part[k] <= threshold_factor * threshold_energy[7*k +: 7];
     end
-    if ((phase == 3'd4) | (phase == 3'd1)) begin
-      threshold <= {threshold_part[3], 21'b0} + {7'b0, threshold_part[2], 14'b0}
-                 + {14'b0, threshold_part[1], 7'b0} + {21'b0, threshold_part[0]};
-    end
+  end
+
+  always_ff @(posedge threshold_clk) begin
+    threshold <= {threshold_part[3], 21'b0} + {7'b0, threshold_part[2], 14'b0}
+               + {14'b0, threshold_part[1], 7'b0} + {21'b0, threshold_part[0]};
   end
 
   // third context stage, held for the write-back
   logic [95:0] s3_sums;
+  logic        held_clk;
 
-  always_ff @(posedge clk) begin
+  clock_gate u_held_gate (
+    .clk       (clk),
+    .enable    (reset | (corr_ready & step_cycle[0])),
+    .scan_en   (scan_en),
+    .gated_clk (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
     if (reset) begin
       s3_sums <= '0;
-    end else if (corr_ready & (phase == 3'd0)) begin
+    end else begin
       s3_sums <= {s2_pba_im, s2_pba_re, s2_pca_im, s2_pca_re, s2_energy, s2_level};
     end
   end
@@ -756,16 +880,25 @@ module corr_core (
   logic [31:0] next_age;
   logic        next_started;
 
+  logic        decision_clk;
+
   assign decide = (phase == 3'd4) & step_valid[3];
 
+  clock_gate u_decision_gate (
+    .clk       (clk),
+    .enable    (clearing | step_cycle[2] | (step_cycle[4] & step_valid[3])),
+    .scan_en   (scan_en),
+    .gated_clk (decision_clk)
+  );
+
   // ca_age is kept inverted, so that the cleared context holds 1023
-  always_ff @(posedge clk) begin
+  always_ff @(posedge decision_clk) begin
     if (clearing) begin
       {w_ca_fresh, w_started, w_age, w_by_sync, w_claim, w_since, w_peak, w_confirmed, w_count, w_state} <= '0;
     end else if (phase == 3'd2) begin
       {w_ca_fresh, w_started, w_age, w_by_sync, w_claim, w_since, w_peak, w_confirmed, w_count, w_state} <=
         ctx_rdata[210:96];
-    end else if (decide) begin
+    end else begin
       {w_ca_fresh, w_started, w_age, w_by_sync, w_claim, w_since, w_peak, w_confirmed, w_count, w_state} <=
         {~next_ca_age, next_started, next_age, next_by_sync, next_claim, next_since, next_peak, next_confirmed,
          next_count, next_state};
