@@ -186,6 +186,221 @@ module corr_tb;
     end
   end
 
+  // Clock gates. Each gate's enable is compared in every cycle with its rule
+  // below, and its registers must hold across every edge at which it is low.
+  // The rules use the bench's own step grid and clearing count.
+  int grid;
+  int since_reset;
+  bit clearing_expected;
+  bit [5:0] lane_read;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      grid <= 0;
+      since_reset <= 0;
+    end else begin
+      grid <= (grid == 4) ? 0 : grid + 1;
+      since_reset <= (since_reset < 1000) ? since_reset + 1 : since_reset;
+    end
+    lane_read <= {6{!reset}} & dly_ce & ~dly_we;
+  end
+
+  assign clearing_expected = since_reset < 256;
+
+  logic [114:0] decision_fields;
+
+  assign decision_fields = {dut.u_core.w_ca_fresh, dut.u_core.w_started, dut.u_core.w_age, dut.u_core.w_by_sync,
+                            dut.u_core.w_claim, dut.u_core.w_since, dut.u_core.w_peak, dut.u_core.w_confirmed,
+                            dut.u_core.w_count, dut.u_core.w_state};
+
+  localparam int GATES = 44;
+
+  function automatic logic [251:0] lane_word(input int l);
+    case (l)
+      0: return dut.g_lane[0].u_lane.word;
+      1: return dut.g_lane[1].u_lane.word;
+      2: return dut.g_lane[2].u_lane.word;
+      3: return dut.g_lane[3].u_lane.word;
+      4: return dut.g_lane[4].u_lane.word;
+      default: return dut.g_lane[5].u_lane.word;
+    endcase
+  endfunction
+
+  int gate_errors [GATES];
+  int gate_open [GATES];
+  int gate_cycles [GATES];
+
+  // lane words: open in the cycle after a read of the lane memory, and while clearing
+  for (genvar l = 0; l < 6; l++) begin : g_word_check
+    corr_gate_check #(.WIDTH(252), .NAME($sformatf("g_lane[%0d].u_lane.u_word_gate", l))) u_check (
+      .clk         (clk),
+      .enable      (dut.g_lane[l].u_lane.u_word_gate.enable),
+      .rule        (lane_read[l] | clearing_expected),
+      .value       (dut.g_lane[l].u_lane.word),
+      .errors      (gate_errors[l]),
+      .open_cycles (gate_open[l]),
+      .cycles      (gate_cycles[l])
+    );
+  end
+
+  // input buffer entries: open when the stream shows that slot
+  for (genvar s = 0; s < 24; s++) begin : g_buffer_check
+    corr_gate_check #(.WIDTH(25), .NAME($sformatf("u_core.g_buffer[%0d].u_entry_gate", s))) u_check (
+      .clk         (clk),
+      .enable      (dut.u_core.g_buffer[s].u_entry_gate.enable),
+      .rule        (stream_valid && stream_slot == 5'(s)),
+      .value       ({dut.u_core.g_buffer[s].entry, dut.u_core.g_buffer[s].restart}),
+      .errors      (gate_errors[6 + s]),
+      .open_cycles (gate_open[6 + s]),
+      .cycles      (gate_cycles[6 + s])
+    );
+  end
+
+  // core groups, by step cycle
+  corr_gate_check #(.WIDTH(9), .NAME("u_core.u_clear_gate")) u_clear_check (
+    .clk         (clk),
+    .enable      (dut.u_core.u_clear_gate.enable),
+    .rule        (reset | clearing_expected),
+    .value       ({dut.u_core.clearing, dut.u_core.clear_count}),
+    .errors      (gate_errors[30]),
+    .open_cycles (gate_open[30]),
+    .cycles      (gate_cycles[30])
+  );
+
+  corr_gate_check #(.WIDTH(31), .NAME("u_core.u_step_gate")) u_step_check (
+    .clk         (clk),
+    .enable      (dut.u_core.u_step_gate.enable),
+    .rule        (reset | grid == 4),
+    .value       ({dut.u_core.step_valid, dut.u_core.step_slot, dut.u_core.step_restart, dut.u_core.step_first}),
+    .errors      (gate_errors[31]),
+    .open_cycles (gate_open[31]),
+    .cycles      (gate_cycles[31])
+  );
+
+  corr_gate_check #(.WIDTH(16), .NAME("u_core.u_setting_gate")) u_setting_check (
+    .clk         (clk),
+    .enable      (dut.u_core.u_setting_gate.enable),
+    .rule        (grid == 3 && dut.u_core.step_valid[1] && dut.u_core.step_first[1]),
+    .value       ({dut.u_core.sync_threshold, dut.u_core.confirm_threshold}),
+    .errors      (gate_errors[32]),
+    .open_cycles (gate_open[32]),
+    .cycles      (gate_cycles[32])
+  );
+
+  corr_gate_check #(.WIDTH(32), .NAME("u_core.u_block_time_gate")) u_block_time_check (
+    .clk         (clk),
+    .enable      (dut.u_core.u_block_time_gate.enable),
+    .rule        (grid == 4 && dut.u_core.step_valid[2] && dut.u_core.step_first[2]),
+    .value       (dut.u_core.block_time),
+    .errors      (gate_errors[33]),
+    .open_cycles (gate_open[33]),
+    .cycles      (gate_cycles[33])
+  );
+
+  corr_gate_check #(.WIDTH(132), .NAME("u_core.u_context_gate")) u_context_check (
+    .clk         (clk),
+    .enable      (dut.u_core.u_context_gate.enable),
+    .rule        (grid == 0),
+    .value       ({dut.u_core.a_pba_im, dut.u_core.a_pba_re, dut.u_core.a_level, dut.u_core.late_rotated_re,
+                   dut.u_core.late_rotated_im, dut.u_core.s2_level, dut.u_core.s2_energy, dut.u_core.s2_pca_re,
+                   dut.u_core.s2_pca_im}),
+    .errors      (gate_errors[34]),
+    .open_cycles (gate_open[34]),
+    .cycles      (gate_cycles[34])
+  );
+
+  corr_gate_check #(.WIDTH(46), .NAME("u_core.u_running_a_gate")) u_running_a_check (
+    .clk         (clk),
+    .enable      (dut.u_core.u_running_a_gate.enable),
+    .rule        (grid == 0 || grid == 4),
+    .value       ({dut.u_core.a_energy, dut.u_core.a_pca_re, dut.u_core.a_pca_im}),
+    .errors      (gate_errors[35]),
+    .open_cycles (gate_open[35]),
+    .cycles      (gate_cycles[35])
+  );
+
+  corr_gate_check #(.WIDTH(32), .NAME("u_core.u_sample_gate")) u_sample_check (
+    .clk         (clk),
+    .enable      (dut.u_core.u_sample_gate.enable),
+    .rule        (grid == 2),
+    .value       ({dut.u_core.sign_i, dut.u_core.sign_q, dut.u_core.magnitude_i, dut.u_core.magnitude_q,
+                   dut.u_core.code}),
+    .errors      (gate_errors[36]),
+    .open_cycles (gate_open[36]),
+    .cycles      (gate_cycles[36])
+  );
+
+  corr_gate_check #(.WIDTH(18), .NAME("u_core.u_level_gate")) u_level_check (
+    .clk         (clk),
+    .enable      (dut.u_core.u_level_gate.enable),
+    .rule        (grid == 1),
+    .value       (dut.u_core.level_new),
+    .errors      (gate_errors[37]),
+    .open_cycles (gate_open[37]),
+    .cycles      (gate_cycles[37])
+  );
+
+  corr_gate_check #(.WIDTH(60), .NAME("u_core.u_delta_gate")) u_delta_check (
+    .clk         (clk),
+    .enable      (dut.u_core.u_delta_gate.enable),
+    .rule        (grid == 3),
+    .value       ({dut.u_core.delta_pca_re, dut.u_core.delta_pca_im, dut.u_core.delta_energy, dut.u_core.early_re,
+                   dut.u_core.early_im, dut.u_core.energy_square}),
+    .errors      (gate_errors[38]),
+    .open_cycles (gate_open[38]),
+    .cycles      (gate_cycles[38])
+  );
+
+  corr_gate_check #(.WIDTH(32), .NAME("u_core.u_second_pba_gate")) u_second_pba_check (
+    .clk         (clk),
+    .enable      (dut.u_core.u_second_pba_gate.enable),
+    .rule        (grid == 0 || grid == 2),
+    .value       ({dut.u_core.s2_pba_re, dut.u_core.s2_pba_im}),
+    .errors      (gate_errors[39]),
+    .open_cycles (gate_open[39]),
+    .cycles      (gate_cycles[39])
+  );
+
+  corr_gate_check #(.WIDTH(60), .NAME("u_core.u_part_gate")) u_part_check (
+    .clk         (clk),
+    .enable      (dut.u_core.u_part_gate.enable),
+    .rule        (grid == 3 || grid == 0),
+    .value       (dut.u_core.threshold_part),
+    .errors      (gate_errors[40]),
+    .open_cycles (gate_open[40]),
+    .cycles      (gate_cycles[40])
+  );
+
+  corr_gate_check #(.WIDTH(36), .NAME("u_core.u_threshold_gate")) u_threshold_check (
+    .clk         (clk),
+    .enable      (dut.u_core.u_threshold_gate.enable),
+    .rule        (grid == 4 || grid == 1),
+    .value       (dut.u_core.threshold),
+    .errors      (gate_errors[41]),
+    .open_cycles (gate_open[41]),
+    .cycles      (gate_cycles[41])
+  );
+
+  corr_gate_check #(.WIDTH(96), .NAME("u_core.u_held_gate")) u_held_check (
+    .clk         (clk),
+    .enable      (dut.u_core.u_held_gate.enable),
+    .rule        (reset | (corr_ready && grid == 0)),
+    .value       (dut.u_core.s3_sums),
+    .errors      (gate_errors[42]),
+    .open_cycles (gate_open[42]),
+    .cycles      (gate_cycles[42])
+  );
+
+  corr_gate_check #(.WIDTH(115), .NAME("u_core.u_decision_gate")) u_decision_check (
+    .clk         (clk),
+    .enable      (dut.u_core.u_decision_gate.enable),
+    .rule        (clearing_expected | grid == 2 | (grid == 4 && dut.u_core.step_valid[3])),
+    .value       (decision_fields),
+    .errors      (gate_errors[43]),
+    .open_cycles (gate_open[43]),
+    .cycles      (gate_cycles[43])
+  );
+
   // event port, with short gaps in ready
   int event_index;
 
@@ -348,10 +563,48 @@ module corr_tb;
     end
   endtask
 
-  task automatic start_after_reset();
+  // A reset in mid-run arrives in step cycle 2, where the gates of the
+  // registers that take it are closed but for the reset, and must put them at
+  // their reset values. Clearing then zeroes the lane words and the decision
+  // fields while the reset is still asserted.
+  task automatic start_after_reset(input bit mid_run);
+    if (mid_run) begin
+      while (grid != 2) begin
+        @(negedge clk);
+      end
+      if (clearing_expected || dut.u_core.u_step_gate.enable || dut.u_core.u_held_gate.enable) begin
+        $display("ERROR reset does not arrive with the step, held and clearing gates closed");
+        errors++;
+      end
+    end
     reset = 1'b1;
     stream_valid = 1'b0;
     repeat (5) @(negedge clk);
+    if (mid_run) begin
+      if (dut.u_core.clearing !== 1'b1 || dut.u_core.clear_count !== 8'd0) begin
+        $display("ERROR reset: clearing %b, count %0d", dut.u_core.clearing, dut.u_core.clear_count);
+        errors++;
+      end
+      if (dut.u_core.step_valid !== 4'd0) begin
+        $display("ERROR reset: step_valid %b", dut.u_core.step_valid);
+        errors++;
+      end
+      if (dut.u_core.s3_sums !== 96'd0) begin
+        $display("ERROR reset: s3_sums %h", dut.u_core.s3_sums);
+        errors++;
+      end
+      if (decision_fields !== 115'd0) begin
+        $display("ERROR reset: decision fields %h", decision_fields);
+        errors++;
+      end
+      for (int l = 0; l < 6; l++) begin
+        if (lane_word(l) !== 252'd0) begin
+          $display("ERROR reset: lane %0d word not cleared", l);
+          errors++;
+        end
+      end
+      $display("reset in step cycle 2 put the gated registers at their reset values");
+    end
     reset = 1'b0;
     ctx_index = 0;
     event_index = 0;
@@ -392,12 +645,12 @@ module corr_tb;
     $readmemh({data, "/events.hex"}, expected_events);
 
     // a first run from power-up, stopped by a reset in mid-block
-    start_after_reset();
+    start_after_reset(1'b0);
     send_blocks(reset_block, 1'b1);
     $display("reset after %0d blocks, %0d events", reset_block, event_index);
 
     // the whole case again after the reset
-    start_after_reset();
+    start_after_reset(1'b1);
     send_blocks(blocks, 1'b0);
     repeat (200) @(negedge clk);
 
@@ -414,6 +667,9 @@ module corr_tb;
       errors++;
     end
     $display("%0d blocks, %0d events, %0d copies", blocks, event_index, copies_done);
+    for (int g = 0; g < GATES; g++) begin
+      errors += gate_errors[g];
+    end
     if (errors == 0) begin
       $display("1 passed, 0 failed");
     end else begin
