@@ -345,7 +345,16 @@ module corr_core (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic index_clk;
+
+  clock_gate u_index_gate (
+    .clk       (clk),
+    .enable    (lookup != 3'd0),
+    .scan_en   (scan_en),
+    .gated_clk (index_clk)
+  );
+
+  always_ff @(posedge index_clk) begin
     case (lookup)
       3'd1: table_index <= remainder_new;
       3'd2: table_index <= 9'd500 - remainder_new;
@@ -377,39 +386,54 @@ module corr_core (
     factor = table_negative ? -{1'b0, table_value} : {1'b0, table_value};
   end
 
-  always_ff @(posedge clk) begin
-    case (lookup_held)
-      3'd1: begin
-        if (quadrant_new[0]) begin
-          sin_new <= factor;
-        end else begin
-          cos_new <= factor;
-        end
-      end
-      3'd2: begin
-        if (quadrant_new[0]) begin
-          cos_new <= factor;
-        end else begin
-          sin_new <= factor;
-        end
-      end
-      3'd3: begin
-        if (quadrant_old[0]) begin
-          sin_old <= factor;
-        end else begin
-          cos_old <= factor;
-        end
-      end
-      3'd4: begin
-        if (quadrant_old[0]) begin
-          cos_old <= factor;
-        end else begin
-          sin_old <= factor;
-        end
-      end
-      default: begin
-      end
-    endcase
+  // each factor is written at one of two look-ups, by the quadrant
+  logic cos_new_clk;
+  logic sin_new_clk;
+  logic cos_old_clk;
+  logic sin_old_clk;
+
+  clock_gate u_cos_new_gate (
+    .clk       (clk),
+    .enable    (((lookup_held == 3'd1) & ~quadrant_new[0]) | ((lookup_held == 3'd2) & quadrant_new[0])),
+    .scan_en   (scan_en),
+    .gated_clk (cos_new_clk)
+  );
+
+  clock_gate u_sin_new_gate (
+    .clk       (clk),
+    .enable    (((lookup_held == 3'd1) & quadrant_new[0]) | ((lookup_held == 3'd2) & ~quadrant_new[0])),
+    .scan_en   (scan_en),
+    .gated_clk (sin_new_clk)
+  );
+
+  clock_gate u_cos_old_gate (
+    .clk       (clk),
+    .enable    (((lookup_held == 3'd3) & ~quadrant_old[0]) | ((lookup_held == 3'd4) & quadrant_old[0])),
+    .scan_en   (scan_en),
+    .gated_clk (cos_old_clk)
+  );
+
+  clock_gate u_sin_old_gate (
+    .clk       (clk),
+    .enable    (((lookup_held == 3'd3) & quadrant_old[0]) | ((lookup_held == 3'd4) & ~quadrant_old[0])),
+    .scan_en   (scan_en),
+    .gated_clk (sin_old_clk)
+  );
+
+  always_ff @(posedge cos_new_clk) begin
+    cos_new <= factor;
+  end
+
+  always_ff @(posedge sin_new_clk) begin
+    sin_new <= factor;
+  end
+
+  always_ff @(posedge cos_old_clk) begin
+    cos_old <= factor;
+  end
+
+  always_ff @(posedge sin_old_clk) begin
+    sin_old <= factor;
   end
 
   // thresholds change when slot 0 of the next block reaches the multiplier
@@ -552,6 +576,7 @@ module corr_core (
   logic [17:0] level_new;
   logic        level_clk;
 
+  // the gain and the new level are read only in cycle 2 and at the next 0
   clock_gate u_level_gate (
     .clk       (clk),
     .enable    (step_cycle[1]),
@@ -559,7 +584,7 @@ module corr_core (
     .gated_clk (level_clk)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge level_clk) begin
     casez (a_level[17:9])
       9'b1????????: gain <= 4'd0;
       9'b01???????: gain <= 4'd0;
@@ -575,8 +600,16 @@ module corr_core (
   end
 
   logic [12:0] magnitude_sum;
+  logic        delta_clk;
 
-  always_ff @(posedge clk) begin
+  clock_gate u_delta_gate (
+    .clk       (clk),
+    .enable    (step_cycle[3]),
+    .scan_en   (scan_en),
+    .gated_clk (delta_clk)
+  );
+
+  always_ff @(posedge delta_clk) begin
     magnitude_sum <= {1'b0, magnitude_i} + {1'b0, magnitude_q};
   end
 
@@ -658,14 +691,6 @@ module corr_core (
 
   logic signed [5:0] early_re;
   logic signed [5:0] early_im;
-  logic              delta_clk;
-
-  clock_gate u_delta_gate (
-    .clk       (clk),
-    .enable    (step_cycle[3]),
-    .scan_en   (scan_en),
-    .gated_clk (delta_clk)
-  );
 
   always_ff @(posedge delta_clk) begin
     delta_pca_re <= 7'($signed(new_far[11:6])) - 7'($signed(old_far[11:6]));
@@ -685,7 +710,27 @@ module corr_core (
   logic signed [13:0] im_cos;
   logic signed [13:0] re_sin;
 
-  always_ff @(posedge clk) begin
+  // The late product is rotated from cycle 3 and taken at 0, the early one
+  // from cycle 4 and taken at 1, so the operands and products are held in the
+  // other cycles and the multipliers stay still.
+  logic               rotate_clk;
+  logic               product_clk;
+
+  clock_gate u_rotate_gate (
+    .clk       (clk),
+    .enable    (step_cycle[3] | step_cycle[4]),
+    .scan_en   (scan_en),
+    .gated_clk (rotate_clk)
+  );
+
+  clock_gate u_product_gate (
+    .clk       (clk),
+    .enable    (step_cycle[4] | step_cycle[0]),
+    .scan_en   (scan_en),
+    .gated_clk (product_clk)
+  );
+
+  always_ff @(posedge rotate_clk) begin
     if (phase == 3'd3) begin
       rotate_re <= new_near[11:6];
       rotate_im <= new_near[5:0];
@@ -697,6 +742,9 @@ module corr_core (
       rotate_cos <= cos_old;
       rotate_sin <= sin_old;
     end
+  end
+
+  always_ff @(posedge product_clk) begin
     re_cos <= rotate_re * rotate_cos;
     im_sin <= rotate_im * rotate_sin;
     im_cos <= rotate_im * rotate_cos;
@@ -718,7 +766,7 @@ module corr_core (
     late_rotated_im <= rounded_im[14:6];
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge level_clk) begin
     early_rotated_re <= rounded_re[14:6];
     early_rotated_im <= rounded_im[14:6];
   end
