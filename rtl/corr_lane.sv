@@ -42,7 +42,17 @@ module corr_lane (
   assign step_next = tap_next | read_new_next | write_next;
   assign hist_next = hist_req & ~hist_ack & ~step_next & ~clear;
 
-  always_ff @(posedge clk) begin
+  // the schedule shifts only while a step is in it
+  logic stage_clk;
+
+  clock_gate u_stage_gate (
+    .clk       (clk),
+    .enable    (reset | start | (|stage)),
+    .scan_en   (scan_en),
+    .gated_clk (stage_clk)
+  );
+
+  always_ff @(posedge stage_clk) begin
     if (reset) begin
       stage <= '0;
     end else begin
