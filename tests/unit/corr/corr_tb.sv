@@ -213,7 +213,24 @@ module corr_tb;
                             dut.u_core.w_claim, dut.u_core.w_since, dut.u_core.w_peak, dut.u_core.w_confirmed,
                             dut.u_core.w_count, dut.u_core.w_state};
 
-  localparam int GATES = 44;
+  localparam int GATES = 57;
+
+  function automatic bit lanes_busy();
+    return dut.g_lane[0].u_lane.u_stage_gate.enable !== 1'b0 || dut.g_lane[1].u_lane.u_stage_gate.enable !== 1'b0
+        || dut.g_lane[2].u_lane.u_stage_gate.enable !== 1'b0 || dut.g_lane[3].u_lane.u_stage_gate.enable !== 1'b0
+        || dut.g_lane[4].u_lane.u_stage_gate.enable !== 1'b0 || dut.g_lane[5].u_lane.u_stage_gate.enable !== 1'b0;
+  endfunction
+
+  function automatic logic [8:0] lane_stage(input int l);
+    case (l)
+      0: return dut.g_lane[0].u_lane.stage;
+      1: return dut.g_lane[1].u_lane.stage;
+      2: return dut.g_lane[2].u_lane.stage;
+      3: return dut.g_lane[3].u_lane.stage;
+      4: return dut.g_lane[4].u_lane.stage;
+      default: return dut.g_lane[5].u_lane.stage;
+    endcase
+  endfunction
 
   function automatic logic [251:0] lane_word(input int l);
     case (l)
@@ -330,22 +347,22 @@ module corr_tb;
     .cycles      (gate_cycles[36])
   );
 
-  corr_gate_check #(.WIDTH(18), .NAME("u_core.u_level_gate")) u_level_check (
+  corr_gate_check #(.WIDTH(40), .NAME("u_core.u_level_gate")) u_level_check (
     .clk         (clk),
     .enable      (dut.u_core.u_level_gate.enable),
     .rule        (grid == 1),
-    .value       (dut.u_core.level_new),
+    .value       ({dut.u_core.level_new, dut.u_core.gain, dut.u_core.early_rotated_re, dut.u_core.early_rotated_im}),
     .errors      (gate_errors[37]),
     .open_cycles (gate_open[37]),
     .cycles      (gate_cycles[37])
   );
 
-  corr_gate_check #(.WIDTH(60), .NAME("u_core.u_delta_gate")) u_delta_check (
+  corr_gate_check #(.WIDTH(73), .NAME("u_core.u_delta_gate")) u_delta_check (
     .clk         (clk),
     .enable      (dut.u_core.u_delta_gate.enable),
     .rule        (grid == 3),
     .value       ({dut.u_core.delta_pca_re, dut.u_core.delta_pca_im, dut.u_core.delta_energy, dut.u_core.early_re,
-                   dut.u_core.early_im, dut.u_core.energy_square}),
+                   dut.u_core.early_im, dut.u_core.energy_square, dut.u_core.magnitude_sum}),
     .errors      (gate_errors[38]),
     .open_cycles (gate_open[38]),
     .cycles      (gate_cycles[38])
@@ -400,6 +417,98 @@ module corr_tb;
     .open_cycles (gate_open[43]),
     .cycles      (gate_cycles[43])
   );
+
+  corr_gate_check #(.WIDTH(28), .NAME("u_core.u_rotate_gate")) u_rotate_check (
+    .clk         (clk),
+    .enable      (dut.u_core.u_rotate_gate.enable),
+    .rule        (grid == 3 || grid == 4),
+    .value       ({dut.u_core.rotate_re, dut.u_core.rotate_im, dut.u_core.rotate_cos, dut.u_core.rotate_sin}),
+    .errors      (gate_errors[44]),
+    .open_cycles (gate_open[44]),
+    .cycles      (gate_cycles[44])
+  );
+
+  corr_gate_check #(.WIDTH(56), .NAME("u_core.u_product_gate")) u_product_check (
+    .clk         (clk),
+    .enable      (dut.u_core.u_product_gate.enable),
+    .rule        (grid == 4 || grid == 0),
+    .value       ({dut.u_core.re_cos, dut.u_core.im_sin, dut.u_core.im_cos, dut.u_core.re_sin}),
+    .errors      (gate_errors[45]),
+    .open_cycles (gate_open[45]),
+    .cycles      (gate_cycles[45])
+  );
+
+  // rotation factors: four look-ups after the first step of a block
+  corr_gate_check #(.WIDTH(9), .NAME("u_core.u_index_gate")) u_index_check (
+    .clk         (clk),
+    .enable      (dut.u_core.u_index_gate.enable),
+    .rule        (dut.u_core.lookup != 3'd0),
+    .value       (dut.u_core.table_index),
+    .errors      (gate_errors[46]),
+    .open_cycles (gate_open[46]),
+    .cycles      (gate_cycles[46])
+  );
+
+  logic [1:0] new_quadrant;
+  logic [1:0] old_quadrant;
+  logic [2:0] held_lookup;
+
+  assign new_quadrant = dut.u_core.quadrant_new;
+  assign old_quadrant = dut.u_core.quadrant_old;
+  assign held_lookup = dut.u_core.lookup_held;
+
+  corr_gate_check #(.WIDTH(8), .NAME("u_core.u_cos_new_gate")) u_cos_new_check (
+    .clk         (clk),
+    .enable      (dut.u_core.u_cos_new_gate.enable),
+    .rule        (held_lookup == 3'd1 && !new_quadrant[0] || held_lookup == 3'd2 && new_quadrant[0]),
+    .value       (dut.u_core.cos_new),
+    .errors      (gate_errors[47]),
+    .open_cycles (gate_open[47]),
+    .cycles      (gate_cycles[47])
+  );
+
+  corr_gate_check #(.WIDTH(8), .NAME("u_core.u_sin_new_gate")) u_sin_new_check (
+    .clk         (clk),
+    .enable      (dut.u_core.u_sin_new_gate.enable),
+    .rule        (held_lookup == 3'd1 && new_quadrant[0] || held_lookup == 3'd2 && !new_quadrant[0]),
+    .value       (dut.u_core.sin_new),
+    .errors      (gate_errors[48]),
+    .open_cycles (gate_open[48]),
+    .cycles      (gate_cycles[48])
+  );
+
+  corr_gate_check #(.WIDTH(8), .NAME("u_core.u_cos_old_gate")) u_cos_old_check (
+    .clk         (clk),
+    .enable      (dut.u_core.u_cos_old_gate.enable),
+    .rule        (held_lookup == 3'd3 && !old_quadrant[0] || held_lookup == 3'd4 && old_quadrant[0]),
+    .value       (dut.u_core.cos_old),
+    .errors      (gate_errors[49]),
+    .open_cycles (gate_open[49]),
+    .cycles      (gate_cycles[49])
+  );
+
+  corr_gate_check #(.WIDTH(8), .NAME("u_core.u_sin_old_gate")) u_sin_old_check (
+    .clk         (clk),
+    .enable      (dut.u_core.u_sin_old_gate.enable),
+    .rule        (held_lookup == 3'd3 && old_quadrant[0] || held_lookup == 3'd4 && !old_quadrant[0]),
+    .value       (dut.u_core.sin_old),
+    .errors      (gate_errors[50]),
+    .open_cycles (gate_open[50]),
+    .cycles      (gate_cycles[50])
+  );
+
+  // lane schedules: open on reset, on a start and while a step is in the schedule
+  for (genvar l = 0; l < 6; l++) begin : g_stage_check
+    corr_gate_check #(.WIDTH(9), .NAME($sformatf("g_lane[%0d].u_lane.u_stage_gate", l))) u_check (
+      .clk         (clk),
+      .enable      (dut.g_lane[l].u_lane.u_stage_gate.enable),
+      .rule        (reset | dut.g_lane[l].u_lane.start | (dut.g_lane[l].u_lane.stage != 9'd0)),
+      .value       (dut.g_lane[l].u_lane.stage),
+      .errors      (gate_errors[51 + l]),
+      .open_cycles (gate_open[51 + l]),
+      .cycles      (gate_cycles[51 + l])
+    );
+  end
 
   // event port, with short gaps in ready
   int event_index;
@@ -569,8 +678,15 @@ module corr_tb;
   // fields while the reset is still asserted.
   task automatic start_after_reset(input bit mid_run);
     if (mid_run) begin
+      while (lanes_busy()) begin
+        @(negedge clk);
+      end
       while (grid != 2) begin
         @(negedge clk);
+      end
+      if (lanes_busy()) begin
+        $display("ERROR reset does not arrive with the lane schedule gates closed");
+        errors++;
       end
       if (clearing_expected || dut.u_core.u_step_gate.enable || dut.u_core.u_held_gate.enable) begin
         $display("ERROR reset does not arrive with the step, held and clearing gates closed");
@@ -598,6 +714,10 @@ module corr_tb;
         errors++;
       end
       for (int l = 0; l < 6; l++) begin
+        if (lane_stage(l) !== 9'd0) begin
+          $display("ERROR reset: lane %0d schedule %b", l, lane_stage(l));
+          errors++;
+        end
         if (lane_word(l) !== 252'd0) begin
           $display("ERROR reset: lane %0d word not cleared", l);
           errors++;
