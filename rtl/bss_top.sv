@@ -275,6 +275,7 @@ module bss_top (
     .apb_pslverr        (apb_pslverr),
     .clk                (clk),
     .reset              (reset),
+    .scan_en            (scan_en),
     .cfg_enable         (cfg_enable),
     .shadow_bin_map     (shadow_bin_map),
     .shadow_sync_thr    (shadow_sync_thr),

@@ -1,6 +1,7 @@
 module host_evtq (
   input  logic        clk,
   input  logic        reset,
+  input  logic        scan_en,
   input  logic        irq_enable,
   input  logic        corr_valid,
   output logic        corr_ready,
@@ -35,10 +36,24 @@ module host_evtq (
   assign push_data = take_dec ? dec_data : corr_data;
   assign pop = evt_valid && evt_ready;
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      entries[write_pointer] <= push_data;
+  // one gate an entry, open in the cycle of its write
+  logic [7:0] entry_clock;
+
+  for (genvar index = 0; index < 8; index++) begin : g_entry
+    clock_gate u_entry_gate (
+      .clk       (clk),
+      .enable    (push && write_pointer == 3'(index)),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clock[index])
+    );
+
+    logic [63:0] entry;
+
+    always_ff @(posedge entry_clock[index]) begin
+      entry <= push_data;
     end
+
+    assign entries[index] = entry;
   end
 
   always_ff @(posedge clk) begin

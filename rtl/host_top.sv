@@ -12,6 +12,7 @@ module host_top (
   output logic         apb_pslverr,
   input  logic         clk,
   input  logic         reset,
+  input  logic         scan_en,
   output logic         cfg_enable,
   output logic [119:0] shadow_bin_map,
   output logic [7:0]   shadow_sync_thr,
@@ -97,6 +98,7 @@ module host_top (
   host_regs u_regs (
     .clk                (clk),
     .reset              (reset),
+    .scan_en            (scan_en),
     .req                (req),
     .held_write         (held_write),
     .held_addr          (held_addr),
@@ -128,6 +130,7 @@ module host_top (
   host_evtq u_evtq (
     .clk        (clk),
     .reset      (reset),
+    .scan_en    (scan_en),
     .irq_enable (irq_enable),
     .corr_valid (corr_evt_valid),
     .corr_ready (corr_evt_ready),

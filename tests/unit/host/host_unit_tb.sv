@@ -60,7 +60,7 @@ module host_unit_tb;
     .apb_psel(apb_psel), .apb_penable(apb_penable), .apb_pwrite(apb_pwrite),
     .apb_paddr(apb_paddr), .apb_pwdata(apb_pwdata), .apb_prdata(apb_prdata),
     .apb_pready(apb_pready), .apb_pslverr(apb_pslverr),
-    .clk(clk), .reset(reset),
+    .clk(clk), .reset(reset), .scan_en(1'b0),
     .cfg_enable(cfg_enable), .shadow_bin_map(shadow_bin_map),
     .shadow_sync_thr(shadow_sync_thr), .shadow_confirm_thr(shadow_confirm_thr),
     .commit_req(commit_req), .commit_ack(commit_ack), .cfg_pend_timeout(cfg_pend_timeout),
