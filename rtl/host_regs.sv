@@ -1,6 +1,7 @@
 module host_regs (
   input  logic         clk,
   input  logic         reset,
+  input  logic         scan_en,
   input  logic         req,
   input  logic         held_write,
   input  logic [9:0]   held_addr,
@@ -104,24 +105,50 @@ module host_regs (
 
   assign write_strobe = serve && held_write;
 
-  always_ff @(posedge clk) begin
-    for (int tap = 0; tap < 12; tap++) begin
+  // one gate an address, open in the cycle of its write and while reset is high
+  logic [11:0] coef_clock;
+  logic [23:0] bin_clock;
+
+  for (genvar tap = 0; tap < 12; tap++) begin : g_coef
+    clock_gate u_coef_gate (
+      .clk       (clk),
+      .enable    (reset | (write_strobe && is_coef_data && coef_index == 4'(tap))),
+      .scan_en   (scan_en),
+      .gated_clk (coef_clock[tap])
+    );
+
+    logic [17:0] coefficient;
+
+    always_ff @(posedge coef_clock[tap]) begin
       if (reset) begin
-        coef_data[tap] <= 18'd0;
-      end else if (write_strobe && is_coef_data && coef_index == 4'(tap)) begin
-        coef_data[tap] <= held_wdata[17:0];
+        coefficient <= 18'd0;
+      end else begin
+        coefficient <= held_wdata[17:0];
       end
     end
+
+    assign coef_data[tap] = coefficient;
   end
 
-  always_ff @(posedge clk) begin
-    for (int slot = 0; slot < 24; slot++) begin
+  for (genvar slot = 0; slot < 24; slot++) begin : g_bin
+    clock_gate u_bin_gate (
+      .clk       (clk),
+      .enable    (reset | (write_strobe && is_bin_map && bin_index == 5'(slot))),
+      .scan_en   (scan_en),
+      .gated_clk (bin_clock[slot])
+    );
+
+    logic [4:0] bin;
+
+    always_ff @(posedge bin_clock[slot]) begin
       if (reset) begin
-        bin_map[slot] <= 5'(slot);
-      end else if (write_strobe && is_bin_map && bin_index == 5'(slot)) begin
-        bin_map[slot] <= held_wdata[4:0];
+        bin <= 5'(slot);
+      end else begin
+        bin <= held_wdata[4:0];
       end
     end
+
+    assign bin_map[slot] = bin;
   end
 
   always_comb begin
@@ -133,13 +160,61 @@ module host_regs (
     end
   end
 
+  // the thresholds and the timeout, a gate each
+  logic sync_thr_clock;
+  logic confirm_thr_clock;
+  logic timeout_clock;
+
+  clock_gate u_sync_thr_gate (
+    .clk       (clk),
+    .enable    (reset | (write_strobe && held_addr == ADDR_SYNC_THR)),
+    .scan_en   (scan_en),
+    .gated_clk (sync_thr_clock)
+  );
+
+  always_ff @(posedge sync_thr_clock) begin
+    if (reset) begin
+      shadow_sync_thr <= 8'd77;
+    end else begin
+      shadow_sync_thr <= held_wdata[7:0];
+    end
+  end
+
+  clock_gate u_confirm_thr_gate (
+    .clk       (clk),
+    .enable    (reset | (write_strobe && held_addr == ADDR_CONFIRM_THR)),
+    .scan_en   (scan_en),
+    .gated_clk (confirm_thr_clock)
+  );
+
+  always_ff @(posedge confirm_thr_clock) begin
+    if (reset) begin
+      shadow_confirm_thr <= 8'd64;
+    end else begin
+      shadow_confirm_thr <= held_wdata[7:0];
+    end
+  end
+
+  clock_gate u_timeout_gate (
+    .clk       (clk),
+    .enable    (reset | (write_strobe && held_addr == ADDR_PEND_TIMEOUT)),
+    .scan_en   (scan_en),
+    .gated_clk (timeout_clock)
+  );
+
+  always_ff @(posedge timeout_clock) begin
+    if (reset) begin
+      cfg_pend_timeout <= 24'hFFFFFF;
+    end else begin
+      cfg_pend_timeout <= held_wdata[23:0];
+    end
+  end
+
+  // fields too narrow for a gate of their own
   always_ff @(posedge clk) begin
     if (reset) begin
       cfg_enable <= 1'b0;
       cfg_irq_enable <= 1'b0;
-      shadow_sync_thr <= 8'd77;
-      shadow_confirm_thr <= 8'd64;
-      cfg_pend_timeout <= 24'hFFFFFF;
       quality_shift <= QUALITY_RESET;
       coef_branch <= 5'd0;
     end else if (write_strobe) begin
@@ -148,9 +223,6 @@ module host_regs (
           cfg_enable <= held_wdata[0];
           cfg_irq_enable <= held_wdata[1];
         end
-        ADDR_SYNC_THR: shadow_sync_thr <= held_wdata[7:0];
-        ADDR_CONFIRM_THR: shadow_confirm_thr <= held_wdata[7:0];
-        ADDR_PEND_TIMEOUT: cfg_pend_timeout <= held_wdata[23:0];
         ADDR_QUALITY: quality_shift <= held_wdata[3:0];
         ADDR_COEF_BRANCH: coef_branch <= held_wdata[4:0];
         default: begin
@@ -189,22 +261,39 @@ module host_regs (
   assign clear_drop = write_strobe && held_addr == ADDR_EVT_DROP;
   assign clear_overrun = write_strobe && held_addr == ADDR_OVERRUN;
 
-  always_ff @(posedge clk) begin
+  logic drop_clock;
+  logic overrun_clock;
+
+  clock_gate u_drop_gate (
+    .clk       (clk),
+    .enable    (reset | clear_drop | evt_drop),
+    .scan_en   (scan_en),
+    .gated_clk (drop_clock)
+  );
+
+  always_ff @(posedge drop_clock) begin
     if (reset) begin
       drop_count <= 16'd0;
     end else if (clear_drop) begin
       drop_count <= {15'd0, evt_drop};
-    end else if (evt_drop && drop_count != 16'hFFFF) begin
+    end else if (drop_count != 16'hFFFF) begin
       drop_count <= drop_count + 16'd1;
     end
   end
 
-  always_ff @(posedge clk) begin
+  clock_gate u_overrun_gate (
+    .clk       (clk),
+    .enable    (reset | clear_overrun | overrun),
+    .scan_en   (scan_en),
+    .gated_clk (overrun_clock)
+  );
+
+  always_ff @(posedge overrun_clock) begin
     if (reset) begin
       overrun_count <= 16'd0;
     end else if (clear_overrun) begin
       overrun_count <= {15'd0, overrun};
-    end else if (overrun && overrun_count != 16'hFFFF) begin
+    end else if (overrun_count != 16'hFFFF) begin
       overrun_count <= overrun_count + 16'd1;
     end
   end
@@ -236,11 +325,18 @@ module host_regs (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (serve) begin
-      held_rdata <= held_write ? 32'b0 : read_value;
-      held_error <= !mapped;
-    end
+  logic read_clock;
+
+  clock_gate u_read_gate (
+    .clk       (clk),
+    .enable    (serve),
+    .scan_en   (scan_en),
+    .gated_clk (read_clock)
+  );
+
+  always_ff @(posedge read_clock) begin
+    held_rdata <= held_write ? 32'b0 : read_value;
+    held_error <= !mapped;
   end
 
 endmodule
