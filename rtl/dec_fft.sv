@@ -1,6 +1,7 @@
 module dec_fft (
   input  logic        clk,
   input  logic        reset,
+  input  logic        scan_en,
   input  logic        start,
   input  logic        inverse,
   input  logic        abort,
@@ -197,6 +198,7 @@ module dec_fft (
 
   dec_fft_butterfly u_butterfly (
     .clk        (clk),
+    .scan_en    (scan_en),
     .phase      (phase),
     .inverse    (inverse_run),
     .shift      (shift),

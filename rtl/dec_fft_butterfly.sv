@@ -1,5 +1,6 @@
 module dec_fft_butterfly (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic [1:0]  phase,
   input  logic        inverse,
   input  logic [1:0]  shift,
@@ -62,8 +63,60 @@ module dec_fft_butterfly (
   logic signed [18:0] output_real;
   logic signed [18:0] output_imag;
 
+  // a gate for each phase, and for the registers that load in two phases
+  logic sum_clock;
+  logic result_clock;
+  logic top_clock;
+  logic bottom_clock;
+  logic read_clock;
+  logic accumulator_clock;
+
+  clock_gate u_sum_gate (
+    .clk       (clk),
+    .enable    (phase == 2'd0),
+    .scan_en   (scan_en),
+    .gated_clk (sum_clock)
+  );
+
+  clock_gate u_result_gate (
+    .clk       (clk),
+    .enable    (phase == 2'd1),
+    .scan_en   (scan_en),
+    .gated_clk (result_clock)
+  );
+
+  clock_gate u_top_gate (
+    .clk       (clk),
+    .enable    (phase == 2'd2),
+    .scan_en   (scan_en),
+    .gated_clk (top_clock)
+  );
+
+  clock_gate u_bottom_gate (
+    .clk       (clk),
+    .enable    (phase == 2'd3),
+    .scan_en   (scan_en),
+    .gated_clk (bottom_clock)
+  );
+
+  // The read register is used only by the top and bottom registers, so it
+  // loads only in the two phases before theirs.
+  clock_gate u_read_gate (
+    .clk       (clk),
+    .enable    (phase[1] ^ phase[0]),
+    .scan_en   (scan_en),
+    .gated_clk (read_clock)
+  );
+
+  clock_gate u_accumulator_gate (
+    .clk       (clk),
+    .enable    (!phase[0]),
+    .scan_en   (scan_en),
+    .gated_clk (accumulator_clock)
+  );
+
   // read and scale
-  always_ff @(posedge clk) begin
+  always_ff @(posedge read_clock) begin
     read_reg <= read_word;
   end
 
@@ -99,41 +152,38 @@ module dec_fft_butterfly (
     endcase
   end
 
-  always_ff @(posedge clk) begin
-    if (phase == 2'd2) begin
-      top_flag <= read_reg[38];
-      top_real <= scaled_real;
-      top_imag <= scaled_imag;
-    end
-    if (phase == 2'd3) begin
-      bottom_flag <= read_reg[38];
-      bottom_real <= scaled_real;
-      bottom_imag <= scaled_imag;
-    end
+  always_ff @(posedge top_clock) begin
+    top_flag <= read_reg[38];
+    top_real <= scaled_real;
+    top_imag <= scaled_imag;
+  end
+
+  always_ff @(posedge bottom_clock) begin
+    bottom_flag <= read_reg[38];
+    bottom_real <= scaled_real;
+    bottom_imag <= scaled_imag;
   end
 
   // forward sum and difference
-  always_ff @(posedge clk) begin
-    if (phase == 2'd0) begin
-      if (inverse) begin
-        sum_real <= 19'(top_real);
-        sum_imag <= 19'(top_imag);
-        rotate_real <= 19'(bottom_real);
-        rotate_imag <= 19'(bottom_imag);
-      end else begin
-        sum_real <= 19'(top_real) + 19'(bottom_real);
-        sum_imag <= 19'(top_imag) + 19'(bottom_imag);
-        rotate_real <= 19'(top_real) - 19'(bottom_real);
-        rotate_imag <= 19'(top_imag) - 19'(bottom_imag);
-      end
-      flags <= {top_flag, bottom_flag};
-      sum_real_delayed <= sum_real;
-      sum_imag_delayed <= sum_imag;
-      flags_delayed <= flags;
-      sum_real_late <= sum_real_delayed;
-      sum_imag_late <= sum_imag_delayed;
-      flags_late <= flags_delayed;
+  always_ff @(posedge sum_clock) begin
+    if (inverse) begin
+      sum_real <= 19'(top_real);
+      sum_imag <= 19'(top_imag);
+      rotate_real <= 19'(bottom_real);
+      rotate_imag <= 19'(bottom_imag);
+    end else begin
+      sum_real <= 19'(top_real) + 19'(bottom_real);
+      sum_imag <= 19'(top_imag) + 19'(bottom_imag);
+      rotate_real <= 19'(top_real) - 19'(bottom_real);
+      rotate_imag <= 19'(top_imag) - 19'(bottom_imag);
     end
+    flags <= {top_flag, bottom_flag};
+    sum_real_delayed <= sum_real;
+    sum_imag_delayed <= sum_imag;
+    flags_delayed <= flags;
+    sum_real_late <= sum_real_delayed;
+    sum_imag_late <= sum_imag_delayed;
+    flags_late <= flags_delayed;
   end
 
   // twiddle lookup: cosine, sine, sine, cosine
@@ -146,12 +196,14 @@ module dec_fft_butterfly (
       table_index <= 10'(angle[8:0]);
     end
     twiddle <= table_value;
-    if (phase == 2'd2) begin
-      cosine_negative_early <= angle[9];
-    end
-    if (phase == 2'd3) begin
-      cosine_negative <= cosine_negative_early;
-    end
+  end
+
+  always_ff @(posedge top_clock) begin
+    cosine_negative_early <= angle[9];
+  end
+
+  always_ff @(posedge bottom_clock) begin
+    cosine_negative <= cosine_negative_early;
   end
 
   dec_fft_twiddle u_twiddle (
@@ -196,17 +248,17 @@ module dec_fft_butterfly (
     total = base + addend + 36'(subtract);
   end
 
-  always_ff @(posedge clk) begin
-    if (!phase[0]) begin
-      accumulator <= total;
-    end
-    if (phase == 2'd1) begin
-      result_real <= total[34:16];
-    end
-    if (phase == 2'd3) begin
-      result_real_held <= result_real;
-      result_imag_held <= total[34:16];
-    end
+  always_ff @(posedge accumulator_clock) begin
+    accumulator <= total;
+  end
+
+  always_ff @(posedge result_clock) begin
+    result_real <= total[34:16];
+  end
+
+  always_ff @(posedge bottom_clock) begin
+    result_real_held <= result_real;
+    result_imag_held <= total[34:16];
   end
 
   // inverse sum and difference
@@ -220,15 +272,14 @@ module dec_fft_butterfly (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (phase == 2'd1) begin
+  always_ff @(posedge read_clock) begin
+    if (phase[0]) begin
       if (inverse) begin
         write_word <= {flags_late[1], output_real, output_imag};
       end else begin
         write_word <= {flags_late[1], sum_real_late, sum_imag_late};
       end
-    end
-    if (phase == 2'd2) begin
+    end else begin
       if (inverse) begin
         write_word <= {flags_late[0], output_real, output_imag};
       end else begin

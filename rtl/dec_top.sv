@@ -341,6 +341,7 @@ module dec_top (
   dec_fft u_fft (
     .clk       (gated_clk),
     .reset     (reset),
+    .scan_en   (scan_en),
     .start     (fft_start),
     .inverse   (fft_inverse),
     .abort     (abort),

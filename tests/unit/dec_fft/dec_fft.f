@@ -1,3 +1,5 @@
+rtl/models/ICGx1_ASAP7_75t_R.sv
+rtl/clock_gate.sv
 rtl/models/fakeram7_2048x39.sv
 rtl/sram_2048x39.sv
 rtl/dec_fft_twiddle.sv

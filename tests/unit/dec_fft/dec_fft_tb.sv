@@ -44,6 +44,7 @@ module dec_fft_tb;
 
   dec_fft dut (
     .clk       (clk),
+    .scan_en   (1'b0),
     .reset     (reset),
     .start     (start),
     .inverse   (inverse),
