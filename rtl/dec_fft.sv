@@ -125,13 +125,20 @@ module dec_fft (
     end
   end
 
-  // write address delay
-  always_ff @(posedge clk) begin
-    if (running && phase == 2'd2) begin
-      write_address[0] <= top_address;
-      write_address[1] <= write_address[0];
-      write_address[2] <= write_address[1];
-    end
+  // write address delay, one step a slot
+  logic address_clock;
+
+  clock_gate u_address_gate (
+    .clk       (clk),
+    .enable    (running && phase == 2'd2),
+    .scan_en   (scan_en),
+    .gated_clk (address_clock)
+  );
+
+  always_ff @(posedge address_clock) begin
+    write_address[0] <= top_address;
+    write_address[1] <= write_address[0];
+    write_address[2] <= write_address[1];
   end
 
   // memory port
