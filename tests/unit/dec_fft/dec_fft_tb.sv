@@ -87,6 +87,119 @@ module dec_fft_tb;
     end
   end
 
+  // Clock gates, sampled just before each clk edge and checked just after it
+  // from the second edge of the first reset on. The registers under a gate
+  // hold while its enable is low, and its clock
+  // pulses exactly in the cycles of its rule, by the slot phase that the bench
+  // counts from the ports (3 at a start, then one a cycle while busy). The sum
+  // gate opens in phase 0, the result gate in 1, the top gate in 2, the bottom
+  // gate in 3, the read gate in 1 and 2, the accumulator gate in 0 and 2, and
+  // the address gate in phase 2 while busy. None of these registers has a reset.
+  localparam int GATES = 7;
+
+  logic [GATES-1:0] gate_enable;
+  logic [GATES-1:0] gate_clock;
+  logic [159:0]     gate_value [GATES];
+  int               pulses [GATES];
+
+  assign gate_enable[0] = dut.u_butterfly.u_sum_gate.enable;
+  assign gate_clock[0] = dut.u_butterfly.sum_clock;
+  assign gate_value[0] = 160'({dut.u_butterfly.sum_real, dut.u_butterfly.sum_imag,
+                                dut.u_butterfly.rotate_real, dut.u_butterfly.rotate_imag,
+                                dut.u_butterfly.flags, dut.u_butterfly.sum_real_delayed,
+                                dut.u_butterfly.sum_imag_delayed, dut.u_butterfly.flags_delayed,
+                                dut.u_butterfly.sum_real_late, dut.u_butterfly.sum_imag_late,
+                                dut.u_butterfly.flags_late});
+  assign gate_enable[1] = dut.u_butterfly.u_result_gate.enable;
+  assign gate_clock[1] = dut.u_butterfly.result_clock;
+  assign gate_value[1] = 160'(dut.u_butterfly.result_real);
+  assign gate_enable[2] = dut.u_butterfly.u_top_gate.enable;
+  assign gate_clock[2] = dut.u_butterfly.top_clock;
+  assign gate_value[2] = 160'({dut.u_butterfly.top_flag, dut.u_butterfly.top_real,
+                                dut.u_butterfly.top_imag, dut.u_butterfly.cosine_negative_early});
+  assign gate_enable[3] = dut.u_butterfly.u_bottom_gate.enable;
+  assign gate_clock[3] = dut.u_butterfly.bottom_clock;
+  assign gate_value[3] = 160'({dut.u_butterfly.bottom_flag, dut.u_butterfly.bottom_real,
+                                dut.u_butterfly.bottom_imag, dut.u_butterfly.result_real_held,
+                                dut.u_butterfly.result_imag_held, dut.u_butterfly.cosine_negative});
+  assign gate_enable[4] = dut.u_butterfly.u_read_gate.enable;
+  assign gate_clock[4] = dut.u_butterfly.read_clock;
+  assign gate_value[4] = 160'({dut.u_butterfly.read_reg, dut.u_butterfly.write_word});
+  assign gate_enable[5] = dut.u_butterfly.u_accumulator_gate.enable;
+  assign gate_clock[5] = dut.u_butterfly.accumulator_clock;
+  assign gate_value[5] = 160'(dut.u_butterfly.accumulator);
+  assign gate_enable[6] = dut.u_address_gate.enable;
+  assign gate_clock[6] = dut.address_clock;
+  assign gate_value[6] = 160'({dut.write_address[0], dut.write_address[1], dut.write_address[2]});
+
+  for (genvar index = 0; index < GATES; index++) begin : g_pulse_count
+    initial pulses[index] = 0;
+    always @(posedge gate_clock[index]) pulses[index] = pulses[index] + 1;
+  end
+
+  logic [1:0]       phase_model = 2'd0;
+  logic             checking = 1'b0;
+  logic [1:0]       phase_before;
+  logic             busy_before;
+  logic             reset_before;
+  logic             abort_before;
+  logic             start_before;
+  logic [GATES-1:0] enable_before;
+  logic [159:0]     value_before [GATES];
+  int               pulses_before [GATES];
+  int               gate_errors = 0;
+
+  always @(negedge clk) begin
+    #0.3;
+    enable_before = gate_enable;
+    for (int index = 0; index < GATES; index++) begin
+      value_before[index] = gate_value[index];
+      pulses_before[index] = pulses[index];
+    end
+    phase_before = phase_model;
+    busy_before = busy;
+    reset_before = reset;
+    abort_before = abort;
+    start_before = start;
+  end
+
+  always @(posedge clk) begin
+    logic [GATES-1:0] expected;
+    #0.05;
+    if (checking) begin
+      expected[0] = phase_before == 2'd0;
+      expected[1] = phase_before == 2'd1;
+      expected[2] = phase_before == 2'd2;
+      expected[3] = phase_before == 2'd3;
+      expected[4] = phase_before == 2'd1 || phase_before == 2'd2;
+      expected[5] = phase_before == 2'd0 || phase_before == 2'd2;
+      expected[6] = busy_before && phase_before == 2'd2;
+      for (int index = 0; index < GATES; index++) begin
+        if (!enable_before[index] && gate_value[index] !== value_before[index]) begin
+          gate_errors++;
+          errors++;
+          $display("GATE hold: gate %0d changed with its enable low at cycle %0d", index, cycle);
+        end
+        if ((pulses[index] != pulses_before[index]) !== expected[index]) begin
+          gate_errors++;
+          errors++;
+          $display("GATE rule: gate %0d %s at cycle %0d", index, expected[index] ? "stayed closed" : "opened", cycle);
+        end
+      end
+      if (reset_before) begin
+        phase_model = 2'd0;
+      end else if (busy_before && !abort_before) begin
+        phase_model = phase_model + 2'd1;
+      end else if (start_before && !abort_before) begin
+        phase_model = 2'd3;
+      end
+    end
+    // the first edge of the power-up reset settles the gates' latches
+    if (reset_before === 1'b1) begin
+      checking = 1'b1;
+    end
+  end
+
   task automatic fail(string message);
     $error("%s", message);
     errors++;
@@ -286,7 +399,7 @@ module dec_fft_tb;
     end
     $fclose(plan);
 
-    $display("dec_fft: %0d passed, %0d failed", passed, failed);
+    $display("dec_fft: %0d passed, %0d failed, %0d gate errors", passed, failed, gate_errors);
     if (errors == 0 && passed > 0) begin
       $display("BENCH PASS");
     end else begin
