@@ -65,6 +65,38 @@ quality-faults:
 	    fi; \
 	done
 
+# Each planted fault of a clock gate's checks (tests/faults/gating) is applied to
+# its own copy of the sources and must fail the unit bench of the file that it
+# changes, with an error of the kind in its name (hold, rule or reset).
+GATING_FAULTS = $(sort $(wildcard tests/faults/gating/*.patch))
+
+.PHONY: gating-faults
+
+gating-faults:
+	@for patch in $(GATING_FAULTS); do \
+	    name=$$(basename $$patch .patch); \
+	    kind=$$(echo $$name | sed -n 's/.*_\(hold\|rule\|reset\)_.*/\1/p'); \
+	    [ -n "$$kind" ] || { echo "gating-faults: $$name names no kind of check"; exit 1; }; \
+	    copy=$(FAULTS_BUILD)/gating/$$name; \
+	    rm -rf $$copy; \
+	    mkdir -p $$copy/build/dec/unit $$copy/build/dec_fft $$copy/build/host; \
+	    cp -r rtl tests model $$copy/; \
+	    for vectors in build/dec/unit/*/; do [ -f $$vectors/quality.hex ] && cp -r $$vectors $$copy/build/dec/unit/; done; \
+	    patch -d $$copy -p1 -s --no-backup-if-mismatch < $$patch || { echo "gating-faults: $$patch does not apply"; exit 1; }; \
+	    case $$(sed -n 's:^+++ b/rtl/\([a-z]*_[a-z]*\).*:\1:p' $$patch | head -n 1) in \
+	        host_*) bench="sh tests/unit/host/run.sh" ;; \
+	        dec_fft) bench="sh tests/unit/dec_fft/run.sh" ;; \
+	        dec_*) bench="sh tests/unit/dec/run.sh aligned_abort" ;; \
+	        *) echo "gating-faults: no unit bench for $$patch"; exit 1 ;; \
+	    esac; \
+	    if (cd $$copy && $$bench) > $$copy/run.log 2>&1; then \
+	        echo "gating-faults: $$name passed its unit bench"; exit 1; \
+	    fi; \
+	    grep -q "GATE $$kind" $$copy/run.log $$copy/build/dec/unit/*.log 2>/dev/null || \
+	        { echo "gating-faults: $$name failed without a $$kind error"; tail -n 5 $$copy/run.log; exit 1; }; \
+	    echo "gating-faults: $$name caught, $$(cat $$copy/run.log $$copy/build/dec/unit/*.log 2>/dev/null | grep -c "GATE $$kind") $$kind errors"; \
+	done
+
 # sign-off's function checks on the RTL and the testbench; the configuration
 # names the seven-layer platform, so the stack cut comes first
 function: platform
