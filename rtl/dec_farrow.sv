@@ -1,6 +1,7 @@
 module dec_farrow (
   input  logic        clk,
   input  logic        reset,
+  input  logic        scan_en,
   input  logic        clear,
   input  logic        start,
   input  logic [6:0]  phase,
@@ -85,15 +86,22 @@ module dec_farrow (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      for (int k = 0; k < 3; k++) begin
-        window_i[k] <= window_i[k + 1];
-        window_q[k] <= window_q[k + 1];
-      end
-      window_i[3] <= sample_i;
-      window_q[3] <= sample_q;
+  logic window_clock;
+
+  clock_gate u_window_gate (
+    .clk       (clk),
+    .enable    (accept),
+    .scan_en   (scan_en),
+    .gated_clk (window_clock)
+  );
+
+  always_ff @(posedge window_clock) begin
+    for (int k = 0; k < 3; k++) begin
+      window_i[k] <= window_i[k + 1];
+      window_q[k] <= window_q[k + 1];
     end
+    window_i[3] <= sample_i;
+    window_q[3] <= sample_q;
   end
 
   // coefficient terms, all scaled by 6
@@ -108,7 +116,7 @@ module dec_farrow (
   assign latest = component ? window_q[3] : window_i[3];
 
   logic [2:1]         valid;
-  logic [2:1]         is_q;
+  logic               is_q_1;
   logic signed [12:0] outer_1;
   logic signed [12:0] inner_1;
   logic signed [14:0] curve_1;
@@ -125,8 +133,27 @@ module dec_farrow (
     end
   end
 
-  always_ff @(posedge clk) begin
-    is_q <= {is_q[1], component};
+  // Both coefficient stages are read only behind their valid bits, so each
+  // loads only in the cycle that sets its valid bit.
+  logic terms_clock;
+  logic coefficient_clock;
+
+  clock_gate u_terms_gate (
+    .clk       (clk),
+    .enable    (issue),
+    .scan_en   (scan_en),
+    .gated_clk (terms_clock)
+  );
+
+  clock_gate u_coefficient_gate (
+    .clk       (clk),
+    .enable    (valid[1]),
+    .scan_en   (scan_en),
+    .gated_clk (coefficient_clock)
+  );
+
+  always_ff @(posedge terms_clock) begin
+    is_q_1 <= component;
     outer_1 <= 13'(latest) - 13'(earlier);
     inner_1 <= 13'(current) - 13'(following);
     curve_1 <= 15'(earlier) + 15'(following) - (15'(current) <<< 1);
@@ -141,8 +168,10 @@ module dec_farrow (
   logic signed [15:0] c1_2;
   logic signed [14:0] centre_2;
   logic [6:0]         mu_2;
+  logic               is_q_2;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge coefficient_clock) begin
+    is_q_2 <= is_q_1;
     c3_2 <= 16'(outer_1) + (16'(inner_1) <<< 1) + 16'(inner_1);
     c2_2 <= (16'(curve_1) <<< 1) + 16'(curve_1);
     c1_2 <= rise_1 - 16'(fall_1);
@@ -155,12 +184,28 @@ module dec_farrow (
   logic signed [15:0] c1_hold [2];
   logic signed [14:0] centre_hold [2];
 
-  always_ff @(posedge clk) begin
-    if (valid[2]) begin
-      c2_hold[is_q[2]] <= c2_2;
-      c1_hold[is_q[2]] <= c1_2;
-      centre_hold[is_q[2]] <= centre_2;
+  for (genvar index = 0; index < 2; index++) begin : g_hold
+    logic               hold_clock;
+    logic signed [15:0] c2;
+    logic signed [15:0] c1;
+    logic signed [14:0] centre;
+
+    clock_gate u_hold_gate (
+      .clk       (clk),
+      .enable    (valid[2] && is_q_2 == 1'(index)),
+      .scan_en   (scan_en),
+      .gated_clk (hold_clock)
+    );
+
+    always_ff @(posedge hold_clock) begin
+      c2 <= c2_2;
+      c1 <= c1_2;
+      centre <= centre_2;
     end
+
+    assign c2_hold[index] = c2;
+    assign c1_hold[index] = c1;
+    assign centre_hold[index] = centre;
   end
 
   // horner loop: a split product by mu, then the rounded sum with the next coefficient
@@ -189,7 +234,7 @@ module dec_farrow (
       product_valid <= valid[2] | (loop_valid & (loop_step != 2'd3));
     end
     product_step <= valid[2] ? 2'd0 : loop_step;
-    product_q <= valid[2] ? is_q[2] : loop_q;
+    product_q <= valid[2] ? is_q_2 : loop_q;
     product_mu <= factor_mu;
     product_low <= factor * $signed({1'b0, factor_mu[1:0]});
     product_middle <= factor * $signed({1'b0, factor_mu[3:2]});
@@ -232,10 +277,29 @@ module dec_farrow (
   assign last_step = product_valid & (product_step == 2'd2);
   assign y = 19'(sum >>> 6);
 
-  always_ff @(posedge clk) begin
-    if (last_step & ~product_q) begin
-      y_i <= y;
-    end
+  logic y_clock;
+  logic write_clock;
+
+  clock_gate u_y_gate (
+    .clk       (clk),
+    .enable    (last_step & ~product_q),
+    .scan_en   (scan_en),
+    .gated_clk (y_clock)
+  );
+
+  always_ff @(posedge y_clock) begin
+    y_i <= y;
+  end
+
+  // the write word is read only while mem_we is high, in the cycle after it loads
+  clock_gate u_write_gate (
+    .clk       (clk),
+    .enable    (last_step & product_q),
+    .scan_en   (scan_en),
+    .gated_clk (write_clock)
+  );
+
+  always_ff @(posedge write_clock) begin
     mem_wdata <= {1'b0, y_i, y};
     mem_addr <= next_addr;
   end
