@@ -1,6 +1,7 @@
 module dec_source (
   input  logic         clk,
   input  logic         reset,
+  input  logic         scan_en,
   input  logic         clear,
   input  logic         start,
   input  logic [1:0]   symbol,
@@ -105,6 +106,19 @@ module dec_source (
     end else begin
       stream_valid_q <= stream_valid;
     end
+  end
+
+  // every reader of the copy is qualified by stream_valid_q
+  logic stream_clock;
+
+  clock_gate u_stream_gate (
+    .clk       (clk),
+    .enable    (stream_valid),
+    .scan_en   (scan_en),
+    .gated_clk (stream_clock)
+  );
+
+  always_ff @(posedge stream_clock) begin
     stream_slot_q <= stream_slot;
     stream_i_q <= stream_i;
     stream_q_q <= stream_q;
@@ -233,10 +247,24 @@ module dec_source (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (state == WAIT && hist_valid) begin
+  logic history_clock;
+  logic history_load;
+  logic history_shift;
+
+  assign history_load = state == WAIT && hist_valid;
+  assign history_shift = state == UNPACK && remaining != 11'd0 && word_left != 6'd0 && (skip != 6'd0 || free);
+
+  clock_gate u_history_gate (
+    .clk       (clk),
+    .enable    (history_load || history_shift),
+    .scan_en   (scan_en),
+    .gated_clk (history_clock)
+  );
+
+  always_ff @(posedge history_clock) begin
+    if (history_load) begin
       history <= hist_data;
-    end else if (state == UNPACK && remaining != 11'd0 && word_left != 6'd0 && (skip != 6'd0 || free)) begin
+    end else begin
       history <= history >> 6;
     end
   end
