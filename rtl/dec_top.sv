@@ -150,8 +150,6 @@ module dec_top (
             dec_ending <= 1'b0;
             if (dec_start) begin
               slot <= dec_slot;
-              sync_time <= dec_sync_time;
-              quality <= quality_shift;
               rejected <= 1'b0;
               symbol <= 2'd0;
               kick <= 1'b1;
@@ -230,11 +228,6 @@ module dec_top (
               end else if (settle != 2'd2) begin
                 settle <= settle + 2'd1;
               end else begin
-                if (rejected) begin
-                  evt_data <= {DECODE_ABORT, slot, sync_time, 14'd0, symbol, 3'd0, NO_PEAK};
-                end else begin
-                  evt_data <= {DECODED, slot, sync_time, bits[0], bits[1], word};
-                end
                 record_valid <= 1'b1;
                 dec_busy <= 1'b0;
                 settle <= 2'd0;
@@ -259,6 +252,42 @@ module dec_top (
 
   assign evt_valid = record_valid;
 
+  // start parameters and the record, a gate each, open in the cycle of their load
+  logic start_clock;
+  logic record_clock;
+  logic take_start;
+  logic store;
+
+  assign take_start = !reset && state == IDLE && dec_start;
+  assign store = !reset && !abort && state == FINISH && !dec_abort && dec_ending && settle == 2'd2;
+
+  clock_gate u_start_gate (
+    .clk       (gated_clk),
+    .enable    (take_start),
+    .scan_en   (scan_en),
+    .gated_clk (start_clock)
+  );
+
+  always_ff @(posedge start_clock) begin
+    sync_time <= dec_sync_time;
+    quality <= quality_shift;
+  end
+
+  clock_gate u_record_gate (
+    .clk       (gated_clk),
+    .enable    (store),
+    .scan_en   (scan_en),
+    .gated_clk (record_clock)
+  );
+
+  always_ff @(posedge record_clock) begin
+    if (rejected) begin
+      evt_data <= {DECODE_ABORT, slot, sync_time, 14'd0, symbol, 3'd0, NO_PEAK};
+    end else begin
+      evt_data <= {DECODED, slot, sync_time, bits[0], bits[1], word};
+    end
+  end
+
   // symbol source and interpolator
   logic        sample_valid;
   logic [11:0] sample_i;
@@ -281,15 +310,23 @@ module dec_top (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (stream_valid && stream_slot == 5'd0) begin
-      block_time <= stream_time;
-    end
+  logic block_time_clock;
+
+  clock_gate u_block_time_gate (
+    .clk       (clk),
+    .enable    (stream_valid && stream_slot == 5'd0),
+    .scan_en   (scan_en),
+    .gated_clk (block_time_clock)
+  );
+
+  always_ff @(posedge block_time_clock) begin
+    block_time <= stream_time;
   end
 
   dec_source u_source (
     .clk           (gated_clk),
     .reset         (reset),
+    .scan_en       (scan_en),
     .clear         (abort),
     .start         (kick),
     .symbol        (symbol),
@@ -318,6 +355,7 @@ module dec_top (
   dec_farrow u_farrow (
     .clk          (gated_clk),
     .reset        (reset),
+    .scan_en      (scan_en),
     .clear        (abort),
     .start        (kick),
     .phase        ((symbol == 2'd0) ? 7'd104 : 7'd0),
