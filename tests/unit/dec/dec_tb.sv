@@ -471,6 +471,166 @@ module dec_tb;
     end
   end
 
+  // Clock gates inside the decoder, sampled just before each clk edge and checked
+  // just after it from the second edge of the first reset on. The registers under
+  // a gate hold while its enable is low, and its clock pulses exactly in the cycles
+  // of its rule. Every gate but the block time gate sits below the decoder clock,
+  // so its rule also needs that clock to pulse. No register under these gates has
+  // a reset.
+  //   record       evt_valid rises
+  //   start        dec_busy rises
+  //   block time   a stream sample of slot 0
+  //   stream       a stream sample
+  //   history      a new word (word_left 0 to 42) or a step of word_left down, outside reset and abort
+  //   window       the interpolator takes a sample
+  //   terms        the interpolator issues a component
+  //   coefficient  the first coefficient stage is valid
+  //   hold I, Q    the second stage is valid with that component
+  //   y            the last step of an I component
+  //   write        the interpolator's memory write follows, outside reset and abort
+  localparam int GATES = 12;
+
+  logic [GATES-1:0] gate_enable;
+  logic [GATES-1:0] gate_clock;
+  logic [255:0]     gate_value [GATES];
+  int               pulses [GATES];
+  int               decoder_pulses = 0;
+
+  assign gate_enable[0] = dut.u_record_gate.enable;
+  assign gate_clock[0] = dut.record_clock;
+  assign gate_value[0] = 256'(dut.evt_data);
+  assign gate_enable[1] = dut.u_start_gate.enable;
+  assign gate_clock[1] = dut.start_clock;
+  assign gate_value[1] = 256'({dut.sync_time, dut.quality});
+  assign gate_enable[2] = dut.u_block_time_gate.enable;
+  assign gate_clock[2] = dut.block_time_clock;
+  assign gate_value[2] = 256'(dut.block_time);
+  assign gate_enable[3] = dut.u_source.u_stream_gate.enable;
+  assign gate_clock[3] = dut.u_source.stream_clock;
+  assign gate_value[3] = 256'({dut.u_source.stream_slot_q, dut.u_source.stream_i_q,
+                                dut.u_source.stream_q_q, dut.u_source.stream_time_q});
+  assign gate_enable[4] = dut.u_source.u_history_gate.enable;
+  assign gate_clock[4] = dut.u_source.history_clock;
+  assign gate_value[4] = 256'(dut.u_source.history);
+  assign gate_enable[5] = dut.u_farrow.u_window_gate.enable;
+  assign gate_clock[5] = dut.u_farrow.window_clock;
+  assign gate_value[5] = 256'({dut.u_farrow.window_i[0], dut.u_farrow.window_i[1], dut.u_farrow.window_i[2],
+                                dut.u_farrow.window_i[3], dut.u_farrow.window_q[0], dut.u_farrow.window_q[1],
+                                dut.u_farrow.window_q[2], dut.u_farrow.window_q[3]});
+  assign gate_enable[6] = dut.u_farrow.u_terms_gate.enable;
+  assign gate_clock[6] = dut.u_farrow.terms_clock;
+  assign gate_value[6] = 256'({dut.u_farrow.is_q_1, dut.u_farrow.outer_1, dut.u_farrow.inner_1,
+                                dut.u_farrow.curve_1, dut.u_farrow.rise_1, dut.u_farrow.fall_1,
+                                dut.u_farrow.centre_1, dut.u_farrow.mu_1});
+  assign gate_enable[7] = dut.u_farrow.u_coefficient_gate.enable;
+  assign gate_clock[7] = dut.u_farrow.coefficient_clock;
+  assign gate_value[7] = 256'({dut.u_farrow.is_q_2, dut.u_farrow.c3_2, dut.u_farrow.c2_2,
+                                dut.u_farrow.c1_2, dut.u_farrow.centre_2, dut.u_farrow.mu_2});
+  assign gate_enable[8] = dut.u_farrow.g_hold[0].u_hold_gate.enable;
+  assign gate_clock[8] = dut.u_farrow.g_hold[0].hold_clock;
+  assign gate_value[8] = 256'({dut.u_farrow.g_hold[0].c2, dut.u_farrow.g_hold[0].c1, dut.u_farrow.g_hold[0].centre});
+  assign gate_enable[9] = dut.u_farrow.g_hold[1].u_hold_gate.enable;
+  assign gate_clock[9] = dut.u_farrow.g_hold[1].hold_clock;
+  assign gate_value[9] = 256'({dut.u_farrow.g_hold[1].c2, dut.u_farrow.g_hold[1].c1, dut.u_farrow.g_hold[1].centre});
+  assign gate_enable[10] = dut.u_farrow.u_y_gate.enable;
+  assign gate_clock[10] = dut.u_farrow.y_clock;
+  assign gate_value[10] = 256'(dut.u_farrow.y_i);
+  assign gate_enable[11] = dut.u_farrow.u_write_gate.enable;
+  assign gate_clock[11] = dut.u_farrow.write_clock;
+  assign gate_value[11] = 256'({dut.u_farrow.mem_wdata, dut.u_farrow.mem_addr});
+
+  for (genvar index = 0; index < GATES; index++) begin : g_pulse_count
+    initial pulses[index] = 0;
+    always @(posedge gate_clock[index]) pulses[index] = pulses[index] + 1;
+  end
+
+  always @(posedge dut.gated_clk) decoder_pulses = decoder_pulses + 1;
+
+  logic [GATES-1:0] enable_before;
+  logic [255:0]     value_before [GATES];
+  int               pulses_before [GATES];
+  int               decoder_pulses_before;
+  logic             gate_checking = 1'b0;
+  logic             sampled_reset;
+  logic             sampled_clear;
+  logic             sampled_valid;
+  logic             sampled_busy;
+  logic             sampled_stream;
+  logic             sampled_slot_zero;
+  logic [5:0]       sampled_word_left;
+  logic             sampled_accept;
+  logic             sampled_issue;
+  logic             sampled_first_valid;
+  logic             sampled_second_valid;
+  logic             sampled_second_q;
+  logic             sampled_last_step;
+  logic             sampled_last_q;
+  int               gate_errors = 0;
+
+  always @(negedge clk) begin
+    #0.3;
+    enable_before = gate_enable;
+    for (int index = 0; index < GATES; index++) begin
+      value_before[index] = gate_value[index];
+      pulses_before[index] = pulses[index];
+    end
+    decoder_pulses_before = decoder_pulses;
+    sampled_reset = reset;
+    sampled_clear = dut.abort;
+    sampled_valid = evt_valid;
+    sampled_busy = dec_busy;
+    sampled_stream = stream_valid;
+    sampled_slot_zero = stream_valid && stream_slot == 5'd0;
+    sampled_word_left = dut.u_source.word_left;
+    sampled_accept = dut.sample_valid && dut.sample_ready;
+    sampled_issue = dut.u_farrow.issue;
+    sampled_first_valid = dut.u_farrow.valid[1];
+    sampled_second_valid = dut.u_farrow.valid[2];
+    sampled_second_q = dut.u_farrow.is_q_2;
+    sampled_last_step = dut.u_farrow.last_step;
+    sampled_last_q = dut.u_farrow.product_q;
+  end
+
+  always @(posedge clk) begin
+    logic [GATES-1:0] expected;
+    logic             decoder_clock;
+    logic             quiet;
+    #0.05;
+    if (gate_checking) begin
+      decoder_clock = decoder_pulses != decoder_pulses_before;
+      quiet = !sampled_reset && !sampled_clear;
+      expected[0] = !sampled_valid && evt_valid;
+      expected[1] = !sampled_busy && dec_busy;
+      expected[2] = sampled_slot_zero;
+      expected[3] = sampled_stream;
+      expected[4] = quiet && ((sampled_word_left == 6'd0 && dut.u_source.word_left == 6'd42)
+                              || dut.u_source.word_left == sampled_word_left - 6'd1);
+      expected[5] = sampled_accept;
+      expected[6] = sampled_issue;
+      expected[7] = sampled_first_valid;
+      expected[8] = sampled_second_valid && !sampled_second_q;
+      expected[9] = sampled_second_valid && sampled_second_q;
+      expected[10] = sampled_last_step && !sampled_last_q;
+      expected[11] = dut.u_farrow.mem_we || (!quiet && sampled_last_step && sampled_last_q);
+      for (int index = 0; index < GATES; index++) begin
+        if (index != 2) begin
+          expected[index] = expected[index] && decoder_clock;
+        end
+        if (!enable_before[index] && gate_value[index] !== value_before[index]) begin
+          if (gate_errors < 20) $display("GATE hold: gate %0d changed with its enable low at cycle %0d", index, cycle);
+          gate_errors++;
+        end
+        if ((pulses[index] != pulses_before[index]) !== expected[index]) begin
+          if (gate_errors < 20) $display("GATE rule: gate %0d %s at cycle %0d", index, expected[index] ? "stayed closed" : "opened", cycle);
+          gate_errors++;
+        end
+      end
+    end
+    if (sampled_reset === 1'b1) begin
+      gate_checking = 1'b1;
+    end
+  end
+
   int ts_a;
   int ts_b;
   int wanted [3];
@@ -592,6 +752,14 @@ module dec_tb;
     $display("worst cycles from a symbol's last sample to its bits: %0d", worst_budget);
     if (worst_budget > BUDGET) begin
       $error("symbol took %0d cycles after its last sample", worst_budget);
+      errors++;
+    end
+    $display("%0d clock gate errors", gate_errors);
+    for (int index = 0; index < GATES; index++) begin
+      $display("gate %0d open in %0d of %0d cycles, %0d with the decoder clock", index, pulses[index], cycle, decoder_pulses);
+    end
+    if (gate_errors != 0) begin
+      $error("%0d clock gate errors", gate_errors);
       errors++;
     end
     if (errors == 0) begin
