@@ -400,6 +400,9 @@ module dec_fft_tb;
     $fclose(plan);
 
     $display("dec_fft: %0d passed, %0d failed, %0d gate errors", passed, failed, gate_errors);
+    for (int gate = 0; gate < GATES; gate++) begin
+      $display("gate %0d open in %0d of %0d cycles", gate, pulses[gate], cycle);
+    end
     if (errors == 0 && passed > 0) begin
       $display("BENCH PASS");
     end else begin

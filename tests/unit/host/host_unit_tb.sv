@@ -381,6 +381,9 @@ module host_unit_tb;
     end
     repeat (4) @(negedge clk);
     $display("gate errors %0d", gate_errors);
+    for (int index = 0; index < GATES; index++) begin
+      $display("gate %0d open in %0d cycles", index, pulses[index]);
+    end
     errors += gate_errors;
     $display("host unit errors %0d", errors);
     $finish;
