@@ -147,7 +147,6 @@ module dec_source (
         end
 
         TARGET: begin
-          target <= sync_time + offset;
           remaining <= SAMPLES;
           started <= 1'b0;
           word_left <= 6'd0;
@@ -159,7 +158,6 @@ module dec_source (
         // the 32-bit time wraps at a multiple of 256, not of 2688
         MODULO: begin
           if (count == 5'd0) begin
-            distance <= block_time - target;
             count <= 5'd1;
           end else begin
             if (block_position >= distance[11:0]) begin
@@ -225,6 +223,32 @@ module dec_source (
         default: state <= IDLE;
       endcase
     end
+  end
+
+  // target time and its distance to the last block, each loaded once a symbol
+  logic target_clock;
+  logic distance_clock;
+
+  clock_gate u_target_gate (
+    .clk       (clk),
+    .enable    (!(reset | clear) && state == TARGET),
+    .scan_en   (scan_en),
+    .gated_clk (target_clock)
+  );
+
+  always_ff @(posedge target_clock) begin
+    target <= sync_time + offset;
+  end
+
+  clock_gate u_distance_gate (
+    .clk       (clk),
+    .enable    (!(reset | clear) && state == MODULO && count == 5'd0),
+    .scan_en   (scan_en),
+    .gated_clk (distance_clock)
+  );
+
+  always_ff @(posedge distance_clock) begin
+    distance <= block_time - target;
   end
 
   // word of the history, then the next word after each response
