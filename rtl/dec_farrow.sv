@@ -227,12 +227,30 @@ module dec_farrow (
   assign factor = valid[2] ? 18'(c3_2) : loop_value;
   assign factor_mu = valid[2] ? mu_2 : loop_mu;
 
+  // The product and loop stages are read only behind product_valid and
+  // loop_valid, so each loads only in the cycle that could set its valid bit.
+  logic product_load;
+  logic product_clock;
+  logic loop_clock;
+
+  assign product_load = valid[2] | (loop_valid & (loop_step != 2'd3));
+
+  clock_gate u_product_gate (
+    .clk       (clk),
+    .enable    (product_load),
+    .scan_en   (scan_en),
+    .gated_clk (product_clock)
+  );
+
   always_ff @(posedge clk) begin
     if (reset | clear) begin
       product_valid <= 1'b0;
     end else begin
-      product_valid <= valid[2] | (loop_valid & (loop_step != 2'd3));
+      product_valid <= product_load;
     end
+  end
+
+  always_ff @(posedge product_clock) begin
     product_step <= valid[2] ? 2'd0 : loop_step;
     product_q <= valid[2] ? is_q_2 : loop_q;
     product_mu <= factor_mu;
@@ -256,12 +274,22 @@ module dec_farrow (
   assign sum = 27'(product_low) + (27'(product_middle) <<< 2) + (27'(product_high) <<< 4)
              + (27'(coefficient) <<< 7) + ((product_step == 2'd2) ? 27'sd32 : 27'sd64);
 
+  clock_gate u_loop_gate (
+    .clk       (clk),
+    .enable    (product_valid),
+    .scan_en   (scan_en),
+    .gated_clk (loop_clock)
+  );
+
   always_ff @(posedge clk) begin
     if (reset | clear) begin
       loop_valid <= 1'b0;
     end else begin
       loop_valid <= product_valid;
     end
+  end
+
+  always_ff @(posedge loop_clock) begin
     loop_step <= product_step + 2'd1;
     loop_q <= product_q;
     loop_mu <= product_mu;
