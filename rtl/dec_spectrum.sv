@@ -1,6 +1,7 @@
 module dec_spectrum (
   input  logic        clk,
   input  logic        reset,
+  input  logic        scan_en,
   input  logic        clear,
   input  logic        seed,
   input  logic        start,
@@ -74,6 +75,19 @@ module dec_spectrum (
     end else begin
       snoop_we <= fft_we;
     end
+  end
+
+  // the copy is read only while snoop_we is high
+  logic snoop_clock;
+
+  clock_gate u_snoop_gate (
+    .clk       (clk),
+    .enable    (fft_we),
+    .scan_en   (scan_en),
+    .gated_clk (snoop_clock)
+  );
+
+  always_ff @(posedge snoop_clock) begin
     snoop_data <= fft_wdata;
   end
 

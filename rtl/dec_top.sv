@@ -406,6 +406,7 @@ module dec_top (
   dec_spectrum u_spectrum (
     .clk        (gated_clk),
     .reset      (reset),
+    .scan_en    (scan_en),
     .clear      (abort),
     .seed       (kick & (symbol == 2'd0)),
     .start      (spectrum_start),
