@@ -488,7 +488,12 @@ module dec_tb;
   //   hold I, Q    the second stage is valid with that component
   //   y            the last step of an I component
   //   write        the interpolator's memory write follows, outside reset and abort
-  localparam int GATES = 12;
+  //   target       the source takes its target step, outside reset and abort
+  //   distance     the first cycle of the source's modulo step, outside reset and abort
+  //   snoop        the transform writes the memory
+  //   product      product_valid is set, or would be but for reset or abort
+  //   loop         product_valid is high
+  localparam int GATES = 17;
 
   logic [GATES-1:0] gate_enable;
   logic [GATES-1:0] gate_clock;
@@ -539,6 +544,24 @@ module dec_tb;
   assign gate_clock[11] = dut.u_farrow.write_clock;
   assign gate_value[11] = 256'({dut.u_farrow.mem_wdata, dut.u_farrow.mem_addr});
 
+  assign gate_enable[12] = dut.u_source.u_target_gate.enable;
+  assign gate_clock[12] = dut.u_source.target_clock;
+  assign gate_value[12] = 256'(dut.u_source.target);
+  assign gate_enable[13] = dut.u_source.u_distance_gate.enable;
+  assign gate_clock[13] = dut.u_source.distance_clock;
+  assign gate_value[13] = 256'(dut.u_source.distance);
+  assign gate_enable[14] = dut.u_spectrum.u_snoop_gate.enable;
+  assign gate_clock[14] = dut.u_spectrum.snoop_clock;
+  assign gate_value[14] = 256'(dut.u_spectrum.snoop_data);
+  assign gate_enable[15] = dut.u_farrow.u_product_gate.enable;
+  assign gate_clock[15] = dut.u_farrow.product_clock;
+  assign gate_value[15] = 256'({dut.u_farrow.product_step, dut.u_farrow.product_q, dut.u_farrow.product_mu,
+                                 dut.u_farrow.product_low, dut.u_farrow.product_middle, dut.u_farrow.product_high});
+  assign gate_enable[16] = dut.u_farrow.u_loop_gate.enable;
+  assign gate_clock[16] = dut.u_farrow.loop_clock;
+  assign gate_value[16] = 256'({dut.u_farrow.loop_step, dut.u_farrow.loop_q, dut.u_farrow.loop_mu,
+                                 dut.u_farrow.loop_value});
+
   for (genvar index = 0; index < GATES; index++) begin : g_pulse_count
     initial pulses[index] = 0;
     always @(posedge gate_clock[index]) pulses[index] = pulses[index] + 1;
@@ -565,6 +588,11 @@ module dec_tb;
   logic             sampled_second_q;
   logic             sampled_last_step;
   logic             sampled_last_q;
+  logic             sampled_target;
+  logic             sampled_distance;
+  logic             sampled_fft_we;
+  logic             sampled_product_load;
+  logic             sampled_product_valid;
   int               gate_errors = 0;
 
   always @(negedge clk) begin
@@ -589,6 +617,11 @@ module dec_tb;
     sampled_second_q = dut.u_farrow.is_q_2;
     sampled_last_step = dut.u_farrow.last_step;
     sampled_last_q = dut.u_farrow.product_q;
+    sampled_target = dut.u_source.state == dut.u_source.TARGET;
+    sampled_distance = dut.u_source.state == dut.u_source.MODULO && dut.u_source.count == 5'd0;
+    sampled_fft_we = dut.fft_we;
+    sampled_product_load = dut.u_farrow.valid[2] || (dut.u_farrow.loop_valid && dut.u_farrow.loop_step != 2'd3);
+    sampled_product_valid = dut.u_farrow.product_valid;
   end
 
   always @(posedge clk) begin
@@ -612,6 +645,11 @@ module dec_tb;
       expected[9] = sampled_second_valid && sampled_second_q;
       expected[10] = sampled_last_step && !sampled_last_q;
       expected[11] = dut.u_farrow.mem_we || (!quiet && sampled_last_step && sampled_last_q);
+      expected[12] = quiet && sampled_target;
+      expected[13] = quiet && sampled_distance;
+      expected[14] = sampled_fft_we;
+      expected[15] = dut.u_farrow.product_valid || (!quiet && sampled_product_load);
+      expected[16] = sampled_product_valid;
       for (int index = 0; index < GATES; index++) begin
         if (index != 2) begin
           expected[index] = expected[index] && decoder_clock;
