@@ -1,6 +1,7 @@
 module dec_source (
   input  logic         clk,
   input  logic         reset,
+  input  logic         scan_en,
   input  logic         clear,
   input  logic         start,
   input  logic [1:0]   symbol,
@@ -105,6 +106,19 @@ module dec_source (
     end else begin
       stream_valid_q <= stream_valid;
     end
+  end
+
+  // every reader of the copy is qualified by stream_valid_q
+  logic stream_clock;
+
+  clock_gate u_stream_gate (
+    .clk       (clk),
+    .enable    (stream_valid),
+    .scan_en   (scan_en),
+    .gated_clk (stream_clock)
+  );
+
+  always_ff @(posedge stream_clock) begin
     stream_slot_q <= stream_slot;
     stream_i_q <= stream_i;
     stream_q_q <= stream_q;
@@ -133,7 +147,6 @@ module dec_source (
         end
 
         TARGET: begin
-          target <= sync_time + offset;
           remaining <= SAMPLES;
           started <= 1'b0;
           word_left <= 6'd0;
@@ -145,7 +158,6 @@ module dec_source (
         // the 32-bit time wraps at a multiple of 256, not of 2688
         MODULO: begin
           if (count == 5'd0) begin
-            distance <= block_time - target;
             count <= 5'd1;
           end else begin
             if (block_position >= distance[11:0]) begin
@@ -213,6 +225,32 @@ module dec_source (
     end
   end
 
+  // target time and its distance to the last block, each loaded once a symbol
+  logic target_clock;
+  logic distance_clock;
+
+  clock_gate u_target_gate (
+    .clk       (clk),
+    .enable    (!(reset | clear) && state == TARGET),
+    .scan_en   (scan_en),
+    .gated_clk (target_clock)
+  );
+
+  always_ff @(posedge target_clock) begin
+    target <= sync_time + offset;
+  end
+
+  clock_gate u_distance_gate (
+    .clk       (clk),
+    .enable    (!(reset | clear) && state == MODULO && count == 5'd0),
+    .scan_en   (scan_en),
+    .gated_clk (distance_clock)
+  );
+
+  always_ff @(posedge distance_clock) begin
+    distance <= block_time - target;
+  end
+
   // word of the history, then the next word after each response
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -233,10 +271,24 @@ module dec_source (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (state == WAIT && hist_valid) begin
+  logic history_clock;
+  logic history_load;
+  logic history_shift;
+
+  assign history_load = state == WAIT && hist_valid;
+  assign history_shift = state == UNPACK && remaining != 11'd0 && word_left != 6'd0 && (skip != 6'd0 || free);
+
+  clock_gate u_history_gate (
+    .clk       (clk),
+    .enable    (history_load || history_shift),
+    .scan_en   (scan_en),
+    .gated_clk (history_clock)
+  );
+
+  always_ff @(posedge history_clock) begin
+    if (history_load) begin
       history <= hist_data;
-    end else if (state == UNPACK && remaining != 11'd0 && word_left != 6'd0 && (skip != 6'd0 || free)) begin
+    end else begin
       history <= history >> 6;
     end
   end
