@@ -27,11 +27,12 @@ foreach inst [$block getInsts] {
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -max_skew $clock_max_skew -max_slew $clock_max_slew
 
-# Each memory gets a buffer of its own beside its clock pin, fed from the
-# same net as the nearest leaf buffer of its clock, so it is clocked at the
-# depth of its registers. A memory pin on the leaf net itself loads that
-# buffer beyond the clock slew limit.
+# Each memory is clocked ahead of its registers, through a branch of its own
+# that starts clock_memory_levels above the leaf buffer nearest to it. A
+# memory's hold time exceeds a flop's clock-to-output at FF, so at the depth
+# of its registers every memory input needs hold buffers.
 set memory_buffer [[ord::get_db] findMaster $clock_memory_buffer]
+set trunks [dict create]
 foreach {memory root} $memories {
     set pin [$memory findITerm clk]
     lassign [$pin getAvgXY] found x y
@@ -48,23 +49,67 @@ foreach {memory root} $memories {
             }
         }
     }
-    set feed [[$best findITerm A] getNet]
     set name [lindex [split [$memory getName] .] 0]
-    set buffer [odb::dbInst_create $block $memory_buffer clkbuf_memory_$name]
-    set net [odb::dbNet_create $block clknet_memory_$name]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $feed
-    [$buffer findITerm Y] connect $net
-    $pin connect $net
+    set feed [[$best findITerm A] getNet]
+    for {set level 0} {$level < [dict get $clock_memory_levels $name]} {incr level} {
+        set driver [$feed getFirstOutput]
+        if {$driver eq "NULL"} break
+        set feed [[[$driver getInst] findITerm A] getNet]
+    }
 
-    # beside the pin, in the rows in front of the memory's pin edge
+    # the tree's pin on that net nearest to the memory
+    set tap_distance ""
+    foreach iterm [$feed getITerms] {
+        if {[string match clkbuf_memory_* [[$iterm getInst] getName]]} continue
+        lassign [$iterm getAvgXY] found pin_x pin_y
+        set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
+        if {$tap_distance eq "" || $distance < $tap_distance} {
+            set tap_distance $distance
+            set tap [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+            set tap_x $pin_x
+            set tap_y $pin_y
+        }
+    }
+
+    # A buffer at that pin, one in front of the memory's pin edge and the
+    # rest evenly between, at most clock_memory_step apart. Branches that
+    # start at one pin share its buffer, because each load on an upper net
+    # of the tree delays every register below it.
     set bbox [$memory getBBox]
     set side [expr {abs($x - [$bbox xMin]) < abs($x - [$bbox xMax]) ? -1 : 1}]
-    set edge [expr {$side < 0 ? [$bbox xMin] : [$bbox xMax]}]
-    $buffer setLocation [expr {int($edge + $side * 3 * $dbu)}] [expr {int($y)}]
-    $buffer setPlacementStatus PLACED
-    puts "cts: [$memory getName] on its own buffer, fed from [$feed getName] of [$best getName],\
-        [format %.1f [expr {$best_distance / double($dbu)}]] um away"
+    set end_x [expr {($side < 0 ? [$bbox xMin] : [$bbox xMax]) + $side * 3 * $dbu}]
+    set span [expr {abs($end_x - $tap_x) + abs($y - $tap_y)}]
+    set count [expr {max(2, 1 + int(ceil($span / double($clock_memory_step * $dbu))))}]
+    if {[dict exists $trunks $tap]} {
+        set net [dict get $trunks $tap]
+        set first 1
+    } else {
+        set net $feed
+        set first 0
+    }
+    for {set index $first} {$index < $count} {incr index} {
+        if {$index == 0} {
+            set label trunk_[dict size $trunks]
+        } elseif {$index < $count - 1} {
+            set label ${name}_$index
+        } else {
+            set label $name
+        }
+        set buffer [odb::dbInst_create $block $memory_buffer clkbuf_memory_$label]
+        [$buffer findITerm A] connect $net
+        set net [odb::dbNet_create $block clknet_memory_$label]
+        $net setSigType CLOCK
+        [$buffer findITerm Y] connect $net
+        set share [expr {$index / double($count - 1)}]
+        $buffer setLocation [expr {int($tap_x + $share * ($end_x - $tap_x))}] [expr {int($tap_y + $share * ($y - $tap_y))}]
+        $buffer setPlacementStatus PLACED
+        if {$index == 0} {
+            dict set trunks $tap $net
+        }
+    }
+    $pin connect $net
+    puts "cts: [$memory getName] on a branch of $count buffers from [$feed getName],\
+        [format %.1f [expr {$tap_distance / double($dbu)}]] um away"
 }
 detailed_placement -max_displacement $max_displacement
 
@@ -74,6 +119,22 @@ set ::clock_tree_built 1
 read_sdc constraints/bss_top.func.sdc
 set_propagated_clock [all_clocks]
 report_clock_skew -digits 1
+
+# each memory's clock arrival, latest at SS and earliest at FF, and the worst
+# slack of its inputs and outputs over the corners, before the hold repair
+foreach {memory root} $memories {
+    set name [$memory getName]
+    set slacks {}
+    foreach direction {input output} {
+        set pins [get_pins -of_objects [get_cells $name] -filter "direction == $direction && name != clk"]
+        foreach side {max min} {
+            lappend slacks [tcl::mathfunc::min {*}[lmap pin $pins {get_property $pin slack_$side}]]
+        }
+    }
+    set clock [get_pins $name/clk]
+    puts [format "cts: %s clock %.1f ps at SS, %.1f at FF; inputs setup %.1f hold %.1f; outputs setup %.1f hold %.1f" \
+        $name [get_property $clock arrival_max_rise] [get_property $clock arrival_min_rise] {*}$slacks]
+}
 
 # Sign-off wants a buffer between every port and the logic, and the setup
 # repair of placement removed some. Those ports get one back, and every port
