@@ -157,6 +157,11 @@ foreach bterm [$block getBTerms] {
 }
 puts "cts: $restored input ports given their buffer back"
 
+# The fanout bound of placement holds in every later repair. Without it
+# the setup repair takes buffers out of the scan enable tree, whose nets
+# it does not time in functional mode.
+set_max_fanout $max_fanout [current_design]
+
 # setup at SS, hold at SS and FF together
 repair_design_both_modes
 repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
