@@ -76,29 +76,30 @@ def read_def(path):
             name, layer, x, y = match.groups()
             pins[name] = (layer, int(x) / scale, int(y) / scale)
     design['pins'] = pins
-    nets = {}
-    for entry in section('NETS').split(';'):
-        match = re.match(r'\s*- (\S+)', entry)
-        if match:
-            nets[match.group(1)] = re.findall(r'\( (\S+) (\S+) \)', entry)
-    design['nets'] = nets
+    design['nets'] = read_nets(section('NETS'))
     return design
 
 
-# loads of every net of a routed DEF, its wiring left out
+# Each net's pins, as (component, pin), from a placed or a routed DEF. The
+# pins come before the first option of the net, and a routed net's wiring
+# after it holds points in the same brackets.
+def read_nets(text):
+    nets = {}
+    for entry in text.split(';'):
+        match = re.match(r'\s*- (\S+)(.*?)(?:\s\+ [A-Z]|$)', entry, re.S)
+        if match:
+            nets[match.group(1)] = re.findall(r'\( (\S+) (\S+) \)', match.group(2))
+    return nets
+
+
+# loads of every net of a DEF
 def read_net_loads(path):
     with open(path) as source:
         text = source.read()
     match = re.search(r'^NETS \d+ ;\n(.*?)^END NETS', text, re.M | re.S)
     if not match:
         sys.exit(f'check_floorplan: {path} has no NETS section')
-    loads = {}
-    for entry in match.group(1).split(';'):
-        name = re.match(r'\s*- (\S+)', entry)
-        if name:
-            connections = re.findall(r'\( (\S+) (\S+) \)', re.split(r'\+ (?:ROUTED|FIXED|COVER|SHIELD|USE)', entry)[0])
-            loads[name.group(1)] = len([c for c in connections if c[0] != 'PIN']) - 1
-    return loads
+    return {name: len([pin for pin in pins if pin[0] != 'PIN']) - 1 for name, pins in read_nets(match.group(1)).items()}
 
 
 def unescape(name):
