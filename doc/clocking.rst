@@ -193,7 +193,7 @@ The four channelizer gates clock shift stores that have no reset. The gate's lat
 Clock tree
 ----------
 
-The ``clk`` tree starts at the ``clk`` pin on the south edge below the core. From there it runs north into the core and spreads west to the lanes, the street and the channelizer, and east to the decoder, the event strip and the output strip. The memories' clock pins are part of the register tree, not a tree of their own, so that each memory is clocked with the registers that write and read it. A separate memory tree would clock the memories well apart from their registers and cost hold buffers. Each memory's clock pin lies on its pin edge, beside its lane or its unit. The ``pclk`` tree starts at the ``pclk`` pin on the north edge and holds 78 registers in the host. Clock nets route on M4 to M7.
+The ``clk`` tree starts at the ``clk`` pin on the south edge below the core. From there it runs north into the core and spreads west to the lanes, the street and the channelizer, and east to the decoder, the event strip and the output strip. Each memory is clocked ahead of the registers that write it, through a branch of its own. The branch starts on an upper net of the register tree, one to three levels above the leaf buffer nearest to the memory, and reaches the memory's clock pin through buffers at most 60 um apart, the last one in front of the pin edge. Branches that start at the same pin of the tree share their first buffer, so that an upper net takes one load for them. Each memory's clock pin lies on its pin edge, beside its lane or its unit. The ``pclk`` tree starts at the ``pclk`` pin on the north edge and holds 78 registers in the host. Clock nets route on M4 to M7.
 
 .. list-table::
    :header-rows: 1
@@ -216,7 +216,21 @@ The ``clk`` tree starts at the ``clk`` pin on the south edge below the core. Fro
 
 No budget inside the block depends on the insertion delay, because the port budgets count from the mean clock arrival and the crossing bounds ignore clock latency. The chip's clock tree must balance it, and the block's timing views carry it.
 
-Hold into the memories is the tree's main cost. A memory input needs 50 ps of hold in its typical view, 55 ps with the derate, plus 8 ps of uncertainty. A scan flop's clock-to-output at FF is 28 to 48 ps, so each of the about 2,200 memory inputs that switch needs up to two hold buffers. The cell estimate and the lane channel's density allow about 3,000 of them.
+Hold into the memories sets the memories' clock arrival. A memory input needs 50 ps of hold in its typical view, 55 ps with the derate, plus 8 ps of uncertainty. A scan flop's clock-to-output at FF is 28 to 48 ps, so a memory clocked with its registers needs up to two hold buffers on each of its inputs that switch. Each memory's branch therefore starts at the lowest level at which every input of the memory meets hold at FF by 10 ps, twice the repair's hold margin, before the hold repair. The levels stand in the clock tree settings (``clock_memory_levels``), and the clock stage prints each memory's arrival and the worst slack of its inputs and outputs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - memories
+   * - 1
+     - ``u_pfb_ram``, ``u_dly_ram0``, ``u_dly_ram2``
+   * - 2
+     - ``u_ctx_ram``, ``u_dly_ram1``, ``u_dly_ram3``, ``u_dly_ram4``
+   * - 3
+     - ``u_dly_ram5``, ``u_sym_ram``, ``u_prev_ram``
+
+The early clock takes time from the setup of a memory's inputs and gives it to its outputs. The inputs of ``u_pfb_ram`` keep the least setup slack, about 140 ps at SS. The outputs' hold at FF, which the early clock also costs, stays above 100 ps, because the memory's clock-to-output is 186 ps with the early derate (218 x 0.855). ``u_prev_ram`` lies farthest from the upper nets and meets hold by 7 ps at level 3, so a few of its inputs keep hold buffers. A branch from the root gained it about 3 ps more in a trial.
 
 In the whole sign-off run of the release layout (run 16) the mean clock arrival at the ``clk`` registers is 258 ps at SS, 197 ps at TT and 163 ps at FF, and 127, 93 and 74 ps at the ``pclk`` registers. Sign-off measures 27.1 ps of skew at SS and 34.7 ps of clock-pin slew at TT, and repair placed 2,583 hold buffers after the tree and 1,138 more at global routing, before the ECO stage added 93 cells.
 
