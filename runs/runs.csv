@@ -19,3 +19,4 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
 18,eco,19.5,0.0,10.2,0,,,18_eco1_layout.rst
 19,signoff,,,,0,0,,19_eco1_trial_signoff.rst
 20,signoff,35.7,0.0,9.8,0,0,,20_release_1_1.rst
+21,route,30.0,0.0,10.3,0,0,36349,21_memory_clock_branches.rst
