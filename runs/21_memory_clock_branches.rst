@@ -120,4 +120,4 @@ The scan enable tree held 706 nets of at most 32 loads after placement, and 671 
      - 0, 0
      - 0, 0
 
-The sign-off figures come from ``signoff run --only slack,electrical,clocks`` on each final layout, which passed all three groups on both. The worst setup path moved from the FFT twiddle (``sum_constants`` to ``k3_low``) to the decoder's cross-spectrum sum (``u_right.product`` to ``total``), inside the decoder's gated tree. Paths that touch the memories are estimates, because their models are typical only. No whole sign-off run was made, so DRC, LVS, IR drop, power, equivalence and the function checks were not run on this layout, and the power at TT on the workload is not known.
+The sign-off figures come from ``signoff run --only slack,electrical,clocks`` on each final layout, which passed all three groups on both. The worst setup path moved from the FFT twiddle (``sum_constants`` to ``k3_low``) to the decoder's cross-spectrum sum (``u_right.product`` to ``total``), inside the decoder's gated tree. Paths that touch the memories are estimates, because their models are typical only. The project's own proof of the final netlist against the RTL (``make equivalence-final``) passed. On the RTL activity, ``make power-report`` gives 64.57 mW at TT against 64.65 mW on the base: the hold buffers took 0.27 mW less in the units and the branch buffers 0.19 mW more in the clock tree. No whole sign-off run was made, so sign-off's DRC, LVS, IR drop, power and function checks were not run on this layout, and sign-off's power at TT on the workload is not known.
