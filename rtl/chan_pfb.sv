@@ -3,6 +3,7 @@ module chan_pfb #(
 ) (
   input  logic         clk,
   input  logic         reset,
+  input  logic         scan_en,
   input  logic         feed_valid,
   input  logic         feed_first,
   input  logic [19:0]  feed_sample,
@@ -132,12 +133,20 @@ module chan_pfb #(
   end
 
   // sample halves: I of tap t in slot 2t, Q in slot 2t+1
+  logic              hold_clk;
   logic [19:0]       sample_hold;
   logic [19:0]       sample_load_word;
   logic [23:0][9:0]  sample_load;
   logic              sample_load_en;
 
-  always_ff @(posedge clk) begin
+  clock_gate u_hold_gate (
+    .clk       (clk),
+    .enable    (feed_valid | track_valid[1]),
+    .scan_en   (scan_en),
+    .gated_clk (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
     sample_hold <= feed_sample;
     sample_load_word <= sample_hold;
   end
@@ -153,19 +162,44 @@ module chan_pfb #(
     end
   end
 
-  // the load lands MULTS slots up, so that one shift later it lines up with the coefficients
+  // The load lands MULTS slots up, so that one shift later it lines up with the
+  // coefficients. Each group of MULTS slots has its own gate, open from the load until
+  // its last chunk has shifted down to the multipliers, and open through reset and
+  // clearing, because the clearing writes the zeros that shift in from the top.
   logic [SAMPLE_SLOTS-1:0][9:0] sample_slot;
+  logic [STEPS:0]               sample_enable;
+  logic [STEPS:0]               sample_clk;
 
-  always_ff @(posedge clk) begin
-    for (int p = 0; p < SAMPLE_SLOTS; p++) begin
-      if (p < MULTS) begin
-        sample_slot[p] <= sample_slot[p + MULTS];
-      end else if (p < SAMPLE_SLOTS - MULTS) begin
-        sample_slot[p] <= sample_load_en ? sample_load[p - MULTS] : sample_slot[p + MULTS];
-      end else begin
-        sample_slot[p] <= sample_load_en ? sample_load[p - MULTS] : 10'd0;
+  for (genvar g = 0; g <= STEPS; g++) begin : g_sample
+    localparam int BASE = g * MULTS;
+    localparam int SLOTS = BASE + MULTS > SAMPLE_SLOTS ? SAMPLE_SLOTS - BASE : MULTS;
+    localparam int FIRST = g == 0 ? 3 : 2;
+    localparam int LAST = 2 + STEPS - g;
+
+    logic [SLOTS-1:0][9:0] slot;
+
+    assign sample_enable[g] = reset | ~clear_done | (|track_valid[LAST:FIRST]);
+
+    clock_gate u_sample_gate (
+      .clk       (clk),
+      .enable    (sample_enable[g]),
+      .scan_en   (scan_en),
+      .gated_clk (sample_clk[g])
+    );
+
+    always_ff @(posedge sample_clk[g]) begin
+      for (int i = 0; i < SLOTS; i++) begin
+        if (g == 0) begin
+          slot[i] <= sample_slot[i + MULTS];
+        end else if (BASE + i < SAMPLE_SLOTS - MULTS) begin
+          slot[i] <= sample_load_en ? sample_load[BASE + i - MULTS] : sample_slot[BASE + i + MULTS];
+        end else begin
+          slot[i] <= sample_load_en ? sample_load[BASE + i - MULTS] : 10'd0;
+        end
       end
     end
+
+    assign sample_slot[BASE +: SLOTS] = slot;
   end
 
   // new history word: taps 0 to 10
@@ -180,29 +214,59 @@ module chan_pfb #(
 
   assign pfb_wdata = write_coef ? {40'd0, coef_word} : {36'd0, history_word};
 
-  // coefficients, one slot a tap when lanes pair up, else one a half
+  // coefficients, one slot a tap when lanes pair up, else one a half; each group of
+  // COEF_STEP slots is gated like the samples, from the load until it reaches the multipliers
   logic [COEF_SLOTS-1:0][17:0] coef_slot;
   logic                        coef_load_en;
+  logic [STEPS-1:0]            coef_enable;
+  logic [STEPS-1:0]            coef_clk;
 
   assign coef_load_en = track_valid[3];
 
-  always_ff @(posedge clk) begin
-    for (int j = 0; j < COEF_SLOTS; j++) begin
-      if (j < COEF_SLOTS - COEF_STEP) begin
-        coef_slot[j] <= coef_load_en ? pfb_rdata[18 * (PAIRED ? j : j / 2) +: 18] : coef_slot[j + COEF_STEP];
-      end else if (PAIRED) begin
-        coef_slot[j] <= pfb_rdata[18 * j +: 18];
-      end else begin
-        coef_slot[j] <= coef_load_en ? pfb_rdata[18 * (j / 2) +: 18] : 18'd0;
+  for (genvar g = 0; g < STEPS; g++) begin : g_coef
+    localparam int BASE = g * COEF_STEP;
+    localparam int SLOTS = BASE + COEF_STEP > COEF_SLOTS ? COEF_SLOTS - BASE : COEF_STEP;
+    localparam int LAST = 2 + STEPS - g;
+
+    logic [SLOTS-1:0][17:0] slot;
+
+    assign coef_enable[g] = |track_valid[LAST:3];
+
+    clock_gate u_coef_gate (
+      .clk       (clk),
+      .enable    (coef_enable[g]),
+      .scan_en   (scan_en),
+      .gated_clk (coef_clk[g])
+    );
+
+    always_ff @(posedge coef_clk[g]) begin
+      for (int i = 0; i < SLOTS; i++) begin
+        if (BASE + i < COEF_SLOTS - COEF_STEP) begin
+          slot[i] <= coef_load_en ? pfb_rdata[18 * (PAIRED ? BASE + i : (BASE + i) / 2) +: 18] : coef_slot[BASE + i + COEF_STEP];
+        end else if (PAIRED) begin
+          slot[i] <= pfb_rdata[18 * (BASE + i) +: 18];
+        end else begin
+          slot[i] <= coef_load_en ? pfb_rdata[18 * ((BASE + i) / 2) +: 18] : 18'd0;
+        end
       end
     end
+
+    assign coef_slot[BASE +: SLOTS] = slot;
   end
 
-  // products, split at coefficient bit 9
+  // products, split at coefficient bit 9, loaded in the STEPS cycles after the first shift
+  logic                   product_clk;
   logic [MULTS-1:0][18:0] product_high;
   logic [MULTS-1:0][18:0] product_low;
 
-  always_ff @(posedge clk) begin
+  clock_gate u_product_gate (
+    .clk       (clk),
+    .enable    (|track_valid[3 + STEPS:4]),
+    .scan_en   (scan_en),
+    .gated_clk (product_clk)
+  );
+
+  always_ff @(posedge product_clk) begin
     for (int m = 0; m < MULTS; m++) begin
       product_high[m] <= 19'($signed(sample_slot[m]) * $signed(coef_slot[PAIRED ? m / 2 : m][17:9]));
       product_low[m] <= 19'($signed(sample_slot[m]) * $signed({1'b0, coef_slot[PAIRED ? m / 2 : m][8:0]}));
@@ -210,6 +274,7 @@ module chan_pfb #(
   end
 
   // sums of the even and the odd lanes
+  logic             lane_clk;
   logic [1:0][20:0] lane_sum_high;
   logic [1:0][20:0] lane_sum_low;
   logic [1:0][20:0] next_sum_high;
@@ -224,7 +289,14 @@ module chan_pfb #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  clock_gate u_lane_gate (
+    .clk       (clk),
+    .enable    (|track_valid[4 + STEPS:5]),
+    .scan_en   (scan_en),
+    .gated_clk (lane_clk)
+  );
+
+  always_ff @(posedge lane_clk) begin
     lane_sum_high <= next_sum_high;
     lane_sum_low <= next_sum_low;
   end
@@ -233,6 +305,7 @@ module chan_pfb #(
   logic        acc_start;
   logic        odd_step;
   logic        swap;
+  logic        acc_clk;
   logic [22:0] acc_high_i;
   logic [22:0] acc_low_i;
   logic [22:0] acc_high_q;
@@ -254,7 +327,14 @@ module chan_pfb #(
   assign add_high_q = 23'($signed(swap ? lane_sum_high[0] : lane_sum_high[1]));
   assign add_low_q = 23'($signed(swap ? lane_sum_low[0] : lane_sum_low[1]));
 
-  always_ff @(posedge clk) begin
+  clock_gate u_acc_gate (
+    .clk       (clk),
+    .enable    (|track_valid[5 + STEPS:6]),
+    .scan_en   (scan_en),
+    .gated_clk (acc_clk)
+  );
+
+  always_ff @(posedge acc_clk) begin
     acc_high_i <= acc_start ? add_high_i : acc_high_i + add_high_i;
     acc_low_i <= acc_start ? add_low_i : acc_low_i + add_low_i;
     acc_high_q <= acc_start ? add_high_q : acc_high_q + add_high_q;

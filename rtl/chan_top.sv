@@ -79,6 +79,7 @@ module chan_top #(
   ) u_pfb (
     .clk          (clk),
     .reset        (reset),
+    .scan_en      (scan_en),
     .feed_valid   (feed_valid),
     .feed_first   (feed_first),
     .feed_sample  (feed_sample),
