@@ -4,6 +4,8 @@ module chan_butterfly #(
   parameter int OUT_WIDTH = 22
 ) (
   input  logic                 clk,
+  input  logic                 scan_en,
+  input  logic                 enable,
   input  logic [WIDTH-1:0]     in_re,
   input  logic [WIDTH-1:0]     in_im,
   input  logic                 second,
@@ -33,7 +35,16 @@ module chan_butterfly #(
   assign entry_re = second ? head_re - wide_re : wide_re;
   assign entry_im = second ? head_im - wide_im : wide_im;
 
-  always_ff @(posedge clk) begin
+  logic delay_clk;
+
+  clock_gate u_delay_gate (
+    .clk       (clk),
+    .enable    (enable),
+    .scan_en   (scan_en),
+    .gated_clk (delay_clk)
+  );
+
+  always_ff @(posedge delay_clk) begin
     for (int j = 0; j < SPAN; j++) begin
       if (j == 0) begin
         delay_re[j] <= entry_re;

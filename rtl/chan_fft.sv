@@ -53,6 +53,37 @@ module chan_fft (
   assign position4 = 1'(count - 7'(STAGE4_START));
   assign result_write = active & (count >= 7'(RESULT_START)) & (count < 7'(RESULT_START + 32));
 
+  // Gate windows in burst steps, registered from the step before so that each gate's
+  // enable leaves a flop. A stage stays open SPAN steps past its last input to drain.
+  function automatic logic next_in(input logic [6:0] step, input int first, input int last);
+    next_in = (step >= 7'(first - 1)) & (step <= 7'(last - 1));
+  endfunction
+
+  logic       burst_open;
+  logic [4:1] stage_open;
+  logic       twiddle_open;
+  logic       twiddle2_open;
+  logic       tail_open;
+
+  always_ff @(posedge clk) begin
+    if (reset | block_accept | ~active) begin
+      burst_open <= 1'b0;
+      stage_open <= '0;
+      twiddle_open <= 1'b0;
+      twiddle2_open <= 1'b0;
+      tail_open <= 1'b0;
+    end else begin
+      burst_open <= next_in(count, READ_START, READ_START + 31);
+      stage_open[1] <= next_in(count, STAGE1_START, STAGE1_START + 39);
+      stage_open[2] <= next_in(count, STAGE2_START, STAGE2_START + 35);
+      stage_open[3] <= next_in(count, STAGE3_START, STAGE3_START + 33);
+      stage_open[4] <= next_in(count, STAGE4_START, STAGE4_START + 32);
+      twiddle_open <= next_in(count, STAGE1_START + 8, STAGE1_START + 39);
+      twiddle2_open <= next_in(count, STAGE2_START + 4, STAGE2_START + 38);
+      tail_open <= next_in(count, STAGE3_START + 2, RESULT_START + 30);
+    end
+  end
+
   // stage 0 runs as the branches of the second half arrive; three delay lines on gated
   // clocks hold u of the first half, the sums and the twiddled differences, because each
   // is written and read in order. Odd stages of a line hold the complement, as the flops
@@ -89,7 +120,17 @@ module chan_fft (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // stage 0 reads these only in the cycle after a branch write
+  logic arrival_clk;
+
+  clock_gate u_arrival_gate (
+    .clk       (clk),
+    .enable    (branch_write),
+    .scan_en   (scan_en),
+    .gated_clk (arrival_clk)
+  );
+
+  always_ff @(posedge arrival_clk) begin
     arrival_second <= branch_index[4];
     arrival_index <= branch_index[3:0];
     arrival_i <= 20'($signed(branch_i));
@@ -137,6 +178,7 @@ module chan_fft (
     end
   end
 
+  logic        burst_clk;
   logic [20:0] burst_re;
   logic [20:0] burst_im;
 
@@ -149,7 +191,9 @@ module chan_fft (
     .WIDTH     (21),
     .OUT_WIDTH (22)
   ) u_butterfly1 (
-    .clk    (clk),
+    .clk     (clk),
+    .scan_en (scan_en),
+    .enable  (stage_open[1]),
     .in_re  (burst_re),
     .in_im  (burst_im),
     .second (position1[3]),
@@ -181,7 +225,9 @@ module chan_fft (
   chan_twiddle #(
     .WIDTH (22)
   ) u_twiddle (
-    .clk      (clk),
+    .clk          (clk),
+    .scan_en      (scan_en),
+    .stage_enable (twiddle_stage),
     .in_re    (twiddle_in_re),
     .in_im    (twiddle_in_im),
     .exponent (twiddle_exponent),
@@ -197,6 +243,20 @@ module chan_fft (
       difference_valid <= '0;
     end else begin
       difference_valid <= {difference_valid[2:0], stage0_twiddle};
+    end
+  end
+
+  // the twiddle unit's stages open one after another behind a stage 0 difference or
+  // a stage 1 output
+  logic [3:0] twiddle_stage;
+
+  assign twiddle_stage[0] = stage0_twiddle | twiddle_open;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      twiddle_stage[3:1] <= '0;
+    end else begin
+      twiddle_stage[3:1] <= twiddle_stage[2:0];
     end
   end
 
@@ -217,7 +277,14 @@ module chan_fft (
     end
   end
 
-  always_ff @(posedge clk) begin
+  clock_gate u_burst_gate (
+    .clk       (clk),
+    .enable    (burst_open),
+    .scan_en   (scan_en),
+    .gated_clk (burst_clk)
+  );
+
+  always_ff @(posedge burst_clk) begin
     if (read_differences) begin
       burst_re <= ~differences[15][41:21];
       burst_im <= ~differences[15][20:0];
@@ -238,7 +305,9 @@ module chan_fft (
     .WIDTH     (22),
     .OUT_WIDTH (23)
   ) u_butterfly2 (
-    .clk    (clk),
+    .clk     (clk),
+    .scan_en (scan_en),
+    .enable  (stage_open[2]),
     .in_re  (twiddle_re),
     .in_im  (twiddle_im),
     .second (position2[2]),
@@ -249,7 +318,9 @@ module chan_fft (
   chan_twiddle_eighth #(
     .WIDTH (23)
   ) u_twiddle2 (
-    .clk    (clk),
+    .clk     (clk),
+    .scan_en (scan_en),
+    .enable  (twiddle2_open),
     .in_re  (stage2_re),
     .in_im  (stage2_im),
     .code   (position2[2] ? 2'd0 : position2[1:0]),
@@ -271,7 +342,9 @@ module chan_fft (
     .WIDTH     (23),
     .OUT_WIDTH (24)
   ) u_butterfly3 (
-    .clk    (clk),
+    .clk     (clk),
+    .scan_en (scan_en),
+    .enable  (stage_open[3]),
     .in_re  (twiddle2_re),
     .in_im  (twiddle2_im),
     .second (position3[1]),
@@ -279,13 +352,22 @@ module chan_fft (
     .out_im (stage3_im)
   );
 
-  always_ff @(posedge clk) begin
+  logic tail_clk;
+
+  clock_gate u_tail_gate (
+    .clk       (clk),
+    .enable    (tail_open),
+    .scan_en   (scan_en),
+    .gated_clk (tail_clk)
+  );
+
+  always_ff @(posedge tail_clk) begin
     quarter_re <= stage3_re;
     quarter_im <= stage3_im;
     quarter_turn <= ~position3[1] & position3[0];
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge tail_clk) begin
     twiddle3_re <= quarter_turn ? quarter_im : quarter_re;
     twiddle3_im <= quarter_turn ? -quarter_re : quarter_im;
   end
@@ -299,7 +381,9 @@ module chan_fft (
     .WIDTH     (24),
     .OUT_WIDTH (24)
   ) u_butterfly4 (
-    .clk    (clk),
+    .clk     (clk),
+    .scan_en (scan_en),
+    .enable  (stage_open[4]),
     .in_re  (twiddle3_re),
     .in_im  (twiddle3_im),
     .second (position4),
@@ -307,7 +391,7 @@ module chan_fft (
     .out_im (stage4_im)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge tail_clk) begin
     result_re <= stage4_re;
     result_im <= stage4_im;
   end

@@ -2,6 +2,8 @@ module chan_twiddle #(
   parameter int WIDTH = 22
 ) (
   input  logic             clk,
+  input  logic             scan_en,
+  input  logic [3:0]       stage_enable,
   input  logic [WIDTH-1:0] in_re,
   input  logic [WIDTH-1:0] in_im,
   input  logic [3:0]       exponent,
@@ -37,12 +39,43 @@ module chan_twiddle #(
     endcase
   endfunction
 
+  // each stage on its own gate, open in the cycles in which it takes a valid operand
+  logic [3:0] stage_clk;
+
+  clock_gate u_operand_gate (
+    .clk       (clk),
+    .enable    (stage_enable[0]),
+    .scan_en   (scan_en),
+    .gated_clk (stage_clk[0])
+  );
+
+  clock_gate u_sum_gate (
+    .clk       (clk),
+    .enable    (stage_enable[1]),
+    .scan_en   (scan_en),
+    .gated_clk (stage_clk[1])
+  );
+
+  clock_gate u_product_gate (
+    .clk       (clk),
+    .enable    (stage_enable[2]),
+    .scan_en   (scan_en),
+    .gated_clk (stage_clk[2])
+  );
+
+  clock_gate u_out_gate (
+    .clk       (clk),
+    .enable    (stage_enable[3]),
+    .scan_en   (scan_en),
+    .gated_clk (stage_clk[3])
+  );
+
   // operands
   logic [WIDTH-1:0] z_re;
   logic [WIDTH-1:0] z_im;
   logic [3:0]       z_exponent;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[0]) begin
     z_re <= in_re;
     z_im <= in_im;
     z_exponent <= exponent;
@@ -54,7 +87,7 @@ module chan_twiddle #(
   logic [WIDTH-1:0]     sum_im;
   logic [47:0]          sum_constants;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[1]) begin
     sum <= SUM_WIDTH'($signed(z_re)) + SUM_WIDTH'($signed(z_im));
     sum_re <= z_re;
     sum_im <= z_im;
@@ -76,7 +109,7 @@ module chan_twiddle #(
   assign wi_minus_wr = sum_constants[31:16];
   assign wr_plus_wi = sum_constants[15:0];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[2]) begin
     k1_high <= PART'($signed(sum) * $signed(wr[15:8]));
     k1_low <= PART'($signed(sum) * $signed({1'b0, wr[7:0]}));
     k2_high <= PART'($signed(sum_re) * $signed(wi_minus_wr[15:8]));
@@ -96,7 +129,7 @@ module chan_twiddle #(
   assign total_re = WIDTH'(((high_re << 8) + TOTAL'($signed(k1_low)) - TOTAL'($signed(k3_low)) + TOTAL'(8192)) >> 14);
   assign total_im = WIDTH'(((high_im << 8) + TOTAL'($signed(k1_low)) + TOTAL'($signed(k2_low)) + TOTAL'(8192)) >> 14);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[3]) begin
     out_re <= total_re;
     out_im <= total_im;
   end

@@ -2,6 +2,8 @@ module chan_twiddle_eighth #(
   parameter int WIDTH = 23
 ) (
   input  logic             clk,
+  input  logic             scan_en,
+  input  logic             enable,
   input  logic [WIDTH-1:0] in_re,
   input  logic [WIDTH-1:0] in_im,
   input  logic [1:0]       code,
@@ -13,12 +15,21 @@ module chan_twiddle_eighth #(
   localparam int OPERAND = WIDTH + 1;
   localparam int PRODUCT = WIDTH + 16;
 
+  logic pipeline_clk;
+
+  clock_gate u_pipeline_gate (
+    .clk       (clk),
+    .enable    (enable),
+    .scan_en   (scan_en),
+    .gated_clk (pipeline_clk)
+  );
+
   // operands
   logic [WIDTH-1:0] z_re;
   logic [WIDTH-1:0] z_im;
   logic [1:0]       z_code;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clk) begin
     z_re <= in_re;
     z_im <= in_im;
     z_code <= code;
@@ -63,7 +74,7 @@ module chan_twiddle_eighth #(
   logic               operand_exact;
   logic               operand_negate;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clk) begin
     operand_a <= next_a;
     operand_b <= next_b;
     operand_exact <= ~z_code[0];
@@ -75,7 +86,7 @@ module chan_twiddle_eighth #(
   logic [PRODUCT-1:0] product_b;
   logic               product_negate;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clk) begin
     if (operand_exact) begin
       product_a <= PRODUCT'($signed(operand_a)) << 14;
       product_b <= PRODUCT'($signed(operand_b)) << 14;
@@ -93,7 +104,7 @@ module chan_twiddle_eighth #(
   assign round_re = WIDTH'((product_a + PRODUCT'(8192)) >> 14);
   assign round_im = WIDTH'((product_negate ? ~product_b + PRODUCT'(8193) : product_b + PRODUCT'(8192)) >> 14);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clk) begin
     out_re <= round_re;
     out_im <= round_im;
   end
