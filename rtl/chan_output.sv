@@ -82,35 +82,72 @@ module chan_output (
     end
   end
 
-  // live map and thresholds, committed before the block's first lookup
-  logic                  commit_point;
+  // commit point and sequence end, registered from the step before
+  logic commit_point;
+  logic last_point;
+
+  always_ff @(posedge clk) begin
+    if (reset | sequence_start | ~sequence_active) begin
+      commit_point <= 1'b0;
+      last_point <= 1'b0;
+    end else begin
+      commit_point <= step == 6'(COMMIT_STEP - 1);
+      last_point <= step == 6'(LAST_STEP - 1);
+    end
+  end
+
+  // live map and thresholds, committed before the block's first lookup; the gates
+  // take the reset so that a reset alone restores the map between commits
+  logic                  live_clk;
+  logic                  restart_clk;
   logic [23:0][4:0]      live_map;
   logic [23:0][4:0]      shadow_map;
   logic [23:0]           restart;
 
-  assign commit_point = sequence_active & (step == 6'(COMMIT_STEP));
   assign shadow_map = shadow_bin_map;
 
   always_ff @(posedge clk) begin
+    if (reset) begin
+      commit_ack <= 1'b0;
+    end else begin
+      commit_ack <= commit_point & commit_req;
+    end
+  end
+
+  clock_gate u_live_gate (
+    .clk       (clk),
+    .enable    (reset | (commit_point & commit_req)),
+    .scan_en   (scan_en),
+    .gated_clk (live_clk)
+  );
+
+  always_ff @(posedge live_clk) begin
     if (reset) begin
       for (int s = 0; s < 24; s++) begin
         live_map[s] <= 5'(s);
       end
       live_sync_thr <= 8'd77;
       live_confirm_thr <= 8'd64;
-      restart <= '0;
-      commit_ack <= 1'b0;
     end else begin
-      commit_ack <= commit_point & commit_req;
-      if (commit_point) begin
-        for (int s = 0; s < 24; s++) begin
-          restart[s] <= commit_req & (shadow_map[s] != live_map[s]);
-        end
-      end
-      if (commit_point & commit_req) begin
-        live_map <= shadow_map;
-        live_sync_thr <= shadow_sync_thr;
-        live_confirm_thr <= shadow_confirm_thr;
+      live_map <= shadow_map;
+      live_sync_thr <= shadow_sync_thr;
+      live_confirm_thr <= shadow_confirm_thr;
+    end
+  end
+
+  clock_gate u_restart_gate (
+    .clk       (clk),
+    .enable    (reset | commit_point),
+    .scan_en   (scan_en),
+    .gated_clk (restart_clk)
+  );
+
+  always_ff @(posedge restart_clk) begin
+    if (reset) begin
+      restart <= '0;
+    end else begin
+      for (int s = 0; s < 24; s++) begin
+        restart[s] <= commit_req & (shadow_map[s] != live_map[s]);
       end
     end
   end
@@ -148,14 +185,28 @@ module chan_output (
       stream_valid <= 1'b0;
       stream_block_start <= 1'b0;
       stream_restart <= 1'b0;
-      stream_time <= 32'd0;
     end else begin
       stream_valid <= lookup_valid;
       stream_block_start <= lookup_valid & (lookup_slot == 5'd0);
       stream_restart <= lookup_valid & (lookup_slot < 5'd24) & restart[lookup_slot];
-      if (sequence_active & (step == 6'(LAST_STEP))) begin
-        stream_time <= stream_time + 32'd1;
-      end
+    end
+  end
+
+  // block time, one count a sequence
+  logic time_clk;
+
+  clock_gate u_time_gate (
+    .clk       (clk),
+    .enable    (reset | last_point),
+    .scan_en   (scan_en),
+    .gated_clk (time_clk)
+  );
+
+  always_ff @(posedge time_clk) begin
+    if (reset) begin
+      stream_time <= 32'd0;
+    end else begin
+      stream_time <= stream_time + 32'd1;
     end
   end
 
