@@ -315,6 +315,306 @@ module chan_tb;
     end
   end
 
+  // clock gates: each register group holds while its gate is closed, and each gate is
+  // open exactly in the cycles that its rule gives. Filter bank rules count cycles after
+  // a feed, FFT rules count burst steps after the last sample of a block, output rules
+  // count the steps of the output sequence; a reset clears all three.
+  localparam int STEPS = (24 + PFB_MULTS - 1) / PFB_MULTS;
+  localparam int COEF_STEP = PFB_MULTS % 2 == 0 ? PFB_MULTS / 2 : PFB_MULTS;
+
+  int          gate_errors [19];
+  int          sample_errors [STEPS + 1];
+  int          coef_errors [STEPS];
+  logic        armed = 1'b0;
+  logic [15:0] feed_seen = '0;
+  logic [3:0]  difference_seen = '0;
+  int          burst_step = -1;
+  int          sequence_step = -1;
+
+  always @(posedge clk) begin
+    armed <= armed | reset;
+    feed_seen <= reset ? '0 : {feed_seen[14:0], dut.feed_valid};
+    difference_seen <= reset ? '0 : {difference_seen[2:0], dut.branch_write & dut.branch_index[4]};
+    if (reset) begin
+      burst_step <= -1;
+      sequence_step <= -1;
+    end else begin
+      if (dut.block_accept) begin
+        burst_step <= 0;
+      end else if (burst_step >= 0) begin
+        burst_step <= burst_step == 71 ? -1 : burst_step + 1;
+      end
+      if (dut.sequence_start) begin
+        sequence_step <= 0;
+      end else if (sequence_step >= 0) begin
+        sequence_step <= sequence_step == 55 ? -1 : sequence_step + 1;
+      end
+    end
+  end
+
+  function automatic logic fed(input int first, input int last);
+    fed = 1'b0;
+    for (int k = first; k <= last; k++) begin
+      fed |= feed_seen[k - 1];
+    end
+  endfunction
+
+  function automatic logic in_burst(input int first, input int last);
+    in_burst = burst_step >= first && burst_step <= last;
+  endfunction
+
+  // filter bank
+  chan_gate_check #(.NAME("u_pfb.u_hold_gate"), .WIDTH(40)) u_hold_check (
+    .clk      (clk),
+    .armed    (armed),
+    .enable   (dut.u_pfb.u_hold_gate.enable),
+    .expected (dut.feed_valid | fed(1, 1)),
+    .state    ({dut.u_pfb.sample_hold, dut.u_pfb.sample_load_word}),
+    .errors   (gate_errors[0])
+  );
+
+  for (genvar g = 0; g <= STEPS; g++) begin : g_sample_check
+    chan_gate_check #(.NAME($sformatf("u_pfb.g_sample[%0d].u_sample_gate", g)), .WIDTH(10 * PFB_MULTS)) u_check (
+      .clk      (clk),
+      .armed    (armed),
+      .enable   (dut.u_pfb.g_sample[g].u_sample_gate.enable),
+      .expected (reset | ~chan_ready | fed(g == 0 ? 3 : 2, 2 + STEPS - g)),
+      .state    (dut.u_pfb.g_sample[g].slot),
+      .errors   (sample_errors[g])
+    );
+  end
+
+  for (genvar g = 0; g < STEPS; g++) begin : g_coef_check
+    chan_gate_check #(.NAME($sformatf("u_pfb.g_coef[%0d].u_coef_gate", g)), .WIDTH(18 * COEF_STEP)) u_check (
+      .clk      (clk),
+      .armed    (armed),
+      .enable   (dut.u_pfb.g_coef[g].u_coef_gate.enable),
+      .expected (fed(3, 2 + STEPS - g)),
+      .state    (dut.u_pfb.g_coef[g].slot),
+      .errors   (coef_errors[g])
+    );
+  end
+
+  chan_gate_check #(.NAME("u_pfb.u_product_gate"), .WIDTH(38 * PFB_MULTS)) u_product_check (
+    .clk      (clk),
+    .armed    (armed),
+    .enable   (dut.u_pfb.u_product_gate.enable),
+    .expected (fed(4, 3 + STEPS)),
+    .state    ({dut.u_pfb.product_high, dut.u_pfb.product_low}),
+    .errors   (gate_errors[1])
+  );
+
+  chan_gate_check #(.NAME("u_pfb.u_lane_gate"), .WIDTH(84)) u_lane_check (
+    .clk      (clk),
+    .armed    (armed),
+    .enable   (dut.u_pfb.u_lane_gate.enable),
+    .expected (fed(5, 4 + STEPS)),
+    .state    ({dut.u_pfb.lane_sum_high, dut.u_pfb.lane_sum_low}),
+    .errors   (gate_errors[2])
+  );
+
+  chan_gate_check #(.NAME("u_pfb.u_acc_gate"), .WIDTH(92)) u_acc_check (
+    .clk      (clk),
+    .armed    (armed),
+    .enable   (dut.u_pfb.u_acc_gate.enable),
+    .expected (fed(6, 5 + STEPS)),
+    .state    ({dut.u_pfb.acc_high_i, dut.u_pfb.acc_low_i, dut.u_pfb.acc_high_q, dut.u_pfb.acc_low_q}),
+    .errors   (gate_errors[3])
+  );
+
+  // FFT
+  chan_gate_check #(.NAME("u_fft.u_arrival_gate"), .WIDTH(83)) u_arrival_check (
+    .clk      (clk),
+    .armed    (armed),
+    .enable   (dut.u_fft.u_arrival_gate.enable),
+    .expected (dut.branch_write),
+    .state    ({dut.u_fft.arrival_second, dut.u_fft.arrival_index, dut.u_fft.arrival_i, dut.u_fft.arrival_q,
+                dut.u_fft.partner}),
+    .errors   (gate_errors[4])
+  );
+
+  chan_gate_check #(.NAME("u_fft.u_burst_gate"), .WIDTH(42)) u_burst_check (
+    .clk      (clk),
+    .armed    (armed),
+    .enable   (dut.u_fft.u_burst_gate.enable),
+    .expected (in_burst(13, 44)),
+    .state    ({dut.u_fft.burst_re, dut.u_fft.burst_im}),
+    .errors   (gate_errors[5])
+  );
+
+  chan_gate_check #(.NAME("u_fft.u_butterfly1.u_delay_gate"), .WIDTH(352)) u_butterfly1_check (
+    .clk      (clk),
+    .armed    (armed),
+    .enable   (dut.u_fft.u_butterfly1.u_delay_gate.enable),
+    .expected (in_burst(14, 53)),
+    .state    ({dut.u_fft.u_butterfly1.delay_re, dut.u_fft.u_butterfly1.delay_im}),
+    .errors   (gate_errors[6])
+  );
+
+  chan_gate_check #(.NAME("u_fft.u_butterfly2.u_delay_gate"), .WIDTH(184)) u_butterfly2_check (
+    .clk      (clk),
+    .armed    (armed),
+    .enable   (dut.u_fft.u_butterfly2.u_delay_gate.enable),
+    .expected (in_burst(26, 61)),
+    .state    ({dut.u_fft.u_butterfly2.delay_re, dut.u_fft.u_butterfly2.delay_im}),
+    .errors   (gate_errors[7])
+  );
+
+  chan_gate_check #(.NAME("u_fft.u_butterfly3.u_delay_gate"), .WIDTH(96)) u_butterfly3_check (
+    .clk      (clk),
+    .armed    (armed),
+    .enable   (dut.u_fft.u_butterfly3.u_delay_gate.enable),
+    .expected (in_burst(34, 67)),
+    .state    ({dut.u_fft.u_butterfly3.delay_re, dut.u_fft.u_butterfly3.delay_im}),
+    .errors   (gate_errors[8])
+  );
+
+  chan_gate_check #(.NAME("u_fft.u_butterfly4.u_delay_gate"), .WIDTH(48)) u_butterfly4_check (
+    .clk      (clk),
+    .armed    (armed),
+    .enable   (dut.u_fft.u_butterfly4.u_delay_gate.enable),
+    .expected (in_burst(38, 70)),
+    .state    ({dut.u_fft.u_butterfly4.delay_re, dut.u_fft.u_butterfly4.delay_im}),
+    .errors   (gate_errors[9])
+  );
+
+  chan_gate_check #(.NAME("u_fft.u_twiddle.u_operand_gate"), .WIDTH(48)) u_operand_check (
+    .clk      (clk),
+    .armed    (armed),
+    .enable   (dut.u_fft.u_twiddle.u_operand_gate.enable),
+    .expected (difference_seen[0] | in_burst(22, 53)),
+    .state    ({dut.u_fft.u_twiddle.z_re, dut.u_fft.u_twiddle.z_im, dut.u_fft.u_twiddle.z_exponent}),
+    .errors   (gate_errors[10])
+  );
+
+  chan_gate_check #(.NAME("u_fft.u_twiddle.u_sum_gate"), .WIDTH(115)) u_sum_check (
+    .clk      (clk),
+    .armed    (armed),
+    .enable   (dut.u_fft.u_twiddle.u_sum_gate.enable),
+    .expected (difference_seen[1] | in_burst(23, 54)),
+    .state    ({dut.u_fft.u_twiddle.sum, dut.u_fft.u_twiddle.sum_re, dut.u_fft.u_twiddle.sum_im,
+                dut.u_fft.u_twiddle.sum_constants}),
+    .errors   (gate_errors[11])
+  );
+
+  chan_gate_check #(.NAME("u_fft.u_twiddle.u_product_gate"), .WIDTH(186)) u_twiddle_product_check (
+    .clk      (clk),
+    .armed    (armed),
+    .enable   (dut.u_fft.u_twiddle.u_product_gate.enable),
+    .expected (difference_seen[2] | in_burst(24, 55)),
+    .state    ({dut.u_fft.u_twiddle.k1_high, dut.u_fft.u_twiddle.k1_low, dut.u_fft.u_twiddle.k2_high,
+                dut.u_fft.u_twiddle.k2_low, dut.u_fft.u_twiddle.k3_high, dut.u_fft.u_twiddle.k3_low}),
+    .errors   (gate_errors[12])
+  );
+
+  chan_gate_check #(.NAME("u_fft.u_twiddle.u_out_gate"), .WIDTH(44)) u_out_check (
+    .clk      (clk),
+    .armed    (armed),
+    .enable   (dut.u_fft.u_twiddle.u_out_gate.enable),
+    .expected (difference_seen[3] | in_burst(25, 56)),
+    .state    ({dut.u_fft.u_twiddle.out_re, dut.u_fft.u_twiddle.out_im}),
+    .errors   (gate_errors[13])
+  );
+
+  chan_gate_check #(.NAME("u_fft.u_twiddle2.u_pipeline_gate"), .WIDTH(234)) u_twiddle2_check (
+    .clk      (clk),
+    .armed    (armed),
+    .enable   (dut.u_fft.u_twiddle2.u_pipeline_gate.enable),
+    .expected (in_burst(30, 64)),
+    .state    ({dut.u_fft.u_twiddle2.z_re, dut.u_fft.u_twiddle2.z_im, dut.u_fft.u_twiddle2.z_code,
+                dut.u_fft.u_twiddle2.operand_a, dut.u_fft.u_twiddle2.operand_b, dut.u_fft.u_twiddle2.operand_exact,
+                dut.u_fft.u_twiddle2.operand_negate, dut.u_fft.u_twiddle2.product_a, dut.u_fft.u_twiddle2.product_b,
+                dut.u_fft.u_twiddle2.product_negate, dut.u_fft.u_twiddle2.out_re, dut.u_fft.u_twiddle2.out_im}),
+    .errors   (gate_errors[14])
+  );
+
+  chan_gate_check #(.NAME("u_fft.u_tail_gate"), .WIDTH(193)) u_tail_check (
+    .clk      (clk),
+    .armed    (armed),
+    .enable   (dut.u_fft.u_tail_gate.enable),
+    .expected (in_burst(36, 70)),
+    .state    ({dut.u_fft.quarter_re, dut.u_fft.quarter_im, dut.u_fft.quarter_turn, dut.u_fft.twiddle3_re,
+                dut.u_fft.twiddle3_im, dut.u_fft.result_re, dut.u_fft.result_im}),
+    .errors   (gate_errors[15])
+  );
+
+  // output sequencer
+  chan_gate_check #(.NAME("u_output.u_live_gate"), .WIDTH(136)) u_live_check (
+    .clk      (clk),
+    .armed    (armed),
+    .enable   (dut.u_output.u_live_gate.enable),
+    .expected (reset | (sequence_step == 29 && commit_req)),
+    .state    ({dut.u_output.live_map, live_sync_thr, live_confirm_thr}),
+    .errors   (gate_errors[16])
+  );
+
+  chan_gate_check #(.NAME("u_output.u_restart_gate"), .WIDTH(24)) u_restart_check (
+    .clk      (clk),
+    .armed    (armed),
+    .enable   (dut.u_output.u_restart_gate.enable),
+    .expected (reset | (sequence_step == 29)),
+    .state    (dut.u_output.restart),
+    .errors   (gate_errors[17])
+  );
+
+  chan_gate_check #(.NAME("u_output.u_time_gate"), .WIDTH(32)) u_time_check (
+    .clk      (clk),
+    .armed    (armed),
+    .enable   (dut.u_output.u_time_gate.enable),
+    .expected (reset | (sequence_step == 55)),
+    .state    (stream_time),
+    .errors   (gate_errors[18])
+  );
+
+  // the clearing after a reset writes zero history words
+  always @(posedge clk) begin
+    if (!reset && !chan_ready && pfb_ce && pfb_we && pfb_wdata != '0) begin
+      fail($sformatf("history clearing writes %h", pfb_wdata));
+    end
+  end
+
+  // During pass 2 every sequence commits a new map, so that the reset in mid-traffic finds
+  // the live map, thresholds, restart flags and block time away from their reset values
+  // and their gates closed.
+  bit committing = 1'b0;
+
+  task automatic commit_every_sequence;
+    int turn = 0;
+    while (committing) begin
+      @(negedge clk);
+      for (int s = 0; s < 24; s++) begin
+        pending_map[s] = 5'(turn % 2 == 0 ? 31 - s : (5 * s + 1) % 32);
+        shadow_bin_map[5 * s +: 5] = pending_map[s];
+      end
+      shadow_sync_thr = 8'(90 + turn % 2);
+      shadow_confirm_thr = 8'(40 + turn % 2);
+      pending = 1'b1;
+      commit_req = 1'b1;
+      while (committing && commit_req) @(posedge clk);
+      turn++;
+    end
+  endtask
+
+  task automatic check_configuration(input bit after_reset);
+    bit at_reset;
+    at_reset = live_sync_thr == 8'd77 && live_confirm_thr == 8'd64 && dut.u_output.restart == '0
+               && stream_time == 32'd0;
+    for (int s = 0; s < 24; s++) begin
+      at_reset &= dut.u_output.live_map[s] == 5'(s);
+    end
+    if (after_reset && !at_reset) begin
+      fail($sformatf("live map, thresholds %0d %0d, restart %h or block time %0d missed the reset",
+                     live_sync_thr, live_confirm_thr, dut.u_output.restart, stream_time));
+    end
+    if (!after_reset && (at_reset || dut.u_output.restart == '0 || stream_time == 32'd0)) begin
+      fail("configuration not away from its reset values before the reset");
+    end
+    if (!after_reset && (dut.u_output.u_live_gate.enable || dut.u_output.u_restart_gate.enable
+                         || dut.u_output.u_time_gate.enable)) begin
+      fail("configuration gates open before the reset");
+    end
+  endtask
+
   // one pass of the vectors from reset
   task automatic reset_unit(input int length);
     @(negedge clk);
@@ -425,11 +725,18 @@ module chan_tb;
 
     // a reset in mid-traffic must clear the branch histories, not the coefficients
     pass = 2;
+    committing = 1'b1;
     fork
-      run_capture(entry_count / 3);
+      commit_every_sequence();
+      begin
+        run_capture(entry_count / 3);
+        committing = 1'b0;
+      end
     join
     repeat (37) @(negedge clk);
+    check_configuration(1'b0);
     reset_unit(42);
+    check_configuration(1'b1);
     coef_acks = 0;
     coef_requests = 0;
     load_coefs(0);
@@ -438,6 +745,7 @@ module chan_tb;
 
     $display("latency %0d cycles, %0d blocks a pass, %0d overruns a pass", latency_seen, block_count,
              overrun_expected);
+    errors += gate_errors.sum() + sample_errors.sum() + coef_errors.sum();
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
