@@ -615,6 +615,21 @@ module chan_tb;
     end
   endtask
 
+  task automatic reset_in_traffic(input int entries);
+    committing = 1'b1;
+    fork
+      commit_every_sequence();
+      begin
+        run_capture(entries);
+        committing = 1'b0;
+      end
+    join
+    repeat (37) @(negedge clk);
+    check_configuration(1'b0);
+    reset_unit(42);
+    check_configuration(1'b1);
+  endtask
+
   // one pass of the vectors from reset
   task automatic reset_unit(input int length);
     @(negedge clk);
@@ -715,9 +730,10 @@ module chan_tb;
     commit_map[3][5] = 5'd0;
     commit_map[3][6] = 5'd0;
 
-    // first pass from power-up
+    // first pass from power-up, after a short run that ends in a reset
     reset_unit(50);
     load_coefs(0);
+    reset_in_traffic(entry_count / 8);
     capture_not_ready();
     pass = 1;
     checked_pass();
@@ -725,18 +741,7 @@ module chan_tb;
 
     // a reset in mid-traffic must clear the branch histories, not the coefficients
     pass = 2;
-    committing = 1'b1;
-    fork
-      commit_every_sequence();
-      begin
-        run_capture(entry_count / 3);
-        committing = 1'b0;
-      end
-    join
-    repeat (37) @(negedge clk);
-    check_configuration(1'b0);
-    reset_unit(42);
-    check_configuration(1'b1);
+    reset_in_traffic(entry_count / 3);
     coef_acks = 0;
     coef_requests = 0;
     load_coefs(0);
