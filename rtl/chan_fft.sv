@@ -194,11 +194,11 @@ module chan_fft (
     .clk     (clk),
     .scan_en (scan_en),
     .enable  (stage_open[1]),
-    .in_re  (burst_re),
-    .in_im  (burst_im),
-    .second (position1[3]),
-    .out_re (stage1_re),
-    .out_im (stage1_im)
+    .in_re   (burst_re),
+    .in_im   (burst_im),
+    .second  (position1[3]),
+    .out_re  (stage1_re),
+    .out_im  (stage1_im)
   );
 
   // one twiddle unit serves stage 0 between bursts and stage 1 during them. Stage 0 is done
@@ -222,30 +222,6 @@ module chan_fft (
     end
   end
 
-  chan_twiddle #(
-    .WIDTH (22)
-  ) u_twiddle (
-    .clk          (clk),
-    .scan_en      (scan_en),
-    .stage_enable (twiddle_stage),
-    .in_re    (twiddle_in_re),
-    .in_im    (twiddle_in_im),
-    .exponent (twiddle_exponent),
-    .out_re   (twiddle_re),
-    .out_im   (twiddle_im)
-  );
-
-  // stage 0 differences come back four cycles later
-  logic [3:0] difference_valid;
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      difference_valid <= '0;
-    end else begin
-      difference_valid <= {difference_valid[2:0], stage0_twiddle};
-    end
-  end
-
   // the twiddle unit's stages open one after another behind a stage 0 difference or
   // a stage 1 output
   logic [3:0] twiddle_stage;
@@ -257,6 +233,30 @@ module chan_fft (
       twiddle_stage[3:1] <= '0;
     end else begin
       twiddle_stage[3:1] <= twiddle_stage[2:0];
+    end
+  end
+
+  chan_twiddle #(
+    .WIDTH (22)
+  ) u_twiddle (
+    .clk          (clk),
+    .scan_en      (scan_en),
+    .stage_enable (twiddle_stage),
+    .in_re        (twiddle_in_re),
+    .in_im        (twiddle_in_im),
+    .exponent     (twiddle_exponent),
+    .out_re       (twiddle_re),
+    .out_im       (twiddle_im)
+  );
+
+  // stage 0 differences come back four cycles later
+  logic [3:0] difference_valid;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      difference_valid <= '0;
+    end else begin
+      difference_valid <= {difference_valid[2:0], stage0_twiddle};
     end
   end
 
@@ -308,11 +308,11 @@ module chan_fft (
     .clk     (clk),
     .scan_en (scan_en),
     .enable  (stage_open[2]),
-    .in_re  (twiddle_re),
-    .in_im  (twiddle_im),
-    .second (position2[2]),
-    .out_re (stage2_re),
-    .out_im (stage2_im)
+    .in_re   (twiddle_re),
+    .in_im   (twiddle_im),
+    .second  (position2[2]),
+    .out_re  (stage2_re),
+    .out_im  (stage2_im)
   );
 
   chan_twiddle_eighth #(
@@ -321,11 +321,11 @@ module chan_fft (
     .clk     (clk),
     .scan_en (scan_en),
     .enable  (twiddle2_open),
-    .in_re  (stage2_re),
-    .in_im  (stage2_im),
-    .code   (position2[2] ? 2'd0 : position2[1:0]),
-    .out_re (twiddle2_re),
-    .out_im (twiddle2_im)
+    .in_re   (stage2_re),
+    .in_im   (stage2_im),
+    .code    (position2[2] ? 2'd0 : position2[1:0]),
+    .out_re  (twiddle2_re),
+    .out_im  (twiddle2_im)
   );
 
   // stage 3, whose only twiddle is -j
@@ -345,11 +345,11 @@ module chan_fft (
     .clk     (clk),
     .scan_en (scan_en),
     .enable  (stage_open[3]),
-    .in_re  (twiddle2_re),
-    .in_im  (twiddle2_im),
-    .second (position3[1]),
-    .out_re (stage3_re),
-    .out_im (stage3_im)
+    .in_re   (twiddle2_re),
+    .in_im   (twiddle2_im),
+    .second  (position3[1]),
+    .out_re  (stage3_re),
+    .out_im  (stage3_im)
   );
 
   logic tail_clk;
@@ -384,11 +384,11 @@ module chan_fft (
     .clk     (clk),
     .scan_en (scan_en),
     .enable  (stage_open[4]),
-    .in_re  (twiddle3_re),
-    .in_im  (twiddle3_im),
-    .second (position4),
-    .out_re (stage4_re),
-    .out_im (stage4_im)
+    .in_re   (twiddle3_re),
+    .in_im   (twiddle3_im),
+    .second  (position4),
+    .out_re  (stage4_re),
+    .out_im  (stage4_im)
   );
 
   always_ff @(posedge tail_clk) begin
