@@ -69,7 +69,7 @@ quality-faults:
 # Each planted fault of a clock gate's checks (tests/faults/gating) is applied to
 # its own copy of the sources and must fail the unit bench of the file that it
 # changes, with an error of the kind in its name (hold, rule or reset).
-GATING_FAULTS = $(sort $(wildcard tests/faults/gating/*.patch))
+GATING_FAULTS = $(sort $(wildcard tests/faults/gating/dec_*.patch tests/faults/gating/host_*.patch))
 
 .PHONY: gating-faults
 
@@ -97,6 +97,8 @@ gating-faults:
 	        { echo "gating-faults: $$name failed without a $$kind error"; tail -n 5 $$copy/run.log; exit 1; }; \
 	    echo "gating-faults: $$name caught, $$(cat $$copy/run.log $$copy/build/dec/unit/*.log 2>/dev/null | grep -c "GATE $$kind") $$kind errors"; \
 	done
+	sh tests/unit/corr/faults.sh
+	sh tests/unit/chan/run_faults.sh
 
 # sign-off's function checks on the RTL and the testbench; the configuration
 # names the seven-layer platform, so the stack cut comes first
@@ -234,13 +236,12 @@ power-report: $(POWER_BUILD)/instances.tsv
 BREAKDOWN_ODB ?= $(FLOW_BUILD)/final.odb
 
 power-breakdown: $(BREAKDOWN_ODB) flow/cell_units.tcl flow/unit_rule.tcl flow/power_breakdown.py
-	@test -n "$(RUN)" || { echo "power-breakdown: name the run, as in make power-breakdown RUN=21"; exit 1; }
 	@mkdir -p $(POWER_BUILD) doc/generated
 	@echo "power: unit of each cell in $(BREAKDOWN_ODB)"
 	@LAYOUT_DB=$< UNITS_OUT=$(POWER_BUILD)/cell_units.tsv $(LAYOUT) flow/cell_units.tcl > $(POWER_BUILD)/cell_units.log 2>&1 \
 	    || { tail -n 30 $(POWER_BUILD)/cell_units.log; exit 1; }
-	python3 flow/power_breakdown.py $(SIGNOFF_OUT) $(POWER_BUILD)/cell_units.tsv --run $(RUN) \
-	    --json $(POWER_BUILD)/breakdown.json --rst doc/generated/power_breakdown.inc $(if $(COMPARE),--compare $(COMPARE))
+	python3 flow/power_breakdown.py $(SIGNOFF_OUT) $(POWER_BUILD)/cell_units.tsv --run $(or $(RUN),$(SIGNOFF_OUT)) \
+	    --json $(POWER_BUILD)/breakdown.json $(if $(RUN),--rst doc/generated/power_breakdown.inc) $(if $(COMPARE),--compare $(COMPARE))
 
 # The densest 40 um square on the gate-level activity of the workload, which
 # the sign-off run in SIGNOFF_OUT computed on the final netlist, against the
