@@ -75,7 +75,7 @@ Resets
      - ``rst_n``
      - ``clk_in_reset``, on which the APB slave refuses every access
 
-The synchronized clk reset is an ordinary one-cycle path. It reaches every register that has a reset, across the whole block, within one ``clk`` period, so the reset net is buffered like a data net and timed at the full clock rate. A clock gate whose registers take the reset has the reset in its enable, so that the reset reaches those registers while the gate would otherwise be closed. ``u_dec.u_gate`` is the only such gate.
+The synchronized clk reset is an ordinary one-cycle path. It reaches every register that has a reset, across the whole block, within one ``clk`` period, so the reset net is buffered like a data net and timed at the full clock rate. A clock gate whose registers take the reset has the reset in its enable, so that the reset reaches those registers while the gate would otherwise be closed. These are ``u_dec.u_gate``, the channelizer's live map, restart and block time gates, the correlator's clearing, step, held sums and lane schedule gates, and the host's configuration and count gates (section Clock gates).
 
 Crossings
 ---------
@@ -161,33 +161,449 @@ Timing exceptions
 Clock gates
 -----------
 
-Every clock gate is an ``ICGx1_ASAP7_75t_R`` behind the ``clock_gate`` wrapper, with its test enable on ``scan_en``. All ten memories are clocked by ``clk`` directly.
+Every clock gate is an ``ICGx1_ASAP7_75t_R`` behind the ``clock_gate`` wrapper, with its test enable on ``scan_en``. The block has 164 gates, the five of release 1.0 and 159 added in release 2.0. In the placed netlist of main at ``a5b50a7`` they clock 12,116 of the 13,004 ``clk`` registers. A register under a gate is written without a load enable, so it has no recirculating multiplexer. All ten memories are clocked by ``clk`` directly. Every decoder gate except ``u_dec.u_block_time_gate`` sits below ``u_dec.u_gate`` and takes the decoder's gated clock.
+
+The gate's latch is open while its clock is low, so the enable must arrive before the rising edge at the gate. Because the gate sits a gate and a buffer above its registers in the tree, the enable path loses that latency, which is one to two cell delays at SS. The layout tool places each gate beside the registers that it feeds to keep the latency short. Sign-off times every enable as a gating check, for setup and for hold. ``make paths`` lists the worst setup path at SS and the worst hold path at FF into the enable pin of every gate, on the parasitics of a sign-off run, and its table prints the 100 worst of each (``build/paths/func_SS.gates.max.json`` and ``func_FF.gates.min.json`` hold all 164).
+
+A group of registers is gated only where its enable comes from a register, or from registers through a few gates (design review, row P2). The deepest enables are the decoder's history gate, four to five levels with the correlator's ``hist_valid``, and the event queue entries and host configuration gates, three to four levels. The host's write enables decode ``held_addr``, a ``pclk`` register, so their longest path is a crossing path and is bounded by the 943.4 ps of the crossing constraints. Groups whose load enable is a late comparison keep their multiplexers on ``clk``:
+
+* the correlator's two event entries (``u_corr.u_core.u_events.entry``, 90 registers), which load on the detector's decision together with ``evt_ready`` from the host in the same cycle,
+* the detector's run registers (``run_valid``, ``run_slot``, ``run_ts``, ``run_age``, ``clear_valid``, ``clear_slot``, about 76), which load on ``run_change``, the same decision,
+* the second pass's ``runner_up`` in ``u_dec.u_spectrum``, whose enable is ``total > runner_up``, and ``best``, ``peak`` and ``index``, whose enable holds ``total > best``.
+
+These enables end the two worst setup paths of release 1.1 (+31 to +38 ps at SS), and a gate would take one to two cell delays more from them. They can be gated once their enable is computed a cycle earlier.
+
+Every gate whose registers take the synchronous reset has the reset in its enable, because a reset that arrives while the gate is closed would otherwise never reach them (design review, row P1). The column "reset" below says which, and such a gate is also open while the reset is asserted. The correlator's decision registers are zeroed by the clearing that a reset starts, so their gate has ``clearing`` in its enable in place of the reset. The filter bank's sample slots have no reset, but their gates stay open through reset and until the history clearing ends, because the clearing writes the zeros that shift into the slots from the top.
+
+The rules use these registers:
+
+* ``tv[k]`` is the filter bank's ``track_valid[k]``, set ``k`` cycles after a sample is fed,
+* a burst step is the FFT's burst count, step 0 being two cycles after the block's last capture sample,
+* ``step_cycle[k]`` is the correlator's one-hot copy of its five-cycle step phase,
+* ``phase`` is the decoder FFT's butterfly phase, which stays at 3 between transforms.
+
+Register counts are those of the placed netlist. Synthesis removes register bits that are constant or never read, so the RTL declares a few more (3,041 in the correlator's gated groups and 1,513 in the decoder's new ones).
+
+Channelizer
+~~~~~~~~~~~
+
+The channelizer has 32 gates over 5,364 registers. The 28 gates of release 2.0 clock 2,676 of them.
 
 .. list-table::
    :header-rows: 1
+   :widths: 24 20 24 8 24
 
-   * - instance
-     - gates
-     - enable
-   * - ``u_chan.u_fft.u_first_gate``
-     - the FFT's store of the first half of a block
+   * - gates
+     - registers
+     - enable, from
+     - reset
+     - open in
+   * - ``u_chan.u_pfb.u_hold_gate``
+     - sample hold and load word (40)
+     - ``feed_valid | tv[1]``, registers through one gate
+     - no
+     - the feed cycle and the next
+   * - ``u_chan.u_pfb.g_sample[0..4].u_sample_gate``, 5 gates
+     - sample slots, 6 a gate (60 each, 300)
+     - ``reset | ~clear_done | tv[2]`` to ``tv[6-g]`` (``tv[3]`` to ``tv[6]`` for group 0), registers through an OR tree
+     - yes, and the clearing
+     - from the sample load until the group's last chunk reaches the multipliers, and in reset and clearing
+   * - ``u_chan.u_pfb.g_coef[0..3].u_coef_gate``, 4 gates
+     - coefficient slots, 3 a gate (54 each, 216)
+     - ``tv[3]`` to ``tv[6-g]``, registers through an OR tree
+     - no
+     - from the coefficient load until the group reaches the multipliers
+   * - ``u_chan.u_pfb.u_product_gate``
+     - products (228)
+     - ``tv[4]`` to ``tv[7]``, registers through an OR
+     - no
+     - the four product cycles of a sample
+   * - ``u_chan.u_pfb.u_lane_gate``
+     - lane sums (84)
+     - ``tv[5]`` to ``tv[8]``, as above
+     - no
+     - the four lane-sum cycles
+   * - ``u_chan.u_pfb.u_acc_gate``
+     - accumulators (90)
+     - ``tv[6]`` to ``tv[9]``, as above
+     - no
+     - the four accumulation cycles
+   * - ``u_chan.u_fft.u_first_gate`` (1.0)
+     - store of the first half of a block (608)
+     - ``branch_write``, register
+     - no
      - a branch output arrives
-   * - ``u_chan.u_fft.u_sums_gate``
-     - the FFT's store of first-stage sums
+   * - ``u_chan.u_fft.u_arrival_gate``
+     - stage 0 operands and partner (83)
+     - ``branch_write``, register
+     - no
+     - a branch output arrives
+   * - ``u_chan.u_fft.u_sums_gate`` (1.0)
+     - store of first-stage sums (640)
+     - ``stage0_twiddle | drain_sums``, registers through a compare of the burst count
+     - no
      - a sum is written or drained
-   * - ``u_chan.u_fft.u_differences_gate``
-     - the FFT's store of twiddled differences
+   * - ``u_chan.u_fft.u_differences_gate`` (1.0)
+     - store of twiddled differences (672)
+     - ``difference_valid[3] | drain_differences``, as above
+     - no
      - a difference is written or drained
-   * - ``u_chan.u_output.u_reorder_gate``
-     - the reorder buffer of the output sequencer
+   * - ``u_chan.u_fft.u_burst_gate``
+     - burst registers (42)
+     - ``burst_open``, register
+     - no
+     - burst steps 13 to 44
+   * - ``u_chan.u_fft.u_butterfly1..4.u_delay_gate``, 4 gates
+     - each butterfly's delay line (352, 184, 96, 48)
+     - ``stage_open[1..4]``, registers
+     - no
+     - the stage's inputs and drain, steps 14 to 53, 26 to 61, 34 to 67 and 38 to 70
+   * - ``u_chan.u_fft.u_twiddle.u_operand_gate``
+     - twiddle operands (48)
+     - ``(arrival & arrival_second) | twiddle_open``, registers through an AND-OR
+     - no
+     - a stage 0 difference, and steps 22 to 53
+   * - ``u_chan.u_fft.u_twiddle.u_sum_gate``, ``u_product_gate``, ``u_out_gate``
+     - twiddle sums (115), products (177) and outputs (44)
+     - ``twiddle_stage[1..3]``, registers
+     - no
+     - one, two and three cycles after the operand stage
+   * - ``u_chan.u_fft.u_twiddle2.u_pipeline_gate``
+     - eighth-turn twiddle (206)
+     - ``twiddle2_open``, register
+     - no
+     - steps 30 to 64
+   * - ``u_chan.u_fft.u_tail_gate``
+     - quarter turn, third twiddle and results (131)
+     - ``tail_open``, register
+     - no
+     - steps 36 to 70
+   * - ``u_chan.u_output.u_reorder_gate`` (1.0)
+     - reorder buffer (768)
+     - ``result_write``, register
+     - no
      - an FFT result is written
-   * - ``u_dec.u_gate``
-     - every register of the decoder
+   * - ``u_chan.u_output.u_live_gate``
+     - live bin map and both live thresholds (136)
+     - ``reset | (commit_point & commit_req)``, registers through two gates
+     - yes
+     - the commit point of a sequence when a commit is requested
+   * - ``u_chan.u_output.u_restart_gate``
+     - restart flags (24)
+     - ``reset | commit_point``, registers
+     - yes
+     - the commit point of every sequence
+   * - ``u_chan.u_output.u_time_gate``
+     - block time, ``stream_time`` (32)
+     - ``reset | last_point``, registers
+     - yes
+     - the last step of every sequence
+
+``commit_point`` and ``last_point`` are registers set a cycle ahead from the output sequencer's step count, so that the output gates' enables start at a register.
+
+Correlator
+~~~~~~~~~~
+
+The correlator has 57 gates over 3,026 registers, all of release 2.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 20 24 8 24
+
+   * - gates
+     - registers
+     - enable, from
+     - reset
+     - open in
+   * - ``u_corr.g_lane[0..5].u_lane.u_word_gate``, 6 gates
+     - lane memory word (252 each, 1,512)
+     - ``read_arrives | clear``, registers through one gate
+     - no, the clearing zeroes the word and is in the enable
+     - the cycle after every read of the lane's memory, and every clearing cycle
+   * - ``u_corr.g_lane[0..5].u_lane.u_stage_gate``, 6 gates
+     - lane step schedule (9 each, 54)
+     - ``reset | start | (|stage)``, registers through an OR tree
+     - yes
+     - a step start, and while a step is in the schedule
+   * - ``u_corr.u_core.g_buffer[0..23].u_entry_gate``, 24 gates
+     - input buffer entry and restart flag of one slot (25 each, 600)
+     - ``stream_valid & (stream_slot == s)``, the channelizer's output registers through two gates
+     - no
+     - the cycle in which the stream carries slot ``s``
+   * - ``u_corr.u_core.u_clear_gate``
+     - ``clearing``, ``clear_count`` (9)
+     - ``reset | clearing``, registers
+     - yes
+     - the 256 clearing cycles
+   * - ``u_corr.u_core.u_step_gate``
+     - steps in flight (31)
+     - ``reset | step_cycle[4]``, registers
+     - yes
+     - step cycle 4
+   * - ``u_corr.u_core.u_held_gate``
+     - third context stage, ``s3_sums`` (96)
+     - ``reset | (corr_ready & step_cycle[0])``, registers
+     - yes
+     - step cycle 0 once the correlator is ready
+   * - ``u_corr.u_core.u_decision_gate``
+     - detector and pending state of read B (115)
+     - ``clearing | step_cycle[2] | (step_cycle[4] & step_valid[3])``, registers through two gates
+     - clearing
+     - the clearing, step cycle 2, and a decision
+   * - ``u_corr.u_core.u_context_gate``
+     - read A, second stage, late rotated product (132)
+     - ``step_cycle[0]``, register
+     - no
+     - step cycle 0
+   * - ``u_corr.u_core.u_running_a_gate``
+     - running energy and sums of read A (46)
+     - ``step_cycle[0] | step_cycle[4]``
+     - no
+     - step cycles 0 and 4
+   * - ``u_corr.u_core.u_second_pba_gate``
+     - second stage's sums against A (32)
+     - ``step_cycle[0] | step_cycle[2]``
+     - no
+     - step cycles 0 and 2
+   * - ``u_corr.u_core.u_sample_gate``
+     - sign, magnitude and code of the slot sample (32)
+     - ``step_cycle[2]``
+     - no
+     - step cycle 2
+   * - ``u_corr.u_core.u_level_gate``
+     - new level, gain, early rotated product (40)
+     - ``step_cycle[1]``
+     - no
+     - step cycle 1
+   * - ``u_corr.u_core.u_delta_gate``
+     - sum updates, early product, energy square, magnitude sum (73)
+     - ``step_cycle[3]``
+     - no
+     - step cycle 3
+   * - ``u_corr.u_core.u_part_gate``
+     - threshold products (53)
+     - ``step_cycle[3] | step_cycle[0]``
+     - no
+     - step cycles 3 and 0
+   * - ``u_corr.u_core.u_threshold_gate``
+     - threshold (28)
+     - ``step_cycle[4] | step_cycle[1]``
+     - no
+     - step cycles 4 and 1
+   * - ``u_corr.u_core.u_rotate_gate``
+     - rotation operands (28)
+     - ``step_cycle[3] | step_cycle[4]``
+     - no
+     - step cycles 3 and 4
+   * - ``u_corr.u_core.u_product_gate``
+     - rotation products (56)
+     - ``step_cycle[4] | step_cycle[0]``
+     - no
+     - step cycles 4 and 0
+   * - ``u_corr.u_core.u_setting_gate``
+     - sync and confirm thresholds (16)
+     - ``step_cycle[3] & step_valid[1] & step_first[1]``, registers through one gate
+     - no
+     - once a block, as its first slot reaches the multiplier
+   * - ``u_corr.u_core.u_block_time_gate``
+     - block time (32)
+     - ``step_cycle[4] & step_valid[2] & step_first[2]``, as above
+     - no
+     - once a block, as its first slot nears the detector
+   * - ``u_corr.u_core.u_index_gate``
+     - cosine table index (9)
+     - ``lookup != 0``, a register through one gate
+     - no
+     - the four table look-ups of a block
+   * - ``u_corr.u_core.u_cos_new_gate``, ``u_sin_new_gate``, ``u_cos_old_gate``, ``u_sin_old_gate``
+     - one rotation factor each (8 each, 32)
+     - ``lookup_held`` and bit 0 of the quadrant, registers through two levels
+     - no
+     - the look-up that writes the factor
+
+Decoder
+~~~~~~~
+
+The decoder has 25 gates over 2,773 registers. ``u_dec.u_gate`` of release 1.0 clocks 1,307 of them directly and the 23 gates below it. The 24 gates of release 2.0 clock 1,466.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 20 24 8 24
+
+   * - gates
+     - registers
+     - enable, from
+     - reset
+     - open in
+   * - ``u_dec.u_gate`` (1.0)
+     - the decoder's registers without a gate of their own (1,307)
+     - ``reset | dec_start | dec_busy | record_valid | hist_pending``
+     - yes
      - reset, a decode start, a running decode, a waiting record or a history read
+   * - ``u_dec.u_block_time_gate``, on ``clk``
+     - latest block's time (12)
+     - ``stream_valid && stream_slot == 0``, the channelizer's output registers through two levels
+     - no
+     - every stream sample of slot 0
+   * - ``u_dec.u_start_gate``
+     - sync time and quality shift of a decode (36)
+     - ``take_start``, the state register and ``dec_start`` through two levels
+     - no
+     - the cycle in which a start is taken
+   * - ``u_dec.u_record_gate``
+     - event record, ``evt_data`` (64)
+     - ``store``, registers and the correlator's ``dec_abort`` through about two levels
+     - no
+     - the cycle that stores the record
+   * - ``u_dec.u_source.u_stream_gate``
+     - registered stream sample (61)
+     - ``stream_valid``, register
+     - no
+     - every stream sample
+   * - ``u_dec.u_source.u_history_gate``
+     - history word (252)
+     - ``history_load || history_shift``, the source's registers, the interpolator's ``running`` and ``have`` and the correlator's ``hist_valid`` through four to five levels
+     - no
+     - a new history word, and each 6-bit step
+   * - ``u_dec.u_source.u_target_gate``
+     - target time (32)
+     - state ``TARGET`` outside reset and clear, two levels
+     - no
+     - the source's target step
+   * - ``u_dec.u_source.u_distance_gate``
+     - distance to the last block (12)
+     - state ``MODULO`` with ``count == 0``, two levels
+     - no
+     - the first cycle of the modulo step
+   * - ``u_dec.u_farrow.u_window_gate``
+     - four-sample window (96)
+     - ``accept``, two levels
+     - no
+     - every accepted sample
+   * - ``u_dec.u_farrow.u_terms_gate``
+     - first coefficient stage (95)
+     - ``issue``, two levels
+     - no
+     - every issued component
+   * - ``u_dec.u_farrow.u_coefficient_gate``
+     - second coefficient stage (71)
+     - ``valid[1]``, register
+     - no
+     - the cycle after an issue
+   * - ``u_dec.u_farrow.g_hold[0..1].u_hold_gate``, 2 gates
+     - coefficient holds of I or Q (47 each, 94)
+     - ``valid[2] && is_q_2 == index``, one level
+     - no
+     - the load of that component's coefficients
+   * - ``u_dec.u_farrow.u_product_gate``
+     - Horner product stage (71)
+     - ``valid[2] | (loop_valid & loop_step != 3)``, two levels
+     - no
+     - every cycle that sets ``product_valid``
+   * - ``u_dec.u_farrow.u_loop_gate``
+     - Horner loop stage (28)
+     - ``product_valid``, register
+     - no
+     - every cycle with ``product_valid``
+   * - ``u_dec.u_farrow.u_y_gate``
+     - I output (19)
+     - ``last_step & ~product_q``, two levels
+     - no
+     - the last step of an I component
+   * - ``u_dec.u_farrow.u_write_gate``
+     - write word and address (50)
+     - ``last_step & product_q``, two levels
+     - no
+     - the last step of a Q component, the cycle before its write
+   * - ``u_dec.u_fft.u_address_gate``
+     - write address delay (33)
+     - ``running && phase == 2``, one level
+     - no
+     - phase 2 while a transform runs
+   * - ``u_dec.u_fft.u_butterfly.u_sum_gate``
+     - sums, rotations and their delays (158)
+     - ``phase == 0``, one level
+     - no
+     - phase 0
+   * - ``u_dec.u_fft.u_butterfly.u_result_gate``
+     - real result (19)
+     - ``phase == 1``
+     - no
+     - phase 1
+   * - ``u_dec.u_fft.u_butterfly.u_top_gate``
+     - top operand (38)
+     - ``phase == 2``
+     - no
+     - phase 2
+   * - ``u_dec.u_fft.u_butterfly.u_bottom_gate``
+     - bottom operand and held results (76)
+     - ``phase == 3``
+     - no
+     - phase 3, and while the decoder clock runs between transforms
+   * - ``u_dec.u_fft.u_butterfly.u_read_gate``
+     - read and write words (78)
+     - ``phase[1] ^ phase[0]``
+     - no
+     - phases 1 and 2
+   * - ``u_dec.u_fft.u_butterfly.u_accumulator_gate``
+     - accumulator (35)
+     - ``!phase[0]``
+     - no
+     - phases 0 and 2
+   * - ``u_dec.u_spectrum.u_snoop_gate``
+     - copy of the transform's write word (36)
+     - ``fft_we``, register
+     - no
+     - every transform write
 
-The four channelizer gates clock shift stores that have no reset. The gate's latch is open while its clock is low, so the enable must arrive before the rising edge at the gate. Because the gate sits above its registers in the tree, the enable path loses the latency between the gate and those registers. The gates are placed beside the registers that they feed to keep that latency short. Sign-off times the enables as gating checks.
+No register under the decoder's new gates takes a reset.
 
-The host's staged coefficients and shadow bin map are not gated. Each coefficient and map entry is a register of its own on ``clk``, loaded when a write selects it.
+Host
+~~~~
+
+The host has 50 gates over 953 registers, all of release 2.0. The ``pclk`` registers of the APB slave are not gated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 20 24 8 24
+
+   * - gates
+     - registers
+     - enable, from
+     - reset
+     - open in
+   * - ``u_host.u_evtq.g_entry[0..7].u_entry_gate``, 8 gates
+     - one event queue entry (64 each, 512)
+     - ``push && write_pointer == i``, the count and write pointer registers and both units' event valids through about four levels
+     - no
+     - the cycle in which an event is stored in entry ``i``
+   * - ``u_host.u_regs.g_coef[0..11].u_coef_gate``, 12 gates
+     - one staged coefficient (18 each, 216)
+     - ``reset`` or a served write to the coefficient, ``write_strobe`` and the ``held_addr`` decode
+     - yes
+     - a write to it
+   * - ``u_host.u_regs.g_bin[0..23].u_bin_gate``, 24 gates
+     - one bin map entry (5 each, 120)
+     - ``reset`` or a served write to the entry, as above
+     - yes
+     - a write to it
+   * - ``u_host.u_regs.u_sync_thr_gate``, ``u_confirm_thr_gate``, ``u_timeout_gate``
+     - shadow sync and confirm thresholds (8 each), ``cfg_pend_timeout`` (24)
+     - ``reset`` or a served write to the register, as above
+     - yes
+     - a write to it
+   * - ``u_host.u_regs.u_drop_gate``, ``u_overrun_gate``
+     - ``drop_count`` and ``overrun_count`` (16 each)
+     - ``reset``, a write to the count, or ``evt_drop`` and ``overrun``, registers
+     - yes
+     - a write to the count, and each dropped event or overrun
+   * - ``u_host.u_regs.u_read_gate``
+     - held read data and error (33)
+     - ``serve``, the synchronized request, ``armed`` and ``ack`` through three to four levels
+     - no
+     - every served request
+
+The bin map gates clock 5 registers each, fewer than the 8 that a gate should carry, because each map entry has an address of its own.
 
 Clock tree
 ----------
