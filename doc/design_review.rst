@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work, and a second review added cases S1 to S5. Cases F1 to F3 were found after the RTL freeze, in the model, the scan chains and the four-state check. Cases E1 to E8 come from the review of the plan of ECO 1 (release 1.1), before its work began. Each row gives the failing case, its severity, the fix that the specification and the RTL carry, and the testbench run or layout run that covers it. Runs are named by their ``+test`` plusarg, and the decoder unit testbench's runs by the names that its script prints. The unit runs, planted faults and model tests of E1 to E8 ran on a patched copy in release 1.1 and are now part of the project's own tests.
+The plan was reviewed against the requirements before design work, and a second review added cases S1 to S5. Cases F1 to F3 were found after the RTL freeze, in the model, the scan chains and the four-state check. Cases E1 to E8 come from the review of the plan of ECO 1 (release 1.1), before its work began. Cases P1 and P2 come from the review of the plan of release 2.0, the power recovery, before its work began. Each row gives the failing case, its severity, the fix that the specification and the RTL carry, and the testbench run or layout run that covers it. Runs are named by their ``+test`` plusarg, and the decoder unit testbench's runs by the names that its script prints. The unit runs, planted faults and model tests of E1 to E8 ran on a patched copy in release 1.1 and are now part of the project's own tests.
 
 .. list-table::
    :header-rows: 1
@@ -152,3 +152,13 @@ The plan was reviewed against the requirements before design work, and a second 
      - minor
      - The new flops are spread over chains 0 to 6. Since the check is part of the block's own RTL, its flops are stitched with every other flop, and the finding applies to any later functional ECO.
      - The floorplan check and the scan shift simulation through every chain of the ECO's netlist, and of the block's own netlist since.
+   * - P1
+     - The memory-clearing sequencer loads only while ``clearing`` is high, so the plan would gate it. After the clearing its gate is closed, a ``rst_n`` alone in mid-traffic never reaches the flag, the clearing never runs, and every running sum keeps a permanent error. The block time counters likewise keep their values.
+     - serious
+     - Every gate whose registers take the synchronous reset has the reset in its enable, as ``u_dec.u_gate`` has had since release 1.0. The correlator's decision registers, which the clearing zeroes, have ``clearing`` in their gate's enable.
+     - The channelizer, correlator and host unit testbenches (``tests/unit/chan``, ``corr`` and ``host``) assert ``rst_n`` alone while the gates are closed and expect every register under them at its reset value. No register under the decoder's new gates takes a reset. Planted faults ``chan_live_without_reset``, ``chan_sample_closed_in_clearing``, ``corr_held_without_reset``, ``corr_step_without_reset`` and ``host_reset_coef`` take the reset or the clearing out of an enable and fail their unit testbench (``make gating-faults``). The locked top-level run ``resets``, which asserts ``rst_n`` alone in mid-traffic and then replays the case exactly.
+   * - P2
+     - The two worst setup paths of release 1.1 (+31 to +38 ps at SS) end on rarely loaded registers, the correlator's event registers and the second pass's ``runner_up``, whose enable is a late comparison. As a gate enable it must arrive before the edge at the gate, a gate and a buffer above the registers, which costs one to two cell delays and puts both paths at or below zero.
+     - serious
+     - A group is gated only where its enable comes from a register or from registers through a few gates. The correlator's event entries, the detector's run registers and the second pass's ``runner_up``, ``best``, ``peak`` and ``index`` keep their multiplexers until their enable is computed a cycle earlier.
+     - Sign-off's setup at SS and its gating check on every enable. ``make paths``, with the worst setup path at SS and hold path at FF into every gate's enable. The groups kept on multiplexers are listed in the clocking chapter, section Clock gates. No sign-off run of release 2.0 has been made yet.
