@@ -240,6 +240,142 @@ Each unit has a short testbench under ``tests/unit/``, run by its ``run.sh`` in 
 
 Until release 1.1 the correlator's ``run.sh`` ended with the simulation's exit status, which is 0 whether the records match or not, so a correlator mismatch failed neither the script nor ``make unit``. This was found while the correlator run with the decode ending was written. The script now requires the simulation's summary line ``1 passed, 0 failed``. The two runs of release 1.0 passed with it.
 
+Clock gate checks
+-----------------
+
+A clock gate whose enable stays high is invisible at the outputs, and a gate that misses a load shows only where the function reads the register in that cycle. The unit testbenches therefore check every gate of release 2.0 directly, in three ways:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - requires
+   * - hold
+     - no register under a gate changes across an edge at which the gate's enable was low
+   * - rule
+     - the enable equals the gate's rule (clocking, section Clock gates) in every cycle after the first reset
+   * - reset
+     - ``rst_n`` alone, asserted while the gates are closed, puts every register under them at its reset value
+
+The testbench computes each rule from events of its own wherever the ports show them, and from the RTL's own strobes where they do not.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - testbench
+     - gates
+     - rule taken from
+     - reset check
+   * - channelizer
+     - ``tests/unit/chan/chan_tb.sv``, with one ``chan_gate_check`` a gate
+     - 28
+     - the testbench's own count of feeds, and of burst and output sequence steps, started by the RTL's ``block_accept`` and ``sequence_start``
+     - every sequence commits another map and thresholds, the live map, thresholds, restart flags and block time are checked away from their reset values with their gates closed, and after a reset of 42 cycles at their reset values. This runs after power-up and again in mid-traffic. Every history word that the clearing writes must be zero.
+   * - correlator
+     - ``tests/unit/corr/corr_tb.sv``, with ``corr_gate_check``
+     - 57
+     - lane memory reads at the ports and the testbench's count of 256 clearing cycles (word gates), its own step grid (step cycle gates) and its stream inputs (buffer entries). The setting, block time, decision, index, factor and lane schedule gates use the RTL's ``step_valid``, ``step_first``, ``lookup_held``, quadrant and ``stage``.
+     - the mid-run reset arrives in step cycle 2 after every lane schedule has emptied, with the step, held sums, clearing and lane schedule gates closed. After it ``clearing`` is 1, ``clear_count``, ``step_valid``, ``s3_sums`` and every lane schedule are 0, and the decision fields and every lane word are zeroed by the clearing.
+   * - decoder FFT
+     - ``tests/unit/dec_fft/dec_fft_tb.sv``
+     - 7
+     - a phase count kept from start, busy, abort and reset
+     - none, no register under these gates has a reset
+   * - decoder
+     - ``tests/unit/dec/dec_tb.sv``
+     - 17
+     - ``evt_valid`` and ``dec_busy`` rising, slot 0 and other stream samples, ``fft_we`` and the interpolator's write at the ports, and the RTL's ``issue``, valid bits, ``word_left`` and source states. Every rule also requires a pulse of the decoder clock.
+     - none, as above
+   * - host
+     - ``tests/unit/host/host_unit_tb.sv``
+     - 50
+     - a queue model from the ports, served writes (``ack`` rising with ``held_write`` and ``held_addr``), reset, ``evt_drop`` and ``overrun``
+     - every gated configuration register and both counts are written away from their reset values, the gates are seen closed, and ``rst_n`` alone is asserted for 40 ns, the specification's minimum
+
+``make unit`` runs all five. ``tests/unit/chan/run.sh`` and ``tests/unit/dec_fft/run.sh`` require the testbench's pass line, because Verilator's ``$finish`` exits with 0 whether the testbench passed or not.
+
+Planted gating faults
+~~~~~~~~~~~~~~~~~~~~~
+
+Each of the 19 patches in ``tests/faults/gating/`` breaks one gate and says so in its first line. ``make gating-faults`` applies each to its own copy of ``rtl/``, ``tests/`` and ``model/`` in ``build/faults/gating/``, runs the unit testbench of the file that it changes, and fails when the testbench passes or fails without the expected error. The channelizer's and correlator's patches name that error on their second line (``caught by:``), and the decoder's and host's name the kind of check in their file name, which must appear as a ``GATE`` line. ``make signoff`` runs the target as well. The faults are not part of sign-off's own faults check, which runs the top-level testbench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - check
+     - change
+   * - ``chan_result_ungated``
+     - hold
+     - the FFT's result registers stay on ``clk``
+   * - ``chan_stage2_late_close``
+     - rule
+     - the second butterfly's gate stays open one step past its drain
+   * - ``chan_product_missed_step``
+     - rule, then function
+     - the product gate misses the last product cycle of a sample
+   * - ``chan_live_without_reset``
+     - reset
+     - the live map's gate enable lacks the reset
+   * - ``chan_sample_closed_in_clearing``
+     - clearing
+     - the sample slot gates close during reset and clearing
+   * - ``corr_level_ungated``
+     - hold
+     - the level registers are clocked in every cycle
+   * - ``corr_word_misses_clear``
+     - rule
+     - the lane word gate misses the clearing cycles
+   * - ``corr_threshold_extra_cycle``
+     - rule
+     - the threshold gate also opens in step cycle 2
+   * - ``corr_held_without_reset``
+     - reset
+     - the held sums' gate enable lacks the reset
+   * - ``corr_step_without_reset``
+     - reset
+     - the gate of the steps in flight lacks the reset
+   * - ``dec_fft_hold_top``
+     - hold
+     - the butterfly's top registers take the decoder clock
+   * - ``dec_fft_rule_read``
+     - rule
+     - the butterfly's read gate opens in phases 2 and 3
+   * - ``dec_hold_record``
+     - hold
+     - the record register takes the decoder clock
+   * - ``dec_rule_history``
+     - rule
+     - the history gate misses the load of each new word
+   * - ``dec_rule_write``
+     - rule
+     - the interpolator's write gate also opens on the I step
+   * - ``host_hold_sync_thr``
+     - hold
+     - the sync threshold is clocked by ``clk``
+   * - ``host_rule_read_gate``
+     - rule
+     - the read data gate opens while the request is seen
+   * - ``host_rule_entry_corr``
+     - rule
+     - the event queue entry gates miss the correlator's records
+   * - ``host_reset_coef``
+     - reset
+     - the coefficient gates lack the reset in their enable
+
+``chan_result_ungated``, ``chan_stage2_late_close``, ``corr_step_without_reset``, ``corr_threshold_extra_cycle`` and ``dec_rule_write`` leave the function unchanged, so only the gate checks catch them.
+
+Not covered
+~~~~~~~~~~~
+
+* Where a rule is written from the RTL's own strobes, as listed above, the check shows that the enable matches the register's load condition in the RTL, not that the condition is right. It catches a wrong window, phase or reset term. A wrong event definition shared by both is left to the bit-exact checks of the function.
+* The reset term of the correlator's lane schedule gates has no functional effect, because a non-zero schedule opens the gate anyway. No fault can catch its removal, so none is planted.
+* The host's bin map gates clock 5 registers each, below the 8 that a gate should carry, because each map entry has an address of its own.
+* The decoder's history gate has an enable four to five levels deep, which is not computed a cycle earlier. Its gating check in sign-off holds it.
+* Sign-off's mutant check runs the top-level testbench only, so the gate checks do not count there. A mutant of an enable that changes only power is proved equivalent and replaced, and survives only if that proof times out.
+* The decoder's nested gates are two gate levels below ``clk``. Their skew and slew, and the gating checks of all 164 enables, have not yet been measured by a sign-off run of release 2.0.
+
 Own scripts
 -----------
 
@@ -283,7 +419,7 @@ These hold the design to the targets that sign-off does not measure. Each prints
 
 The block is one flat level, so no timing across a hierarchy is needed.
 
-On the placed and the routed netlists the chains hold 1,848 flops (chains 0, 2, 4 and 6), 1,847 flops (chains 1, 3 and 5) and 78 flops (chain 7, on ``pclk``), 13,011 in all, and every chain passes with about 2,041 bits checked (``make scan-shift``). The shift must fail when two chains of equal length cross at one flop and when a chain is given one flop short (``make scan-shift-bad``). Every chain ends on a flop that is known after a reset. The layout flow takes these flops from ``flow/reset_flops.py``, which runs the synthesized netlist in three states from an unknown start through four cycles of reset and 300 idle cycles, with every data input and memory output unknown, and lists the flops that stay known (1,667 of 13,011). The floorplan check fails a chain that ends on any other flop.
+On the final netlist of the layout of main at ``a5b50a7`` the chains hold 1,858 flops (chains 0, 2, 3, 4 and 6), 1,857 flops (chains 1 and 5) and 78 flops (chain 7, on ``pclk``), 13,082 in all, and every chain passes with about 2,051 bits checked (``make scan-shift``). The shift must fail when two chains of equal length cross at one flop and when a chain is given one flop short (``make scan-shift-bad``). Every chain ends on a flop that is known after a reset. The layout flow takes these flops from ``flow/reset_flops.py``, which runs the synthesized netlist in three states from an unknown start through four cycles of reset and 300 idle cycles, with every data input and memory output unknown, and lists the flops that stay known (3,174 of 13,082 on the same layout). The floorplan check fails a chain that ends on any other flop.
 
 Four-state simulation
 ---------------------
@@ -387,6 +523,12 @@ Each finding of the design review maps to the run or layout step that would fail
    * - F3
      - the four-state simulation of the final netlist in ``make signoff``
      - an X that the RTL's branches hide reaches a control output of the netlist
+   * - P1
+     - the reset checks of the channelizer, correlator and host unit testbenches, the five reset and clearing faults of ``make gating-faults``, and ``resets``
+     - a register under a closed gate keeps its value after ``rst_n`` alone
+   * - P2
+     - sign-off's setup at SS and its gating checks, and ``make paths``
+     - an enable arrives after the edge at its gate, or a late-decision path falls below zero
 
 Not covered
 -----------
