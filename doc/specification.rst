@@ -579,21 +579,27 @@ The plan gates groups of registers that share an enable through the ``clock_gate
      - registers
      - expected saving
    * - channelizer
-     - the filter bank's sample-rate stores (sample and coefficient slots, products, lane sums, accumulators), which carry a new sample once in five cycles, the FFT's butterfly delay lines and twiddle stages outside each block's burst, and the output sequencer's configuration and block time
-     - about 2,700
-     - 2 to 3 mW
+     - the filter bank's sample-rate stores (sample and coefficient slots, products, lane sums, accumulators), which carry a new sample once in five cycles, the FFT's operands, butterfly delay lines, twiddle stages and tail outside each block's burst, and the output sequencer's live map, restart flags and block time
+     - 2,676 under 28 gates
+     - 1.5 mW
    * - correlator
-     - the six lane memory words, which are needed only in the cycle after a read, the input buffer by slot, the step pipeline's groups by step cycle, the thresholds, the block time and the clearing sequencer
-     - about 3,000
+     - the six lane memory words, which are needed only in the cycle after a read, the lane schedules, the input buffer by slot, the step pipeline's groups by step cycle, the thresholds, the block time, the decision state, the rotation factors and the clearing sequencer
+     - 3,026 under 57 gates (3,041 in the RTL)
      - 2.3 mW
-   * - decoder and host
-     - the event queue's entries, the host's configuration, and the decoder's groups that load once a symbol or on a valid bit
-     - about 1,500
-     - 1 to 1.5 mW
+   * - decoder
+     - the groups that load on a valid bit, a phase of the FFT's butterfly, a stream sample or once a decode (start, record, source, interpolator, FFT and spectrum)
+     - 1,466 under 24 gates (1,513 in the RTL)
+     - 1.0 mW
+   * - host
+     - the event queue's entries, the staged coefficients, the bin map, the thresholds, the timeout, both counts and the held read data
+     - 953 under 50 gates
+     - 0.8 mW
+
+Register counts are those of the placed netlist, which lacks a few constant or unread bits of the RTL. The savings use the estimate above and leave out the removed multiplexers, the leaf buffers below closed gates and the multipliers whose inputs now hold still.
 
 Registers with a load enable lose their recirculating multiplexers with the gate. The leaf buffers of the clock tree below a closed gate stop switching too, which adds to the saving, because the ungated part of the tree draws about 4 mW. Where a multiplier's inputs are registers behind such a gate, its inputs hold still between the cycles that use its result, so its switching power falls as well.
 
-A group is gated only where its enable comes from a register, or through a few gates from registers, because the gate sits a gate and a buffer above its registers in the tree and its enable must arrive that much earlier. The correlator's event registers and the detector's run registers, whose enable is the late detection decision, and the second pass's ``runner_up`` keep their multiplexers (design review, row P2). Every gate whose registers take the synchronous reset has the reset in its enable (row P1). The gates are listed in the clocking chapter, section Clock gates.
+A group is gated only where its enable comes from a register, or through a few gates from registers, because the gate sits a gate and a buffer above its registers in the tree and its enable must arrive that much earlier. The correlator's event registers and the detector's run registers, whose enable is the late detection decision, and the second pass's ``runner_up`` keep their multiplexers (design review, row P2). Other groups stay on ``clk`` because their enable comes from a port, another unit or a late compare (the capture port registers, the correlator's block position counters, the second pass's ``best`` and ``peak``), because they load in nearly every cycle (the correlator's squares and metric, the butterfly's multiplier stages, and the decoder's spectrum stages, whose gate would also delay the launch of the decoder's worst paths), or because fewer than about 8 registers share their enable. Every gate whose registers take the synchronous reset has the reset in its enable (row P1). The gates are listed in the clocking chapter, section Clock gates.
 
 The memories keep their direct clock, because their models carry the same clock-pin energy with chip enable low, and a gated memory clock would lower the figure with no model behind it. Each memory is clocked ahead of its registers instead, which lets hold at its inputs be met with far fewer buffers. That saves area and about 0.2 mW at most. Leakage is 0.02 mW at TT, so a change of threshold voltage saves nothing there.
 
