@@ -603,8 +603,6 @@ The host has 50 gates over 953 registers, all of release 2.0. The ``pclk`` regis
      - no
      - every served request
 
-The bin map gates clock 5 registers each, fewer than the 8 that a gate should carry, because each map entry has an address of its own.
-
 Clock tree
 ----------
 
