@@ -364,7 +364,7 @@ Each of the 19 patches in ``tests/faults/gating/`` breaks one gate and says so i
      - reset
      - the coefficient gates lack the reset in their enable
 
-``chan_result_ungated``, ``chan_stage2_late_close``, ``corr_step_without_reset``, ``corr_threshold_extra_cycle`` and ``dec_rule_write`` leave the function unchanged, so only the gate checks catch them.
+``chan_result_ungated``, ``chan_stage2_late_close``, ``corr_step_without_reset``, ``corr_threshold_extra_cycle`` and ``dec_rule_write`` leave the function unchanged, so only the gate checks catch them. With the RTL and tests of ``a5b50a7``, ``make gating-faults`` caught all 19 faults in about 5.5 minutes.
 
 Not covered
 ~~~~~~~~~~~
