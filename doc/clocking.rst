@@ -182,7 +182,7 @@ The rules use these registers:
 * ``step_cycle[k]`` is the correlator's one-hot copy of its five-cycle step phase,
 * ``phase`` is the decoder FFT's butterfly phase, which stays at 3 between transforms.
 
-Register counts are those of the placed netlist. Synthesis removes register bits that are constant or never read, so the RTL declares a few more (3,041 in the correlator's gated groups and 1,513 in the decoder's new ones).
+Register counts are those of the placed netlist. Synthesis removes register bits that are constant or never read, so the RTL declares a few more.
 
 Channelizer
 ~~~~~~~~~~~
