@@ -163,7 +163,7 @@ Clock gates
 
 Every clock gate is an ``ICGx1_ASAP7_75t_R`` behind the ``clock_gate`` wrapper, with its test enable on ``scan_en``. The block has 164 gates, the five of release 1.0 and 159 added in release 2.0. In the placed netlist of main at ``a5b50a7`` they clock 12,116 of the 13,004 ``clk`` registers. A register under a gate is written without a load enable, so it has no recirculating multiplexer. All ten memories are clocked by ``clk`` directly. Every decoder gate except ``u_dec.u_block_time_gate`` sits below ``u_dec.u_gate`` and takes the decoder's gated clock.
 
-The gate's latch is open while its clock is low, so the enable must arrive before the rising edge at the gate. Because the gate sits a gate and a buffer above its registers in the tree, the enable path loses that latency, which is one to two cell delays at SS. The layout tool places each gate beside the registers that it feeds to keep the latency short. Sign-off times every enable as a gating check, for setup and for hold. ``make paths`` lists the worst setup path at SS and the worst hold path at FF into the enable pin of every gate, on the parasitics of a sign-off run, and its table prints the 100 worst of each (``build/paths/func_SS.gates.max.json`` and ``func_FF.gates.min.json`` hold all 164).
+The gate's latch is open while its clock is low, so the enable must arrive before the rising edge at the gate. Because the gate sits a gate and a buffer above its registers in the tree, the enable path loses that latency, which is one to two cell delays at SS. The layout tool places each gate beside the registers that it feeds to keep the latency short. Sign-off times every enable as a gating check, for setup and for hold. ``make paths`` lists the worst setup path at SS and the worst hold path at FF into the enable pin of every gate, on the parasitics of a sign-off run, and its table lists every gate.
 
 A group of registers is gated only where its enable comes from a register, or from registers through a few gates (design review, row P2). The deepest enables are the decoder's history gate, four to five levels with the correlator's ``hist_valid``, and the event queue entries and host configuration gates, three to four levels. The host's write enables decode ``held_addr``, a ``pclk`` register, so their longest path is a crossing path and is bounded by the 943.4 ps of the crossing constraints. Groups whose load enable is a late comparison keep their multiplexers on ``clk``:
 
