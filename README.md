@@ -75,13 +75,20 @@ The project needs the installed `signoff` command, which is its sign-off, and th
                      # (SIGNOFF_FLAGS=--record renews runs/signoff.csv)
     make handoff     # GDS, netlist with scan chains, SDC per mode, M1-M7 abstract, SPEF and Liberty
                      # per corner, the stack-cut script and a manifest, in build/handoff/
-    make paths       # the worst ten paths of each class on a sign-off run's parasitics
+    make paths       # the worst ten paths of each class and every clock gate's enable,
+                     # on a sign-off run's parasitics
     make power-density        # the densest 40 um square on a sign-off run's gate-level activity,
                               # against the floorplan's budget (make signoff runs it)
+    make power-breakdown      # sign-off's gate-level power of a run by unit, class of cell and
+                              # register group, with load rates (RUN=N writes the table,
+                              # COMPARE=json sets another run beside it; make signoff runs it)
     make power-report RUN=N   # power by unit and rail on the workload's RTL activity
+    make check-floorplan-final  # the floorplan check on the routed layout (make signoff runs it)
     make unit        # the unit testbenches, with the correlator's run with the decode ending
     make quality-faults       # the decode quality check's planted faults, each of which a unit
                               # testbench must catch
+    make gating-faults        # the clock gates' planted faults, each caught by its unit
+                              # testbench's gate checks (make signoff runs it)
     make eco-layout ECO=NAME  # a functional ECO's layout on the routed database, in build/NAME/
                               # (flow/eco/README.rst)
     make cases       # regenerate tests/cases from the model
