@@ -61,6 +61,8 @@ The starting utilization is the area of the standard cells, taps and memories ov
 
 The outline is 375.840 x 187.920 um (70,628 um2, 696 rows). The floorplan places 8,564 taps, and the starting utilization of cells, taps and memories is 49.3%.
 
+Release 2.0 keeps this outline and the pins of release 1.0, so that the chip's floorplan does not change. Its clock gates took about 4,700 multiplexers out of the synthesized netlist, so the derived outline would be 371.520 x 185.760 um. The settings therefore name the released outline (``die_outline``), and the floorplan stage places every pin at its released place from ``flow/settings/pins.tsv``, which ``flow/pin_table.py`` wrote from the floorplan of release 1.0. The starting utilization of release 2.0 is 48.7%, within the floorplan check's bounds of 48.5 to 51.5%, and the memory origins, pins and grid are those of release 1.0.
+
 The delay memories stand in columns of two, one flush with the south edge and one flush with the north edge, and between them a street carries the channel stream east. Two 84 um memories leave a street of 19.9 um, with 15.9 um of rows after the memory halos for the registers that the stream passes on its way east. The memory plan is drawn on a 384 x 192 um outline, and the free columns between the memory columns shrink in proportion to the outline (by a factor of 0.954), so the columns and channels fill the width as follows:
 
 .. list-table::

@@ -31,6 +31,13 @@ set height_step 2.16
 set needed_height [expr {sqrt(($cell_area + $macro_area) / $core_utilization * $aspect_ratio)}]
 set die_height [expr {ceil($needed_height / $height_step - 1e-6) * $height_step}]
 set die_width [expr {round($die_height / $aspect_ratio / $site_width) * $site_width}]
+
+# A released outline, when set, is kept whatever the synthesized area, so
+# that pins, memories and grid stay where the chip expects them.
+if {[llength $die_outline] == 2} {
+    puts "floorplan: outline from the synthesized area would be [format %.3f $die_width] x [format %.3f $die_height] um"
+    lassign $die_outline die_width die_height
+}
 puts "floorplan: cells [format %.0f $cell_area] um2, macros [format %.0f $macro_area] um2,\
     outline [format %.3f $die_width] x [format %.3f $die_height] um,\
     utilization [format %.1f [expr {100.0 * ($cell_area + $macro_area) / ($die_width * $die_height)}]]%"
@@ -116,6 +123,25 @@ foreach {pattern edge start end} $pin_plan {
     set_io_pin_constraint -pin_names $names -region $edge:[format %.3f $low]-[format %.3f $high]
 }
 place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer
+
+# released pin places, when a table is set, replace those just found
+if {$pin_table ne ""} {
+    set table [open $pin_table]
+    set placed 0
+    while {[gets $table line] >= 0} {
+        if {[string match "#*" $line]} continue
+        lassign $line name layer x y width height
+        place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
+        foreach pin [[$block findBTerm $name] getBPins] { $pin setPlacementStatus PLACED }
+        incr placed
+    }
+    close $table
+    if {$placed != [llength [$block getBTerms]]} {
+        puts stderr "floorplan: $placed pins in $pin_table, [llength [$block getBTerms]] in the design"
+        exit 1
+    }
+    puts "floorplan: $placed pins placed from $pin_table"
+}
 
 write_db build/flow/floorplan.odb
 write_def build/flow/floorplan.def

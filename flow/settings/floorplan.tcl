@@ -4,6 +4,9 @@ set aspect_ratio 0.5
 set plan_width 384.0
 set plan_height 192.0
 
+# the outline of release 1.0, kept by later releases; empty derives it
+set die_outline {375.840 187.920}
+
 # rows and taps
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
@@ -25,6 +28,9 @@ set macro_plan {
 }
 
 # pins: edge, then the span along it on the plan outline in um
+# the pin places of release 1.0, kept by later releases; empty places them anew
+set pin_table flow/settings/pins.tsv
+
 set pin_hor_layer M4
 set pin_ver_layer M5
 set pin_plan {
