@@ -40,14 +40,15 @@ def read_netlist(path):
             continue
         pins = {pin: plain(net) for pin, net in CONNECTION.findall(body)}
         instances[plain(name)] = (cell, pins)
-        if cell.startswith(("SDFH", "BUF", "HB", "INV")):
+        if cell.startswith(("SDFH", "BUF", "HB", "INV", "CKINV")):
             for pin in ("QN", "Y"):
                 if pin in pins:
                     drivers[pins[pin]] = plain(name)
     return instances, drivers
 
 
-# back from a net through buffers and inverters to a flop's QN or a port,
+# back from a net through buffers and inverters (clock inverters too, which
+# synthesis also uses in logic) to a flop's QN or a port,
 # counting the inverters
 def trace(net, instances, drivers):
     inverters = 0
@@ -58,7 +59,7 @@ def trace(net, instances, drivers):
         cell, pins = instances[name]
         if cell.startswith("SDFH"):
             return name, inverters
-        if cell.startswith("INV"):
+        if cell.startswith(("INV", "CKINV")):
             inverters += 1
         net = pins.get("A")
     fail(f"{net}: no flop or port within 64 stages")
