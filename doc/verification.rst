@@ -174,7 +174,7 @@ Simulation budget
 
 Sign-off runs all seven runs in Verilator within 40 seconds together. With the traffic above and an estimated 0.4 million cycles of set-up and APB sweeps, that is about 8 million cycles, which needs about 200,000 cycles a second. The gate-level check repeats every run on the synthesized and the final netlists, each from three random starts and from all ones, that is eight times, and the mutant check repeats the runs for each of 50 mutants until one run fails. The simulator's speed was to be measured on the first correlator RTL, and the runs' times are recorded with the runs.
 
-Measured on the RTL on a loaded machine (load 6 to 14), the seven runs took 8.29 million cycles before ``collide`` gained the sync of the decoding slot, which added 0.40 million (2,035,110 cycles for that run in the simulator). Sign-off's testbench check (``-j 3``) then measured 37.4 s of RTL simulation for the seven runs, against its 40 s. Before that change the runs took 31 to 39 s of CPU in Verilator (190,000 to 300,000 cycles a second, set by the design, with the testbench at about 2% of the time) and 19 to 24 s in the simulator including compilation (0.5 to 0.75 million cycles a second on the long runs). On the final netlist the workload alone took 1,079 to 1,106 s of CPU in sign-off's gate-level run, within 10% of that check's limit of 20 minutes a run, so a slower machine can time it out. The configuration therefore sets ``patience = 2``, which doubles every tool's time-out. In the whole runs 15 and 16, on an otherwise idle machine, sign-off measured 32.2 s and 25.8 s of RTL simulation for the seven runs, and in run 15 each workload run on the final netlist took 17 to 27 minutes with eight runs side by side, so the gate-level check passed in both. In run 09, on a machine shared with other jobs, it had timed out.
+Measured on the RTL on a loaded machine (load 6 to 14), the seven runs took 8.29 million cycles before ``collide`` gained the sync of the decoding slot, which added 0.40 million (2,035,110 cycles for that run in the simulator). Sign-off's testbench check (``-j 3``) then measured 37.4 s of RTL simulation for the seven runs, against its 40 s. Before that change the runs took 31 to 39 s of CPU in Verilator (190,000 to 300,000 cycles a second, set by the design, with the testbench at about 2% of the time) and 19 to 24 s in the simulator including compilation (0.5 to 0.75 million cycles a second on the long runs). On the final netlist the workload alone took 1,079 to 1,106 s of CPU in sign-off's gate-level run, within 10% of that check's limit of 20 minutes a run, so a slower machine can time it out. The configuration therefore sets ``patience = 2``, which doubles every tool's time-out. In the whole runs 15 and 16, on an otherwise idle machine, sign-off measured 32.2 s and 25.8 s of RTL simulation for the seven runs, and in run 15 each workload run on the final netlist took 17 to 27 minutes with eight runs side by side, so the gate-level check passed in both. In run 09, on a machine shared with other jobs, it had timed out. The clock gates of release 2.0 doubled the simulator's time on the final netlist: each workload run took 2,260 to 2,302 s of CPU in run 24 and 2,380 to 2,383 s in run 25, where two of the four timed out at the 40 minutes of ``patience = 2`` while a CI run shared the machine. The configuration now sets ``patience = 3``.
 
 Sign-off bars
 -------------
@@ -731,4 +731,4 @@ Not covered
 * At top level the time at which the cause-3 record leaves is not checked, as for ``DECODED``.
 * Sign-off's mutant and coverage checks of the design with the check ran in release 1.1 only in ``make signoff``. Since the check is part of the block's own RTL they also run in ``make function``, which CI runs, but no such run is recorded yet.
 
-In run 19, sign-off's coverage and mutant checks of the patched design of release 1.1 passed. Its mutant check drew one new control survivor, in the check's logic: ``state == SCAN`` held at one in ``state == SCAN && total > best`` (``dec_spectrum.sv``, line 402), which lets ``best`` and ``peak`` follow the outputs in every state of a search. The second pass reads the outputs of the search that set ``best`` to their largest power, so none of them exceeds it, and both registers are cleared at the start of each pass, so the mutant changes no verdict and no record. The survivors 0 and 1 of release 1.0 were drawn again.
+In run 19, sign-off's coverage and mutant checks of the patched design of release 1.1 passed. Its mutant check drew one new control survivor, in the check's logic: ``state == SCAN`` held at one in ``state == SCAN && total > best`` (``dec_spectrum.sv``, line 402), which lets ``best`` and ``peak`` follow the outputs in every state of a search. The second pass reads the outputs of the search that set ``best`` to their largest power, so none of them exceeds it, and both registers are cleared at the start of each pass, so the mutant changes no verdict and no record. The survivors 0 and 1 of release 1.0 were drawn again. On the gated RTL of release 2.0 (run 24) the mutant check caught 30 of 30 mutants over all modules and 19 of 20 in control logic, and the one survivor is this same mutant, now at line 416. A mutant that only opens a gate in more cycles changes no output, so the top-level testbench cannot catch it. Such faults are caught by the gate checks of the unit benches instead (``make gating-faults``).

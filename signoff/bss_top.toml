@@ -1,8 +1,10 @@
 include = ["signoff/bss_top.limits.toml", "signoff/bss_top.sources.toml"]
 design = "design.json"
 
-# the gate-level workload needs about 1,100 s of CPU on the final netlist
-patience = 2
+# The gate-level workload needs about 2,300 to 2,400 s of CPU on the final
+# netlist since the clock gates, twice the time before them, which the
+# time-out of patience 2 (40 minutes) no longer leaves room for.
+patience = 3
 
 [files]
 synth = "build/flow/synth/bss_top.v"
