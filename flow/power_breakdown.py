@@ -49,11 +49,17 @@ def fail(message):
     sys.exit(2)
 
 
+ROUNDING_W = 1e-15
+
+
 def number(text, where):
     try:
         value = float(text)
     except ValueError:
         fail(f'{where}: {text!r} is not a number')
+    # the power check's sums can leave a zero as a rounding error of either sign
+    if math.isfinite(value) and -ROUNDING_W < value < 0:
+        return 0.0
     if not math.isfinite(value) or value < 0:
         fail(f'{where}: {text!r} is not a finite figure of zero or more')
     return value
