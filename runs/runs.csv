@@ -23,3 +23,4 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
 22,route,30.0,0.0,10.3,0,0,36349,22_memory_clock_branches.rst
 23,power,38.8,0.0,9.1,0,,,23_clock_gates.rst
 24,signoff,45.3,0.0,8.9,0,0,,24_release_trial.rst
+25,signoff,37.1,0.0,10.9,0,0,,25_release_candidate.rst

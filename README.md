@@ -2,9 +2,11 @@
 
 Undercroft-BSS is the ATSC 3.0 bootstrap scanner of a broadcast gateway SoC. It takes a 192 Msps, 10-bit I/Q capture of the UHF band on its west edge, splits it into 32 channels of 6 Msps with a polyphase filter bank and a 32-point FFT, sends 24 of them as channel slots to the demodulator bank on its east edge, and watches every slot for the bootstrap of ATSC A/321 (System Discovery and Signaling). A detected sync symbol starts a decoder that reads the signaling and emergency wake-up bits of that channel and reports them as 64-bit event records on the north edge. The host programs the block over APB.
 
-The block is `bss_top`, one flat level on ASAP7 cut to seven metal layers (M1 to M7), clocked at 1.06 GHz, with about 52,000 cells after synthesis, 61,000 after routing (release 1.1), and ten SRAM macros. Its decoder holds a decode quality check, which rejects a carrier, a DC offset or a narrow spur with a `DECODE_ABORT` record (cause 3) instead of decoding it. The check came with release 1.1 as ECO 1, a functional ECO on the routed database of release 1.0, and is now part of the block's own RTL, model, cases and testbenches. The current commit builds this folded block from its RTL as the base of release 2.0, which is in progress and not signed off.
+The block is `bss_top`, one flat level on ASAP7 cut to seven metal layers (M1 to M7), clocked at 1.06 GHz, with about 47,400 cells after synthesis and ten SRAM macros. Its decoder holds a decode quality check, which rejects a carrier, a DC offset or a narrow spur with a `DECODE_ABORT` record (cause 3) instead of decoding it. The check came with release 1.1 as ECO 1, a functional ECO on the routed database of release 1.0, and is now part of the block's own RTL, model, cases and testbenches.
 
-![bss_top after ECO 1, release 1.1 (run 20)](doc/images/bss_top_routed.png)
+The current commit is the design of release 2.0, a power recovery: the same function, pins, outline, memories and grid, with 159 new clock gates and the memories clocked ahead of their registers. Sign-off's power at TT on the workload is 70.70 mW against 82.6 mW for release 1.1 and the goal of 77.0 mW. Its whole sign-off run (run 25) passed every check but the gate-level simulation, two of whose workload runs timed out, so release 2.0 is not yet signed off.
+
+![bss_top, release 2.0 candidate (run 25)](doc/images/bss_top_routed.png)
 
 ## Releases
 
@@ -12,31 +14,31 @@ The block is `bss_top`, one flat level on ASAP7 cut to seven metal layers (M1 to
 |---|---|---|---|
 | 1.0.1 | `95b41e0` | `bss_top` | SIGNOFF PASS and every own check passed (run 17) |
 | 1.1 | `806d524` | `bss_top` of 1.0.1, and ECO 1 on its routed database (`bss_top_eco1`) | SIGNOFF PASS on both levels in one `make signoff`, and every own check passed on both (run 20) |
-| 2.0 | in progress | `bss_top` with the decode quality check, built from its own RTL | not run |
+| 2.0 | candidate `689c8ef` | `bss_top` with the decode quality check and 159 new clock gates, built from its own RTL | run 25: every check passed but gatesim (time-out of two gate-level workload runs); not signed off |
 
 Each release builds from its own commit: `git checkout 806d524` (or `95b41e0`) in a clean clone, then `make handoff` and `make signoff` as described below. The installed `signoff` command is the project's sign-off.
 
 ## Targets and results
 
-| target | specification | release 1.0.1, `bss_top` | release 1.1, `bss_top_eco1` | from |
+| target | specification | release 1.1, `bss_top_eco1` (run 20) | release 2.0 candidate, `bss_top` (run 25) | from |
 |---|---|---|---|---|
-| clock `clk` | 1.06 GHz (943.4 ps), setup at SS with 5% OCV | setup slack +32.6 ps at SS; shift mode +171.1 ps | setup slack +35.7 ps at SS; shift mode +110.2 ps | sign-off slack |
-| hold | SS and FF, 8 ps uncertainty | +29.1 ps at SS, +9.2 ps at FF, both modes | +30.5 ps at SS, +9.8 ps at FF, both modes | sign-off slack |
+| power | at most 77.0 mW at TT on the workload (release 2.0) | 82.6 mW | 70.70 mW: registers 7.30, clock tree and gates 4.07, memories 55.04 | sign-off power, `make power-breakdown` |
+| clock `clk` | 1.06 GHz (943.4 ps), setup at SS with 5% OCV | setup slack +35.7 ps at SS; shift mode +110.2 ps | +37.1 ps at SS; shift mode +131.3 ps | sign-off slack |
+| hold | SS and FF, 8 ps uncertainty | +30.5 ps at SS, +9.8 ps at FF, both modes | +27.7 ps at SS, +10.9 ps at FF, both modes | sign-off slack |
 | capture-to-output latency | at most 128 cycles, the same for every block | 108 cycles on every block | 108 cycles on every block | sign-off bench |
-| capture rate | 192 Msps | 212 Msps sustained; samples 4 cycles apart accepted | 212 Msps sustained | sign-off bench, `workload` |
-| size | about 50,000 instances plus 10 macros | 51,862 cells after synthesis; 60,332 cells and 8,564 taps routed | 52,103 cells after synthesis; 61,168 cells routed | sign-off size, frozen, `scripts/check_vt.py` |
-| outline | about 2:1, 50% starting utilization | 375.840 x 187.920 um (70,628 um2, goal at most 70,700), 49.3% of cells, taps and macros | the same outline, kept by the ECO | sign-off goals and frozen, floorplan check |
+| capture rate | 192 Msps | 212 Msps sustained | 212 Msps sustained | sign-off bench, `workload` |
+| size | about 50,000 instances plus 10 macros | 52,103 cells after synthesis; 61,168 cells routed | 47,379 cells after synthesis (13,082 registers, 164 clock gates); 56,267 cells placed | sign-off size and placement |
+| outline | about 2:1, 50% starting utilization; release 1.0's outline and pins kept | 375.840 x 187.920 um, kept by the ECO | 375.840 x 187.920 um, pins, memories and grid of release 1.0; 48.7% starting utilization | sign-off goals, floorplan and outline checks |
 | SLVT share | at most 32% of cells | 0% | 0% | `scripts/check_vt.py` |
 | grid straps | M7 at most 25% of tracks, M4 to M6 at most 15% | M7 20.8%, M6 13.4%, M5 14.0%, M4 0% | M7 20.8%, M6 13.4%, M5 14.0%, M4 0% | `scripts/check_straps.py` |
-| static IR drop | within 3% a rail | VDD 1.74% (12.2 mV), VSS 2.39% (16.7 mV) | VDD 1.74% (12.2 mV), VSS 2.39% (16.7 mV) | sign-off ir |
-| power density | the floorplan's budget of 3.2 mW in any 40 um square | 3.17 mW in the densest square, with 12.1 mV VDD and 15.3 mV VSS of drop there | 3.18 mW in the densest square, with 12.1 mV VDD and 15.3 mV VSS of drop there | `scripts/check_power_density.py` |
-| layers | no shape above M7 in the GDS | none | none | `scripts/check_layers.py` |
-| DRC, LVS | no class of error beyond a stock block's | 0 judged markers in 145 of 722 windows; LVS passes | 0 judged markers in the sampled windows; LVS passes | sign-off drc, lvs |
-| mutants, coverage | 26 of 30 and 14 of 20 caught; 90% of lines and branches | 28 of 30 and 18 of 20; 98.5% and 98.2% | 28 of 30 and 19 of 20; 98.7% and 98.3% | sign-off mutants, coverage |
-| ECO size | cells added at most twice the estimate (2,572), no released cell moved |  | 1,745 cells added, 909 removed, 0 moved or resized; 4,181 nets rerouted | sign-off frozen and goals |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed and 5 not applicable (run 17) | SIGNOFF PASS, 30 checks passed and 4 not applicable (run 20) | runs 17 and 20 |
+| static IR drop | within 3% a rail | VDD 1.74%, VSS 2.39% | VDD 1.87% (13.1 mV), VSS 2.17% (15.2 mV) | sign-off ir |
+| power density | the floorplan's budget of 3.2 mW in any 40 um square | 3.18 mW | 2.80 mW, 12.4% under the budget | `scripts/check_power_density.py` |
+| layers, DRC, LVS | no shape above M7; no class of error beyond a stock block's | none; 0 judged markers; LVS passes | 0 judged markers; LVS passes | sign-off drc, lvs |
+| mutants, coverage | 26 of 30 and 14 of 20 caught; 90% of lines and branches | 28 of 30 and 19 of 20; 98.7% and 98.3% | 30 of 30 and 19 of 20; 98.7% and 98.1% | sign-off mutants, coverage |
+| gate-level simulation | the testbench passes on the synthesized and the final netlist | passes | synthesized netlist passes; on the final netlist two of four workload runs timed out at 40 minutes, the other two passed | sign-off gatesim |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed (run 20) | SIGNOFF FAIL on gatesim alone, 28 checks passed (run 25) | runs 20 and 25 |
 
-No layout of the current commit has been through sign-off, so the table gives the figures of the two releases. Those of release 1.0.1 are from run 17, `make handoff` and then `make signoff` on a clean checkout of commit `95b41e0` (`runs/17_release_1_0_1.rst`), whose layout is byte for byte that of run 16. Those of release 1.1 are from run 20, the same steps on a clean checkout of commit `806d524` on an idle machine (`runs/20_release_1_1.rst`), which signed off `bss_top` again with the same figures.
+The figures of release 1.1 are from run 20, `make handoff` and then `make signoff` on a clean checkout of commit `806d524` (`runs/20_release_1_1.rst`). Those of the release 2.0 candidate are from run 25, the same steps on a clean checkout of commit `689c8ef` (`runs/25_release_candidate.rst`). Its gate-level workload takes twice as long as before the clock gates, and the sign-off configuration now allows for it (`patience = 3`); the release run is to be made again on an idle machine.
 
 ## Status
 
