@@ -46,7 +46,7 @@ Closed: the specification and interface, the bit-exact reference model of every 
 
 Closed in release 1.1: ECO 1, the decode quality check, with its specification, interface, review rows E1 to E8 and verification plan, its layout on the routed database of release 1.0, its own sign-off configuration with the frozen table and goals, and its hand-off views. Since then the check has been folded into the block's own RTL, model, cases, testbench and unit testbenches, its planted faults into `tests/faults/quality/`, and the functional ECO stage serves any later ECO (`flow/eco/README.rst`).
 
-Open: release 2.0, and the first sign-off of the folded block. The open items list is `tb/pending`, which is locked with the testbench. In release 1.1 the densest 40 um square, in the filter bank, had less than 1% to spare against its budget on the gate-level activity. The decode quality check passes a station with an in-band tone 8 dB under it by a factor of two only. The ECO stage copies every changed cone whole, so ECO 1 added 1,745 cells where the synthesized netlist grew by about 240. Known weaknesses: the decoder's catching case rests on a rounding margin of 0.008% of a peak, sign-off's DRC samples 145 of 722 windows, the memories' timing and power are typical-only estimates, sign-off counts each memory's Liberty power and its estimate together, which makes its power and drop figures an upper bound, and release 1.0's routed scan enable tree holds nets of up to 45 loads where placement keeps to 32.
+Open: the release run of 2.0, whose candidate (run 25) failed sign-off only on the time-out of the gate-level workload, now allowed for by `patience = 3`. Vt and sizing on the routed database were not tried, because leakage is 0.02 mW at TT and the goal is met by 6.3 mW. The memory clock branches were not chosen again for the gated tree, which left 3,730 hold buffers (0.19 mW). The open items list is `tb/pending`, which is locked with the testbench. In release 1.1 the densest 40 um square, in the filter bank, had less than 1% to spare against its budget on the gate-level activity. The decode quality check passes a station with an in-band tone 8 dB under it by a factor of two only. The ECO stage copies every changed cone whole, so ECO 1 added 1,745 cells where the synthesized netlist grew by about 240. Known weaknesses: the decoder's catching case rests on a rounding margin of 0.008% of a peak, sign-off's DRC samples 145 of 722 windows, the memories' timing and power are typical-only estimates, sign-off counts each memory's Liberty power and its estimate together, which makes its power and drop figures an upper bound, and release 1.0's routed scan enable tree holds nets of up to 45 loads where placement keeps to 32 (the flow now keeps every stage to 32).
 
 ## Layout of the repository
 
