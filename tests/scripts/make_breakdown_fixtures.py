@@ -130,6 +130,14 @@ def make(root):
     no_clock = {name: value for name, value in ACTIVITY.items() if name != 'u_dec.u_fft.store[1][0]$_DFFE_PP_.CLK'}
     run_folder(root, 'breakdown_no_clock', power_lines(), activity_lines(no_clock))
     run_folder(root, 'breakdown_cut', power_lines(), activity_lines()[:10])
+    # sign-off's sums can leave a physical cell at a rounding error under zero, which
+    # counts as zero; a real negative figure stops the breakdown
+    rounding = [line.replace('\t0.0\t0.0\t0.0\t0.0', '\t-3.9e-19\t0.0\t0.0\t-3.9e-19')
+                if line.startswith('FILLER_') else line for line in power_lines()]
+    run_folder(root, 'breakdown_rounding', rounding, activity_lines())
+    negative = [line.replace('\t0.0\t0.0\t0.0\t0.0', '\t-2.0e-7\t0.0\t0.0\t-2.0e-7')
+                if line.startswith('FILLER_') else line for line in power_lines()]
+    run_folder(root, 'breakdown_negative', negative, activity_lines())
 
 
 def verify(path):

@@ -102,6 +102,9 @@ breakdown 2 breakdown_short_row breakdown_units.tsv
 breakdown 2 breakdown_bad_number breakdown_units.tsv
 breakdown 2 breakdown_no_clock breakdown_units.tsv
 breakdown 2 breakdown_cut breakdown_units.tsv
+breakdown 0 breakdown_rounding breakdown_units.tsv --json $fixtures/breakdown_rounding.json
+check 0 tests/scripts/make_breakdown_fixtures.py --verify $fixtures/breakdown_rounding.json
+breakdown 2 breakdown_negative breakdown_units.tsv
 breakdown 2 breakdown_good breakdown_units_short.tsv
 breakdown 2 breakdown_good breakdown_units.tsv --compare $fixtures/breakdown_compare_bad.json
 
