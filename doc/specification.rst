@@ -606,7 +606,7 @@ The memories keep their direct clock, because their models carry the same clock-
 Known limits
 ------------
 
-A carrier, a DC offset or a narrow spur in a slot correlates with itself at every lag, so it passes both the sync and the confirm test and gives a sync and a confirmation about every 3,040 samples. The same was seen once in an empty slot next to a station at -14 dBFS, from the station's band edge leaking through the filter bank. The test cases keep empty bins away from stations.
+A carrier, a DC offset or a narrow spur in a slot correlates with itself at every lag, so it passes both the sync and the confirm test and gives a sync and a confirmation about every 3,020 to 3,050 samples (in the model's narrowband cases: 3,032 to 3,053 samples apart for a carrier, 3,017 for a constant input). The same was seen once in an empty slot next to a station at -14 dBFS, from the station's band edge leaking through the filter bank. The test cases keep empty bins away from stations.
 
 With the decode quality check off (``QUALITY`` at 0, or release 1.0) every decode that such a slot starts ends in a ``DECODED`` record with meaningless bits. At the reset value of ``QUALITY`` it ends in ``DECODE_ABORT`` with cause 3, but the slot still gives ``SYNC_DECODE`` and ``SYNC_PENDING`` records and holds the decoder about three fifths of the time, and the block does not take it out of service by itself. The host should take a slot that keeps giving cause 3 out of service with the bin map.
 
