@@ -24,3 +24,4 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
 23,power,38.8,0.0,9.1,0,,,23_clock_gates.rst
 24,signoff,45.3,0.0,8.9,0,0,,24_release_trial.rst
 25,signoff,37.1,0.0,10.9,0,0,,25_release_candidate.rst
+26,signoff,37.1,0.0,10.9,0,0,,26_release_2_0.rst
