@@ -161,4 +161,4 @@ The plan was reviewed against the requirements before design work, and a second 
      - The two worst setup paths of release 1.1 (+31 to +38 ps at SS) end on rarely loaded registers, the correlator's event registers and the second pass's ``runner_up``, whose enable is a late comparison. As a gate enable it must arrive before the edge at the gate, a gate and a buffer above the registers, which costs one to two cell delays and puts both paths at or below zero.
      - serious
      - A group is gated only where its enable comes from a register or from registers through a few gates. The correlator's event entries, the detector's run registers and the second pass's ``runner_up``, ``best``, ``peak`` and ``index`` keep their multiplexers until their enable is computed a cycle earlier.
-     - Sign-off's setup at SS and its gating check on every enable. ``make paths``, with the worst setup path at SS and hold path at FF into every gate's enable. The groups kept on multiplexers are listed in the clocking chapter, section Clock gates. In run 25 sign-off's setup at SS was +37.1 ps with every gating check met, and the worst gate enable had +174 ps at SS in run 24.
+     - Sign-off's setup at SS and its gating check on every enable. ``make paths``, with the worst setup path at SS and hold path at FF into every gate's enable. The groups kept on multiplexers are listed in the clocking chapter, section Clock gates. In runs 25 and 26 sign-off's setup at SS was +37.1 ps with every gating check met, and the worst gate enable had +174 ps at SS in run 24.

@@ -174,7 +174,7 @@ Simulation budget
 
 Sign-off runs all seven runs in Verilator within 40 seconds together. With the traffic above and an estimated 0.4 million cycles of set-up and APB sweeps, that is about 8 million cycles, which needs about 200,000 cycles a second. The gate-level check repeats every run on the synthesized and the final netlists, each from three random starts and from all ones, that is eight times, and the mutant check repeats the runs for each of 50 mutants until one run fails. The simulator's speed was to be measured on the first correlator RTL, and the runs' times are recorded with the runs.
 
-Measured on the RTL on a loaded machine (load 6 to 14), the seven runs took 8.29 million cycles before ``collide`` gained the sync of the decoding slot, which added 0.40 million (2,035,110 cycles for that run in the simulator). Sign-off's testbench check (``-j 3``) then measured 37.4 s of RTL simulation for the seven runs, against its 40 s. Before that change the runs took 31 to 39 s of CPU in Verilator (190,000 to 300,000 cycles a second, set by the design, with the testbench at about 2% of the time) and 19 to 24 s in the simulator including compilation (0.5 to 0.75 million cycles a second on the long runs). On the final netlist the workload alone took 1,079 to 1,106 s of CPU in sign-off's gate-level run, within 10% of that check's limit of 20 minutes a run, so a slower machine can time it out. The configuration therefore sets ``patience = 2``, which doubles every tool's time-out. In the whole runs 15 and 16, on an otherwise idle machine, sign-off measured 32.2 s and 25.8 s of RTL simulation for the seven runs, and in run 15 each workload run on the final netlist took 17 to 27 minutes with eight runs side by side, so the gate-level check passed in both. In run 09, on a machine shared with other jobs, it had timed out. The clock gates of release 2.0 doubled the simulator's time on the final netlist: each workload run took 2,260 to 2,302 s of CPU in run 24 and 2,380 to 2,383 s in run 25, where two of the four timed out at the 40 minutes of ``patience = 2`` while a CI run shared the machine. The configuration now sets ``patience = 3``.
+Measured on the RTL on a loaded machine (load 6 to 14), the seven runs took 8.29 million cycles before ``collide`` gained the sync of the decoding slot, which added 0.40 million (2,035,110 cycles for that run in the simulator). Sign-off's testbench check (``-j 3``) then measured 37.4 s of RTL simulation for the seven runs, against its 40 s. Before that change the runs took 31 to 39 s of CPU in Verilator (190,000 to 300,000 cycles a second, set by the design, with the testbench at about 2% of the time) and 19 to 24 s in the simulator including compilation (0.5 to 0.75 million cycles a second on the long runs). On the final netlist the workload alone took 1,079 to 1,106 s of CPU in sign-off's gate-level run, within 10% of that check's limit of 20 minutes a run, so a slower machine can time it out. The configuration therefore sets ``patience = 2``, which doubles every tool's time-out. In the whole runs 15 and 16, on an otherwise idle machine, sign-off measured 32.2 s and 25.8 s of RTL simulation for the seven runs, and in run 15 each workload run on the final netlist took 17 to 27 minutes with eight runs side by side, so the gate-level check passed in both. In run 09, on a machine shared with other jobs, it had timed out. The clock gates of release 2.0 doubled the simulator's time on the final netlist: each workload run took 2,260 to 2,302 s of CPU in run 24 and 2,380 to 2,383 s in run 25, where two of the four timed out at the 40 minutes of ``patience = 2`` while a CI run shared the machine. The configuration now sets ``patience = 3``, and in the release run 26, on an idle machine, the four took 2,419 to 2,502 s and passed.
 
 Sign-off bars
 -------------
@@ -374,7 +374,7 @@ Not covered
 * The host's bin map gates clock 5 registers each, below the 8 that a gate should carry, because each map entry has an address of its own.
 * The decoder's history gate has an enable four to five levels deep, which is not computed a cycle earlier. Its gating check in sign-off holds it.
 * Sign-off's mutant check runs the top-level testbench only, so the gate checks do not count there. A mutant of an enable that changes only power is proved equivalent and replaced, and survives only if that proof times out.
-* The decoder's nested gates are two gate levels below ``clk``. Sign-off's clock and slack checks passed with them in runs 24 and 25 (clock skew 31.8 and 35.9 ps, every gating check met).
+* The decoder's nested gates are two gate levels below ``clk``. Sign-off's clock and slack checks passed with them in runs 24, 25 and 26 (clock skew 31.8 and 35.9 ps in runs 24 and 25, every gating check met; run 26 has run 25's layout).
 
 Own scripts
 -----------

@@ -4,9 +4,9 @@ Undercroft-BSS is the ATSC 3.0 bootstrap scanner of a broadcast gateway SoC. It 
 
 The block is `bss_top`, one flat level on ASAP7 cut to seven metal layers (M1 to M7), clocked at 1.06 GHz, with about 47,400 cells after synthesis and ten SRAM macros. Its decoder holds a decode quality check, which rejects a carrier, a DC offset or a narrow spur with a `DECODE_ABORT` record (cause 3) instead of decoding it. The check came with release 1.1 as ECO 1, a functional ECO on the routed database of release 1.0, and is now part of the block's own RTL, model, cases and testbenches.
 
-The current commit is the design of release 2.0, a power recovery: the same function, pins, outline, memories and grid, with 159 new clock gates and the memories clocked ahead of their registers. Sign-off's power at TT on the workload is 70.70 mW against 82.6 mW for release 1.1 and the goal of 77.0 mW. Its whole sign-off run (run 25) passed every check but the gate-level simulation, two of whose workload runs timed out, so release 2.0 is not yet signed off.
+The current release is 2.0, a power recovery: the same function, pins, outline, memories and grid as releases 1.0 and 1.1, with 159 new clock gates and the memories clocked ahead of their registers. Its release run (run 26, commit `503d879`) gave SIGNOFF PASS with every own check passing, and sign-off's power at TT on the workload is 70.70 mW against 82.6 mW for release 1.1 and the goal of 77.0 mW.
 
-![bss_top, release 2.0 candidate (run 25)](doc/images/bss_top_routed.png)
+![bss_top, release 2.0 (run 26)](doc/images/bss_top_routed.png)
 
 ## Releases
 
@@ -14,13 +14,13 @@ The current commit is the design of release 2.0, a power recovery: the same func
 |---|---|---|---|
 | 1.0.1 | `95b41e0` | `bss_top` | SIGNOFF PASS and every own check passed (run 17) |
 | 1.1 | `806d524` | `bss_top` of 1.0.1, and ECO 1 on its routed database (`bss_top_eco1`) | SIGNOFF PASS on both levels in one `make signoff`, and every own check passed on both (run 20) |
-| 2.0 | candidate `689c8ef` | `bss_top` with the decode quality check and 159 new clock gates, built from its own RTL | run 25: every check passed but gatesim (time-out of two gate-level workload runs); not signed off |
+| 2.0 | `503d879` | `bss_top` with the decode quality check and 159 new clock gates, built from its own RTL | SIGNOFF PASS and every own check passed (run 26) |
 
-Each release builds from its own commit: `git checkout 806d524` (or `95b41e0`) in a clean clone, then `make handoff` and `make signoff` as described below. The installed `signoff` command is the project's sign-off.
+Each release builds from its own commit: `git checkout 503d879` (or `806d524`, `95b41e0`) in a clean clone, then `make handoff` and `make signoff` as described below. Release 1.1's ECO level (`bss_top_eco1`) builds only from its commit. The installed `signoff` command is the project's sign-off.
 
 ## Targets and results
 
-| target | specification | release 1.1, `bss_top_eco1` (run 20) | release 2.0 candidate, `bss_top` (run 25) | from |
+| target | specification | release 1.1, `bss_top_eco1` (run 20) | release 2.0, `bss_top` (run 26) | from |
 |---|---|---|---|---|
 | power | at most 77.0 mW at TT on the workload (release 2.0) | 82.6 mW | 70.70 mW: registers 7.30, clock tree and gates 4.07, memories 55.04 | sign-off power, `make power-breakdown` |
 | clock `clk` | 1.06 GHz (943.4 ps), setup at SS with 5% OCV | setup slack +35.7 ps at SS; shift mode +110.2 ps | +37.1 ps at SS; shift mode +131.3 ps | sign-off slack |
@@ -35,18 +35,32 @@ Each release builds from its own commit: `git checkout 806d524` (or `95b41e0`) i
 | power density | the floorplan's budget of 3.2 mW in any 40 um square | 3.18 mW | 2.80 mW, 12.4% under the budget | `scripts/check_power_density.py` |
 | layers, DRC, LVS | no shape above M7; no class of error beyond a stock block's | none; 0 judged markers; LVS passes | 0 judged markers; LVS passes | sign-off drc, lvs |
 | mutants, coverage | 26 of 30 and 14 of 20 caught; 90% of lines and branches | 28 of 30 and 19 of 20; 98.7% and 98.3% | 30 of 30 and 19 of 20; 98.7% and 98.1% | sign-off mutants, coverage |
-| gate-level simulation | the testbench passes on the synthesized and the final netlist | passes | synthesized netlist passes; on the final netlist two of four workload runs timed out at 40 minutes, the other two passed | sign-off gatesim |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed (run 20) | SIGNOFF FAIL on gatesim alone, 28 checks passed (run 25) | runs 20 and 25 |
+| gate-level simulation | the testbench passes on the synthesized and the final netlist | passes | passes on the synthesized and the final netlist (workload runs of 2,419 to 2,502 s on the final netlist) | sign-off gatesim |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed (run 20) | SIGNOFF PASS, 29 checks passed (run 26) | runs 20 and 26 |
 
-The figures of release 1.1 are from run 20, `make handoff` and then `make signoff` on a clean checkout of commit `806d524` (`runs/20_release_1_1.rst`). Those of the release 2.0 candidate are from run 25, the same steps on a clean checkout of commit `689c8ef` (`runs/25_release_candidate.rst`). Its gate-level workload takes twice as long as before the clock gates, and the sign-off configuration now allows for it (`patience = 3`); the release run is to be made again on an idle machine.
+The figures of release 1.1 are from run 20, `make handoff` and then `make signoff` on a clean checkout of commit `806d524` (`runs/20_release_1_1.rst`). Those of release 2.0 are from run 26, the same steps on a clean checkout of commit `503d879` (`runs/26_release_2_0.rst`). Its layout is the one of run 25 (`689c8ef`), which failed sign-off only because two gate-level workload runs passed the time-out of `patience = 2`: the clock gates doubled the simulator's time on the final netlist, and the sign-off configuration now allows for it (`patience = 3`).
 
 ## Status
 
-Closed: the specification and interface, the bit-exact reference model of every unit, decoder included, and its test cases, the RTL of all four units (frozen at `dd53163`), the self-checking testbench (seven runs, passing on the RTL, the synthesized and the final netlist), coverage and mutants, the constraints of both modes, the seven-layer stack cut, the flow to GDS with its ECO stage, and every check of sign-off and of the own scripts that `make signoff` runs, at the 50% outline.
+Closed: the specification and interface, the bit-exact reference model of every unit, decoder included, and its test cases, the RTL of all four units (frozen at `dd53163`, then changed for release 2.0's clock gates and held multiplier inputs, each change from the power breakdown of run 21 as the specification's power section gives it), the self-checking testbench (seven runs, passing on the RTL, the synthesized and the final netlist), coverage and mutants, the constraints of both modes, the seven-layer stack cut, the flow to GDS with its ECO stage, and every check of sign-off and of the own scripts that `make signoff` runs, at the 50% outline.
 
 Closed in release 1.1: ECO 1, the decode quality check, with its specification, interface, review rows E1 to E8 and verification plan, its layout on the routed database of release 1.0, its own sign-off configuration with the frozen table and goals, and its hand-off views. Since then the check has been folded into the block's own RTL, model, cases, testbench and unit testbenches, its planted faults into `tests/faults/quality/`, and the functional ECO stage serves any later ECO (`flow/eco/README.rst`).
 
-Open: the release run of 2.0, whose candidate (run 25) failed sign-off only on the time-out of the gate-level workload, now allowed for by `patience = 3`. Vt and sizing on the routed database were not tried, because leakage is 0.02 mW at TT and the goal is met by 6.3 mW. The memory clock branches were not chosen again for the gated tree, which left 3,730 hold buffers (0.19 mW). The open items list is `tb/pending`, which is locked with the testbench. In release 1.1 the densest 40 um square, in the filter bank, had less than 1% to spare against its budget on the gate-level activity. The decode quality check passes a station with an in-band tone 8 dB under it by a factor of two only. The ECO stage copies every changed cone whole, so ECO 1 added 1,745 cells where the synthesized netlist grew by about 240. Known weaknesses: the decoder's catching case rests on a rounding margin of 0.008% of a peak, sign-off's DRC samples 145 of 722 windows, the memories' timing and power are typical-only estimates, sign-off counts each memory's Liberty power and its estimate together, which makes its power and drop figures an upper bound, and release 1.0's routed scan enable tree holds nets of up to 45 loads where placement keeps to 32 (the flow now keeps every stage to 32).
+Closed in release 2.0: the power goal (70.70 mW against at most 77.0 mW) with every target of release 1.1 kept, in release 1.0's outline, pins, memory places and grid. The 159 new clock gates (`clock_gate`, test enable on `scan_en`) each have unit testbench checks that their registers hold while the enable is low, that the enable follows the rule the clocking chapter gives, and that a reset alone restores every reset register while the gate is closed (design review P1 and P2); 19 planted gating faults are each caught by the check they target (`make gating-faults`). `make power-breakdown` splits sign-off's gate-level power by unit, class and register group, and runs 21 to 26 record each step with before-and-after tables. The scan enable tree keeps 32 loads a net at every stage, and the floorplan check reads the routed DEF too.
+
+Open:
+- Vt and sizing on the routed database were not tried: the cells' leakage is 0.02 mW at TT (the memories' 1.29 mW), and no estimate of what downsizing would save was made.
+- The memory clock branches were not chosen again for the gated tree, which left 3,730 hold buffers (0.19 mW) where run 22 needed 1,202. About 2,000 of them drive loads in several units or on scan paths alone, which points at shift paths between flops on differently gated branches; that was not traced.
+- The functional ECO stage was run on release 1.0's layout for ECO 1, and since made generic; in that form it was checked with `make -n` and a throwaway patch only, never on a real layout, and it cannot take a change that adds clock gates.
+- The open items list is `tb/pending`, which is locked with the testbench; sign-off reported no open item in run 26.
+
+Known weaknesses:
+- The locked goal on the die area (at most 70,700 um2) does not hold the outline to release 1.0's; the floorplan's settings and the floorplan check do.
+- Each bin-map gate clocks 5 registers. The decoder history gate's enable is 4 to 5 gate levels deep (+174 ps at SS in run 24). Some gate rule checks of the unit testbenches are written from the RTL's own strobes rather than from the specification's cycle counts, and the reset term of the lane schedule gate has no effect that a test can see.
+- The decode quality check passes a station with an in-band tone 8 dB under it by a factor of two only. The decoder's catching case rests on a rounding margin of 0.008% of a peak.
+- Sign-off's DRC samples 145 of 722 windows. The memories' timing and power are typical-only estimates, and sign-off counts each memory's Liberty power and its estimate together, which makes its power and drop figures an upper bound. The hand-off SPEFs are the same wires at every corner, and no M7 channel over the block is free for chip routing.
+- The ECO stage copies every changed cone whole, so ECO 1 added 1,745 cells where the synthesized netlist grew by about 240. Release 1.0's routed scan enable tree holds nets of up to 45 loads where placement keeps to 32 (the flow now keeps every stage to 32).
+- The gated final netlist's gate-level workload takes about 2,400 to 2,500 s of CPU a run, so a whole sign-off takes about 95 minutes on an idle machine and is close to its time-out on a loaded one.
 
 ## Layout of the repository
 
