@@ -116,8 +116,13 @@ proc can_end {flop} {
 }
 
 # Units are single flops, or a first stage with its next stage. Each clock's
-# units are cut by x into balanced chains, and each chain runs up its strip
-# in bands, back and forth.
+# units are cut by x into balanced chains. In each chain the units of one
+# clock branch (the net at their clock pins before the tree: a clock gate's
+# output or the clock itself) follow each other, the branches from south to
+# north by their mean y, and each branch's units run up the strip in bands,
+# back and forth. A shift path between branches that the tree clocks apart
+# needs hold buffers, so the chain crosses between branches as few times as
+# it can.
 proc serpentine {units} {
     global scan_band dbu
     set keyed {}
@@ -127,6 +132,31 @@ proc serpentine {units} {
         lappend keyed [list [expr {$band % 2 ? -$x : $x}] $band $unit]
     }
     return [lmap item [lsort -integer -index 1 [lsort -integer -index 0 $keyed]] {lindex $item 2}]
+}
+
+proc branch_of {unit} {
+    return [[[[lindex $unit 0] findITerm CLK] getNet] getName]
+}
+
+proc by_branch {units} {
+    set groups [dict create]
+    foreach unit $units {
+        dict lappend groups [branch_of $unit] $unit
+    }
+    set keyed {}
+    dict for {branch members} $groups {
+        set sum 0.0
+        foreach unit $members {
+            lassign [[lindex $unit 0] getLocation] x y
+            set sum [expr {$sum + $y}]
+        }
+        lappend keyed [list [expr {$sum / [llength $members]}] $branch $members]
+    }
+    set ordered {}
+    foreach item [lsort -real -index 0 [lsort -index 1 $keyed]] {
+        lappend ordered {*}[serpentine [lindex $item 2]]
+    }
+    return $ordered
 }
 
 set chain_index 0
@@ -176,7 +206,7 @@ foreach {clock count} $scan_chains {
             set units [lreplace $units $next $next [lindex $members $mine]]
             set members [lreplace $members $mine $mine $borrowed]
         }
-        set ordered [serpentine $members]
+        set ordered [by_branch $members]
         for {set last [expr {[llength $ordered] - 1}]} {$last >= 0} {incr last -1} {
             if {[can_end [lindex $ordered $last end]]} break
         }
