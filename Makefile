@@ -201,7 +201,7 @@ POWER_BUILD := build/power
 POWER_SOURCES = $(wildcard rtl/models/*.sv) +test=workload +period_ns=0.9434
 POWER_SUMMARY = python3 flow/power_summary.py $(POWER_BUILD)/instances.tsv $(POWER_BUILD)/workload_power.log $(FLOW_BUILD)/final.def
 
-.PHONY: power-report power-breakdown power-density integration-figures
+.PHONY: power-report power-breakdown power-density integration-figures recover-power-trial
 
 $(POWER_BUILD)/workload.saif: $(RTL_LIST) $(RTL_SOURCES) tb/bench.f $(wildcard tb/*.sv) $(wildcard tests/cases/workload/*)
 	@mkdir -p $(@D)
@@ -242,6 +242,16 @@ power-breakdown: $(BREAKDOWN_ODB) flow/cell_units.tcl flow/unit_rule.tcl flow/po
 	    || { tail -n 30 $(POWER_BUILD)/cell_units.log; exit 1; }
 	python3 flow/power_breakdown.py $(SIGNOFF_OUT) $(POWER_BUILD)/cell_units.tsv --run $(or $(RUN),$(SIGNOFF_OUT)) \
 	    --json $(POWER_BUILD)/breakdown.json $(if $(RUN),--rst doc/generated/power_breakdown.inc) $(if $(COMPARE),--compare $(COMPARE))
+
+# Trial: what sizing and thresholds would save on the routed layout, by the
+# layout tool's power recovery and by a plain pass that changes every logic
+# cell with more than SWAP_SLACK ps of setup slack (flow/trials/recover_power.tcl)
+SWAP_SLACK ?= 60
+recover-power-trial: $(FLOW_BUILD)/final.odb $(POWER_BUILD)/workload_nets.tsv flow/trials/recover_power.tcl
+	@echo "power: sizing and threshold trial, SWAP_SLACK=$(SWAP_SLACK)"
+	@SWAP_SLACK=$(SWAP_SLACK) $(LAYOUT) flow/trials/recover_power.tcl > $(POWER_BUILD)/recover_power.log 2>&1 \
+	    || { tail -n 30 $(POWER_BUILD)/recover_power.log; exit 1; }
+	@grep "^recover_power\|^Total\|^worst slack" $(POWER_BUILD)/recover_power.log
 
 # The densest 40 um square on the gate-level activity of the workload, which
 # the sign-off run in SIGNOFF_OUT computed on the final netlist, against the
