@@ -25,3 +25,5 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
 24,signoff,45.3,0.0,8.9,0,0,,24_release_trial.rst
 25,signoff,37.1,0.0,10.9,0,0,,25_release_candidate.rst
 26,signoff,37.1,0.0,10.9,0,0,,26_release_2_0.rst
+27,signoff,36.5,0.0,8.9,0,0,,27_release_2_0_1.rst
+28,trial,32.4,0.0,9.1,,,,28_sizing_trial.rst

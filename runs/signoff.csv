@@ -2,19 +2,19 @@ name,figure,value
 bss_top,bench_capture_msps,212
 bss_top,bench_cycles,3.75648e+06
 bss_top,bench_latency_cycles,108
-bss_top,cell_area_um2,9327.88
+bss_top,cell_area_um2,9142.33
 bss_top,core_area_um2,70627.9
 bss_top,die_area_um2,70627.9
 bss_top,excepted_endpoints,2148
 bss_top,exceptions,8
-bss_top,hold_slack_ns,0.010887
+bss_top,hold_slack_ns,0.008919
 bss_top,max_delays_ns,0.9434
 bss_top,period_ns,0.9434
-bss_top,power_mw,70.7016
-bss_top,setup_slack_ns,0.037087
+bss_top,power_mw,70.9685
+bss_top,setup_slack_ns,0.036503
 bss_top,synth_cells,47379
 bss_top,timed_endpoints,57146
-bss_top,wire_length_um,541428
+bss_top,wire_length_um,546092
 bss_top_eco1,bench_capture_msps,212
 bss_top_eco1,bench_cycles,3.75648e+06
 bss_top_eco1,bench_latency_cycles,108
