@@ -647,6 +647,13 @@ The early clock takes time from the setup of a memory's inputs and gives it to i
 
 In the whole sign-off run of the release layout (run 16) the mean clock arrival at the ``clk`` registers is 258 ps at SS, 197 ps at TT and 163 ps at FF, and 127, 93 and 74 ps at the ``pclk`` registers. Sign-off measures 27.1 ps of skew at SS and 34.7 ps of clock-pin slew at TT, and repair placed 2,583 hold buffers after the tree and 1,138 more at global routing, before the ECO stage added 93 cells.
 
+Scan chain order
+----------------
+
+The flow times the shift paths in functional mode with ``scan_en`` free, so the hold repair sees every path from one flop's output to the next flop's scan input. Between two flops on different clock branches, where a clock gate or the memory branches of the tree clock them apart, such a path needs hold buffers. The stitcher therefore keeps the flops of one branch (the net at their clock pins before the tree is built: a clock gate's output or ``clk`` itself) together within each chain. Each chain still takes a strip of the die cut by x, its branches follow each other from south to north by their mean y, and each branch's flops run up the strip in bands, back and forth. Chain lengths, chain ends and the synchronizer pairs are as before.
+
+With the chains run in bands across branches, as in releases 1.0 to 2.0, 1,607 of the hold buffer chains of the release layout (run 26) sat on shift paths between different branches, and the repairs placed 3,730 hold buffers. Kept by branch, the same flow placed 1,170 (run 27: 536 after the tree, 591 at global routing, 43 in the ECO stage), 86 shift paths between branches kept buffers, and the wire grew by 0.9%.
+
 Stage budget
 ------------
 

@@ -4,9 +4,9 @@ Undercroft-BSS is the ATSC 3.0 bootstrap scanner of a broadcast gateway SoC. It 
 
 The block is `bss_top`, one flat level on ASAP7 cut to seven metal layers (M1 to M7), clocked at 1.06 GHz, with about 47,400 cells after synthesis and ten SRAM macros. Its decoder holds a decode quality check, which rejects a carrier, a DC offset or a narrow spur with a `DECODE_ABORT` record (cause 3) instead of decoding it. The check came with release 1.1 as ECO 1, a functional ECO on the routed database of release 1.0, and is now part of the block's own RTL, model, cases and testbenches.
 
-The current release is 2.0, a power recovery: the same function, pins, outline, memories and grid as releases 1.0 and 1.1, with 159 new clock gates and the memories clocked ahead of their registers. Its release run (run 26, commit `503d879`) gave SIGNOFF PASS with every own check passing, and sign-off's power at TT on the workload is 70.70 mW against 82.6 mW for release 1.1 and the goal of 77.0 mW.
+The current release is 2.0.1. Release 2.0 is a power recovery: the same function, pins, outline, memories and grid as releases 1.0 and 1.1, with 159 new clock gates and the memories clocked ahead of their registers. Its release run (run 26, commit `503d879`) gave SIGNOFF PASS with every own check passing, and sign-off's power at TT on the workload was 70.70 mW against 82.6 mW for release 1.1 and the goal of 77.0 mW. Release 2.0.1 (run 27, commit `5b13fcb`) keeps each clock branch's flops together in the scan chains, which takes the hold buffers from 3,730 to 1,170; it gave SIGNOFF PASS with every own check passing at 70.97 mW.
 
-![bss_top, release 2.0 (run 26)](doc/images/bss_top_routed.png)
+![bss_top, release 2.0.1 (run 27)](doc/images/bss_top_routed.png)
 
 ## Releases
 
@@ -15,30 +15,31 @@ The current release is 2.0, a power recovery: the same function, pins, outline, 
 | 1.0.1 | `95b41e0` | `bss_top` | SIGNOFF PASS and every own check passed (run 17) |
 | 1.1 | `806d524` | `bss_top` of 1.0.1, and ECO 1 on its routed database (`bss_top_eco1`) | SIGNOFF PASS on both levels in one `make signoff`, and every own check passed on both (run 20) |
 | 2.0 | `503d879` | `bss_top` with the decode quality check and 159 new clock gates, built from its own RTL | SIGNOFF PASS and every own check passed (run 26) |
+| 2.0.1 | `5b13fcb` | `bss_top` of 2.0 with the scan chains kept by clock branch: 1,170 hold buffers in place of 3,730 | SIGNOFF PASS and every own check passed (run 27) |
 
-Each release builds from its own commit: `git checkout 503d879` (or `806d524`, `95b41e0`) in a clean clone, then `make handoff` and `make signoff` as described below. Release 1.1's ECO level (`bss_top_eco1`) builds only from its commit. The installed `signoff` command is the project's sign-off.
+Each release builds from its own commit: `git checkout 5b13fcb` (or `503d879`, `806d524`, `95b41e0`) in a clean clone, then `make handoff` and `make signoff` as described below. Release 1.1's ECO level (`bss_top_eco1`) builds only from its commit. The installed `signoff` command is the project's sign-off.
 
 ## Targets and results
 
-| target | specification | release 1.1, `bss_top_eco1` (run 20) | release 2.0, `bss_top` (run 26) | from |
-|---|---|---|---|---|
-| power | at most 77.0 mW at TT on the workload (release 2.0) | 82.6 mW | 70.70 mW: registers 7.30, clock tree and gates 4.07, memories 55.04 | sign-off power, `make power-breakdown` |
-| clock `clk` | 1.06 GHz (943.4 ps), setup at SS with 5% OCV | setup slack +35.7 ps at SS; shift mode +110.2 ps | +37.1 ps at SS; shift mode +131.3 ps | sign-off slack |
-| hold | SS and FF, 8 ps uncertainty | +30.5 ps at SS, +9.8 ps at FF, both modes | +27.7 ps at SS, +10.9 ps at FF, both modes | sign-off slack |
-| capture-to-output latency | at most 128 cycles, the same for every block | 108 cycles on every block | 108 cycles on every block | sign-off bench |
-| capture rate | 192 Msps | 212 Msps sustained | 212 Msps sustained | sign-off bench, `workload` |
-| size | about 50,000 instances plus 10 macros | 52,103 cells after synthesis; 61,168 cells routed | 47,379 cells after synthesis (13,082 registers, 164 clock gates); 56,267 cells placed | sign-off size and placement |
-| outline | about 2:1, 50% starting utilization; release 1.0's outline and pins kept | 375.840 x 187.920 um, kept by the ECO | 375.840 x 187.920 um, pins, memories and grid of release 1.0; 48.7% starting utilization | sign-off goals, floorplan and outline checks |
-| SLVT share | at most 32% of cells | 0% | 0% | `scripts/check_vt.py` |
-| grid straps | M7 at most 25% of tracks, M4 to M6 at most 15% | M7 20.8%, M6 13.4%, M5 14.0%, M4 0% | M7 20.8%, M6 13.4%, M5 14.0%, M4 0% | `scripts/check_straps.py` |
-| static IR drop | within 3% a rail | VDD 1.74%, VSS 2.39% | VDD 1.87% (13.1 mV), VSS 2.17% (15.2 mV) | sign-off ir |
-| power density | the floorplan's budget of 3.2 mW in any 40 um square | 3.18 mW | 2.80 mW, 12.4% under the budget | `scripts/check_power_density.py` |
-| layers, DRC, LVS | no shape above M7; no class of error beyond a stock block's | none; 0 judged markers; LVS passes | 0 judged markers; LVS passes | sign-off drc, lvs |
-| mutants, coverage | 26 of 30 and 14 of 20 caught; 90% of lines and branches | 28 of 30 and 19 of 20; 98.7% and 98.3% | 30 of 30 and 19 of 20; 98.7% and 98.1% | sign-off mutants, coverage |
-| gate-level simulation | the testbench passes on the synthesized and the final netlist | passes | passes on the synthesized and the final netlist (workload runs of 2,419 to 2,502 s on the final netlist) | sign-off gatesim |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed (run 20) | SIGNOFF PASS, 29 checks passed (run 26) | runs 20 and 26 |
+| target | specification | release 1.1, `bss_top_eco1` (run 20) | release 2.0, `bss_top` (run 26) | release 2.0.1, `bss_top` (run 27) | from |
+|---|---|---|---|---|---|
+| power | at most 77.0 mW at TT on the workload (release 2.0) | 82.6 mW | 70.70 mW: registers 7.30, clock tree and gates 4.07, memories 55.04 | 70.97 mW: registers 7.38, clock tree and gates 4.40, hold buffers 0.07, memories 55.04 | sign-off power, `make power-breakdown` |
+| clock `clk` | 1.06 GHz (943.4 ps), setup at SS with 5% OCV | setup slack +35.7 ps at SS; shift mode +110.2 ps | +37.1 ps at SS; shift mode +131.3 ps | +36.5 ps at SS; shift mode +154.6 ps | sign-off slack |
+| hold | SS and FF, 8 ps uncertainty | +30.5 ps at SS, +9.8 ps at FF, both modes | +27.7 ps at SS, +10.9 ps at FF, both modes | +28.4 ps at SS, +8.9 ps at FF, both modes | sign-off slack |
+| capture-to-output latency | at most 128 cycles, the same for every block | 108 cycles on every block | 108 cycles on every block | 108 cycles on every block | sign-off bench |
+| capture rate | 192 Msps | 212 Msps sustained | 212 Msps sustained | 212 Msps sustained | sign-off bench, `workload` |
+| size | about 50,000 instances plus 10 macros | 52,103 cells after synthesis; 61,168 cells routed | 47,379 cells after synthesis (13,082 registers, 164 clock gates); 56,267 cells placed | 47,379 cells after synthesis; 53,670 cells placed, 1,170 of them hold buffers (3,730 in 2.0) | sign-off size and placement |
+| outline | about 2:1, 50% starting utilization; release 1.0's outline and pins kept | 375.840 x 187.920 um, kept by the ECO | 375.840 x 187.920 um, pins, memories and grid of release 1.0; 48.7% starting utilization | as in 2.0; 48.7% starting utilization | sign-off goals, floorplan and outline checks |
+| SLVT share | at most 32% of cells | 0% | 0% | 0% | `scripts/check_vt.py` |
+| grid straps | M7 at most 25% of tracks, M4 to M6 at most 15% | M7 20.8%, M6 13.4%, M5 14.0%, M4 0% | M7 20.8%, M6 13.4%, M5 14.0%, M4 0% | M7 20.8%, M6 13.4%, M5 14.0%, M4 0% | `scripts/check_straps.py` |
+| static IR drop | within 3% a rail | VDD 1.74%, VSS 2.39% | VDD 1.87% (13.1 mV), VSS 2.17% (15.2 mV) | VDD 1.63% (11.4 mV), VSS 2.20% (15.4 mV) | sign-off ir |
+| power density | the floorplan's budget of 3.2 mW in any 40 um square | 3.18 mW | 2.80 mW, 12.4% under the budget | 2.93 mW, 8.6% under the budget | `scripts/check_power_density.py` |
+| layers, DRC, LVS | no shape above M7; no class of error beyond a stock block's | none; 0 judged markers; LVS passes | 0 judged markers; LVS passes | 0 judged markers; LVS passes | sign-off drc, lvs |
+| mutants, coverage | 26 of 30 and 14 of 20 caught; 90% of lines and branches | 28 of 30 and 19 of 20; 98.7% and 98.3% | 30 of 30 and 19 of 20; 98.7% and 98.1% | 30 of 30 and 19 of 20; 98.7% and 98.1% | sign-off mutants, coverage |
+| gate-level simulation | the testbench passes on the synthesized and the final netlist | passes | passes on the synthesized and the final netlist (workload runs of 2,419 to 2,502 s on the final netlist) | passes on both netlists (workload runs of 2,529 to 2,565 s on the final netlist) | sign-off gatesim |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed (run 20) | SIGNOFF PASS, 29 checks passed (run 26) | SIGNOFF PASS, 29 checks passed (run 27) | runs 20, 26 and 27 |
 
-The figures of release 1.1 are from run 20, `make handoff` and then `make signoff` on a clean checkout of commit `806d524` (`runs/20_release_1_1.rst`). Those of release 2.0 are from run 26, the same steps on a clean checkout of commit `503d879` (`runs/26_release_2_0.rst`). Its layout is the one of run 25 (`689c8ef`), which failed sign-off only because two gate-level workload runs passed the time-out of `patience = 2`: the clock gates doubled the simulator's time on the final netlist, and the sign-off configuration now allows for it (`patience = 3`).
+The figures of release 1.1 are from run 20, `make handoff` and then `make signoff` on a clean checkout of commit `806d524` (`runs/20_release_1_1.rst`). Those of release 2.0 are from run 26, the same steps on a clean checkout of commit `503d879` (`runs/26_release_2_0.rst`), and those of release 2.0.1 from run 27, on commit `5b13fcb` (`runs/27_release_2_0_1.rst`). Its layout is the one of run 25 (`689c8ef`), which failed sign-off only because two gate-level workload runs passed the time-out of `patience = 2`: the clock gates doubled the simulator's time on the final netlist, and the sign-off configuration now allows for it (`patience = 3`).
 
 ## Status
 
@@ -48,11 +49,13 @@ Closed in release 1.1: ECO 1, the decode quality check, with its specification, 
 
 Closed in release 2.0: the power goal (70.70 mW against at most 77.0 mW) with every target of release 1.1 kept, in release 1.0's outline, pins, memory places and grid. The 159 new clock gates (`clock_gate`, test enable on `scan_en`) each have unit testbench checks that their registers hold while the enable is low, that the enable follows the rule the clocking chapter gives, and that a reset alone restores every reset register while the gate is closed (design review P1 and P2); 19 planted gating faults are each caught by the check they target (`make gating-faults`). `make power-breakdown` splits sign-off's gate-level power by unit, class and register group, and runs 21 to 26 record each step with before-and-after tables. The scan enable tree keeps 32 loads a net at every stage, and the floorplan check reads the routed DEF too.
 
+Closed in release 2.0.1: the scan chains keep each clock branch's flops together (the clocking chapter, section Scan chain order), which took the hold buffers from 3,730 to 1,170 with the repairs' hold margin unchanged. Sizing and thresholds on the routed layout were tried (run 28, `make recover-power-trial`): the layout tool's power recovery changed no cell, and a pass by slack over 7,389 cells saved 0.14 mW on the RTL activity while breaking setup by 111 ps, so they are not pursued.
+
 Open:
-- Vt and sizing on the routed database were not tried: the cells' leakage is 0.02 mW at TT (the memories' 1.29 mW), and no estimate of what downsizing would save was made.
-- The memory clock branches were not chosen again for the gated tree, which left 3,730 hold buffers (0.19 mW) where run 22 needed 1,202. About 2,000 of them drive loads in several units or on scan paths alone, which points at shift paths between flops on differently gated branches; that was not traced.
+- Release 2.0.1 draws 0.27 mW more than release 2.0: its hold buffers save 0.12 mW, but the tree builder made 574 clock buffers for `clk` where it had made 531, on a placement that differs only after the chains are stitched. Why was not traced, and no setting of the tree was changed.
+- The memory clock branches' levels were not chosen again for the gated tree. Of the 1,170 hold buffers of release 2.0.1, 536 come after the tree (run 22, before the gates, needed 1,202 in all).
 - The functional ECO stage was run on release 1.0's layout for ECO 1, and since made generic; in that form it was checked with `make -n` and a throwaway patch only, never on a real layout, and it cannot take a change that adds clock gates.
-- The open items list is `tb/pending`, which is locked with the testbench; sign-off reported no open item in run 26.
+- The open items list is `tb/pending`, which is locked with the testbench; sign-off reported no open item in runs 26 and 27.
 
 Known weaknesses:
 - The locked goal on the die area (at most 70,700 um2) does not hold the outline to release 1.0's; the floorplan's settings and the floorplan check do.
@@ -60,7 +63,7 @@ Known weaknesses:
 - The decode quality check passes a station with an in-band tone 8 dB under it by a factor of two only. The decoder's catching case rests on a rounding margin of 0.008% of a peak.
 - Sign-off's DRC samples 145 of 722 windows. The memories' timing and power are typical-only estimates, and sign-off counts each memory's Liberty power and its estimate together, which makes its power and drop figures an upper bound. The hand-off SPEFs are the same wires at every corner, and no M7 channel over the block is free for chip routing.
 - The ECO stage copies every changed cone whole, so ECO 1 added 1,745 cells where the synthesized netlist grew by about 240. Release 1.0's routed scan enable tree holds nets of up to 45 loads where placement keeps to 32 (the flow now keeps every stage to 32).
-- The gated final netlist's gate-level workload takes about 2,400 to 2,500 s of CPU a run, so a whole sign-off takes about 95 minutes on an idle machine and is close to its time-out on a loaded one.
+- The gated final netlist's gate-level workload takes about 2,400 to 2,600 s of CPU a run against the 60 minutes of `patience = 3`, so a whole sign-off takes 95 to 105 minutes.
 
 ## Layout of the repository
 
@@ -99,6 +102,8 @@ The project needs the installed `signoff` command, which is its sign-off, and th
                               # register group, with load rates (RUN=N writes the table,
                               # COMPARE=json sets another run beside it; make signoff runs it)
     make power-report RUN=N   # power by unit and rail on the workload's RTL activity
+    make recover-power-trial  # what smaller cells and the regular threshold would save on the
+                              # routed layout where slack allows (SWAP_SLACK=ps; a trial, run 28)
     make check-floorplan-final  # the floorplan check on the routed layout (make signoff runs it)
     make unit        # the unit testbenches, with the correlator's run with the decode ending
     make quality-faults       # the decode quality check's planted faults, each of which a unit
