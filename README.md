@@ -17,7 +17,7 @@ The current release is 2.0.1. Release 2.0 is a power recovery: the same function
 | 2.0 | `503d879` | `bss_top` with the decode quality check and 159 new clock gates, built from its own RTL | SIGNOFF PASS and every own check passed (run 26) |
 | 2.0.1 | `5b13fcb` | `bss_top` of 2.0 with the scan chains kept by clock branch: 1,170 hold buffers in place of 3,730 | SIGNOFF PASS and every own check passed (run 27) |
 
-Each release builds from its own commit: `git checkout 5b13fcb` (or `503d879`, `806d524`, `95b41e0`) in a clean clone, then `make handoff` and `make signoff` as described below. Release 1.1's ECO level (`bss_top_eco1`) builds only from its commit. The installed `signoff` command is the project's sign-off.
+Each release builds from its own commit: `git checkout 5b13fcb` (or `503d879`, `806d524`, `95b41e0`) in a clean clone, then `make handoff` and `make signoff` as described below. Release 1.1's ECO level (`bss_top_eco1`) builds only from its commit. The commits after `5b13fcb` add run records, documents and the sizing trial's target, and change nothing that the layout reads; `runs/signoff.csv` holds run 27's figures. The installed `signoff` command is the project's sign-off.
 
 ## Targets and results
 
