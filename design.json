@@ -29,6 +29,7 @@
     "rtl/dec_spectrum.sv",
     "rtl/dec_top.sv",
     "rtl/host_apb.sv",
+    "rtl/revision_id.sv",
     "rtl/host_regs.sv",
     "rtl/host_evtq.sv",
     "rtl/host_top.sv",

@@ -42,8 +42,19 @@ module host_regs (
   localparam logic [9:0] ADDR_COEF_BRANCH = 10'h009;
   localparam logic [9:0] ADDR_COEF_COMMIT = 10'h00A;
   localparam logic [9:0] ADDR_QUALITY = 10'h00B;
-  localparam logic [31:0] BLOCK_ID = 32'h4253_5301;
+  // ID: the block's name in bits 31:8, and the revision in bits 7:0 from
+  // tie cells that a metal-only change can rejoin
+  localparam logic [23:0] BLOCK_NAME = 24'h42_5353;
+  localparam logic [7:0] REVISION = 8'h01;
   localparam logic [3:0] QUALITY_RESET = 4'd3;
+
+  logic [7:0] revision;
+
+  revision_id #(
+    .REVISION (REVISION)
+  ) u_revision (
+    .revision (revision)
+  );
 
   // request synchronizer
   logic req_sync;
@@ -309,7 +320,7 @@ module host_regs (
       read_value = {27'b0, bin_read};
     end else begin
       case (held_addr)
-        ADDR_ID: read_value = BLOCK_ID;
+        ADDR_ID: read_value = {BLOCK_NAME, revision};
         ADDR_CTRL: read_value = {30'b0, cfg_irq_enable, cfg_enable};
         ADDR_STATUS: read_value = {12'b0, queue_count, 6'b0, coef_req, commit_req, 1'b0, dec_slot, dec_busy, ready};
         ADDR_SYNC_THR: read_value = {24'b0, shadow_sync_thr};

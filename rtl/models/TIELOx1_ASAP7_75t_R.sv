@@ -1,0 +1,6 @@
+// simulation model of the kit's tie-low cell, for the project's own runs
+module TIELOx1_ASAP7_75t_R (
+  output logic L
+);
+  assign L = 1'b0;
+endmodule
