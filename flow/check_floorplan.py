@@ -5,7 +5,7 @@ import re
 import sys
 from collections import defaultdict
 
-SETTINGS = ['libraries', 'floorplan', 'scan', 'place']
+SETTINGS = ['libraries', 'floorplan', 'scan', 'place', 'spares']
 CELL_LEFS = ['asap7sc7p5t_28_L_1x_220121a.lef', 'asap7sc7p5t_28_R_1x_220121a.lef',
              'fakeram7_64x256.lef', 'fakeram7_256x256.lef', 'fakeram7_2048x39.lef']
 ORIENTATIONS = {'R0': 'N', 'MY': 'FN', 'MX': 'FS', 'R180': 'S'}
@@ -46,7 +46,7 @@ def read_lef_cells(paths):
 def read_def(path):
     with open(path) as source:
         text = source.read()
-    design = {'units': float(re.search(r'UNITS DISTANCE MICRONS (\d+)', text).group(1))}
+    design = {'units': float(re.search(r'UNITS DISTANCE MICRONS (\d+)', text).group(1)), 'path': path}
     scale = design['units']
     die = re.search(r'DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)', text).groups()
     design['die'] = [int(v) / scale for v in die]
@@ -153,6 +153,102 @@ def plan_transform(settings, macro_sizes, die_width, die_height):
         return round(position * die_height / plan_height / 0.048) * 0.048
 
     return macros, plan_x, plan_y
+
+
+# Spare groups (the floorplan chapter, section Spare cells): the count, each
+# group's mix, fixed places and ties, the reach from every register to its
+# nearest group, and the revision's tie pairs.
+def check_spares(settings, design, sizes, outputs, listed, flops, report):
+    components = design['components']
+    prefix = settings['spare_prefix']
+    mix = settings['spare_mix'].split()
+    mix = {mix[index]: int(mix[index + 1]) for index in range(0, len(mix), 2)}
+    mix[settings['spare_tie_low']] = mix.get(settings['spare_tie_low'], 0) + 1
+    mix[settings['spare_tie_high']] = mix.get(settings['spare_tie_high'], 0) + 1
+    with open(design['path']) as source:
+        text = source.read()
+    fixed = set(re.findall(r'- (' + re.escape(prefix) + r'\S+) \S+ .*?\+ FIXED', text))
+    groups = defaultdict(list)
+    for name, (master, x, y, _) in components.items():
+        match = re.match(re.escape(prefix) + r'(g\d+)_', name)
+        if match:
+            groups[match.group(1)].append((name, master, x, y))
+    expected = int(settings['spare_groups'])
+    pins_of = {}
+    for net, connections in design['nets'].items():
+        for component, pin in connections:
+            pins_of[(component, pin)] = net
+    faults = []
+    centres = {}
+    for group, members in sorted(groups.items()):
+        counts = defaultdict(int)
+        for name, master, x, y in members:
+            counts[master] += 1
+        if dict(counts) != mix:
+            faults.append(f'{group} holds {sum(counts.values())} cells, not its mix')
+            continue
+        low_net = f'{prefix}{group}_low'
+        for name, master, x, y in members:
+            if name not in fixed:
+                faults.append(f'{name} is not fixed')
+        for name, master, x, y in members:
+            if master.startswith('TIE'):
+                continue
+            lef_outputs = outputs.get(master, set())
+            for (component, pin), net in [(key, value) for key, value in pins_of.items() if key[0] == name]:
+                if pin in lef_outputs and len(design['nets'].get(net, [])) > 1:
+                    faults.append(f'{name}/{pin} drives {net}')
+                elif pin not in lef_outputs and net != low_net:
+                    faults.append(f'{name}/{pin} is on {net}, not tied low')
+        xs = [x + sizes[master][0] / 2 for _, master, x, _ in members]
+        ys = [y + sizes[master][1] / 2 for _, master, _, y in members]
+        centres[group] = (sum(xs) / len(xs), sum(ys) / len(ys))
+        spread = max(max(xs) - min(xs), max(ys) - min(ys))
+        if spread > float(settings['spare_group_span']):
+            faults.append(f'{group} spreads over {spread:.1f} um')
+    on_chains = sorted(name for name in listed if name.startswith(prefix))
+    if on_chains:
+        faults.append(f'{len(on_chains)} spare flops on scan chains, such as {unescape(on_chains[0])}')
+    report.item('spare groups', len(groups) == expected and not faults,
+                f'{len(groups)} groups of {sum(mix.values())} cells, {expected} expected'
+                + (f', {len(faults)} faults, such as {faults[0]}' if faults else ''))
+
+    # every register's distance to the nearest group, centre to centre
+    reach = float(settings['spare_reach'])
+    worst, worst_name = 0.0, None
+    for name in flops:
+        master, x, y, _ = components[name]
+        cx, cy = x + sizes[master][0] / 2, y + sizes[master][1] / 2
+        nearest = min((((cx - gx) ** 2 + (cy - gy) ** 2) ** 0.5 for gx, gy in centres.values()), default=float('inf'))
+        if nearest > worst:
+            worst, worst_name = nearest, name
+    report.item('spare reach', centres and worst <= reach,
+                f'every one of {len(flops)} registers within {worst:.1f} um of a group (at most {reach:.0f} um)'
+                + (f', the farthest {unescape(worst_name)}' if worst_name else ''))
+
+    # the revision: a TIEHI and a TIELO a bit, side by side, one of them
+    # joined to the bit's loads
+    pairs = defaultdict(dict)
+    for name, (master, x, y, _) in components.items():
+        match = re.match(r'u_host\.u_regs\.u_revision\.g_bit\\?\[(\d)\\?\]\.u_(hi|lo)$', name)
+        if match:
+            pairs[int(match.group(1))][match.group(2)] = (name, master, x, y)
+    problems = []
+    widest = 0.0
+    for bit in range(8):
+        pair = pairs.get(bit, {})
+        if set(pair) != {'hi', 'lo'}:
+            problems.append(f'bit {bit} lacks a tie cell')
+            continue
+        (_, _, hx, hy), (_, _, lx, ly) = pair['hi'], pair['lo']
+        widest = max(widest, abs(hx - lx) + abs(hy - ly))
+        joined = [kind for kind, (name, master, *_) in pair.items()
+                  if len(design['nets'].get(pins_of.get((name, 'H' if kind == 'hi' else 'L')), [])) > 1]
+        if len(joined) != 1:
+            problems.append(f'bit {bit} is joined to {len(joined)} tie cells')
+    report.item('revision ties', not problems and widest <= float(settings['revision_pair_span']),
+                f'{len(pairs)} bits, tie pairs at most {widest:.2f} um apart (at most {settings["revision_pair_span"]} um)'
+                + (f', {problems[0]}' if problems else ''))
 
 
 def main():
@@ -313,7 +409,8 @@ def main():
         for line in source:
             index, clock, name = line.split()
             chains[int(index)].append((clock, name))
-    flops = {name for name, (master, *_) in components.items() if is_flop(master)}
+    spare_prefix = settings['spare_prefix']
+    flops = {name for name, (master, *_) in components.items() if is_flop(master) and not name.startswith(spare_prefix)}
     listed = [name for chain in chains.values() for _, name in chain]
     report.item('scan coverage', sorted(listed) == sorted(flops),
                 f'{len(set(listed))} of {len(flops)} scan flops in chains, {len(listed) - len(set(listed))} twice')
@@ -386,6 +483,8 @@ def main():
     else:
         report.item('scan enable tree', widest <= fanout_limit,
                     f'widest net of the scan_en tree drives {widest} pins (at most {fanout_limit})')
+
+    check_spares(settings, design, sizes, outputs, listed, flops, report)
 
     print(f'check_floorplan: {"FAIL" if report.failures else "PASS"}, {report.failures} failed')
     return 1 if report.failures else 0

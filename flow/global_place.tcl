@@ -2,11 +2,37 @@ source flow/settings/libraries.tcl
 source flow/settings/scan.tcl
 source flow/settings/place.tcl
 source flow/libraries.tcl
-read_db build/flow/scan.odb
+read_db build/flow/spares.odb
 read_sdc constraints/bss_top.func.sdc
 source flow/timing.tcl
 
 global_placement -density $place_density -timing_driven -routability_driven
+
+# Each revision bit's open tie cell goes beside the one that drives the bit,
+# which placement put next to the register read path, so that a metal-only
+# revision can move the joint; legalization keeps them side by side.
+set block [ord::get_db_block]
+set revision_cells [dict create]
+foreach inst [$block getInsts] {
+    if {[regexp {^u_host\.u_regs\.u_revision\.g_bit\\?\[(\d)\\?\]\.u_(hi|lo)$} [$inst getName] -> bit kind]} {
+        set loads 0
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                set loads [expr {[llength [[$iterm getNet] getITerms]] - 1}]
+            }
+        }
+        dict lappend revision_cells $bit [list $loads $inst]
+    }
+}
+if {[dict size $revision_cells] != 8} { error "global_place: [dict size $revision_cells] revision bits, 8 expected" }
+dict for {bit pair} $revision_cells {
+    set pair [lsort -integer -decreasing -index 0 $pair]
+    lassign [lindex $pair 0] loads used
+    lassign [lindex $pair 1] - open
+    if {[llength $pair] != 2 || $loads < 1} { error "global_place: revision bit $bit has no tie pair with a load" }
+    lassign [$used getLocation] x y
+    $open setLocation [expr {$x + [[$used getMaster] getWidth]}] $y
+}
 
 # scan chains, stitched by location
 set block [ord::get_db_block]
@@ -59,10 +85,11 @@ proc source_of {flop} {
     return {logic {}}
 }
 
+# spare flops (prefix spare_) have their clock pin tied and join no chain
 set flops {}
 set clock_by_flop {}
 foreach inst [$block getInsts] {
-    if {[regexp {^SDFH} [[$inst getMaster] getName]]} {
+    if {[regexp {^SDFH} [[$inst getMaster] getName]] && ![string match "spare_*" [$inst getName]]} {
         lappend flops $inst
         dict set clock_by_flop $inst [clock_of $inst]
     }

@@ -24,6 +24,11 @@ optimize_mirroring
 check_placement -verbose
 global_connect
 
+# the revision's tie pairs stay where they are from here on
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match "u_host.u_regs.u_revision.*" [$inst getName]]} { $inst setPlacementStatus FIRM }
+}
+
 estimate_parasitics -placement
 report_worst_slack -max -digits 1
 report_tns -digits 1
