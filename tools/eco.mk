@@ -13,3 +13,6 @@ eco_prove = python3 tools/strip_ports.py $(ECO_BUILD)/final.v $(ECO_EQUIVALENCE_
     && cd $$(realpath $(ECO_EQUIVALENCE_DIR)) \
     && { eqcheck --config final.yaml > final.log 2>&1 || { tail -n 20 final.log; exit 1; }; } \
     && grep Verdict final.log > final.pass
+
+# a metal-only ECO's patch module, built from the spare cells' logic masters
+SYNTHESIZE_PATCH = gatesyn tools/synth_patch.tcl
