@@ -8,3 +8,8 @@ set patch_timing_corners {SS TT FF}
 # estimates, ps; and how far the repaired cells may move to legal sites, um
 set patch_place_setup_margin 20
 set patch_repair_displacement 150
+
+# a metal-only ECO routes its touched nets on these layers, so that the
+# layers above stay as the base has them
+set metal_min_layer M2
+set metal_max_layer M4

@@ -1,0 +1,47 @@
+// ECO 2 as a gate-level patch on the routed base, written from the RTL
+// patch in terms of the base's own nets: each input is a register output
+// (QN, so inverted) or a net named in binding.txt, and each output drives
+// a new flop or takes over a pin of the base. The final netlist is proved
+// equal to the patched RTL.
+module eco2_patch (
+  input  logic        req_sync_n,
+  input  logic        armed_n,
+  input  logic        ack_n,
+  input  logic        held_write_n,
+  input  logic [9:0]  held_addr_n,
+  input  logic        held_wdata2_n,
+  input  logic        reset,
+  input  logic        evt_drop_n,
+  input  logic        overrun_n,
+  input  logic        err_irq_enable_n,
+  input  logic        drop_nonzero_n,
+  input  logic        overrun_nonzero_n,
+  input  logic        queue_irq,
+  input  logic        read_data2,
+  output logic        err_irq_enable_next,
+  output logic        drop_nonzero_next,
+  output logic        overrun_nonzero_next,
+  output logic        evt_irq,
+  output logic        read_data2_next
+);
+
+  logic [9:0] held_addr;
+  logic write_strobe;
+  logic err_irq_enable;
+
+  assign held_addr = ~held_addr_n;
+  assign write_strobe = ~req_sync_n & ~armed_n & ack_n & ~held_write_n;
+  assign err_irq_enable = ~err_irq_enable_n;
+
+  // CTRL bit 2, in the clock branch of the other CTRL bits
+  assign err_irq_enable_next = ~reset & (write_strobe && held_addr == 10'h001 ? ~held_wdata2_n : err_irq_enable);
+  assign read_data2_next = read_data2 | (held_write_n & held_addr == 10'h001 & err_irq_enable);
+
+  // each counter's nonzero flag, clocked with the counter: a write-clear
+  // leaves it set only with an increment in the same cycle, as the count
+  assign drop_nonzero_next = ~reset & (~evt_drop_n | ~(write_strobe && held_addr == 10'h007));
+  assign overrun_nonzero_next = ~reset & (~overrun_n | ~(write_strobe && held_addr == 10'h008));
+
+  assign evt_irq = queue_irq | (err_irq_enable & (~drop_nonzero_n | ~overrun_nonzero_n));
+
+endmodule

@@ -1,0 +1,54 @@
+# A metal-only ECO's timing on its own extraction, by mode: the worst setup
+# and hold by corner, slew and capacitance, the paths through the spares
+# that the ECO uses and the evt_irq port path
+source flow/settings/libraries.tcl
+source flow/corners.tcl
+set eco_build $::env(ECO_BUILD)
+set mode $::env(MODE)
+read_db $eco_build/final.odb
+source flow/timing.tcl
+
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $eco_build/metal_$mode.spef
+foreach corner $timing_corners {
+    read_spef -corner $corner $eco_build/metal_$mode.spef
+}
+set ::clock_tree_built 1
+read_sdc constraints/bss_top.$mode.sdc
+set_propagated_clock [all_clocks]
+
+foreach corner $timing_corners {
+    set setup [get_property [lindex [find_timing_paths -path_delay max -corner $corner] 0] slack]
+    set hold [get_property [lindex [find_timing_paths -path_delay min -corner $corner] 0] slack]
+    puts "metal_timing: $mode $corner setup [format %.1f $setup] hold [format %.1f $hold]"
+}
+unset_case_analysis [get_ports scan_en]
+report_check_types -max_slew -max_capacitance -violators
+if {$mode eq "func"} { set_case_analysis 0 [get_ports scan_en] }
+
+# paths through the spares that the ECO uses
+set used {}
+set list [open $eco_build/edits.txt]
+while {[gets $list line] >= 0} {
+    set fields [split [string trim $line] " "]
+    if {[lindex $fields 0] eq "connect" && [string match "spare_*" [lindex $fields 1]]} { dict set used [lindex $fields 1] 1 }
+}
+close $list
+set through [get_pins -of_objects [get_cells [dict keys $used]]]
+set out [open $eco_build/metal_${mode}_paths.txt w]
+foreach side {max min} {
+    with_output_to_variable report {
+        report_checks -path_delay $side -through $through -group_path_count 10 -endpoint_path_count 1 \
+            -unique_paths_to_endpoint -fields {cap slew fanout} -digits 1
+    }
+    puts $out $report
+}
+if {$mode eq "func"} {
+    with_output_to_variable report {
+        report_checks -to [get_ports evt_irq] -format full_clock_expanded -fields {cap slew fanout} -digits 1
+    }
+    puts $out $report
+    set path [lindex [find_timing_paths -to [get_ports evt_irq] -path_delay max] 0]
+    puts "metal_timing: evt_irq setup slack at SS [format %.1f [get_property $path slack]] ps against the 420 ps output budget"
+}
+close $out
