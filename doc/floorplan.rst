@@ -292,6 +292,54 @@ Keep-outs
 
 No other placement blockage is used. Global placement spreads the cells to a target density of 0.45, which keeps the filter bank's densest 40 um square near the power budget of the grid (section Static IR drop). The floorplan check in CI holds the placed design and the flow's settings to the utilization, keep-outs, pin sides, memory orientations, scan chains and routing layers above.
 
+Spare cells
+-----------
+
+From release 2.1 the block carries spare cells, so that a later change of function can be made on the metal and via layers alone. The largest change expected is about 30 gates and 4 flops within 80 um of one another. The spares stand in groups, one for each square of a 40 um lattice from the die's origin that holds at least 100 um2 of free rows. On this outline that gives 45 groups: in the wide regions they lie on the 40 um lattice, and along each narrow strip (the lane channel, the street, the decoder strip, the event strip and the east strip) they lie one a square, about 40 um apart and never more than 80 um. Each group sits at the centre of its square's free rows, on the nearest free row sites.
+
+Within 80 um of any place in a strip lie at least three groups, the group itself and one on either side. The largest change therefore needs about 10 logic gates and 2 flops from each of three groups, which sets the mix of a group:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - count
+     - use
+   * - ``SDFHx1_ASAP7_75t_R``
+     - 2
+     - a new register, of the chains' type
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - logic
+   * - ``AOI21x1``, ``OAI21x1``
+     - 2 each
+     - logic, or a NAND2 (B tied low) and a NOR2 (B tied high)
+   * - ``AOI22x1``, ``XOR2x1``
+     - 1 each
+     - logic, the first also as a NAND2
+   * - ``INVx1``, ``INVx2``
+     - 2 and 1
+     - inversion
+   * - ``BUFx4``
+     - 1
+     - drive of a long wire
+   * - ``BUFx2``
+     - 2
+     - hold delay, the cell that the layout tool's hold repair uses (the kit's delay cells are fractional sizes, which the flow does not use)
+   * - ``TIELOx1``, ``TIEHIx1``
+     - 1 each
+     - the group's ties
+
+Every cell is of the regular threshold. A group of 20 cells holds 10 logic gates, of which 5 can serve as a NAND2 and 4 as a NOR2. The 900 spare cells are 1.6% of the 55,034 cells of the routed layout, and their leakage is negligible beside the block's power.
+
+``flow/spares.tcl`` makes the groups after the scan swap and before global placement. It finds free sites by query of the rows, the taps and the memory halos, and places every spare there as a fixed instance, so that placement, the tree and the repairs flow round them and the placed and routed layouts keep their places. Every input of a spare is tied low through its group's TIELO, and every output, the TIEHI's too, is open. The logic spares and the ties are dont_touch. The spare flops are not, because the tree builder stops on a dont_touch flop; their clock, data, scan input and scan enable pins are tied low, so they are sinks of no tree and lie on no chain. Every spare is named with the prefix ``spare_``, then its group and kind, such as ``spare_g23_nand2_1``. The groups' centres are:
+
+.. include:: generated/spares.inc
+
+The floorplan check counts the groups, checks each group's mix, ties and fixed places and its span of at most 10 um, and measures the distance from every register to the centre of the nearest group, which must be at most 40 um. It runs on the placed layout in CI and on the routed layout in ``make signoff``, and must fail on a layout from which group g10 is removed (``make check-floorplan-bad``). On the placed layout of run 29 the farthest register lies 26.7 um from a group.
+
+The revision field, bits 7:0 of ``ID``, is made of one TIEHI and one TIELO cell a bit, with the bit's net joined to one of them (``rtl/revision_id.sv``). Placement puts the joined cell beside the register read path, the global placement stage moves the open one beside it, and the placement stage fixes both after legalization. The floorplan check holds every pair to within 3 um (x plus y), and in run 29 the widest pair lies 2.38 um apart. A revision then moves each changed bit's joint to the other cell of its pair.
+
 Power grid
 ----------
 

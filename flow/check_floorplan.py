@@ -158,8 +158,9 @@ def plan_transform(settings, macro_sizes, die_width, die_height):
 # Spare groups (the floorplan chapter, section Spare cells): the count, each
 # group's mix, fixed places and ties, the reach from every register to its
 # nearest group, and the revision's tie pairs.
-def check_spares(settings, design, sizes, outputs, listed, flops, report):
+def check_spares(settings, design, sizes, outputs, listed, flops, report, taken=()):
     components = design['components']
+    taken = set(taken)
     prefix = settings['spare_prefix']
     mix = settings['spare_mix'].split()
     mix = {mix[index]: int(mix[index + 1]) for index in range(0, len(mix), 2)}
@@ -192,7 +193,7 @@ def check_spares(settings, design, sizes, outputs, listed, flops, report):
             if name not in fixed:
                 faults.append(f'{name} is not fixed')
         for name, master, x, y in members:
-            if master.startswith('TIE'):
+            if master.startswith('TIE') or name in taken:
                 continue
             lef_outputs = outputs.get(master, set())
             for (component, pin), net in [(key, value) for key, value in pins_of.items() if key[0] == name]:
@@ -206,11 +207,12 @@ def check_spares(settings, design, sizes, outputs, listed, flops, report):
         spread = max(max(xs) - min(xs), max(ys) - min(ys))
         if spread > float(settings['spare_group_span']):
             faults.append(f'{group} spreads over {spread:.1f} um')
-    on_chains = sorted(name for name in listed if name.startswith(prefix))
+    on_chains = sorted(name for name in listed if name.startswith(prefix) and name not in taken)
     if on_chains:
         faults.append(f'{len(on_chains)} spare flops on scan chains, such as {unescape(on_chains[0])}')
     report.item('spare groups', len(groups) == expected and not faults,
                 f'{len(groups)} groups of {sum(mix.values())} cells, {expected} expected'
+                + (f', {len(taken)} spares taken by an ECO' if taken else '')
                 + (f', {len(faults)} faults, such as {faults[0]}' if faults else ''))
 
     # every register's distance to the nearest group, centre to centre
@@ -260,6 +262,8 @@ def main():
     parser.add_argument('--reset-flops', help='flops known after a reset, on which every chain must end')
     parser.add_argument('--fanout-reference', metavar='DEF',
                         help='a layout whose scan enable nets may keep their loads above the fanout limit')
+    parser.add_argument('--spares-used', metavar='FILE',
+                        help='spare cells that a metal-only ECO took, one a line: their ties and chains are not judged')
     parser.add_argument('--set', action='append', default=[], metavar='NAME=VALUE',
                         help='replace a setting, to see the check fail on a wrong target')
     args = parser.parse_args()
@@ -410,7 +414,12 @@ def main():
             index, clock, name = line.split()
             chains[int(index)].append((clock, name))
     spare_prefix = settings['spare_prefix']
-    flops = {name for name, (master, *_) in components.items() if is_flop(master) and not name.startswith(spare_prefix)}
+    taken = []
+    if args.spares_used:
+        with open(args.spares_used) as source:
+            taken = source.read().split()
+    flops = {name for name, (master, *_) in components.items()
+             if is_flop(master) and (not name.startswith(spare_prefix) or name in taken)}
     listed = [name for chain in chains.values() for _, name in chain]
     report.item('scan coverage', sorted(listed) == sorted(flops),
                 f'{len(set(listed))} of {len(flops)} scan flops in chains, {len(listed) - len(set(listed))} twice')
@@ -449,10 +458,17 @@ def main():
                 problems.append(f'ends on {unescape(last)}, which is unknown after a reset')
         report.item(f'scan chain {index}', chain and not problems,
                     f'{len(chain)} flops on {clock}' + (f', {problems[0]}' if problems else ''))
+    # a metal-only ECO's flops join the chains of their clock nets, so the
+    # balance is that of the base's flops, and the ECO's are counted apart
     for clock in clock_count:
-        lengths = [len(chains[index]) for index, chain_clock in enumerate(expected_clocks) if chain_clock == clock]
+        indexes = [index for index, chain_clock in enumerate(expected_clocks) if chain_clock == clock]
+        lengths = [len([name for _, name in chains[index] if name not in taken]) for index in indexes]
+        added = {index: len([name for _, name in chains[index] if name in taken]) for index in indexes}
+        added = {index: count for index, count in added.items() if count}
         report.item(f'scan balance {clock}', max(lengths) - min(lengths) <= 2,
-                    f'chains of {min(lengths)} to {max(lengths)} flops')
+                    f'chains of {min(lengths)} to {max(lengths)} flops'
+                    + (', and the ECO adds ' + ', '.join(f'{count} to chain {index}' for index, count in added.items())
+                       if added else ''))
     extra = sorted(set(chains) - set(range(len(expected_clocks))))
     report.item('scan chain count', not extra, f'{len(expected_clocks)} chains expected, extra: {extra or "none"}')
 
@@ -484,7 +500,7 @@ def main():
         report.item('scan enable tree', widest <= fanout_limit,
                     f'widest net of the scan_en tree drives {widest} pins (at most {fanout_limit})')
 
-    check_spares(settings, design, sizes, outputs, listed, flops, report)
+    check_spares(settings, design, sizes, outputs, listed, flops, report, taken)
 
     print(f'check_floorplan: {"FAIL" if report.failures else "PASS"}, {report.failures} failed')
     return 1 if report.failures else 0
