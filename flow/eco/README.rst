@@ -63,7 +63,52 @@ Stages
 
 ``eco-unit`` runs ``make unit`` in the patched copy, and ``eco-function`` runs sign-off's function checks (lock, design, bench) on the ECO's configuration. A release that carries an ECO lets ``make signoff`` and ``make handoff`` go on to ``eco-signoff`` and ``eco-handoff``.
 
-The cone search stops when the new netlist holds a clock gate that the base lacks, when a sink of the base is missing from the new netlist, and when ``also_changed.txt`` names a register that the new netlist lacks. A change that adds clock gates therefore needs a layout built anew from synthesis.
+In the cone mode, the cone search stops when the new netlist holds a clock gate that the base lacks, when a sink of the base is missing from the new netlist, and when ``also_changed.txt`` names a register that the new netlist lacks. A change that adds clock gates therefore needs a layout built anew from synthesis.
+
+Metal-only mode
+---------------
+
+An ECO whose folder holds ``patch.sv`` and ``binding.txt`` is made on the metal and via layers alone, from the spare cells of the base (the floorplan chapter, section Spare cells). No cell is added, removed, moved or resized. ECO 2 of release 2.1 is made this way.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``eco/NAME/patch.sv``
+     - the gate-level patch as a module ``NAME_patch``, written from the RTL patch in terms of the base's own nets: its inputs are register outputs (QN, so inverted) or nets of the base, and its outputs drive new flops or take over pins of the base
+   * - ``eco/NAME/binding.txt``
+     - each port of the patch module against the base: ``in PORT pin CELL/PIN`` (that pin's net, or a buffered copy of it of the same polarity nearer the patch), ``in PORT port NAME`` (the net at the input of the buffer that drives an output port), ``out PORT pin CELL/PIN`` and ``out PORT port NAME`` (the pin that the output takes over), ``flop NAME D-PORT QN-PORT like CELL`` (a spare scan flop on the clock net of ``CELL``) and ``revision PREFIX VALUE`` (the tie joints of a ``revision_id`` wrapper). A line that ends in ``FIRST..LAST`` stands for one line an index ``{i}``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - script
+     - result in ``build/NAME/``
+   * - the patch module built from the spares' logic masters alone
+     - ``tools/synth_patch.tcl``
+     - ``patch.v``
+   * - every patch cell on a free spare of a master that takes its function (a NAND2 also on an AOI21 or AOI22 with tied inputs, a NOR2 on an OAI21), chosen by the nearest place and then by annealing on the span of the patch's nets, with the nets into an output port weighted up; a spare ``BUFx4`` beside the driver of every patch net that spans over 40 um; each new flop on a spare flop with the clock net of the flop it is like, the nearest scan enable net under the fanout limit, and a place in a chain between two flops of its clock net
+     - ``flow/eco/metal_patch.py``
+     - ``edits.txt``, ``scan_chains.txt``, ``patch_report.txt``
+   * - the connections on a copy of the routed base; the touched nets lose their wires, but a net that only gains pins keeps them
+     - ``flow/eco/metal_edit.tcl``
+     - ``patched.def``
+   * - routing in a scratch session from that DEF, in which every other net is held as special wires: the touched nets on M2 to M4, and for a net that only gains pins a branch from its new pins to a tap, a pin on M3 over one of its kept M2 wires with room for a VIA23
+     - ``flow/eco/metal_route.tcl``
+     - ``metal_routed.def``
+   * - the touched nets' wiring, and each branch with its VIA23, put into the patched DEF
+     - ``flow/eco/splice_def.py``
+     - ``eco.def``
+   * - the final views, with the router's rule check of the whole layout
+     - ``flow/eco/metal_finish.tcl``
+     - ``final.odb``, ``final.def``, ``final.v``, ``final.sdc``, ``placed.def``, ``metal_drc.rpt``
+   * - timing on the ECO's own extraction in both modes: worst setup and hold by corner, slew and capacitance, the paths through the spares used and the ``evt_irq`` port path
+     - ``flow/eco/metal_timing.tcl``
+     - ``metal_timing.txt``
+
+The floorplan and chain check of ``eco-checks`` names the spares that the ECO took (``spares_used.txt``), whose ties and chains it then does not judge, and counts the ECO's flops in the chains apart from the base's balance. Its bad-input run leaves that list out and must fail on the spare groups. The mapping does not yet time the patch: it keeps the patch's wires short, and the timing step shows what that gives.
 
 Sign-off configuration
 ----------------------

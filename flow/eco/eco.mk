@@ -10,6 +10,13 @@ ECO_ALSO = $(wildcard $(ECO_DIR)/also_changed.txt)
 ECO_SETTINGS = $(firstword $(wildcard $(ECO_DIR)/settings.tcl) flow/eco/settings.tcl)
 ECO_ENV = ECO_BUILD=$(ECO_BUILD) ECO_SETTINGS=$(ECO_SETTINGS) ECO_PREFIX=$(ECO_PREFIX)
 
+# An ECO with a gate-level patch module (patch.sv) and its binding is made
+# on the metal layers alone, from the base's spare cells; else its changed
+# cones are copied in as new cells.
+ECO_PATCH_MODULE = $(wildcard $(ECO_DIR)/patch.sv)
+ECO_MODE = $(if $(ECO_PATCH_MODULE),metal,cones)
+SPARE_LOGIC = $(shell sed -n '/^set spare_mix/,/^}/p' flow/settings/spares.tcl | grep -o '[A-Za-z0-9]*_ASAP7_75t_R' | grep -v '^SDF')
+
 ECO_GOALS = $(filter eco-%,$(MAKECMDGOALS))
 ifneq ($(ECO_GOALS),)
 ifeq ($(ECO),)
@@ -52,7 +59,7 @@ eco-unit: $(ECO_SRC)/.applied
 	$(MAKE) --no-print-directory -C $(ECO_SRC) unit ECO=
 
 eco-synth: $(ECO_BUILD)/synth/bss_top.v
-eco-layout: $(ECO_BUILD)/final.gds
+eco-layout: $(ECO_BUILD)/final.gds $(if $(filter metal,$(ECO_MODE)),$(ECO_BUILD)/metal_timing.txt)
 eco-design: $(ECO_BUILD)/design.json
 
 ECO_COMMON = $(ECO_SETTINGS) flow/settings/libraries.tcl flow/libraries.tcl flow/timing.tcl tools/tools.mk $(PLATFORM_FILES)
@@ -80,6 +87,8 @@ $(ECO_BUILD)/layout.cells: $(FLOW_BUILD)/final.odb flow/eco/dump.tcl $(ECO_COMMO
 $(ECO_BUILD)/new.cells: $(ECO_BUILD)/synth/bss_top.v flow/eco/dump.tcl $(ECO_COMMON)
 	$(call run-stage,$(ECO)_dump_new,DESIGN=$< OUT=$@ $(LAYOUT) flow/eco/dump.tcl)
 
+ifeq ($(ECO_MODE),cones)
+
 # the cones whose function changed, and the chains with the new flops
 $(ECO_BUILD)/patch.txt $(ECO_BUILD)/scan_chains.txt $(ECO_BUILD)/patch_report.txt &: $(ECO_BUILD)/layout.cells $(ECO_BUILD)/new.cells \
     $(FLOW_BUILD)/scan_chains.txt flow/eco/patch_cones.py $(ECO_ALSO) flow/settings/place.tcl
@@ -102,6 +111,53 @@ $(ECO_BUILD)/repair.odb: $(ECO_BUILD)/insert_routed.odb flow/eco/repair.tcl flow
 $(ECO_BUILD)/final.odb $(ECO_BUILD)/final.def $(ECO_BUILD)/final.v $(ECO_BUILD)/final.sdc $(ECO_BUILD)/placed.def &: \
     $(ECO_BUILD)/repair.odb flow/eco/finish.tcl flow/settings/finish.tcl $(ECO_COMMON)
 	$(call run-stage,$(ECO)_finish,$(ECO_ENV) $(LAYOUT) flow/eco/finish.tcl)
+
+else
+
+# Metal only: the patch module on the spares' logic masters, its cells on
+# the nearest free spares, the connections, the touched nets routed below
+# M5 with every other wire held, and the final views and timing.
+$(ECO_BUILD)/patch.v: $(ECO_PATCH_MODULE) tools/synth_patch.tcl tools/eco.mk flow/settings/spares.tcl
+	@mkdir -p $(@D)
+	$(call run-stage,$(ECO)_patch_synth,$(SYNTHESIZE_PATCH) $< $(ECO)_patch $@ "$(SPARE_LOGIC)")
+
+$(ECO_BUILD)/edits.txt $(ECO_BUILD)/scan_chains.txt $(ECO_BUILD)/patch_report.txt &: $(ECO_BUILD)/layout.cells \
+    $(ECO_BUILD)/patch.v $(ECO_DIR)/binding.txt $(FLOW_BUILD)/spares.txt $(FLOW_BUILD)/scan_chains.txt $(FLOW_BUILD)/final.def \
+    flow/eco/metal_patch.py $(ECO_SETTINGS)
+	$(call run-stage,$(ECO)_map,python3 flow/eco/metal_patch.py $(ECO_BUILD)/layout.cells $(FLOW_BUILD)/spares.txt \
+	    $(FLOW_BUILD)/scan_chains.txt $(ECO_BUILD)/patch.v $(ECO_DIR)/binding.txt --prefix $(ECO_PREFIX) \
+	    --base-def $(FLOW_BUILD)/final.def --max-layer $(shell sed -n 's/^set metal_max_layer //p' $(ECO_SETTINGS)) \
+	    --edits $(ECO_BUILD)/edits.txt --chains-out $(ECO_BUILD)/scan_chains.txt --report $(ECO_BUILD)/patch_report.txt)
+	@sed -n '1,/^cell, function/p' $(ECO_BUILD)/patch_report.txt | grep -v '^cell, function'
+
+$(ECO_BUILD)/spares_used.txt: $(ECO_BUILD)/patch_report.txt
+	awk '/^  /{print $$3}' $< > $@
+
+$(ECO_BUILD)/patched.def: $(ECO_BUILD)/edits.txt $(FLOW_BUILD)/final.odb flow/eco/metal_edit.tcl $(ECO_COMMON)
+	$(call run-stage,$(ECO)_edit,$(ECO_ENV) $(LAYOUT) flow/eco/metal_edit.tcl)
+	@grep "^metal_edit:" $(FLOW_BUILD)/$(ECO)_edit.log
+
+$(ECO_BUILD)/metal_routed.def: $(ECO_BUILD)/patched.def flow/eco/metal_route.tcl $(ECO_COMMON)
+	$(call run-stage,$(ECO)_route,$(ECO_ENV) $(LAYOUT) flow/eco/metal_route.tcl)
+	@grep "^metal_route:" $(FLOW_BUILD)/$(ECO)_route.log
+
+$(ECO_BUILD)/eco.def: $(ECO_BUILD)/metal_routed.def flow/eco/splice_def.py
+	python3 flow/eco/splice_def.py $(ECO_BUILD)/patched.def $< $(ECO_BUILD)/edits.txt $@
+
+$(ECO_BUILD)/final.odb $(ECO_BUILD)/final.def $(ECO_BUILD)/final.v $(ECO_BUILD)/final.sdc $(ECO_BUILD)/placed.def &: \
+    $(ECO_BUILD)/eco.def flow/eco/metal_finish.tcl flow/settings/finish.tcl $(ECO_COMMON)
+	$(call run-stage,$(ECO)_finish,$(ECO_ENV) $(LAYOUT) flow/eco/metal_finish.tcl)
+	@grep "^metal_finish:" $(FLOW_BUILD)/$(ECO)_finish.log
+
+# the ECO's timing on its own extraction, by mode
+$(ECO_BUILD)/metal_timing.txt: $(ECO_BUILD)/final.odb flow/eco/metal_timing.tcl flow/corners.tcl $(ECO_COMMON) $(FUNC_SDC) constraints/bss_top.shift.sdc
+	@for mode in func shift; do \
+	    MODE=$$mode $(ECO_ENV) $(LAYOUT) flow/eco/metal_timing.tcl > $(ECO_BUILD)/metal_timing_$$mode.log 2>&1 \
+	        || { tail -n 20 $(ECO_BUILD)/metal_timing_$$mode.log; exit 1; }; \
+	done
+	@grep -h "^metal_timing:" $(ECO_BUILD)/metal_timing_func.log $(ECO_BUILD)/metal_timing_shift.log | tee $@
+
+endif
 
 $(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.def flow/gds.py $(GDS_LEFS) $(GDS_CELLS)
 	$(call run-stage,$(ECO)_gds,klayout -zz -r flow/gds.py -rd design=$(ECO_BUILD)/final.def -rd out=$@ \
@@ -127,15 +183,16 @@ $(ECO_EQUIVALENCE_DIR)/final.pass: $(ECO_BUILD)/final.v $(ECO_EQUIVALENCE_DIR)/i
 # density on the sign-off run's parasitics and activity. Every check runs,
 # and the target fails if any of them did.
 ECO_SIGNOFF_OUT = build/signoff/$(ECO)
+ECO_SPARES_FLAG = $(if $(filter metal,$(ECO_MODE)),--spares-used $(ECO_BUILD)/spares_used.txt)
 ECO_SCAN = SCAN_NETLIST=$(ECO_BUILD)/final.v SCAN_CHAINS=$(ECO_BUILD)/scan_chains.txt SCAN_BUILD=$(ECO_BUILD)/scan
 
-eco-checks: $(ECO_BUILD)/final.gds $(ECO_BUILD)/placed.def $(ECO_BUILD)/final.def $(ECO_BUILD)/final.v $(ECO_BUILD)/scan_chains.txt
+eco-checks: $(ECO_BUILD)/final.gds $(if $(filter metal,$(ECO_MODE)),$(ECO_BUILD)/spares_used.txt) $(ECO_BUILD)/placed.def $(ECO_BUILD)/final.def $(ECO_BUILD)/final.v $(ECO_BUILD)/scan_chains.txt
 	@status=0; \
 	python3 scripts/check_layers.py $(ECO_BUILD)/final.gds || status=1; \
 	python3 scripts/check_straps.py $(ECO_BUILD)/final.def --lef $(PLATFORM_BUILD)/asap7_tech_m7.lef || status=1; \
 	python3 scripts/check_vt.py $(ECO_BUILD)/final.v || status=1; \
 	python3 flow/check_floorplan.py $(ECO_BUILD)/placed.def $(ECO_BUILD)/scan_chains.txt --floorplan $(FLOW_BUILD)/floorplan.def \
-	    --reset-flops $(FLOW_BUILD)/reset_flops.txt --fanout-reference $(FLOW_BUILD)/final.def || status=1; \
+	    --reset-flops $(FLOW_BUILD)/reset_flops.txt --fanout-reference $(FLOW_BUILD)/final.def $(ECO_SPARES_FLAG) || status=1; \
 	$(MAKE) --no-print-directory eco-check-floorplan-bad || status=1; \
 	python3 scripts/check_outline.py $(FLOW_BUILD)/floorplan.def || status=1; \
 	$(MAKE) --no-print-directory scan-shift $(ECO_SCAN) || status=1; \
@@ -149,13 +206,23 @@ eco-checks: $(ECO_BUILD)/final.gds $(ECO_BUILD)/placed.def $(ECO_BUILD)/final.de
 # The base's routed layout may hold scan enable nets with more loads than
 # placement allows, so the ECO is held to adding none above the limit.
 # Against the base's placement, whose nets keep to it, the same check must
-# fail.
+# fail. A metal-only ECO adds no net, so its check must fail instead when
+# the spares that it took are not named.
+ifeq ($(ECO_MODE),metal)
+eco-check-floorplan-bad: $(ECO_BUILD)/placed.def $(ECO_BUILD)/scan_chains.txt
+	@if python3 flow/check_floorplan.py $(ECO_BUILD)/placed.def $(ECO_BUILD)/scan_chains.txt --floorplan $(FLOW_BUILD)/floorplan.def \
+	    --reset-flops $(FLOW_BUILD)/reset_flops.txt --fanout-reference $(FLOW_BUILD)/final.def \
+	    > $(ECO_BUILD)/check_floorplan_bad.log 2>&1; then \
+	    echo "eco-check-floorplan-bad: the ECO's layout passed with its spares taken for unused ones"; exit 1; fi
+	@grep "spare groups.*FAIL" $(ECO_BUILD)/check_floorplan_bad.log
+else
 eco-check-floorplan-bad: $(ECO_BUILD)/placed.def $(ECO_BUILD)/scan_chains.txt $(FLOW_BUILD)/placed.def
 	@if python3 flow/check_floorplan.py $(ECO_BUILD)/placed.def $(ECO_BUILD)/scan_chains.txt --floorplan $(FLOW_BUILD)/floorplan.def \
 	    --reset-flops $(FLOW_BUILD)/reset_flops.txt --fanout-reference $(FLOW_BUILD)/placed.def \
 	    > $(ECO_BUILD)/check_floorplan_bad.log 2>&1; then \
 	    echo "eco-check-floorplan-bad: scan enable nets over the limit passed"; exit 1; fi
 	@grep "scan enable tree.*FAIL" $(ECO_BUILD)/check_floorplan_bad.log
+endif
 
 # the whole sign-off of the ECO, then its own checks
 eco-signoff: $(ECO_BUILD)/final.gds $(ECO_BUILD)/final.def $(ECO_BUILD)/final.v $(ECO_BUILD)/synth/bss_top.v $(ECO_BUILD)/design.json
@@ -171,7 +238,11 @@ eco-function: $(ECO_BUILD)/design.json platform
 # the worst paths through the ECO's cells and flops, on the parasitics of
 # its sign-off run; one session a corner and mode
 ECO_PATHS = $(ECO_BUILD)/paths
+ifeq ($(ECO_MODE),metal)
+ECO_NEW_FLOPS = $(shell awk '/^  /{print $$3}' $(ECO_BUILD)/patch_report.txt 2>/dev/null)
+else
 ECO_NEW_FLOPS = $(shell sed -n 's/^  \(.*\) in chain .*/\1/p' $(ECO_BUILD)/patch_report.txt)
+endif
 
 eco-paths: $(ECO_BUILD)/final.odb $(ECO_BUILD)/patch_report.txt
 	@mkdir -p $(ECO_PATHS)

@@ -192,6 +192,11 @@ def main():
     parser.add_argument('--prefix', required=True)
     parser.add_argument('--base-def', required=True, help='the routed base, for the layers of each net')
     parser.add_argument('--max-layer', required=True, help='the top layer of the touched nets')
+    parser.add_argument('--max-fanout', type=int, default=32, help='the placement stage\'s fanout limit')
+    parser.add_argument('--buffer-span', type=float, default=40.0,
+                        help='a patch net over this span (um, x plus y) gets a spare buffer')
+    parser.add_argument('--buffer-reach', type=float, default=20.0,
+                        help='how far from the driver that buffer may lie (um)')
     parser.add_argument('--edits', required=True)
     parser.add_argument('--chains-out', required=True)
     parser.add_argument('--report', required=True)
@@ -237,6 +242,7 @@ def main():
 
     # the ports of the patch against the base: input nets, sinks that the
     # outputs take over, and the new flops
+    port_bound = {}      # patch port -> 'port' where it meets an output port
     inputs = {}          # patch port -> base net
     tree_inputs = {}     # patch port -> candidate nets of a buffer tree
     takeovers = {}       # patch port -> [(cell, pin)]
@@ -248,6 +254,7 @@ def main():
             port, how, what = fields[1:4]
             if how == 'port':
                 inputs[port] = pins[port_driver_input(what)]
+                port_bound[port] = 'port'
             elif how in ('pin', 'tree'):
                 root = pins[find_pin(what)]
                 nets, frontier = [root], [(root, 0)]
@@ -271,6 +278,8 @@ def main():
             port, how, what = fields[1:4]
             target = find_pin(what) if how == 'pin' else port_driver_input(what)
             takeovers.setdefault(port, []).append(target)
+            if how == 'port':
+                port_bound[port] = 'port'
         elif kind == 'flop':
             # flop NAME D-PORT QN-PORT like CELL
             name, d_port, qn_port, _, like = fields[1:6]
@@ -362,6 +371,159 @@ def main():
         target = (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
         mapping[flop['name']] = take(flop['name'], [(FLOP_MASTER, {}, [])], target)
 
+    # The greedy choice leaves connected cells in groups far apart, so the
+    # assignment is improved by annealing: a cell moves to another free
+    # spare of a master that takes it, or trades spares with a like cell,
+    # and the cost is the span of every patch net (x plus y), with the nets
+    # in the fan-in of a port that the patch takes over weighted up.
+    def anneal(seed):
+        import random
+        generator = random.Random(seed)
+        names = list(mapping)
+        kinds = {}
+        for cell in patch_cells:
+            kinds[cell['name']] = {master for master, _, _ in SUBSTITUTES[cell['master']]}
+        for flop in flops:
+            kinds[flop['name']] = {FLOP_MASTER}
+        nets = defaultdict(list)
+        fixed = defaultdict(list)
+        for cell in patch_cells:
+            for net in cell['pins'].values():
+                nets[net].append(cell['name'])
+        for flop in flops:
+            for net in (flop['d'], flop['qn']):
+                nets[net].append(flop['name'])
+        for net in nets:
+            fixed[net] = list(anchors.get(net, []))
+        critical = set()
+        frontier = [port for port, how in port_bound.items() if how == 'port']
+        while frontier:
+            net = frontier.pop()
+            if net in critical:
+                continue
+            critical.add(net)
+            for cell in patch_cells:
+                if cell['pins'].get('Y') == net:
+                    frontier.extend(value for pin, value in cell['pins'].items() if pin != 'Y')
+            for flop in flops:
+                if flop['qn'] == net:
+                    critical.add(flop['qn'])
+        # the port's own nets, at the ends of the cone, count most
+        weight = {net: (12.0 if net in critical and fixed[net] else 4.0 if net in critical else 1.0) for net in nets}
+        cell_nets = defaultdict(list)
+        for net, members in nets.items():
+            for name in set(members):
+                cell_nets[name].append(net)
+
+        def where(name):
+            entry = spares[mapping[name][1]]
+            return entry['x'], entry['y']
+
+        def cost(net):
+            points = [where(name) for name in nets[net]] + fixed[net]
+            if len(points) < 2:
+                return 0.0
+            xs = [x for x, _ in points]
+            ys = [y for _, y in points]
+            return weight[net] * (max(xs) - min(xs) + max(ys) - min(ys))
+
+        free = defaultdict(list)
+        for spare, entry in spares.items():
+            if spare not in used:
+                free[entry['master']].append(spare)
+        total = sum(cost(net) for net in nets)
+        temperature = 20.0
+        for step in range(200000):
+            name = generator.choice(names)
+            old = mapping[name]
+            master = generator.choice(sorted(kinds[name]))
+            other = None
+            if generator.random() < 0.5 and free[master]:
+                spare = generator.choice(free[master])
+            else:
+                partners = [n for n in names if n != name and spares[mapping[n][1]]['master'] in kinds[name]
+                            and spares[old[1]]['master'] in kinds[n]]
+                if not partners:
+                    continue
+                other = generator.choice(partners)
+                spare = mapping[other][1]
+            touched_nets = set(cell_nets[name]) | (set(cell_nets[other]) if other else set())
+            before = sum(cost(net) for net in touched_nets)
+            previous_other = mapping[other] if other else None
+
+            def entry_for(cell_name, spare_name):
+                spare_master = spares[spare_name]['master']
+                if cell_name in (flop['name'] for flop in flops):
+                    return (0.0, spare_name, spare_master, {}, [])
+                cell = next(c for c in patch_cells if c['name'] == cell_name)
+                for candidate, pin_map, tied in SUBSTITUTES[cell['master']]:
+                    if candidate == spare_master:
+                        return (0.0, spare_name, candidate, pin_map, tied)
+                return None
+            new_entry = entry_for(name, spare)
+            if new_entry is None:
+                continue
+            mapping[name] = new_entry
+            if other:
+                swapped = entry_for(other, old[1])
+                if swapped is None:
+                    mapping[name] = old
+                    continue
+                mapping[other] = swapped
+            after = sum(cost(net) for net in touched_nets)
+            delta = after - before
+            if delta <= 0 or generator.random() < math.exp(-delta / temperature):
+                total += delta
+                if not other:
+                    free[spares[old[1]]['master']].append(old[1])
+                    free[master].remove(spare)
+                    used.discard(old[1])
+                    used.add(spare)
+            else:
+                mapping[name] = old
+                if other:
+                    mapping[other] = previous_other
+            temperature = max(0.05, temperature * 0.99997)
+        return total
+
+    annealed = anneal(1)
+
+    # A patch net that spans more than the limit gets a spare buffer beside
+    # its driver, which then drives the long wire.
+    def spot(name):
+        return (spares[mapping[name][1]]['x'], spares[mapping[name][1]]['y'])
+
+    buffers = 0
+    drivers = {}
+    for cell in patch_cells:
+        drivers[cell['pins']['Y']] = cell['name']
+    for flop in flops:
+        drivers[flop['qn']] = flop['name']
+    for net, driver in list(drivers.items()):
+        points = [spot(driver)] + [spot(name) for name in users[net] if name != driver]
+        points += [place_of(cell) for cell, _ in takeovers.get(net, [])]
+        points += [spot(flop['name']) for flop in flops if flop['d'] == net]
+        span = max(x for x, _ in points) - min(x for x, _ in points) + max(y for _, y in points) - min(y for _, y in points)
+        if span <= args.buffer_span or len(points) < 2:
+            continue
+        name = f'buffer_{buffers}'
+        choice = take(name, SUBSTITUTES['BUFx4_ASAP7_75t_R'], spot(driver))
+        if choice[0] > args.buffer_reach:
+            used.discard(choice[1])
+            continue
+        driven = net + '_driver'
+        if driver in (flop['name'] for flop in flops):
+            for flop in flops:
+                if flop['name'] == driver:
+                    flop['qn'] = driven
+        else:
+            next(cell for cell in patch_cells if cell['name'] == driver)['pins']['Y'] = driven
+        patch_cells.append({'name': name, 'master': 'BUFx4_ASAP7_75t_R', 'pins': {'A': driven, 'Y': net}})
+        users[driven] = [name]
+        mapping[name] = choice
+        position[name] = spot(driver)
+        buffers += 1
+
     # each patch net's base net: a bound input, else a new net
     def base_net(net):
         if net in inputs:
@@ -435,7 +597,13 @@ def main():
         connect(spare, 'D', base_net(flop['d']))
         connect(spare, 'QN', base_net(flop['qn']))
         connect(spare, 'CLK', pins[(like, 'CLK')])
-        connect(spare, 'SE', pins[(like, 'SE')])
+        # the scan enable net nearest the flop that stays within the fanout limit
+        enable_nets = {net for (cell, pin), net in pins.items() if pin == 'SE' and cells[cell]['master'].startswith('SDF')}
+        enable_nets = [net for net in enable_nets
+                       if sum(1 for _, _, direction in net_pins[net] if direction != 'OUTPUT') < args.max_fanout]
+        here = (spares[spare]['x'], spares[spare]['y'])
+        connect(spare, 'SE', min(enable_nets, key=lambda net: distance(place_of(driver_of(net)[0]), here)
+                                 if driver_of(net) else float('inf')))
         clock_net = pins[(like, 'CLK')]
         place = (spares[spare]['x'], spares[spare]['y'])
         best = None
@@ -536,8 +704,10 @@ def main():
     for _, _, spare, master, _, _ in report:
         kinds[master] += 1
     with open(args.report, 'w') as out:
-        out.write(f'patch cells {len(patch_cells)}, new flops {len(flops)}, spares used {len(report)}\n')
+        out.write(f'patch cells {len(patch_cells) - buffers} and {buffers} buffers on long nets, '
+                  f'new flops {len(flops)}, spares used {len(report)}\n')
         out.write('spares used by master: ' + ', '.join(f'{master} {count}' for master, count in sorted(kinds.items())) + '\n')
+        out.write(f'weighted patch wire span after annealing {annealed:.0f} um\n')
         out.write(f'nets touched {len(touched)}, of them new {len(new_nets)}, '
                   f'branches added to {len(branches)}, routed anew {len(touched) - len(branches)}\n')
         high = sorted(net for net in touched if net.replace('\\', '') in upper and net not in branches)

@@ -24,7 +24,7 @@ foreach corner $timing_corners {
 }
 unset_case_analysis [get_ports scan_en]
 report_check_types -max_slew -max_capacitance -violators
-if {$mode eq "func"} { set_case_analysis 0 [get_ports scan_en] }
+set_case_analysis [expr {$mode eq "func" ? 0 : 1}] [get_ports scan_en]
 
 # paths through the spares that the ECO uses
 set used {}
