@@ -144,17 +144,19 @@ proc make_inst {master_name name} {
     return [odb::dbInst_create $block $master $name]
 }
 
+# each spare keeps free sites on either side, so that a later change can
+# reach every pin of a group
 proc place_fixed {inst cx cy} {
-    global rows
+    global rows spare_padding
     set master [$inst getMaster]
     set entry [lindex $rows 0]
-    set count [expr {[$master getWidth] / [dict get $entry step]}]
+    set count [expr {[$master getWidth] / [dict get $entry step] + 2 * $spare_padding}]
     set place [nearest_place $cx $cy $count]
     if {$place eq ""} { error "spares: no free sites for [$inst getName] near $cx $cy" }
     lassign $place row_index first
     set entry [lindex $rows $row_index]
     $inst setOrient [dict get $entry orient]
-    $inst setLocation [expr {[dict get $entry x0] + $first * [dict get $entry step]}] [dict get $entry y0]
+    $inst setLocation [expr {[dict get $entry x0] + ($first + $spare_padding) * [dict get $entry step]}] [dict get $entry y0]
     $inst setPlacementStatus FIRM
     take $row_index $first $count
 }

@@ -16,7 +16,8 @@ module eco2_patch (
   input  logic        err_irq_enable_n,
   input  logic        drop_nonzero_n,
   input  logic        overrun_nonzero_n,
-  input  logic        queue_irq,
+  input  logic        queue_enable,
+  input  logic        queue_valid,
   input  logic        read_data2,
   output logic        err_irq_enable_next,
   output logic        drop_nonzero_next,
@@ -42,6 +43,29 @@ module eco2_patch (
   assign drop_nonzero_next = ~reset & (~evt_drop_n | ~(write_strobe && held_addr == 10'h007));
   assign overrun_nonzero_next = ~reset & (~overrun_n | ~(write_strobe && held_addr == 10'h008));
 
-  assign evt_irq = queue_irq | (err_irq_enable & (~drop_nonzero_n | ~overrun_nonzero_n));
+  // The error term is one gate from the three flags, and the queue's term,
+  // which the base's gate ahead of the port buffer made, joins it in the
+  // last gate: the port path is short enough only when written as cells.
+  logic error_term;
+  logic evt_irq_n;
+
+  AOI21x1_ASAP7_75t_R u_error_term (
+    .A1 (drop_nonzero_n),
+    .A2 (overrun_nonzero_n),
+    .B  (err_irq_enable_n),
+    .Y  (error_term)
+  );
+
+  AOI21x1_ASAP7_75t_R u_irq_gate (
+    .A1 (queue_enable),
+    .A2 (queue_valid),
+    .B  (error_term),
+    .Y  (evt_irq_n)
+  );
+
+  INVx2_ASAP7_75t_R u_irq_drive (
+    .A (evt_irq_n),
+    .Y (evt_irq)
+  );
 
 endmodule

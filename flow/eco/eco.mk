@@ -127,6 +127,7 @@ $(ECO_BUILD)/edits.txt $(ECO_BUILD)/scan_chains.txt $(ECO_BUILD)/patch_report.tx
 	$(call run-stage,$(ECO)_map,python3 flow/eco/metal_patch.py $(ECO_BUILD)/layout.cells $(FLOW_BUILD)/spares.txt \
 	    $(FLOW_BUILD)/scan_chains.txt $(ECO_BUILD)/patch.v $(ECO_DIR)/binding.txt --prefix $(ECO_PREFIX) \
 	    --base-def $(FLOW_BUILD)/final.def --max-layer $(shell sed -n 's/^set metal_max_layer //p' $(ECO_SETTINGS)) \
+	    $(foreach vt,R L,--lef $(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	    --edits $(ECO_BUILD)/edits.txt --chains-out $(ECO_BUILD)/scan_chains.txt --report $(ECO_BUILD)/patch_report.txt)
 	@sed -n '1,/^cell, function/p' $(ECO_BUILD)/patch_report.txt | grep -v '^cell, function'
 

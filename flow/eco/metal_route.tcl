@@ -23,8 +23,8 @@ while {[gets $list line] >= 0} {
 close $list
 
 # Held nets: their wires become special wires. A net that only gains pins
-# keeps its wires the same way, and is routed from its new pins to a tap: a
-# pin on M3 over one of its M2 wires, which the splice joins with a VIA23.
+# keeps its wires the same way, and is routed from its new pins to a tap on
+# one of its M2 or M3 wires, which the splice joins with a via.
 set itr [odb::dbWireShapeItr]
 set shape [odb::dbShape]
 set held 0
@@ -33,7 +33,13 @@ foreach net [$block getNets] {
     if {[$net isSpecial] || [dict exists $touched [$net getName]]} continue
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
-    set swire [odb::dbSWire_create $net ROUTED]
+    # a branch's kept wires and old pins go to a held net of their own here
+    set owner $net
+    if {[dict exists $branches [$net getName]]} {
+        set owner [odb::dbNet_create $block "[$net getName]__held"]
+        $owner setSpecial
+    }
+    set swire [odb::dbSWire_create $owner ROUTED]
     $itr begin $wire
     while {[$itr next $shape]} {
         if {[$shape isVia]} {
@@ -54,24 +60,30 @@ foreach net [$block getNets] {
 }
 puts "metal_route: $held nets held as special wires ($boxes shapes with the branches' nets), [dict size $touched] nets to route"
 
-set m3 [$tech findLayer M3]
-set v2 [$tech findLayer V2]
+# a tap on M2 takes a pin on M3 over a VIA23, a tap on M3 a pin on M4 over
+# a VIA34; no other cut may come near the via
+set tap_layers {M2 {M3 V2 9 14} M3 {M4 V3 20 12}}
 dict for {name branch} $branches {
     set net [$block findNet $name]
-    set branch_pins [lassign $branch x y]
+    set branch_pins [lassign $branch layer x y]
+    lassign [dict get $tap_layers $layer] pin_layer cut_layer half_x half_y
     set keep {}
     foreach {cell pin} $branch_pins { dict set keep "$cell/$pin" 1 }
+    set held_net [$block findNet "${name}__held"]
     foreach iterm [$net getITerms] {
         set key "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-        if {![dict exists $keep $key]} { $iterm disconnect }
+        if {![dict exists $keep $key]} {
+            $iterm disconnect
+            if {$held_net ne "NULL"} { $iterm connect $held_net }
+        }
     }
     set tap [odb::dbBTerm_create $net "${name}__tap"]
     $tap setIoType INOUT
     set tap_pin [odb::dbBPin_create $tap]
-    odb::dbBox_create $tap_pin $m3 [expr {$x - 9}] [expr {$y - 14}] [expr {$x + 9}] [expr {$y + 14}]
+    odb::dbBox_create $tap_pin [$tech findLayer $pin_layer] [expr {$x - $half_x}] [expr {$y - $half_y}] \
+        [expr {$x + $half_x}] [expr {$y + $half_y}]
     $tap_pin setPlacementStatus PLACED
-    # the splice's VIA23 goes here, so no other cut may
-    odb::dbObstruction_create $block $v2 [expr {$x - 63}] [expr {$y - 63}] [expr {$x + 63}] [expr {$y + 63}]
+    odb::dbObstruction_create $block [$tech findLayer $cut_layer] [expr {$x - 63}] [expr {$y - 63}] [expr {$x + 63}] [expr {$y + 63}]
 }
 puts "metal_route: [dict size $branches] branches to route"
 

@@ -25,8 +25,10 @@ set spare_tie_high TIEHIx1_ASAP7_75t_R
 # the name prefix of every spare cell and net
 set spare_prefix spare_
 
-# the most sites a group's cells may lie from the centre of its square's rows
+# the most sites a group's cells may lie from the centre of its square's
+# rows, and the free sites kept on either side of every spare
 set spare_search 300
+set spare_padding 2
 
 # what the floorplan check holds the groups to: the count that the lattice
 # gives on this outline, a group's span, and the reach from every register

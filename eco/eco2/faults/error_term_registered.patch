@@ -1,16 +1,14 @@
-deliberate test bug: the error term passes a register, so evt_irq follows a count one cycle late
-
 diff --git a/rtl/host_regs.sv b/rtl/host_regs.sv
-index 3ff84e5..e4bea3a 100644
+index 434f333..bc346ad 100644
 --- a/rtl/host_regs.sv
 +++ b/rtl/host_regs.sv
-@@ -314,7 +314,9 @@ module host_regs (
+@@ -340,7 +340,9 @@ module host_regs (
      end
    end
  
--  assign err_irq = err_irq_enable && (drop_count != 16'd0 || overrun_count != 16'd0);
+-  assign err_irq = err_irq_enable && (drop_nonzero || overrun_nonzero);
 +  always_ff @(posedge clk) begin
-+    err_irq <= err_irq_enable && (drop_count != 16'd0 || overrun_count != 16'd0);
++    err_irq <= err_irq_enable && (drop_nonzero || overrun_nonzero);
 +  end
  
    // read data, held for the pclk side until the acknowledge falls
