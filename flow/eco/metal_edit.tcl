@@ -43,7 +43,20 @@ while {[gets $edits line] >= 0} {
         touched {
             lappend touched [lindex $fields 1]
         }
-        branch {
+        branch - trim {
+        }
+        retire {
+            lassign $fields - cell pin
+            set inst [$block findInst $cell]
+            if {$inst eq "NULL"} { error "metal_edit: no $cell" }
+            set iterm [$inst findITerm $pin]
+            set old [$iterm getNet]
+            if {$old ne "NULL"} {
+                set held_old [$old isDoNotTouch]
+                $old setDoNotTouch 0
+                $iterm disconnect
+                $old setDoNotTouch $held_old
+            }
         }
         default { error "metal_edit: $line" }
     }

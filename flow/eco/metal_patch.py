@@ -103,8 +103,10 @@ def read_spares(path):
 # from which a tap onto a kept wire is chosen.
 def read_wires(path, max_layer):
     via_m3 = {'VIA23': (9, 14), 'VIA34': (9, 17)}
+    via_m4 = {'VIA34': (20, 12), 'VIA45': (20, 12)}
     top = int(max_layer.lstrip('M'))
     upper, m2, m3, cuts, own_cuts = set(), defaultdict(list), [], [], defaultdict(list)
+    m3_runs, m4, cuts3 = defaultdict(list), [], []
     section = None
     net = None
     point = re.compile(r'\( (-?\d+|\*) (-?\d+|\*)(?: -?\d+)? \)')
@@ -126,6 +128,10 @@ def read_wires(path, max_layer):
                 if via and rect:
                     x1, y1, x2, y2 = map(int, rect.groups())
                     via_m3[via.group(1)] = (max(-x1, x2), max(-y1, y2))
+                rect4 = re.search(r'RECT M4 \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)', line)
+                if via and rect4:
+                    x1, y1, x2, y2 = map(int, rect4.groups())
+                    via_m4[via.group(1)] = (max(-x1, x2), max(-y1, y2))
                 continue
             stripped = line.strip()
             if stripped.startswith('- '):
@@ -151,6 +157,11 @@ def read_wires(path, max_layer):
                     m3.append((net, x - hx, y - hy, x + hx, y + hy))
                     if tail.startswith('VIA23'):
                         cuts.append((net, x - hx, y - 9, x + hx, y + 9))
+                if tail.startswith('VIA34') or tail.startswith('VIA45'):
+                    hx, hy = via_m4.get(tail, (52, 12))
+                    m4.append((net, x - hx, y - hy, x + hx, y + hy))
+                    if tail.startswith('VIA34'):
+                        cuts3.append((net, x - hx, y - 12, x + hx, y + 12))
                 if section == 'NETS' and (tail.startswith('VIA12') or tail.startswith('VIA23') or tail.startswith('via1')):
                     own_cuts[net].append((x, y))
                 continue
@@ -165,9 +176,14 @@ def read_wires(path, max_layer):
                 m2[net].append((min(ax, bx), max(ax, bx), ay))
             elif layer == 'M3':
                 m3.append((net, min(ax, bx) - half, min(ay, by) - half, max(ax, bx) + half, max(ay, by) + half))
+                if section == 'NETS' and ax == bx:
+                    m3_runs[net].append((min(ay, by), max(ay, by), ax))
+            elif layer == 'M4':
+                half = 12 if section == 'NETS' else half
+                m4.append((net, min(ax, bx) - half, min(ay, by) - half, max(ax, bx) + half, max(ay, by) + half))
     if section != 'NETS':
         sys.exit(f'metal_patch: {path} has no NETS section')
-    return upper, m2, m3, cuts, own_cuts
+    return upper, m2, m3, cuts, own_cuts, m3_runs, m4, cuts3
 
 
 def expand(lines):
@@ -193,6 +209,7 @@ def main():
     parser.add_argument('--base-def', required=True, help='the routed base, for the layers of each net')
     parser.add_argument('--max-layer', required=True, help='the top layer of the touched nets')
     parser.add_argument('--max-fanout', type=int, default=32, help='the placement stage\'s fanout limit')
+    parser.add_argument('--lef', action='append', default=[], help='cell LEFs, for the cells\' sizes')
     parser.add_argument('--buffer-span', type=float, default=40.0,
                         help='a patch net over this span (um, x plus y) gets a spare buffer')
     parser.add_argument('--buffer-reach', type=float, default=20.0,
@@ -203,7 +220,11 @@ def main():
     args = parser.parse_args()
 
     cells, pins, ports, net_pins = read_dump(args.layout)
-    upper, base_m2, base_m3, base_cuts, own_cuts = read_wires(args.base_def, args.max_layer)
+    sizes = {}
+    for path in args.lef:
+        for name, width, height in re.findall(r'^MACRO (\S+)\n.*?SIZE ([\d.]+) BY ([\d.]+)', open(path).read(), re.M | re.S):
+            sizes[name] = (float(width), float(height))
+    upper, base_m2, base_m3, base_cuts, own_cuts, base_m3_runs, base_m4, base_cuts3 = read_wires(args.base_def, args.max_layer)
     units = 1000.0
     spares = read_spares(args.spares)
     patch_ports, patch_cells = read_patch(args.patch)
@@ -231,6 +252,14 @@ def main():
                 return cell, inputs[0]
         sys.exit(f'metal_patch: no cell drives port {port}')
 
+    def gate_ahead(port):
+        buffer_cell, buffer_input = port_driver_input(port)
+        net = pins[(buffer_cell, buffer_input)]
+        source = driver_of(net)
+        if source is None:
+            sys.exit(f'metal_patch: no gate ahead of the buffer of port {port}')
+        return source[0], net
+
     def driver_of(net):
         for cell, pin, direction in net_pins[net]:
             if direction == 'OUTPUT' and cell != 'PIN':
@@ -243,6 +272,9 @@ def main():
     # the ports of the patch against the base: input nets, sinks that the
     # outputs take over, and the new flops
     port_bound = {}      # patch port -> 'port' where it meets an output port
+    driven = {}          # patch output -> base net that it drives in place of a retired gate
+    retired = []         # (cell, output pin, net) left open
+    anchors_extra = {}
     inputs = {}          # patch port -> base net
     tree_inputs = {}     # patch port -> candidate nets of a buffer tree
     takeovers = {}       # patch port -> [(cell, pin)]
@@ -255,6 +287,13 @@ def main():
             if how == 'port':
                 inputs[port] = pins[port_driver_input(what)]
                 port_bound[port] = 'port'
+            elif how == 'gatepin':
+                port_name, pin = what.split('/')
+                gate, _ = gate_ahead(port_name)
+                inputs[port] = pins[(gate, pin)]
+                port_bound[port] = 'port'
+                # the branch joins the net's wire beside the gate
+                anchors_extra[port] = [place_of(gate)]
             elif how in ('pin', 'tree'):
                 root = pins[find_pin(what)]
                 nets, frontier = [root], [(root, 0)]
@@ -276,6 +315,13 @@ def main():
                 sys.exit(f'metal_patch: unknown binding {" ".join(fields)}')
         elif kind == 'out':
             port, how, what = fields[1:4]
+            if how == 'drivegate':
+                gate, net = gate_ahead(what)
+                driven[port] = net
+                retired.append((gate, 'Y', net))
+                port_bound[port] = 'port'
+                anchors_extra[port] = [place_of(gate), place_of(port_driver_input(what)[0])]
+                continue
             target = find_pin(what) if how == 'pin' else port_driver_input(what)
             takeovers.setdefault(port, []).append(target)
             if how == 'port':
@@ -290,7 +336,7 @@ def main():
             sys.exit(f'metal_patch: unknown binding {" ".join(fields)}')
 
     for port, direction in patch_ports.items():
-        bound = port in inputs or port in tree_inputs or port in takeovers \
+        bound = port in inputs or port in tree_inputs or port in takeovers or port in driven \
             or any(port in (flop['d'], flop['qn']) for flop in flops)
         if not bound:
             sys.exit(f'metal_patch: patch port {port} ({direction}) is not bound')
@@ -305,11 +351,15 @@ def main():
 
     anchors = defaultdict(list)
     for port, net in inputs.items():
+        if port in anchors_extra:
+            continue
         source = driver_of(net)
         anchors[port].append(place_of(source[0]) if source else net_anchor_points(net)[0])
     for port, targets in takeovers.items():
         for cell, _ in targets:
             anchors[port].append(place_of(cell))
+    for port, points in anchors_extra.items():
+        anchors[port].extend(points)
     for flop in flops:
         anchors[flop['qn']].append(place_of(flop['like']))
         anchors[flop['d']].append(place_of(flop['like']))
@@ -484,8 +534,10 @@ def main():
                 if other:
                     mapping[other] = previous_other
             temperature = max(0.05, temperature * 0.99997)
+        critical_nets.update(critical)
         return total
 
+    critical_nets = set()
     annealed = anneal(1)
 
     # A patch net that spans more than the limit gets a spare buffer beside
@@ -499,7 +551,8 @@ def main():
         drivers[cell['pins']['Y']] = cell['name']
     for flop in flops:
         drivers[flop['qn']] = flop['name']
-    for net, driver in list(drivers.items()):
+    ordered = sorted(drivers.items(), key=lambda item: item[0] not in critical_nets)
+    for net, driver in ordered:
         points = [spot(driver)] + [spot(name) for name in users[net] if name != driver]
         points += [place_of(cell) for cell, _ in takeovers.get(net, [])]
         points += [spot(flop['name']) for flop in flops if flop['d'] == net]
@@ -511,15 +564,15 @@ def main():
         if choice[0] > args.buffer_reach:
             used.discard(choice[1])
             continue
-        driven = net + '_driver'
+        driver_net = net + '_driver'
         if driver in (flop['name'] for flop in flops):
             for flop in flops:
                 if flop['name'] == driver:
-                    flop['qn'] = driven
+                    flop['qn'] = driver_net
         else:
-            next(cell for cell in patch_cells if cell['name'] == driver)['pins']['Y'] = driven
-        patch_cells.append({'name': name, 'master': 'BUFx4_ASAP7_75t_R', 'pins': {'A': driven, 'Y': net}})
-        users[driven] = [name]
+            next(cell for cell in patch_cells if cell['name'] == driver)['pins']['Y'] = driver_net
+        patch_cells.append({'name': name, 'master': 'BUFx4_ASAP7_75t_R', 'pins': {'A': driver_net, 'Y': net}})
+        users[driver_net] = [name]
         mapping[name] = choice
         position[name] = spot(driver)
         buffers += 1
@@ -528,6 +581,8 @@ def main():
     def base_net(net):
         if net in inputs:
             return inputs[net]
+        if net in driven:
+            return driven[net]
         return args.prefix + re.sub(r'[^\w\[\]]', '_', net).replace('[', '_').replace(']', '')
 
     for port, candidates in tree_inputs.items():
@@ -561,6 +616,18 @@ def main():
         touched.add(net)
         gained[net].append((cell, pin))
         pins[(cell, pin)] = net
+
+    # a retired gate's output leaves its net, whose wires keep going; the via
+    # onto that pin goes in the splice
+    trims = []
+    for cell, pin, net in retired:
+        edits.append(f'retire {cell} {pin}')
+        del pins[(cell, pin)]
+        net_pins[net] = [entry for entry in net_pins[net] if (entry[0], entry[1]) != (cell, pin)]
+        touched.add(net)
+        width, height = sizes[cells[cell]['master']]
+        x, y = cells[cell]['x'] * units, cells[cell]['y'] * units
+        trims.append((net, int(x), int(y), int(x + width * units), int(y + height * units)))
 
     report = []
     for cell in patch_cells:
@@ -653,24 +720,31 @@ def main():
     # A base net that only gains pins keeps its wires, and the router adds a
     # branch from its new pins to a tap: a VIA23 on one of its horizontal M2
     # wires, under a free M3 track. Every other touched net is routed anew.
-    m3_bins = defaultdict(list)
-    for entry in base_m3:
-        for column in range(entry[1] // 500, entry[3] // 500 + 1):
-            m3_bins[column].append(entry)
-    cut_bins = defaultdict(list)
-    for entry in base_cuts:
-        for column in range(entry[1] // 500, entry[3] // 500 + 1):
-            cut_bins[column].append(entry)
+    def binned(entries):
+        bins = defaultdict(list)
+        for entry in entries:
+            for column in range(entry[1] // 500, entry[3] // 500 + 1):
+                bins[column].append(entry)
+        return bins
 
-    def tap_free(net, x, y):
-        for column in range(x // 500 - 1, x // 500 + 2):
-            for _, x1, y1, x2, y2 in m3_bins[column]:
-                if x1 < x + 9 + 36 and x2 > x - 9 - 36 and y1 < y + 14 + 72 and y2 > y - 14 - 72:
+    m3_bins, cut_bins = binned(base_m3), binned(base_cuts)
+    m4_bins, cut3_bins = binned(base_m4), binned(base_cuts3)
+
+    def clear(bins, x1, y1, x2, y2):
+        for column in range(x1 // 500 - 1, x2 // 500 + 2):
+            for _, a1, b1, a2, b2 in bins[column]:
+                if a1 < x2 and a2 > x1 and b1 < y2 and b2 > y1:
                     return False
-            for _, x1, y1, x2, y2 in cut_bins[column]:
-                if x1 < x + 9 + 54 and x2 > x - 9 - 54 and y1 < y + 9 + 54 and y2 > y - 9 - 54:
-                    return False
-        return all(abs(cx - x) >= 72 or abs(cy - y) >= 72 for cx, cy in own_cuts[net])
+        return True
+
+    # a tap on M2 is a VIA23 under a pin on M3; on M3, a VIA34 under a pin on M4
+    def tap_free(net, layer, x, y):
+        if layer == 'M2':
+            return clear(m3_bins, x - 9 - 36, y - 14 - 72, x + 9 + 36, y + 14 + 72) \
+                and clear(cut_bins, x - 9 - 54, y - 9 - 54, x + 9 + 54, y + 9 + 54) \
+                and all(abs(cx - x) >= 72 or abs(cy - y) >= 72 for cx, cy in own_cuts[net])
+        return clear(m4_bins, x - 20 - 72, y - 12 - 36, x + 20 + 72, y + 12 + 36) \
+            and clear(cut3_bins, x - 9 - 54, y - 12 - 54, x + 9 + 54, y + 12 + 54)
 
     branches = {}
     for net in sorted(touched):
@@ -683,17 +757,23 @@ def main():
         for x1, x2, y in base_m2.get(net, []):
             first = 9 + 36 * math.ceil((x1 + 40 - 9) / 36)
             for x in range(first, x2 - 40 + 1, 36):
-                candidates.append((math.hypot(x - centre[0], y - centre[1]), x, y))
-        for _, x, y in sorted(candidates):
-            if tap_free(net, x, y):
-                branches[net] = ((x, y), new_pins)
+                candidates.append((math.hypot(x - centre[0], y - centre[1]), 'M2', x, y))
+        for y1, y2, x in base_m3_runs.get(net, []):
+            first = 12 + 48 * math.ceil((y1 + 40 - 12) / 48)
+            for y in range(first, y2 - 40 + 1, 48):
+                candidates.append((math.hypot(x - centre[0], y - centre[1]), 'M3', x, y))
+        for _, layer, x, y in sorted(candidates):
+            if tap_free(net, layer, x, y):
+                branches[net] = ((layer, x, y), new_pins)
                 break
     with open(args.edits, 'w') as out:
         out.write('\n'.join(edits) + '\n')
+        for net, x1, y1, x2, y2 in trims:
+            out.write(f'trim {net} {x1} {y1} {x2} {y2}\n')
         for net in sorted(touched):
             if net in branches:
-                (x, y), new_pins = branches[net]
-                out.write(f'branch {net} {x} {y} ' + ' '.join(f'{c} {p}' for c, p in new_pins) + '\n')
+                (layer, x, y), new_pins = branches[net]
+                out.write(f'branch {net} {layer} {x} {y} ' + ' '.join(f'{c} {p}' for c, p in new_pins) + '\n')
             else:
                 out.write(f'touched {net}\n')
     with open(args.chains_out, 'w') as out:
