@@ -198,4 +198,28 @@ what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
 reason = "APB addresses are word aligned, so bits 1:0 are ignored, and no register has a field above bit 23"
 
-# [frozen] and goals: written with the layout stage
+# The ECO is made on the metal and via layers alone, from the spare cells
+# of the base: every cell of the base's final layout, fill included, stays
+# in its place, and M5 to M7 with the vias above M4 stay as the base has
+# them, since the touched nets are routed on M2 to M4 and every other net
+# keeps its wires (flow/eco/README.rst, section Metal-only mode).
+[frozen]
+start = "build/flow/final.def"
+keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
+layers = ["M5", "V5", "M6", "V6", "M7", "V4"]
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0

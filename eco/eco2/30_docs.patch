@@ -113,7 +113,7 @@ index 74ea268..4f713b3 100644
 +Scan
 +----
 +
-+The bit-2 flop is a scan flop on a ``clk`` chain. That chain is one flop longer than in the base of release 2.1, so every bit shifted in ahead of the new flop reaches ``scan_out`` one shift later. The chain, its length and its polarity are those given by the scan description of the ECO's netlist.
++The ECO adds three scan flops to the ``clk`` chains: the bit-2 flop and the two nonzero flags of the error term. A chain that takes new flops is longer by as many flops as it takes, so every bit shifted in ahead of them reaches ``scan_out`` that many shifts later. The chains, their lengths and their polarities are those given by the scan description of the ECO's netlist.
 +
  Requests that meet
  ------------------
@@ -142,7 +142,7 @@ index b6847a2..f667036 100644
 +
 +The host learns of correlator records dropped on a full queue (``EVT_DROP``) and of capture overruns (``OVERRUN``) from these counts alone. With ``CTRL.err_irq_enable`` (bit 2) set, either count that is not zero raises ``evt_irq`` as well, and the interrupt stays high until the host has cleared both counts or the bit. It came with ECO 2, a change of the metal layers of release 2.1, which also sets the revision in ``ID`` to 0x02. Bit 2 resets to 0, so software of the base sees no other change.
 +
-+The error term is ``err_irq_enable && (EVT_DROP != 0 || OVERRUN != 0)``, formed without a register from the bit and the two count registers and ORed with the queue's term. It follows a count in the cycle after the edge at which the count changes, and a write-clear that meets an event of its count leaves the count at 1 (interface description, section Interrupt). ``rst_n`` clears the bit and both counts. ``presetn`` changes neither.
++The error term is ``err_irq_enable && (EVT_DROP != 0 || OVERRUN != 0)``, ORed with the queue's term. Each count has a nonzero flag that is loaded at the same edges as the count, cleared by a reset, set to the event by a write-clear and set otherwise. Because a count saturates, it returns to zero only on a reset or a write-clear, so the flag equals ``count != 0`` at every edge and the term needs no wide compare ahead of the port. It follows a count in the cycle after the edge at which the count changes, and a write-clear that meets an event of its count leaves the count at 1 (interface description, section Interrupt). ``rst_n`` clears the bit, both counts and both flags. ``presetn`` changes none of them.
  
  Unit interfaces
  ---------------
