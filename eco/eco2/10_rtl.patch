@@ -1,5 +1,5 @@
 diff --git a/rtl/host_regs.sv b/rtl/host_regs.sv
-index 08bc8b2..434f333 100644
+index 08bc8b2..14793b6 100644
 --- a/rtl/host_regs.sv
 +++ b/rtl/host_regs.sv
 @@ -11,6 +11,7 @@ module host_regs (
@@ -42,33 +42,32 @@ index 08bc8b2..434f333 100644
          end
          ADDR_QUALITY: quality_shift <= held_wdata[3:0];
          ADDR_COEF_BRANCH: coef_branch <= held_wdata[4:0];
-@@ -309,6 +314,34 @@ module host_regs (
+@@ -309,6 +314,33 @@ module host_regs (
      end
    end
  
-+  // Each count's nonzero flag is loaded with the count, so it follows the
-+  // count edge for edge: a saturating count returns to zero only on a reset
-+  // or a write-clear. The error term then needs no wide compare.
++  // Each count's nonzero flag changes at the edges at which the count does,
++  // so it follows the count edge for edge: a saturating count returns to
++  // zero only on a reset or a write-clear. The error term then needs no wide
++  // compare ahead of the port.
 +  logic drop_nonzero;
 +  logic overrun_nonzero;
 +
-+  always_ff @(posedge drop_clock) begin
++  always_ff @(posedge clk) begin
 +    if (reset) begin
 +      drop_nonzero <= 1'b0;
-+    end else if (clear_drop) begin
-+      drop_nonzero <= evt_drop;
-+    end else begin
-+      drop_nonzero <= 1'b1;
-+    end
-+  end
-+
-+  always_ff @(posedge overrun_clock) begin
-+    if (reset) begin
 +      overrun_nonzero <= 1'b0;
-+    end else if (clear_overrun) begin
-+      overrun_nonzero <= overrun;
 +    end else begin
-+      overrun_nonzero <= 1'b1;
++      if (clear_drop) begin
++        drop_nonzero <= evt_drop;
++      end else if (evt_drop) begin
++        drop_nonzero <= 1'b1;
++      end
++      if (clear_overrun) begin
++        overrun_nonzero <= overrun;
++      end else if (overrun) begin
++        overrun_nonzero <= 1'b1;
++      end
 +    end
 +  end
 +
@@ -77,7 +76,7 @@ index 08bc8b2..434f333 100644
    // read data, held for the pclk side until the acknowledge falls
    logic [31:0] read_value;
  
-@@ -321,7 +354,7 @@ module host_regs (
+@@ -321,7 +353,7 @@ module host_regs (
      end else begin
        case (held_addr)
          ADDR_ID: read_value = {BLOCK_NAME, revision};

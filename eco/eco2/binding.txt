@@ -21,11 +21,10 @@ out evt_irq drivegate evt_irq
 out read_data2_next pin u_host.u_regs.held_rdata[2]$*/D
 
 # flop NAME D-PORT QN-PORT like CELL: a spare scan flop on the clock and
-# scan enable nets of CELL, chained between two flops of that clock net; the
-# nonzero flags are clocked with their counters
+# scan enable nets of CELL, chained between two flops of that clock net
 flop u_host.u_regs.err_irq_enable err_irq_enable_next err_irq_enable_n like u_host.u_regs.cfg_irq_enable$*
-flop u_host.u_regs.drop_nonzero drop_nonzero_next drop_nonzero_n like u_host.u_regs.drop_count[0]$*
-flop u_host.u_regs.overrun_nonzero overrun_nonzero_next overrun_nonzero_n like u_host.u_regs.overrun_count[0]$*
+flop u_host.u_regs.drop_nonzero drop_nonzero_next drop_nonzero_n like u_host.u_regs.cfg_irq_enable$*
+flop u_host.u_regs.overrun_nonzero overrun_nonzero_next overrun_nonzero_n like u_host.u_regs.cfg_irq_enable$*
 
 # the revision that the tie cells give
 revision u_host.u_regs.u_revision 0x02

@@ -38,10 +38,12 @@ module eco2_patch (
   assign err_irq_enable_next = ~reset & (write_strobe && held_addr == 10'h001 ? ~held_wdata2_n : err_irq_enable);
   assign read_data2_next = read_data2 | (held_write_n & held_addr == 10'h001 & err_irq_enable);
 
-  // each counter's nonzero flag, clocked with the counter: a write-clear
-  // leaves it set only with an increment in the same cycle, as the count
-  assign drop_nonzero_next = ~reset & (~evt_drop_n | ~(write_strobe && held_addr == 10'h007));
-  assign overrun_nonzero_next = ~reset & (~overrun_n | ~(write_strobe && held_addr == 10'h008));
+  // each count's nonzero flag: a write-clear leaves it set only with an
+  // event in the same cycle, as the count, and an event sets it
+  assign drop_nonzero_next = ~reset & (write_strobe && held_addr == 10'h007 ? ~evt_drop_n
+                                       : ~evt_drop_n | ~drop_nonzero_n);
+  assign overrun_nonzero_next = ~reset & (write_strobe && held_addr == 10'h008 ? ~overrun_n
+                                          : ~overrun_n | ~overrun_nonzero_n);
 
   // The error term is one gate from the three flags, and the queue's term,
   // which the base's gate ahead of the port buffer made, joins it in the

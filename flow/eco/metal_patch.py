@@ -210,6 +210,8 @@ def main():
     parser.add_argument('--max-layer', required=True, help='the top layer of the touched nets')
     parser.add_argument('--max-fanout', type=int, default=32, help='the placement stage\'s fanout limit')
     parser.add_argument('--lef', action='append', default=[], help='cell LEFs, for the cells\' sizes')
+    parser.add_argument('--port-weight', type=float, default=16.0,
+                        help='weight of the nets in the fan-in of an output port that the patch drives')
     parser.add_argument('--buffer-span', type=float, default=40.0,
                         help='a patch net over this span (um, x plus y) gets a spare buffer')
     parser.add_argument('--buffer-reach', type=float, default=20.0,
@@ -227,6 +229,48 @@ def main():
     upper, base_m2, base_m3, base_cuts, own_cuts, base_m3_runs, base_m4, base_cuts3 = read_wires(args.base_def, args.max_layer)
     units = 1000.0
     spares = read_spares(args.spares)
+
+    def binned(entries):
+        bins = defaultdict(list)
+        for entry in entries:
+            for column in range(entry[1] // 500, entry[3] // 500 + 1):
+                bins[column].append(entry)
+        return bins
+
+    m3_bins, cut_bins = binned(base_m3), binned(base_cuts)
+    m4_bins, cut3_bins = binned(base_m4), binned(base_cuts3)
+
+    def clear(bins, x1, y1, x2, y2):
+        for column in range(x1 // 500 - 1, x2 // 500 + 2):
+            for _, a1, b1, a2, b2 in bins[column]:
+                if a1 < x2 and a2 > x1 and b1 < y2 and b2 > y1:
+                    return False
+        return True
+
+    # a tap on M2 is a VIA23 under a pin on M3; on M3, a VIA34 under a pin on M4
+    def tap_free(net, layer, x, y):
+        if layer == 'M2':
+            return clear(m3_bins, x - 9 - 36, y - 14 - 72, x + 9 + 36, y + 14 + 72) \
+                and clear(cut_bins, x - 9 - 54, y - 9 - 54, x + 9 + 54, y + 9 + 54) \
+                and all(abs(cx - x) >= 72 or abs(cy - y) >= 72 for cx, cy in own_cuts[net])
+        return clear(m4_bins, x - 20 - 72, y - 12 - 36, x + 20 + 72, y + 12 + 36) \
+            and clear(cut3_bins, x - 9 - 54, y - 12 - 54, x + 9 + 54, y + 12 + 54)
+
+    def best_tap(net, centre):
+        candidates = []
+        for x1, x2, y in base_m2.get(net, []):
+            first = 9 + 36 * math.ceil((x1 + 40 - 9) / 36)
+            for x in range(first, x2 - 40 + 1, 36):
+                candidates.append((math.hypot(x - centre[0], y - centre[1]), 'M2', x, y))
+        for y1, y2, x in base_m3_runs.get(net, []):
+            first = 12 + 48 * math.ceil((y1 + 40 - 12) / 48)
+            for y in range(first, y2 - 40 + 1, 48):
+                candidates.append((math.hypot(x - centre[0], y - centre[1]), 'M3', x, y))
+        for cost, layer, x, y in sorted(candidates):
+            if tap_free(net, layer, x, y):
+                return cost, (layer, x, y)
+        return None
+
     patch_ports, patch_cells = read_patch(args.patch)
     with open(args.binding) as source:
         binding = list(expand(line.split() for line in source if line.strip() and not line.startswith('#')))
@@ -459,7 +503,7 @@ def main():
                 if flop['qn'] == net:
                     critical.add(flop['qn'])
         # the port's own nets, at the ends of the cone, count most
-        weight = {net: (12.0 if net in critical and fixed[net] else 4.0 if net in critical else 1.0) for net in nets}
+        weight = {net: (args.port_weight * 3 if net in critical and fixed[net] else args.port_weight if net in critical else 1.0) for net in nets}
         cell_nets = defaultdict(list)
         for net, members in nets.items():
             for name in set(members):
@@ -663,7 +707,29 @@ def main():
         like = flop['like']
         connect(spare, 'D', base_net(flop['d']))
         connect(spare, 'QN', base_net(flop['qn']))
-        connect(spare, 'CLK', pins[(like, 'CLK')])
+        # the leaf of the same clock branch whose buffer is nearest the flop
+        def root_of(net):
+            for _ in range(32):
+                source = driver_of(net)
+                if source is None or not re.match(r'(BUF|INV|CKINV)', cells[source[0]]['master']):
+                    return net
+                upstream = [value for (cell, pin), value in pins.items() if cell == source[0] and pin == 'A']
+                if not upstream:
+                    return net
+                net = upstream[0]
+            return net
+        like_root = root_of(pins[(like, 'CLK')])
+        here = (spares[spare]['x'], spares[spare]['y'])
+        leaves = {net for (cell, pin), net in pins.items() if pin == 'CLK' and cells[cell]['master'].startswith('SDF')
+                  and not cell.startswith('spare_')}
+        leaves = [net for net in leaves if driver_of(net) and root_of(net) == like_root]
+        # the nearest leaf that has a tap near the flop, so that its wires stay
+        def leaf_cost(net):
+            tap = best_tap(net, (here[0] * units, here[1] * units))
+            return tap[0] / units if tap else float('inf')
+        near = sorted(leaves, key=lambda net: distance(place_of(driver_of(net)[0]), here))[:12]
+        clock_net = min(near, key=leaf_cost)
+        connect(spare, 'CLK', clock_net)
         # the scan enable net nearest the flop that stays within the fanout limit
         enable_nets = {net for (cell, pin), net in pins.items() if pin == 'SE' and cells[cell]['master'].startswith('SDF')}
         enable_nets = [net for net in enable_nets
@@ -671,7 +737,6 @@ def main():
         here = (spares[spare]['x'], spares[spare]['y'])
         connect(spare, 'SE', min(enable_nets, key=lambda net: distance(place_of(driver_of(net)[0]), here)
                                  if driver_of(net) else float('inf')))
-        clock_net = pins[(like, 'CLK')]
         place = (spares[spare]['x'], spares[spare]['y'])
         best = None
         for position_index in range(len(chains) - 1):
@@ -720,32 +785,6 @@ def main():
     # A base net that only gains pins keeps its wires, and the router adds a
     # branch from its new pins to a tap: a VIA23 on one of its horizontal M2
     # wires, under a free M3 track. Every other touched net is routed anew.
-    def binned(entries):
-        bins = defaultdict(list)
-        for entry in entries:
-            for column in range(entry[1] // 500, entry[3] // 500 + 1):
-                bins[column].append(entry)
-        return bins
-
-    m3_bins, cut_bins = binned(base_m3), binned(base_cuts)
-    m4_bins, cut3_bins = binned(base_m4), binned(base_cuts3)
-
-    def clear(bins, x1, y1, x2, y2):
-        for column in range(x1 // 500 - 1, x2 // 500 + 2):
-            for _, a1, b1, a2, b2 in bins[column]:
-                if a1 < x2 and a2 > x1 and b1 < y2 and b2 > y1:
-                    return False
-        return True
-
-    # a tap on M2 is a VIA23 under a pin on M3; on M3, a VIA34 under a pin on M4
-    def tap_free(net, layer, x, y):
-        if layer == 'M2':
-            return clear(m3_bins, x - 9 - 36, y - 14 - 72, x + 9 + 36, y + 14 + 72) \
-                and clear(cut_bins, x - 9 - 54, y - 9 - 54, x + 9 + 54, y + 9 + 54) \
-                and all(abs(cx - x) >= 72 or abs(cy - y) >= 72 for cx, cy in own_cuts[net])
-        return clear(m4_bins, x - 20 - 72, y - 12 - 36, x + 20 + 72, y + 12 + 36) \
-            and clear(cut3_bins, x - 9 - 54, y - 12 - 54, x + 9 + 54, y + 12 + 54)
-
     branches = {}
     for net in sorted(touched):
         if net in new_nets or net in lost or net not in net_pins:
@@ -753,19 +792,10 @@ def main():
         new_pins = gained[net]
         spots = [(spares[cell]['x'], spares[cell]['y']) if cell in spares else place_of(cell) for cell, _ in new_pins]
         centre = (sum(x for x, _ in spots) / len(spots) * units, sum(y for _, y in spots) / len(spots) * units)
-        candidates = []
-        for x1, x2, y in base_m2.get(net, []):
-            first = 9 + 36 * math.ceil((x1 + 40 - 9) / 36)
-            for x in range(first, x2 - 40 + 1, 36):
-                candidates.append((math.hypot(x - centre[0], y - centre[1]), 'M2', x, y))
-        for y1, y2, x in base_m3_runs.get(net, []):
-            first = 12 + 48 * math.ceil((y1 + 40 - 12) / 48)
-            for y in range(first, y2 - 40 + 1, 48):
-                candidates.append((math.hypot(x - centre[0], y - centre[1]), 'M3', x, y))
-        for _, layer, x, y in sorted(candidates):
-            if tap_free(net, layer, x, y):
-                branches[net] = ((layer, x, y), new_pins)
-                break
+        tap = best_tap(net, centre)
+        if tap:
+            branches[net] = (tap[1], new_pins)
+
     with open(args.edits, 'w') as out:
         out.write('\n'.join(edits) + '\n')
         for net, x1, y1, x2, y2 in trims:

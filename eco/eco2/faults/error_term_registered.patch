@@ -1,8 +1,8 @@
 diff --git a/rtl/host_regs.sv b/rtl/host_regs.sv
-index 434f333..bc346ad 100644
+index 14793b6..48a3ce6 100644
 --- a/rtl/host_regs.sv
 +++ b/rtl/host_regs.sv
-@@ -340,7 +340,9 @@ module host_regs (
+@@ -339,7 +339,9 @@ module host_regs (
      end
    end
  

@@ -1,8 +1,8 @@
 diff --git a/rtl/host_regs.sv b/rtl/host_regs.sv
-index 434f333..a071958 100644
+index 14793b6..6400f1d 100644
 --- a/rtl/host_regs.sv
 +++ b/rtl/host_regs.sv
-@@ -340,7 +340,7 @@ module host_regs (
+@@ -339,7 +339,7 @@ module host_regs (
      end
    end
  
