@@ -18,8 +18,8 @@ read_sdc constraints/bss_top.$mode.sdc
 set_propagated_clock [all_clocks]
 
 foreach corner $timing_corners {
-    set setup [get_property [lindex [find_timing_paths -path_delay max -corner $corner] 0] slack]
-    set hold [get_property [lindex [find_timing_paths -path_delay min -corner $corner] 0] slack]
+    set setup [worst_slack -max -corner $corner]
+    set hold [worst_slack -min -corner $corner]
     puts "metal_timing: $mode $corner setup [format %.1f $setup] hold [format %.1f $hold]"
 }
 unset_case_analysis [get_ports scan_en]
