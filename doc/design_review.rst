@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work, and a second review added cases S1 to S5. Cases F1 to F3 were found after the RTL freeze, in the model, the scan chains and the four-state check. Cases E1 to E8 come from the review of the plan of ECO 1 (release 1.1), before its work began. Cases P1 and P2 come from the review of the plan of release 2.0, the power recovery, before its work began. Each row gives the failing case, its severity, the fix that the specification and the RTL carry, and the testbench run or layout run that covers it. Runs are named by their ``+test`` plusarg, and the decoder unit testbench's runs by the names that its script prints. The unit runs, planted faults and model tests of E1 to E8 ran on a patched copy in release 1.1 and are now part of the project's own tests.
+The plan was reviewed against the requirements before design work, and a second review added cases S1 to S5. Cases F1 to F3 were found after the RTL freeze, in the model, the scan chains and the four-state check. Cases E1 to E8 come from the review of the plan of ECO 1 (release 1.1), before its work began. Cases P1 and P2 come from the review of the plan of release 2.0, the power recovery, before its work began, and cases S21-1 to S21-5 from the review of the plan of release 2.1, spare cells in the base and ECO 2 on the metal layers only. The runs of S21-3 and S21-4 are ECO 2's, on its patched copy (``make eco-function ECO=eco2``, ``make eco-unit ECO=eco2``). Each row gives the failing case, its severity, the fix that the specification and the RTL carry, and the testbench run or layout run that covers it. Runs are named by their ``+test`` plusarg, and the decoder unit testbench's runs by the names that its script prints. The unit runs, planted faults and model tests of E1 to E8 ran on a patched copy in release 1.1 and are now part of the project's own tests.
 
 .. list-table::
    :header-rows: 1
@@ -162,3 +162,28 @@ The plan was reviewed against the requirements before design work, and a second 
      - serious
      - A group is gated only where its enable comes from a register or from registers through a few gates. The correlator's event entries, the detector's run registers and the second pass's ``runner_up``, ``best``, ``peak`` and ``index`` keep their multiplexers until their enable is computed a cycle earlier.
      - Sign-off's setup at SS and its gating check on every enable. ``make paths``, with the worst setup path at SS and hold path at FF into every gate's enable. The groups kept on multiplexers are listed in the clocking chapter, section Clock gates. In runs 25 and 26 sign-off's setup at SS was +37.1 ps with every gating check met, and the worst gate enable had +174 ps at SS in run 24.
+   * - S21-1
+     - One spare group for each 40 um square that holds standard cells gives about 46 groups, not 30, and with 30 on a regular grid the narrow strips (lane channel, street, decoder strip, north and east strips) lie more than 40 um from a group.
+     - minor
+     - One group for each square of a 40 um lattice that holds at least 100 um2 of free rows, at the centre of those rows: 45 groups of 20 cells, on the lattice in the wide regions and one a square, about 40 um apart, along each strip (the floorplan chapter, section Spare cells). The 900 spares are 1.6% of the routed cells.
+     - The floorplan check counts the groups and each group's mix, ties and places, and measures every register's distance to the nearest group's centre against 40 um: 26.7 um at most on the placed layout of run 29. ``make check-floorplan-bad`` must see it fail with group g10 removed.
+   * - S21-2
+     - Groups dropped after global placement and left free are moved by legalization, so the stated reach describes places that the routed layout does not keep, and CI would not see it.
+     - minor
+     - The spare stage places every spare on free row sites, found by query, as a fixed instance before global placement, with two free sites on either side.
+     - The same floorplan check on the placed layout in CI (``make ci``) and on the routed layout in ``make signoff`` (``check-floorplan-final``), with the same groups and places in both.
+   * - S21-3
+     - With bit 2 clear, ``ID`` reads the new revision, and the chain that takes the new flop is longer, with its upstream bits later by as many shifts.
+     - minor
+     - The interface description of ECO 2 states both exceptions. As built, ECO 2 adds three flops (the bit and a nonzero flag for each count), all to chain 3.
+     - ECO 2's testbench expects ``ID`` 0x42535302 in every run, and its planted fault ``old_revision`` fails all seven. The scan description and the scan shift simulation of the ECO's netlist take the ECO's chains (``eco-checks``).
+   * - S21-4
+     - Bit 2 crosses the pclk-to-clk handshake, and the plan tested a ``rst_n`` alone only.
+     - minor
+     - The interface description of ECO 2 gives the outcome of a ``presetn`` alone while the error interrupt is high, of a write of bit 2 in the first cycle after each reset, and of each reset in each cycle of that write.
+     - ECO 2's top-level testbench: ``rst_n`` alone in mid-traffic, ``presetn`` alone with the error interrupt high, a ``CTRL`` write in the first pclk cycle after each reset, and each reset in each of 72 clk cycles of such a write. The host unit testbench checks the edges exactly. Planted fault ``bit2_ignored`` fails ``resets``, ``overrun`` and ``evtq``.
+   * - S21-5
+     - With eight filter-bank multipliers the capture spacing would be 3 cycles and a 32-sample block 96 cycles, shorter than the correlator's 120 cycles for 24 slot steps, and the overrun counter would not count the loss.
+     - not applicable
+     - The block has six multipliers and a capture spacing of 4 cycles (128 cycles a block), so nothing changes. A derivative with more multipliers keeps the spacing at 4 cycles or more.
+     - None needed. The specification derives the spacing from the filter bank's multipliers (section Capture), and the locked testbench's ``overrun`` run drives samples closer than it.

@@ -27,3 +27,5 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
 26,signoff,37.1,0.0,10.9,0,0,,26_release_2_0.rst
 27,signoff,36.5,0.0,8.9,0,0,,27_release_2_0_1.rst
 28,trial,32.4,0.0,9.1,,,,28_sizing_trial.rst
+29,signoff,32.1,0.0,9.3,0,0,,29_spare_base_trial.rst
+30,eco,26.9,0.0,10.0,0,0,,30_eco2_metal_trials.rst

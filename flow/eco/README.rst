@@ -78,7 +78,7 @@ An ECO whose folder holds ``patch.sv`` and ``binding.txt`` is made on the metal 
    * - ``eco/NAME/patch.sv``
      - the gate-level patch as a module ``NAME_patch``, written from the RTL patch in terms of the base's own nets: its inputs are register outputs (QN, so inverted) or nets of the base, and its outputs drive new flops or take over pins of the base
    * - ``eco/NAME/binding.txt``
-     - each port of the patch module against the base: ``in PORT pin CELL/PIN`` (that pin's net, or a buffered copy of it of the same polarity nearer the patch), ``in PORT port NAME`` (the net at the input of the buffer that drives an output port), ``out PORT pin CELL/PIN`` and ``out PORT port NAME`` (the pin that the output takes over), ``flop NAME D-PORT QN-PORT like CELL`` (a spare scan flop on the clock net of ``CELL``) and ``revision PREFIX VALUE`` (the tie joints of a ``revision_id`` wrapper). A line that ends in ``FIRST..LAST`` stands for one line an index ``{i}``.
+     - each port of the patch module against the base: ``in PORT pin CELL/PIN`` (that pin's net, or a buffered copy of it of the same polarity nearer the patch), ``in PORT port NAME`` (the net at the input of the buffer that drives an output port), ``in PORT gatepin NAME/PIN`` (the net on a pin of the gate ahead of that buffer), ``out PORT pin CELL/PIN`` and ``out PORT port NAME`` (the pin that the output takes over), ``out PORT drivegate NAME`` (the output drives the net ahead of that buffer, and the gate that drove it is left open), ``flop NAME D-PORT QN-PORT like CELL`` (a spare scan flop on the nearest leaf of the clock branch of ``CELL`` that has room for a tap, and the nearest scan enable net under the fanout limit) and ``revision PREFIX VALUE`` (the tie joints of a ``revision_id`` wrapper). A line that ends in ``FIRST..LAST`` stands for one line an index ``{i}``.
 
 .. list-table::
    :header-rows: 1
@@ -95,10 +95,10 @@ An ECO whose folder holds ``patch.sv`` and ``binding.txt`` is made on the metal 
    * - the connections on a copy of the routed base; the touched nets lose their wires, but a net that only gains pins keeps them
      - ``flow/eco/metal_edit.tcl``
      - ``patched.def``
-   * - routing in a scratch session from that DEF, in which every other net is held as special wires: the touched nets on M2 to M4, and for a net that only gains pins a branch from its new pins to a tap, a pin on M3 over one of its kept M2 wires with room for a VIA23
+   * - routing in a scratch session from that DEF, in which every other net is held as special wires: the touched nets on M2 to M4, and for a net that only gains pins, or loses only the output of a gate left open, a branch from its new pins to a tap, a pin on M3 over one of its kept M2 wires (for a VIA23) or on M4 over an M3 wire (for a VIA34), with its kept wires and old pins on a held net of their own
      - ``flow/eco/metal_route.tcl``
      - ``metal_routed.def``
-   * - the touched nets' wiring, and each branch with its VIA23, put into the patched DEF
+   * - the touched nets' wiring put into the patched DEF, each branch with its tap's via, and the one VIA12 onto a gate left open removed
      - ``flow/eco/splice_def.py``
      - ``eco.def``
    * - the final views, with the router's rule check of the whole layout
@@ -108,7 +108,7 @@ An ECO whose folder holds ``patch.sv`` and ``binding.txt`` is made on the metal 
      - ``flow/eco/metal_timing.tcl``
      - ``metal_timing.txt``
 
-The floorplan and chain check of ``eco-checks`` names the spares that the ECO took (``spares_used.txt``), whose ties and chains it then does not judge, and counts the ECO's flops in the chains apart from the base's balance. Its bad-input run leaves that list out and must fail on the spare groups. The mapping does not yet time the patch: it keeps the patch's wires short, and the timing step shows what that gives.
+The floorplan and chain check of ``eco-checks`` names the spares that the ECO took (``spares_used.txt``), whose ties and chains it then does not judge, and counts the ECO's flops in the chains apart from the base's balance. Its bad-input run leaves that list out and must fail on the spare groups. The mapping does not time the patch. It keeps the patch's wires short, weighting the nets into an output port 16 times (``--port-weight``), and the timing step shows what that gives. A path that must be short is written as cells in ``patch.sv``, which synthesis keeps.
 
 Sign-off configuration
 ----------------------

@@ -4,7 +4,7 @@ Undercroft-BSS is the ATSC 3.0 bootstrap scanner of a broadcast gateway SoC. It 
 
 The block is `bss_top`, one flat level on ASAP7 cut to seven metal layers (M1 to M7), clocked at 1.06 GHz, with about 47,400 cells after synthesis and ten SRAM macros. Its decoder holds a decode quality check, which rejects a carrier, a DC offset or a narrow spur with a `DECODE_ABORT` record (cause 3) instead of decoding it. The check came with release 1.1 as ECO 1, a functional ECO on the routed database of release 1.0, and is now part of the block's own RTL, model, cases and testbenches.
 
-The current release is 2.0.1. Release 2.0 is a power recovery: the same function, pins, outline, memories and grid as releases 1.0 and 1.1, with 159 new clock gates and the memories clocked ahead of their registers. Its release run (run 26, commit `503d879`) gave SIGNOFF PASS with every own check passing, and sign-off's power at TT on the workload was 70.70 mW against 82.6 mW for release 1.1 and the goal of 77.0 mW. Release 2.0.1 (run 27, commit `5b13fcb`) keeps each clock branch's flops together in the scan chains, which takes the hold buffers from 3,730 to 1,170; it gave SIGNOFF PASS with every own check passing at 70.97 mW.
+The current release is 2.0.1. Release 2.1, in progress, gives the base spare cells and a revision field that metal can change, and then makes ECO 2, an error interrupt, on the metal and via layers alone (see Status). Release 2.0 is a power recovery: the same function, pins, outline, memories and grid as releases 1.0 and 1.1, with 159 new clock gates and the memories clocked ahead of their registers. Its release run (run 26, commit `503d879`) gave SIGNOFF PASS with every own check passing, and sign-off's power at TT on the workload was 70.70 mW against 82.6 mW for release 1.1 and the goal of 77.0 mW. Release 2.0.1 (run 27, commit `5b13fcb`) keeps each clock branch's flops together in the scan chains, which takes the hold buffers from 3,730 to 1,170; it gave SIGNOFF PASS with every own check passing at 70.97 mW.
 
 ![bss_top, release 2.0.1 (run 27)](doc/images/bss_top_routed.png)
 
@@ -17,7 +17,7 @@ The current release is 2.0.1. Release 2.0 is a power recovery: the same function
 | 2.0 | `503d879` | `bss_top` with the decode quality check and 159 new clock gates, built from its own RTL | SIGNOFF PASS and every own check passed (run 26) |
 | 2.0.1 | `5b13fcb` | `bss_top` of 2.0 with the scan chains kept by clock branch: 1,170 hold buffers in place of 3,730 | SIGNOFF PASS and every own check passed (run 27) |
 
-Each release builds from its own commit: `git checkout 5b13fcb` (or `503d879`, `806d524`, `95b41e0`) in a clean clone, then `make handoff` and `make signoff` as described below. Release 1.1's ECO level (`bss_top_eco1`) builds only from its commit. The commits after `5b13fcb` add run records, documents and the sizing trial's target, and change nothing that the layout reads; `runs/signoff.csv` holds run 27's figures. The installed `signoff` command is the project's sign-off.
+Each release builds from its own commit: `git checkout 5b13fcb` (or `503d879`, `806d524`, `95b41e0`) in a clean clone, then `make handoff` and `make signoff` as described below. Release 1.1's ECO level (`bss_top_eco1`) builds only from its commit. The commits after `5b13fcb` first add run records, documents and the sizing trial's target; from `500d333` on they carry the work of release 2.1, which changes the RTL (the revision field) and the layout (the spare groups), so main no longer builds release 2.0.1's layout. `runs/signoff.csv` still holds run 27's figures. The installed `signoff` command is the project's sign-off.
 
 ## Targets and results
 
@@ -51,7 +51,15 @@ Closed in release 2.0: the power goal (70.70 mW against at most 77.0 mW) with ev
 
 Closed in release 2.0.1: the scan chains keep each clock branch's flops together (the clocking chapter, section Scan chain order), which took the hold buffers from 3,730 to 1,170 with the repairs' hold margin unchanged. Sizing and thresholds on the routed layout were tried (run 28, `make recover-power-trial`): the layout tool's power recovery changed no cell, and a pass by slack over 7,389 cells saved 0.14 mW on the RTL activity while breaking setup by 111 ps, so they are not pursued.
 
+In progress for release 2.1:
+- The base carries 45 spare groups of 20 cells, fixed before global placement with two free sites on either side of each spare, and `ID` bits 7:0 come from a TIEHI and a TIELO cell a bit (the floorplan chapter, section Spare cells). The floorplan check counts the groups and their mix, ties and places, measures every register's distance to the nearest group (26.7 um at most in run 29 and 27.3 um on the layout with free sites, against 40 um) and checks the revision pairs, in CI on the placed layout and in `make signoff` on the routed one, and fails with a group removed. A trial sign-off of the first such layout (run 29, commit `d0dda9c`) passed every check but the record check, which saw the changed wire length, at 70.83 mW, setup +32.1 ps at SS and hold +9.3 ps at FF. The layout release 2.1 will take (two free sites beside each spare) has not been signed off.
+- ECO 2 (`eco/eco2/`): `CTRL` bit 2 `err_irq_enable`, `evt_irq` also high while the bit is set and `EVT_DROP` or `OVERRUN` is not zero, `ID` 0x42535302. Its RTL, unit testbench, top-level testbench, document patches and six planted faults are in place; on its patched copy every unit testbench and all seven top-level runs pass, and sign-off's faults check caught every fault. Because a zero test of 32 count bits could not meet the 420 ps port budget on spares, each count has a nonzero flag that changes at the edges at which the count does, so ECO 2 adds three flops, not the plan's one.
+- The metal-only mode of the functional ECO stage maps the patch onto free spares, routes the touched nets on M2 to M4 while every other net keeps its wires, and times the result (`flow/eco/README.rst`). Its last trial (run 30) left no marker of the router's rule check, routed no net with wires above M4 anew, and met the `evt_irq` port budget by 48.8 ps at SS, with the base's own worst setup (+26.9 ps at SS) and hold (+10.0 ps at FF) on the layout tool's extraction. The ECO's equivalence proof, sign-off's frozen check and a whole sign-off of `bss_top_eco2` have not run, and neither has the release run of both levels.
+
 Open:
+- The three new flops of ECO 2 all join chain 3, which is then three flops longer than the longest other chain. The floorplan check counts an ECO's flops apart from the base's balance.
+- The metal-only mapping weighs wire spans, not delays, so small changes of a patch move the port path's slack by tens of picoseconds. Hold and slew repair on spare buffers and delay cells was not needed in the trials and has no script.
+- The base with spares placed about 800 more hold buffers than release 2.0.1 with the same hold margin (run 29), and its clock tree has 540 buffers against 610. Neither was traced.
 - Release 2.0.1 draws 0.27 mW more than release 2.0: its hold buffers save 0.12 mW, but the tree builder made 574 clock buffers for `clk` where it had made 531, on a placement that differs only after the chains are stitched. Why was not traced, and no setting of the tree was changed.
 - The memory clock branches' levels were not chosen again for the gated tree. Of the 1,170 hold buffers of release 2.0.1, 536 come after the tree (run 22, before the gates, needed 1,202 in all).
 - The functional ECO stage was run on release 1.0's layout for ECO 1, and since made generic; in that form it was checked with `make -n` and a throwaway patch only, never on a real layout, and it cannot take a change that adds clock gates.
@@ -76,6 +84,7 @@ Known weaknesses:
 | `tests/` | the generated cases (`tests/cases/`), unit testbenches, model tests, the tests of the own scripts and planted faults |
 | `constraints/` | the constraints by mode |
 | `flow/` | the layout scripts, one a stage, with their settings by stage in `flow/settings/`, and the functional ECO stage in `flow/eco/` |
+| `eco/` | ECO 2 of release 2.1: its patches of the RTL, documents and testbenches, its planted faults, and its gate-level patch with the binding to the base |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools; see `tools/README.rst` |
 | `scripts/` | the project's own checks of targets that sign-off does not measure |
 | `signoff/` | the sign-off configuration of `bss_top`, its locked limits and its power sources |
@@ -110,8 +119,9 @@ The project needs the installed `signoff` command, which is its sign-off, and th
                               # testbench must catch
     make gating-faults        # the clock gates' planted faults, each caught by its unit
                               # testbench's gate checks (make signoff runs it)
-    make eco-layout ECO=NAME  # a functional ECO's layout on the routed database, in build/NAME/
-                              # (flow/eco/README.rst)
+    make eco-layout ECO=NAME  # a functional ECO's layout on the routed database, in build/NAME/;
+                              # on the metal layers alone when eco/NAME holds patch.sv (flow/eco/README.rst)
+    make spare-table RUN=N    # the floorplan chapter's table of spare groups
     make cases       # regenerate tests/cases from the model
 
 `.ci/run` runs `make ci` on a clean checkout.
