@@ -173,7 +173,8 @@ $(ECO_EQUIVALENCE_DIR)/in/reference.v: $(ECO_BUILD)/synth/bss_top.v
 	@mkdir -p $(@D)
 	$(call run-stage,$(ECO)_reference,$(ECO_REFERENCE))
 
-$(ECO_EQUIVALENCE_DIR)/final.pass: $(ECO_BUILD)/final.v $(ECO_EQUIVALENCE_DIR)/in/reference.v $(EQUIVALENCE_INPUTS)
+$(ECO_EQUIVALENCE_DIR)/final.pass: $(ECO_BUILD)/final.v $(ECO_EQUIVALENCE_DIR)/in/reference.v $(EQUIVALENCE_INPUTS) \
+    $(if $(filter metal,$(ECO_MODE)),flow/eco/rename_flops.py $(ECO_BUILD)/patch_report.txt)
 	@rm -f $@
 	$(call run-stage,$(ECO)_equivalence,$(eco_prove))
 	@cat $@
