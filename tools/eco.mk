@@ -8,6 +8,8 @@ ECO_REFERENCE = gatesyn ref --top bss_top $(addprefix --lib ,$(EQUIVALENCE_LIBER
     && rm -rf $(ECO_EQUIVALENCE_DIR)/in/stages && cp -r $(ECO_BUILD)/synth/stages $(ECO_EQUIVALENCE_DIR)/in/stages
 
 eco_prove = python3 tools/strip_ports.py $(ECO_BUILD)/final.v $(ECO_EQUIVALENCE_DIR)/in/final.v scan_out \
+    $(if $(filter metal,$(ECO_MODE)),&& python3 flow/eco/rename_flops.py $(ECO_EQUIVALENCE_DIR)/in/final.v \
+        $(ECO_BUILD)/patch_report.txt $(ECO_BUILD)/synth/bss_top.v) \
     && python3 tools/eqcheck_job.py --netlist in/final.v --findings $(ECO_EQUIVALENCE_DIR)/in/findings.txt \
         --threads $(FLOW_THREADS) --liberty $(EQUIVALENCE_LIBERTY) --out $(ECO_EQUIVALENCE_DIR)/final.yaml \
     && cd $$(realpath $(ECO_EQUIVALENCE_DIR)) \
