@@ -150,13 +150,25 @@ $(ECO_BUILD)/final.odb $(ECO_BUILD)/final.def $(ECO_BUILD)/final.v $(ECO_BUILD)/
 	$(call run-stage,$(ECO)_finish,$(ECO_ENV) $(LAYOUT) flow/eco/metal_finish.tcl)
 	@grep "^metal_finish:" $(FLOW_BUILD)/$(ECO)_finish.log
 
-# the ECO's timing on its own extraction, by mode
+# the ECO's timing on its own extraction, by mode; a miss fails
+ECO_PORTS = $(shell awk '$$1 == "out" && ($$3 == "port" || $$3 == "drivegate") {print $$4}' $(ECO_DIR)/binding.txt 2>/dev/null)
+
 $(ECO_BUILD)/metal_timing.txt: $(ECO_BUILD)/final.odb flow/eco/metal_timing.tcl flow/corners.tcl $(ECO_COMMON) $(FUNC_SDC) constraints/bss_top.shift.sdc
 	@for mode in func shift; do \
-	    MODE=$$mode $(ECO_ENV) $(LAYOUT) flow/eco/metal_timing.tcl > $(ECO_BUILD)/metal_timing_$$mode.log 2>&1 \
-	        || { tail -n 20 $(ECO_BUILD)/metal_timing_$$mode.log; exit 1; }; \
+	    MODE=$$mode ECO_PORTS='$(ECO_PORTS)' $(ECO_ENV) $(LAYOUT) flow/eco/metal_timing.tcl > $(ECO_BUILD)/metal_timing_$$mode.log 2>&1 \
+	        || { grep "^metal_timing:" $(ECO_BUILD)/metal_timing_$$mode.log; tail -n 5 $(ECO_BUILD)/metal_timing_$$mode.log; exit 1; }; \
 	done
 	@grep -h "^metal_timing:" $(ECO_BUILD)/metal_timing_func.log $(ECO_BUILD)/metal_timing_shift.log | tee $@
+
+# the timing step must fail when every output has 300 ps more outside the
+# block
+.PHONY: eco-timing-bad
+eco-timing-bad: $(ECO_BUILD)/final.odb
+	@perl -pe 's/^(set_output_delay .*-max )(\d+)/$$1 . ($$2 + 300)/e' constraints/bss_top.func.sdc > $(ECO_BUILD)/timing_bad.sdc
+	@! cmp -s constraints/bss_top.func.sdc $(ECO_BUILD)/timing_bad.sdc || { echo "eco-timing-bad: the port budget was not changed"; exit 1; }
+	@if MODE=func SDC=$(ECO_BUILD)/timing_bad.sdc ECO_PORTS='$(ECO_PORTS)' $(ECO_ENV) $(LAYOUT) flow/eco/metal_timing.tcl \
+	    > $(ECO_BUILD)/metal_timing_bad.log 2>&1; then echo "eco-timing-bad: output budgets 300 ps short passed"; exit 1; fi
+	@grep "^metal_timing: func has" $(ECO_BUILD)/metal_timing_bad.log
 
 endif
 
@@ -196,6 +208,7 @@ eco-checks: $(ECO_BUILD)/final.gds $(if $(filter metal,$(ECO_MODE)),$(ECO_BUILD)
 	python3 flow/check_floorplan.py $(ECO_BUILD)/placed.def $(ECO_BUILD)/scan_chains.txt --floorplan $(FLOW_BUILD)/floorplan.def \
 	    --reset-flops $(FLOW_BUILD)/reset_flops.txt --fanout-reference $(FLOW_BUILD)/final.def $(ECO_SPARES_FLAG) || status=1; \
 	$(MAKE) --no-print-directory eco-check-floorplan-bad || status=1; \
+	$(if $(filter metal,$(ECO_MODE)),$(MAKE) --no-print-directory $(ECO_BUILD)/metal_timing.txt eco-timing-bad || status=1;) \
 	python3 scripts/check_outline.py $(FLOW_BUILD)/floorplan.def || status=1; \
 	$(MAKE) --no-print-directory scan-shift $(ECO_SCAN) || status=1; \
 	$(MAKE) --no-print-directory xprop-netlist XPROP_NETLIST=$(ECO_BUILD)/final.v XPROP_BUILD=$(ECO_BUILD)/xprop || status=1; \
