@@ -99,10 +99,12 @@ The project needs the installed `signoff` command, which is its sign-off, and th
                      # scan shift and four-state runs, each own check with its bad-input test
     make place       # synthesis to placement
     make gds         # on to the routed GDS
-    make signoff     # the whole sign-off and the own checks
-                     # (SIGNOFF_FLAGS=--record renews runs/signoff.csv)
+    make signoff     # the whole sign-off and the own checks, then those of ECO 2 on the
+                     # routed base (RELEASE_ECO=eco2, the default; RELEASE_ECO= leaves it out;
+                     # SIGNOFF_FLAGS=--record renews runs/signoff.csv)
     make handoff     # GDS, netlist with scan chains, SDC per mode, M1-M7 abstract, SPEF and Liberty
-                     # per corner, the stack-cut script and a manifest, in build/handoff/
+                     # per corner, the stack-cut script and a manifest, in build/handoff/,
+                     # and ECO 2's in build/eco2/handoff/
     make paths       # the worst ten paths of each class and every clock gate's enable,
                      # on a sign-off run's parasitics
     make power-density        # the densest 40 um square on a sign-off run's gate-level activity,
