@@ -11,9 +11,8 @@ link_design bss_top
 read_spef build/handoff/bss_top_$corner.spef
 read_sdc $sdc
 
-with_output_to_variable report {check_setup -verbose}
-if {[string trim $report] ne ""} {
-    puts $report
+source flow/constrained.tcl
+if {[catch {require_constrained readback}]} {
     error "readback: $sdc leaves paths untimed"
 }
 with_output_to_variable setup {report_worst_slack -max -digits 1}
