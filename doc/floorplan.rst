@@ -332,11 +332,11 @@ Within 80 um of any place in a strip lie at least three groups, the group itself
 
 Every cell is of the regular threshold. A group of 20 cells holds 10 logic gates, of which 5 can serve as a NAND2 and 4 as a NOR2. The 900 spare cells are 1.6% of the 55,034 cells of the routed layout, and their leakage is negligible beside the block's power.
 
-``flow/spares.tcl`` makes the groups after the scan swap and before global placement. It finds free sites by query of the rows, the taps and the memory halos, and places every spare there as a fixed instance, so that placement, the tree and the repairs flow round them and the placed and routed layouts keep their places. Every input of a spare is tied low through its group's TIELO, and every output, the TIEHI's too, is open. The logic spares and the ties are dont_touch. The spare flops are not, because the tree builder stops on a dont_touch flop; their clock, data, scan input and scan enable pins are tied low, so they are sinks of no tree and lie on no chain. Every spare is named with the prefix ``spare_``, then its group and kind, such as ``spare_g23_nand2_1``. The groups' centres are:
+``flow/spares.tcl`` makes the groups after the scan swap and before global placement. It finds free sites by query of the rows, the taps and the memory halos, and places every spare there as a fixed instance with two free sites on either side, so that placement, the tree and the repairs flow round them, the placed and routed layouts keep their places, and a later change can reach every pin of a group. Abutting spares left a short that the router could not remove in ECO 2's first routing. Every input of a spare is tied low through its group's TIELO, and every output, the TIEHI's too, is open. The logic spares and the ties are dont_touch. The spare flops are not, because the tree builder stops on a dont_touch flop; their clock, data, scan input and scan enable pins are tied low, so they are sinks of no tree and lie on no chain. Every spare is named with the prefix ``spare_``, then its group and kind, such as ``spare_g23_nand2_1``. The groups' centres are:
 
 .. include:: generated/spares.inc
 
-The floorplan check counts the groups, checks each group's mix, ties and fixed places and its span of at most 10 um, and measures the distance from every register to the centre of the nearest group, which must be at most 40 um. It runs on the placed layout in CI and on the routed layout in ``make signoff``, and must fail on a layout from which group g10 is removed (``make check-floorplan-bad``). On the placed layout of run 29 the farthest register lies 26.7 um from a group.
+The floorplan check counts the groups, checks each group's mix, ties and fixed places and its span of at most 10 um, and measures the distance from every register to the centre of the nearest group, which must be at most 40 um. It runs on the placed layout in CI and on the routed layout in ``make signoff``, and must fail on a layout from which group g10 is removed (``make check-floorplan-bad``). On the placed layout of run 29 the farthest register lies 26.7 um from a group, and 27.3 um on the layout with free sites beside each spare.
 
 The revision field, bits 7:0 of ``ID``, is made of one TIEHI and one TIELO cell a bit, with the bit's net joined to one of them (``rtl/revision_id.sv``). Placement puts the joined cell beside the register read path, the global placement stage moves the open one beside it, and the placement stage fixes both after legalization. The floorplan check holds every pair to within 3 um (x plus y), and in run 29 the widest pair lies 2.38 um apart. A revision then moves each changed bit's joint to the other cell of its pair.
 
