@@ -29,3 +29,4 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
 28,trial,32.4,0.0,9.1,,,,28_sizing_trial.rst
 29,signoff,32.1,0.0,9.3,0,0,,29_spare_base_trial.rst
 30,eco,26.9,0.0,10.0,0,0,,30_eco2_metal_trials.rst
+31,signoff,34.7,0.0,9.9,0,0,,31_eco2_trial_signoff.rst
