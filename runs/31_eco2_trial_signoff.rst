@@ -23,4 +23,4 @@ The frozen check kept the base layers (every cell of the base, fill included, in
 
 The project's own equivalence proof of the ECO's final netlist against the patched RTL first gave no answer: under the spares' own names the search found no relation between the new registers in 1,200 s. With the three spare flops named as synthesis names the registers that they carry, in the proof's copy of the netlist, the proof passed (``flow/eco/rename_flops.py``). The ECO's hand-off views were made (``make eco-handoff``) and read back with +26.9 ps of setup at SS and +10.0 ps of hold at FF, after the read-back learned to take the spare flops' tied clock pins as the one allowed kind of unclocked register.
 
-The ECO's own checks (``eco-checks``) did not run on the signed layout. While sign-off ran, a hand-off test in the same worktree rebuilt the base's last stages at 4 threads, and newer copies of two layout scripts made the ECO's stages run again after sign-off, so the own checks began on a new ECO layout of that rebuilt base. That run was not waited for, and its results are not recorded here. The release run will make the ECO's layout, sign-off and own checks in one build.
+The ECO's own checks (``eco-checks``) did not run on the signed layout. While sign-off ran, a hand-off test in the same worktree rebuilt the base's last stages at 4 threads, and newer copies of two layout scripts made the ECO's stages run again after sign-off, so the own checks ran on a new ECO layout of that rebuilt base, which sign-off did not see. There every own check passed: layers, straps, SLVT share, the floorplan and chain check (61 spares taken, the ECO's 3 flops in chain 3, its bad-input run failing on the spare groups), the outline, the scan shift through all eight chains of the ECO's netlist (chain 3 with 1,861 flops), the four-state run of that netlist, the equivalence proof, the paths through the ECO's cells and the densest square. The make target still failed, on sign-off's record check. The release run will make the ECO's layout, sign-off and own checks in one build.

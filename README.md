@@ -54,7 +54,7 @@ Closed in release 2.0.1: the scan chains keep each clock branch's flops together
 In progress for release 2.1:
 - The base carries 45 spare groups of 20 cells, fixed before global placement with two free sites on either side of each spare, and `ID` bits 7:0 come from a TIEHI and a TIELO cell a bit (the floorplan chapter, section Spare cells). The floorplan check counts the groups and their mix, ties and places, measures every register's distance to the nearest group (26.7 um at most in run 29 and 27.3 um on the layout with free sites, against 40 um) and checks the revision pairs, in CI on the placed layout and in `make signoff` on the routed one, and fails with a group removed. A trial sign-off of the first such layout (run 29, commit `d0dda9c`) passed every check but the record check, which saw the changed wire length, at 70.83 mW, setup +32.1 ps at SS and hold +9.3 ps at FF. The layout release 2.1 will take (two free sites beside each spare) has not been signed off.
 - ECO 2 (`eco/eco2/`): `CTRL` bit 2 `err_irq_enable`, `evt_irq` also high while the bit is set and `EVT_DROP` or `OVERRUN` is not zero, `ID` 0x42535302. Its RTL, unit testbench, top-level testbench, document patches and six planted faults are in place; on its patched copy every unit testbench and all seven top-level runs pass, and sign-off's faults check caught every fault. Because a zero test of 32 count bits could not meet the 420 ps port budget on spares, each count has a nonzero flag that changes at the edges at which the count does, so ECO 2 adds three flops, not the plan's one.
-- The metal-only mode of the functional ECO stage maps the patch onto free spares, routes the touched nets on M2 to M4 while every other net keeps its wires, and times the result (`flow/eco/README.rst`). Its last trial (run 30) left no marker of the router's rule check, routed no net with wires above M4 anew, and met the `evt_irq` port budget by 48.8 ps at SS, with the base's own worst setup (+26.9 ps at SS) and hold (+10.0 ps at FF) on the layout tool's extraction. A trial sign-off of `bss_top_eco2` on a base with free sites beside the spares (run 31) passed every check but the record check, which has no row for the level until a run with `--record`: the frozen check found every cell of the base in its place and no change on M5 to M7 or V4 to V6, and counted 0 cells removed, moved or resized and 103 nets rerouted. Its figures were 70.59 mW, setup +34.7 ps at SS and hold +9.9 ps at FF, with all 16 planted faults caught. The ECO's netlist is proved equal to the patched RTL, with its new flops named as synthesis names their registers in the proof's copy. The ECO's own checks have not run on a signed layout, and the release run of both levels has not been made.
+- The metal-only mode of the functional ECO stage maps the patch onto free spares, routes the touched nets on M2 to M4 while every other net keeps its wires, and times the result (`flow/eco/README.rst`). Its last trial (run 30) left no marker of the router's rule check, routed no net with wires above M4 anew, and met the `evt_irq` port budget by 48.8 ps at SS, with the base's own worst setup (+26.9 ps at SS) and hold (+10.0 ps at FF) on the layout tool's extraction. A trial sign-off of `bss_top_eco2` on a base with free sites beside the spares (run 31) passed every check but the record check, which has no row for the level until a run with `--record`: the frozen check found every cell of the base in its place and no change on M5 to M7 or V4 to V6, and counted 0 cells removed, moved or resized and 103 nets rerouted. Its figures were 70.59 mW, setup +34.7 ps at SS and hold +9.9 ps at FF, with all 16 planted faults caught. The ECO's netlist is proved equal to the patched RTL, with its new flops named as synthesis names their registers in the proof's copy. The ECO's own checks passed on a relayout of a rebuilt base that sign-off did not see, not on the signed layout, and the release run of both levels has not been made.
 
 Open:
 - The three new flops of ECO 2 all join chain 3, which is then three flops longer than the longest other chain. The floorplan check counts an ECO's flops apart from the base's balance.
