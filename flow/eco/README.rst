@@ -60,6 +60,9 @@ Stages
    * - ``eco-handoff``
      - the hand-off views of the ECO's layout, made by the project's hand-off rules, with a manifest that names the ECO
      - ``handoff/``
+   * - ``eco-layers``
+     - a report of the routing and cut layers on which the ECO's wiring differs from the base's, counted shape by shape without net names (``flow/eco/layer_changes.py``); sign-off's frozen check judges the held layers
+     - printed
 
 ``eco-unit`` runs ``make unit`` in the patched copy, and ``eco-function`` runs sign-off's function checks (lock, design, bench) on the ECO's configuration. A release that carries an ECO lets ``make signoff`` and ``make handoff`` go on to ``eco-signoff`` and ``eco-handoff``.
 
@@ -108,7 +111,7 @@ An ECO whose folder holds ``patch.sv`` and ``binding.txt`` is made on the metal 
      - ``flow/eco/metal_timing.tcl``
      - ``metal_timing.txt``
 
-The floorplan and chain check of ``eco-checks`` names the spares that the ECO took (``spares_used.txt``), whose ties and chains it then does not judge, and counts the ECO's flops in the chains apart from the base's balance. Its bad-input run leaves that list out and must fail on the spare groups. The mapping does not time the patch. It keeps the patch's wires short, weighting the nets into an output port 16 times (``--port-weight``), and the timing step shows what that gives. A path that must be short is written as cells in ``patch.sv``, which synthesis keeps.
+The floorplan and chain check of ``eco-checks`` names the spares that the ECO took (``spares_used.txt``), whose ties and chains it then does not judge, and counts the ECO's flops in the chains apart from the base's balance. Its bad-input run leaves that list out and must fail on the spare groups. The mapping does not time the patch. It keeps the patch's wires short, weighting the nets into an output port 16 times (``--port-weight``), and the timing step shows what that gives. A net that spans more than 40 um (``--buffer-span``) needs a spare buffer within 20 um of its driver (``--buffer-reach``), and each spare group holds only three cells that serve as one (a BUFx4 and two BUFx2), so the annealing counts 4 more for each um by which a net spans more than that (``--span-penalty``). The report names each long net that found no free buffer near its driver. Without the penalty, on the base of release 2.1 a 129 um net from an AOI22x1 spare was left unbuffered, and the timing step failed on its slew (330 ps against 320 ps at SS). A path that must be short is written as cells in ``patch.sv``, which synthesis keeps.
 
 Sign-off configuration
 ----------------------

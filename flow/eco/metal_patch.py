@@ -216,6 +216,8 @@ def main():
                         help='a patch net over this span (um, x plus y) gets a spare buffer')
     parser.add_argument('--buffer-reach', type=float, default=20.0,
                         help='how far from the driver that buffer may lie (um)')
+    parser.add_argument('--span-penalty', type=float, default=4.0,
+                        help='extra annealing cost for each um by which a net spans more than --buffer-span')
     parser.add_argument('--edits', required=True)
     parser.add_argument('--chains-out', required=True)
     parser.add_argument('--report', required=True)
@@ -519,7 +521,10 @@ def main():
                 return 0.0
             xs = [x for x, _ in points]
             ys = [y for _, y in points]
-            return weight[net] * (max(xs) - min(xs) + max(ys) - min(ys))
+            span = max(xs) - min(xs) + max(ys) - min(ys)
+            # a net over the buffer span needs one of the few spare buffers,
+            # or else drives its wire from a small gate
+            return weight[net] * span + args.span_penalty * max(0.0, span - args.buffer_span)
 
         free = defaultdict(list)
         for spare, entry in spares.items():
@@ -590,6 +595,7 @@ def main():
         return (spares[mapping[name][1]]['x'], spares[mapping[name][1]]['y'])
 
     buffers = 0
+    unbuffered = []
     drivers = {}
     for cell in patch_cells:
         drivers[cell['pins']['Y']] = cell['name']
@@ -607,6 +613,7 @@ def main():
         choice = take(name, SUBSTITUTES['BUFx4_ASAP7_75t_R'], spot(driver))
         if choice[0] > args.buffer_reach:
             used.discard(choice[1])
+            unbuffered.append(f'{net} ({span:.0f} um)')
             continue
         driver_net = net + '_driver'
         if driver in (flop['name'] for flop in flops):
@@ -818,6 +825,8 @@ def main():
                   f'new flops {len(flops)}, spares used {len(report)}\n')
         out.write('spares used by master: ' + ', '.join(f'{master} {count}' for master, count in sorted(kinds.items())) + '\n')
         out.write(f'weighted patch wire span after annealing {annealed:.0f} um\n')
+        out.write(f'long nets with no free spare buffer within {args.buffer_reach:.0f} um of the driver: {len(unbuffered)}'
+                  + (f' ({", ".join(unbuffered)})' if unbuffered else '') + '\n')
         out.write(f'nets touched {len(touched)}, of them new {len(new_nets)}, '
                   f'branches added to {len(branches)}, routed anew {len(touched) - len(branches)}\n')
         high = sorted(net for net in touched if net.replace('\\', '') in upper and net not in branches)
