@@ -31,7 +31,7 @@ endif
 endif
 
 .PHONY: eco-src eco-unit eco-synth eco-layout eco-design eco-equivalence eco-checks eco-check-floorplan-bad \
-    eco-signoff eco-function eco-paths eco-handoff
+    eco-signoff eco-function eco-paths eco-handoff eco-layers
 
 ifneq ($(ECO),)
 
@@ -61,6 +61,12 @@ eco-unit: $(ECO_SRC)/.applied
 eco-synth: $(ECO_BUILD)/synth/bss_top.v
 eco-layout: $(ECO_BUILD)/final.gds $(if $(filter metal,$(ECO_MODE)),$(ECO_BUILD)/metal_timing.txt)
 eco-design: $(ECO_BUILD)/design.json
+
+# the routing and cut layers on which the ECO's wiring differs from the
+# base's, shape by shape (a report; sign-off's frozen check judges the held
+# layers)
+eco-layers: $(FLOW_BUILD)/final.def $(ECO_BUILD)/final.def
+	python3 flow/eco/layer_changes.py $^
 
 ECO_COMMON = $(ECO_SETTINGS) flow/settings/libraries.tcl flow/libraries.tcl flow/timing.tcl tools/tools.mk $(PLATFORM_FILES)
 

@@ -108,6 +108,40 @@ breakdown 2 breakdown_negative breakdown_units.tsv
 breakdown 2 breakdown_good breakdown_units_short.tsv
 breakdown 2 breakdown_good breakdown_units.tsv --compare $fixtures/breakdown_compare_bad.json
 
+# the ECO layer report: the ECO adds an M3 wire and a VIA23 to a net and
+# moves nothing else; a DEF without NETS cannot be read
+cat > $fixtures/layers_base.def <<'DEF'
+VERSION 5.8 ;
+NETS 1 ;
+    - n1 ( a Y ) ( b A )
+      + ROUTED M2 ( 100 200 ) ( 900 * ) VIA12_1 ;
+END NETS
+END DESIGN
+DEF
+cat > $fixtures/layers_eco.def <<'DEF'
+VERSION 5.8 ;
+NETS 1 ;
+    - n1 ( a Y ) ( b A ) ( c A )
+      + ROUTED M2 ( 100 200 ) ( 900 * ) VIA12_1
+      NEW M2 ( 500 200 ) VIA23_1
+      NEW M3 ( 500 200 ) ( * 800 ) ;
+END NETS
+END DESIGN
+DEF
+printf 'VERSION 5.8 ;\nEND DESIGN\n' > $fixtures/layers_empty.def
+check 0 flow/eco/layer_changes.py $fixtures/layers_base.def $fixtures/layers_eco.def
+layers=$($python flow/eco/layer_changes.py $fixtures/layers_base.def $fixtures/layers_eco.def 2>&1)
+cases=$((cases + 1))
+if echo "$layers" | grep -q '^  M3  *0 / 1$' && echo "$layers" | grep -q '^  VIA23_1  *0 / 1$' \
+    && ! echo "$layers" | grep -q '^  M2 '; then
+    echo "ok    layer report names M3 and VIA23_1 alone"
+else
+    failures=$((failures + 1))
+    echo "FAIL  layer report"
+    echo "$layers" | sed 's/^/      /'
+fi
+check 2 flow/eco/layer_changes.py $fixtures/layers_empty.def $fixtures/layers_eco.def
+
 # stock layout
 # Its die is square and under 9 um wide, so four M6 straps of the stock grid
 # already take a fifth of the M6 tracks.

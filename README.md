@@ -124,6 +124,7 @@ The project needs the installed `signoff` command, which is its sign-off, and th
                               # testbench's gate checks (make signoff runs it)
     make eco-layout ECO=NAME  # a functional ECO's layout on the routed database, in build/NAME/;
                               # on the metal layers alone when eco/NAME holds patch.sv (flow/eco/README.rst)
+    make eco-layers ECO=NAME  # the layers on which the ECO's wiring differs from the base's (a report)
     make spare-table RUN=N    # the floorplan chapter's table of spare groups
     make cases       # regenerate tests/cases from the model
 
