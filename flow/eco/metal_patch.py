@@ -546,7 +546,9 @@ def main():
                     continue
                 other = generator.choice(partners)
                 spare = mapping[other][1]
-            touched_nets = set(cell_nets[name]) | (set(cell_nets[other]) if other else set())
+            # sorted, so that the sums and with them the run do not hang on
+            # the order of a set of names, which changes with each process
+            touched_nets = sorted(set(cell_nets[name]) | (set(cell_nets[other]) if other else set()))
             before = sum(cost(net) for net in touched_nets)
             previous_other = mapping[other] if other else None
 
