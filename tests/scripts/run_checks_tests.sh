@@ -142,6 +142,37 @@ else
 fi
 check 2 flow/eco/layer_changes.py $fixtures/layers_empty.def $fixtures/layers_eco.def
 
+# the hold buffer trace: hold1 and hold2 in a row feed a memory's input,
+# hold3 a flop's D; a hold buffer that feeds nothing cannot be traced
+cat > $fixtures/hold_good.def <<'DEF'
+VERSION 5.8 ;
+COMPONENTS 5 ;
+    - hold1 BUFx2_ASAP7_75t_R + PLACED ( 0 0 ) N ;
+    - hold2 BUFx2_ASAP7_75t_R + PLACED ( 0 0 ) N ;
+    - hold3 BUFx2_ASAP7_75t_R + PLACED ( 0 0 ) N ;
+    - u_a.mem fakeram7_256x256 + FIXED ( 0 0 ) N ;
+    - u_b.r SDFHx1_ASAP7_75t_R + PLACED ( 0 0 ) N ;
+END COMPONENTS
+NETS 3 ;
+    - n1 ( hold1 Y ) ( hold2 A ) ;
+    - n2 ( hold2 Y ) ( u_a.mem wd_in[0] ) ;
+    - n3 ( hold3 Y ) ( u_b.r D ) ;
+END NETS
+END DESIGN
+DEF
+sed -e 's/( hold3 Y ) ( u_b.r D )/( hold3 Y )/' $fixtures/hold_good.def > $fixtures/hold_dangling.def
+check 0 flow/trials/hold_ends.py $fixtures/hold_good.def
+ends=$($python flow/trials/hold_ends.py $fixtures/hold_good.def 2>&1)
+cases=$((cases + 1))
+if echo "$ends" | grep -q '^ *2.0  u_a  *memory inputs$' && echo "$ends" | grep -q '^ *1.0  u_b  *D$'; then
+    echo "ok    hold trace gives u_a's memory 2 and u_b's D 1"
+else
+    failures=$((failures + 1))
+    echo "FAIL  hold trace"
+    echo "$ends" | sed 's/^/      /'
+fi
+check 2 flow/trials/hold_ends.py $fixtures/hold_dangling.def
+
 # stock layout
 # Its die is square and under 9 um wide, so four M6 straps of the stock grid
 # already take a fifth of the M6 tracks.
