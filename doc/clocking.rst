@@ -645,6 +645,8 @@ Hold into the memories sets the memories' clock arrival. A memory input needs 50
 
 The early clock takes time from the setup of a memory's inputs and gives it to its outputs. The inputs of ``u_pfb_ram`` keep the least setup slack, about 140 ps at SS. The outputs' hold at FF, which the early clock also costs, stays above 100 ps, because the memory's clock-to-output is 186 ps with the early derate (218 x 0.855). ``u_prev_ram`` lies farthest from the upper nets and meets hold by 7 ps at level 3, so a few of its inputs keep hold buffers. A branch from the root gained it about 3 ps more in a trial.
 
+The base of release 2.1 keeps these levels, although the spare groups changed its tree (520 buffers in 9 levels, against 583 in 8) and the levels then miss the rule at six memories. Before the repair the inputs of ``u_dly_ram0``, ``u_dly_ram2`` and ``u_dly_ram4`` miss hold at FF by up to 13.5 ps and those of ``u_prev_ram`` by 5.8 ps, and the repair places about 1,100 more hold buffers on the delay-line memories' inputs than in release 2.0.1 (2,310 in all). Levels chosen again by the rule left 727 hold buffers in a trial (run 33), but on that tree ECO 2's metal-only mapping reroutes a net with wires above M4, so release 2.1 does not take them.
+
 In the whole sign-off run of the release layout (run 16) the mean clock arrival at the ``clk`` registers is 258 ps at SS, 197 ps at TT and 163 ps at FF, and 127, 93 and 74 ps at the ``pclk`` registers. Sign-off measures 27.1 ps of skew at SS and 34.7 ps of clock-pin slew at TT, and repair placed 2,583 hold buffers after the tree and 1,138 more at global routing, before the ECO stage added 93 cells.
 
 Scan chain order
