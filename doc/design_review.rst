@@ -166,7 +166,7 @@ The plan was reviewed against the requirements before design work, and a second 
      - One spare group for each 40 um square that holds standard cells gives about 46 groups, not 30, and with 30 on a regular grid the narrow strips (lane channel, street, decoder strip, north and east strips) lie more than 40 um from a group.
      - minor
      - One group for each square of a 40 um lattice that holds at least 100 um2 of free rows, at the centre of those rows: 45 groups of 20 cells, on the lattice in the wide regions and one a square, about 40 um apart, along each strip (the floorplan chapter, section Spare cells). The 900 spares are 1.6% of the routed cells.
-     - The floorplan check counts the groups and each group's mix, ties and places, and measures every register's distance to the nearest group's centre against 40 um: 26.7 um at most on the placed layout of run 29. ``make check-floorplan-bad`` must see it fail with group g10 removed.
+     - The floorplan check counts the groups and each group's mix, ties and places, and measures every register's distance to the nearest group's centre against 40 um: 26.7 um at most on the placed layout of run 29, and 27.6 um on the placed and the routed layout of release 2.1 (run 32), where the ECO 2 level's check also passed. ``make check-floorplan-bad`` must see it fail with group g10 removed.
    * - S21-2
      - Groups dropped after global placement and left free are moved by legalization, so the stated reach describes places that the routed layout does not keep, and CI would not see it.
      - minor

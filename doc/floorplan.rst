@@ -456,7 +456,7 @@ Global placement packed the filter bank to its target density of 0.60, so that i
 
 .. include:: generated/power_density.inc
 
-The square therefore has about 1% to spare against its budget. At 3.17 mW the hand model above gives about 20.6 mV, which is close to the limit, while sign-off's analysis of the final layout reads 12.1 mV on VDD and 15.3 mV on VSS in that square (run 17). On that square the hand model reads 1.3 to 1.7 times the analysed drop, so the budget is conservative, and it stays as derived.
+In releases 1.0 and 1.1 the square had about 1% to spare against its budget. At 3.17 mW the hand model above gives about 20.6 mV, which is close to the limit, while sign-off's analysis of the final layout reads 12.1 mV on VDD and 15.3 mV on VSS in that square (run 17). On that square the hand model reads 1.3 to 1.7 times the analysed drop, so the budget is conservative, and it stays as derived. The clock gates of release 2.0 lowered the square's power, and in the base of release 2.1 it draws 2.76 mW, 13.9% under the budget, with sign-off's drop there at 10.8 mV on VDD and 13.3 mV on VSS (run 32, table above).
 
 On the grid with 2.3 um M7 straps sign-off measured a static drop of 1.25% on VDD and 1.83% on VSS, most of it in the M1 rails (run 06). On the final grid of bundled 0.544 um M7 wires and the 50% outline, with 45 VDD and 40 VSS feed points, it measured 1.74% (12.2 mV) on VDD and 2.39% (16.7 mV) on VSS at 82.4 mW, a figure that counts each memory at its Liberty power and its estimate together (run 16).
 

@@ -30,3 +30,5 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
 29,signoff,32.1,0.0,9.3,0,0,,29_spare_base_trial.rst
 30,eco,26.9,0.0,10.0,0,0,,30_eco2_metal_trials.rst
 31,signoff,34.7,0.0,9.9,0,0,,31_eco2_trial_signoff.rst
+32,signoff,34.7,0.0,9.9,0,0,,32_release_2_1.rst
+33,trial,29.5,0.0,9.6,0,,,33_memory_clock_levels_trial.rst

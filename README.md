@@ -4,9 +4,9 @@ Undercroft-BSS is the ATSC 3.0 bootstrap scanner of a broadcast gateway SoC. It 
 
 The block is `bss_top`, one flat level on ASAP7 cut to seven metal layers (M1 to M7), clocked at 1.06 GHz, with about 47,400 cells after synthesis and ten SRAM macros. Its decoder holds a decode quality check, which rejects a carrier, a DC offset or a narrow spur with a `DECODE_ABORT` record (cause 3) instead of decoding it. The check came with release 1.1 as ECO 1, a functional ECO on the routed database of release 1.0, and is now part of the block's own RTL, model, cases and testbenches.
 
-The current release is 2.0.1. Release 2.1, in progress, gives the base spare cells and a revision field that metal can change, and then makes ECO 2, an error interrupt, on the metal and via layers alone (see Status). Release 2.0 is a power recovery: the same function, pins, outline, memories and grid as releases 1.0 and 1.1, with 159 new clock gates and the memories clocked ahead of their registers. Its release run (run 26, commit `503d879`) gave SIGNOFF PASS with every own check passing, and sign-off's power at TT on the workload was 70.70 mW against 82.6 mW for release 1.1 and the goal of 77.0 mW. Release 2.0.1 (run 27, commit `5b13fcb`) keeps each clock branch's flops together in the scan chains, which takes the hold buffers from 3,730 to 1,170; it gave SIGNOFF PASS with every own check passing at 70.97 mW.
+The current release is 2.1 (run 32, commit `627e576`). Its base gives the block 900 spare cells and a revision field that metal can change, and its second level, `bss_top_eco2`, makes ECO 2, an error interrupt, from those spares on the metal and via layers below M5 alone. Both levels gave SIGNOFF PASS in one `make signoff`, the base at 70.58 mW and ECO 2 at 70.59 mW. Release 2.0 is a power recovery: the same function, pins, outline, memories and grid as releases 1.0 and 1.1, with 159 new clock gates and the memories clocked ahead of their registers. Its release run (run 26, commit `503d879`) gave SIGNOFF PASS with every own check passing, and sign-off's power at TT on the workload was 70.70 mW against 82.6 mW for release 1.1 and the goal of 77.0 mW. Release 2.0.1 (run 27, commit `5b13fcb`) keeps each clock branch's flops together in the scan chains, which takes the hold buffers from 3,730 to 1,170; it gave SIGNOFF PASS with every own check passing at 70.97 mW.
 
-![bss_top, release 2.0.1 (run 27)](doc/images/bss_top_routed.png)
+![bss_top, release 2.1 base (run 32)](doc/images/bss_top_routed.png)
 
 ## Releases
 
@@ -16,30 +16,31 @@ The current release is 2.0.1. Release 2.1, in progress, gives the base spare cel
 | 1.1 | `806d524` | `bss_top` of 1.0.1, and ECO 1 on its routed database (`bss_top_eco1`) | SIGNOFF PASS on both levels in one `make signoff`, and every own check passed on both (run 20) |
 | 2.0 | `503d879` | `bss_top` with the decode quality check and 159 new clock gates, built from its own RTL | SIGNOFF PASS and every own check passed (run 26) |
 | 2.0.1 | `5b13fcb` | `bss_top` of 2.0 with the scan chains kept by clock branch: 1,170 hold buffers in place of 3,730 | SIGNOFF PASS and every own check passed (run 27) |
+| 2.1 | `627e576` | `bss_top` of 2.0.1 with 45 spare groups and a metal-programmable revision (`ID` 0x42535301), and ECO 2 on its routed database on the metal layers alone (`bss_top_eco2`, `ID` 0x42535302) | SIGNOFF PASS on both levels in one `make signoff`, and every own check passed on both (run 32) |
 
-Each release builds from its own commit: `git checkout 5b13fcb` (or `503d879`, `806d524`, `95b41e0`) in a clean clone, then `make handoff` and `make signoff` as described below. Release 1.1's ECO level (`bss_top_eco1`) builds only from its commit. The commits after `5b13fcb` first add run records, documents and the sizing trial's target; from `500d333` on they carry the work of release 2.1, which changes the RTL (the revision field) and the layout (the spare groups), so main no longer builds release 2.0.1's layout. `runs/signoff.csv` still holds run 27's figures. The installed `signoff` command is the project's sign-off.
+Each release builds from its own commit: `git checkout 627e576` (or `5b13fcb`, `503d879`, `806d524`, `95b41e0`) in a clean clone, then `make handoff` and `make signoff` as described below. Release 1.1's ECO level (`bss_top_eco1`) builds only from its commit. From `500d333` on the commits carry the work of release 2.1, which changes the RTL (the revision field) and the layout (the spare groups), so main no longer builds release 2.0.1's layout. After `627e576`, commit `afcf1a5` makes the metal-only mapping repeat exactly: at `627e576` it depends on Python's string hashing, so a rebuild of ECO 2 at the release commit may map the patch onto other spares than run 32 did (the base does not change). Main's base layout is release 2.1's; main maps ECO 2 as `afcf1a5` does, which a copy of the release base took with no net above M4 routed anew and +48.7 ps on `evt_irq`, but which has not been signed off. `runs/signoff.csv` holds run 32's figures of both levels. The installed `signoff` command is the project's sign-off.
 
 ## Targets and results
 
-| target | specification | release 1.1, `bss_top_eco1` (run 20) | release 2.0, `bss_top` (run 26) | release 2.0.1, `bss_top` (run 27) | from |
-|---|---|---|---|---|---|
-| power | at most 77.0 mW at TT on the workload (release 2.0) | 82.6 mW | 70.70 mW: registers 7.30, clock tree and gates 4.07, memories 55.04 | 70.97 mW: registers 7.38, clock tree and gates 4.40, hold buffers 0.07, memories 55.04 | sign-off power, `make power-breakdown` |
-| clock `clk` | 1.06 GHz (943.4 ps), setup at SS with 5% OCV | setup slack +35.7 ps at SS; shift mode +110.2 ps | +37.1 ps at SS; shift mode +131.3 ps | +36.5 ps at SS; shift mode +154.6 ps | sign-off slack |
-| hold | SS and FF, 8 ps uncertainty | +30.5 ps at SS, +9.8 ps at FF, both modes | +27.7 ps at SS, +10.9 ps at FF, both modes | +28.4 ps at SS, +8.9 ps at FF, both modes | sign-off slack |
-| capture-to-output latency | at most 128 cycles, the same for every block | 108 cycles on every block | 108 cycles on every block | 108 cycles on every block | sign-off bench |
-| capture rate | 192 Msps | 212 Msps sustained | 212 Msps sustained | 212 Msps sustained | sign-off bench, `workload` |
-| size | about 50,000 instances plus 10 macros | 52,103 cells after synthesis; 61,168 cells routed | 47,379 cells after synthesis (13,082 registers, 164 clock gates); 56,267 cells placed | 47,379 cells after synthesis; 53,670 cells placed, 1,170 of them hold buffers (3,730 in 2.0) | sign-off size and placement |
-| outline | about 2:1, 50% starting utilization; release 1.0's outline and pins kept | 375.840 x 187.920 um, kept by the ECO | 375.840 x 187.920 um, pins, memories and grid of release 1.0; 48.7% starting utilization | as in 2.0; 48.7% starting utilization | sign-off goals, floorplan and outline checks |
-| SLVT share | at most 32% of cells | 0% | 0% | 0% | `scripts/check_vt.py` |
-| grid straps | M7 at most 25% of tracks, M4 to M6 at most 15% | M7 20.8%, M6 13.4%, M5 14.0%, M4 0% | M7 20.8%, M6 13.4%, M5 14.0%, M4 0% | M7 20.8%, M6 13.4%, M5 14.0%, M4 0% | `scripts/check_straps.py` |
-| static IR drop | within 3% a rail | VDD 1.74%, VSS 2.39% | VDD 1.87% (13.1 mV), VSS 2.17% (15.2 mV) | VDD 1.63% (11.4 mV), VSS 2.20% (15.4 mV) | sign-off ir |
-| power density | the floorplan's budget of 3.2 mW in any 40 um square | 3.18 mW | 2.80 mW, 12.4% under the budget | 2.93 mW, 8.6% under the budget | `scripts/check_power_density.py` |
-| layers, DRC, LVS | no shape above M7; no class of error beyond a stock block's | none; 0 judged markers; LVS passes | 0 judged markers; LVS passes | 0 judged markers; LVS passes | sign-off drc, lvs |
-| mutants, coverage | 26 of 30 and 14 of 20 caught; 90% of lines and branches | 28 of 30 and 19 of 20; 98.7% and 98.3% | 30 of 30 and 19 of 20; 98.7% and 98.1% | 30 of 30 and 19 of 20; 98.7% and 98.1% | sign-off mutants, coverage |
-| gate-level simulation | the testbench passes on the synthesized and the final netlist | passes | passes on the synthesized and the final netlist (workload runs of 2,419 to 2,502 s on the final netlist) | passes on both netlists (workload runs of 2,529 to 2,565 s on the final netlist) | sign-off gatesim |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed (run 20) | SIGNOFF PASS, 29 checks passed (run 26) | SIGNOFF PASS, 29 checks passed (run 27) | runs 20, 26 and 27 |
+| target | specification | release 1.1, `bss_top_eco1` (run 20) | release 2.0, `bss_top` (run 26) | release 2.0.1, `bss_top` (run 27) | release 2.1, `bss_top` (run 32) | release 2.1, `bss_top_eco2` (run 32) | from |
+|---|---|---|---|---|---|---|---|
+| power | at most 77.0 mW at TT on the workload (release 2.0) | 82.6 mW | 70.70 mW: registers 7.30, clock tree and gates 4.07, memories 55.04 | 70.97 mW: registers 7.38, clock tree and gates 4.40, hold buffers 0.07, memories 55.04 | 70.58 mW: registers 7.37, clock tree and gates 4.00, hold buffers 0.14, memories 55.04 | 70.59 mW | sign-off power, `make power-breakdown` |
+| clock `clk` | 1.06 GHz (943.4 ps), setup at SS with 5% OCV | setup slack +35.7 ps at SS; shift mode +110.2 ps | +37.1 ps at SS; shift mode +131.3 ps | +36.5 ps at SS; shift mode +154.6 ps | +34.7 ps at SS; shift mode +173.3 ps | +34.7 ps at SS; shift mode +68.9 ps; `evt_irq` port path +53.2 ps against its 420 ps budget on sign-off's parasitics (+43.3 ps on the layout tool's) | sign-off slack |
+| hold | SS and FF, 8 ps uncertainty | +30.5 ps at SS, +9.8 ps at FF, both modes | +27.7 ps at SS, +10.9 ps at FF, both modes | +28.4 ps at SS, +8.9 ps at FF, both modes | +26.4 ps at SS, +9.9 ps at FF, both modes | +26.4 ps at SS, +9.9 ps at FF, both modes | sign-off slack |
+| capture-to-output latency | at most 128 cycles, the same for every block | 108 cycles on every block | 108 cycles on every block | 108 cycles on every block | 108 cycles on every block | 108 cycles on every block | sign-off bench |
+| capture rate | 192 Msps | 212 Msps sustained | 212 Msps sustained | 212 Msps sustained | 212 Msps sustained | 212 Msps sustained | sign-off bench, `workload` |
+| size | about 50,000 instances plus 10 macros | 52,103 cells after synthesis; 61,168 cells routed | 47,379 cells after synthesis (13,082 registers, 164 clock gates); 56,267 cells placed | 47,379 cells after synthesis; 53,670 cells placed, 1,170 of them hold buffers (3,730 in 2.0) | 47,332 cells after synthesis; 55,411 cells placed, 900 of them spares (1.6%) and 2,310 hold buffers | the base's cells, 65 spares taken; 0 cells added, removed, moved or resized in the base layers (3 spare flops counted as added to the clock tree) | sign-off size and placement |
+| outline | about 2:1, 50% starting utilization; release 1.0's outline and pins kept | 375.840 x 187.920 um, kept by the ECO | 375.840 x 187.920 um, pins, memories and grid of release 1.0; 48.7% starting utilization | as in 2.0; 48.7% starting utilization | as in 2.0; 48.7% starting utilization, 51.2% placed | kept by the frozen check, with the base's pins, pin order and layers M5 to M7 | sign-off goals, floorplan and outline checks |
+| SLVT share | at most 32% of cells | 0% | 0% | 0% | 0% | 0% | `scripts/check_vt.py` |
+| grid straps | M7 at most 25% of tracks, M4 to M6 at most 15% | M7 20.8%, M6 13.4%, M5 14.0%, M4 0% | M7 20.8%, M6 13.4%, M5 14.0%, M4 0% | M7 20.8%, M6 13.4%, M5 14.0%, M4 0% | M7 20.8%, M6 13.4%, M5 14.0%, M4 0% | as the base | `scripts/check_straps.py` |
+| static IR drop | within 3% a rail | VDD 1.74%, VSS 2.39% | VDD 1.87% (13.1 mV), VSS 2.17% (15.2 mV) | VDD 1.63% (11.4 mV), VSS 2.20% (15.4 mV) | VDD 1.70% (11.9 mV), VSS 2.18% (15.3 mV) | VDD 1.70% (11.9 mV), VSS 2.18% (15.3 mV) | sign-off ir |
+| power density | the floorplan's budget of 3.2 mW in any 40 um square | 3.18 mW | 2.80 mW, 12.4% under the budget | 2.93 mW, 8.6% under the budget | 2.76 mW, 13.9% under the budget | 2.76 mW, as the base | `scripts/check_power_density.py` |
+| layers, DRC, LVS | no shape above M7; no class of error beyond a stock block's | none; 0 judged markers; LVS passes | 0 judged markers; LVS passes | 0 judged markers; LVS passes | 0 judged markers; LVS passes | M2 to M4 and their vias changed, M5 to M7 and V4 to V6 unchanged; 0 judged markers; LVS passes | sign-off drc, lvs |
+| mutants, coverage | 26 of 30 and 14 of 20 caught; 90% of lines and branches | 28 of 30 and 19 of 20; 98.7% and 98.3% | 30 of 30 and 19 of 20; 98.7% and 98.1% | 30 of 30 and 19 of 20; 98.7% and 98.1% | 30 of 30 and 19 of 20; 98.7% and 98.1% | 30 of 30 and 19 of 20; 98.7% and 98.1% | sign-off mutants, coverage |
+| gate-level simulation | the testbench passes on the synthesized and the final netlist | passes | passes on the synthesized and the final netlist (workload runs of 2,419 to 2,502 s on the final netlist) | passes on both netlists (workload runs of 2,529 to 2,565 s on the final netlist) | passes on both netlists | passes on both netlists | sign-off gatesim |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed (run 20) | SIGNOFF PASS, 29 checks passed (run 26) | SIGNOFF PASS, 29 checks passed (run 27) | SIGNOFF PASS, 29 checks passed (run 32) | SIGNOFF PASS, 30 checks passed (run 32) | runs 20, 26 and 27 |
 
-The figures of release 1.1 are from run 20, `make handoff` and then `make signoff` on a clean checkout of commit `806d524` (`runs/20_release_1_1.rst`). Those of release 2.0 are from run 26, the same steps on a clean checkout of commit `503d879` (`runs/26_release_2_0.rst`), and those of release 2.0.1 from run 27, on commit `5b13fcb` (`runs/27_release_2_0_1.rst`). Its layout is the one of run 25 (`689c8ef`), which failed sign-off only because two gate-level workload runs passed the time-out of `patience = 2`: the clock gates doubled the simulator's time on the final netlist, and the sign-off configuration now allows for it (`patience = 3`).
+The figures of release 1.1 are from run 20, `make handoff` and then `make signoff` on a clean checkout of commit `806d524` (`runs/20_release_1_1.rst`). Those of release 2.0 are from run 26, the same steps on a clean checkout of commit `503d879` (`runs/26_release_2_0.rst`), those of release 2.0.1 from run 27, on commit `5b13fcb` (`runs/27_release_2_0_1.rst`), and those of release 2.1, both levels, from run 32, on a clean checkout of commit `627e576` (`runs/32_release_2_1.rst`). Its layout is the one of run 25 (`689c8ef`), which failed sign-off only because two gate-level workload runs passed the time-out of `patience = 2`: the clock gates doubled the simulator's time on the final netlist, and the sign-off configuration now allows for it (`patience = 3`).
 
 ## Status
 
@@ -51,20 +52,21 @@ Closed in release 2.0: the power goal (70.70 mW against at most 77.0 mW) with ev
 
 Closed in release 2.0.1: the scan chains keep each clock branch's flops together (the clocking chapter, section Scan chain order), which took the hold buffers from 3,730 to 1,170 with the repairs' hold margin unchanged. Sizing and thresholds on the routed layout were tried (run 28, `make recover-power-trial`): the layout tool's power recovery changed no cell, and a pass by slack over 7,389 cells saved 0.14 mW on the RTL activity while breaking setup by 111 ps, so they are not pursued.
 
-In progress for release 2.1:
-- The base carries 45 spare groups of 20 cells, fixed before global placement with two free sites on either side of each spare, and `ID` bits 7:0 come from a TIEHI and a TIELO cell a bit (the floorplan chapter, section Spare cells). The floorplan check counts the groups and their mix, ties and places, measures every register's distance to the nearest group (26.7 um at most in run 29 and 27.3 um on the layout with free sites, against 40 um) and checks the revision pairs, in CI on the placed layout and in `make signoff` on the routed one, and fails with a group removed. A trial sign-off of the first such layout (run 29, commit `d0dda9c`) passed every check but the record check, which saw the changed wire length, at 70.83 mW, setup +32.1 ps at SS and hold +9.3 ps at FF. The layout release 2.1 will take (two free sites beside each spare) has not been signed off.
-- ECO 2 (`eco/eco2/`): `CTRL` bit 2 `err_irq_enable`, `evt_irq` also high while the bit is set and `EVT_DROP` or `OVERRUN` is not zero, `ID` 0x42535302. Its RTL, unit testbench, top-level testbench, document patches and six planted faults are in place; on its patched copy every unit testbench and all seven top-level runs pass, and sign-off's faults check caught every fault. Because a zero test of 32 count bits could not meet the 420 ps port budget on spares, each count has a nonzero flag that changes at the edges at which the count does, so ECO 2 adds three flops, not the plan's one.
-- The metal-only mode of the functional ECO stage maps the patch onto free spares, routes the touched nets on M2 to M4 while every other net keeps its wires, and times the result (`flow/eco/README.rst`). Its last trial (run 30) left no marker of the router's rule check, routed no net with wires above M4 anew, and met the `evt_irq` port budget by 48.8 ps at SS, with the base's own worst setup (+26.9 ps at SS) and hold (+10.0 ps at FF) on the layout tool's extraction. A trial sign-off of `bss_top_eco2` on a base with free sites beside the spares (run 31) passed every check but the record check, which has no row for the level until a run with `--record`: the frozen check found every cell of the base in its place and no change on M5 to M7 or V4 to V6, and counted 0 cells removed, moved or resized and 103 nets rerouted. Its figures were 70.59 mW, setup +34.7 ps at SS and hold +9.9 ps at FF, with all 16 planted faults caught. The ECO's netlist is proved equal to the patched RTL, with its new flops named as synthesis names their registers in the proof's copy. The ECO's own checks passed on a relayout of a rebuilt base that sign-off did not see, not on the signed layout, and the release run of both levels has not been made.
+Closed in release 2.1 (run 32, commit `627e576`):
+- The base carries 45 spare groups of 20 cells (900 spares, 1.6% of the placed cells), fixed before global placement with two free sites on either side of each spare, and `ID` bits 7:0 come from a TIEHI and a TIELO cell a bit (the floorplan chapter, section Spare cells). The floorplan check counts the groups and their mix, ties and places, measures every register's distance to the nearest group (27.6 um at most, against 40 um) and checks the revision pairs (2.05 um apart at most), in CI on the placed layout and in `make signoff` on the routed one, and fails with a group removed. The base keeps every target of release 2.0.1, at 70.58 mW, setup +34.7 ps at SS and hold +9.9 ps at FF.
+- ECO 2 (`eco/eco2/`): `CTRL` bit 2 `err_irq_enable`, `evt_irq` also high while the bit is set and `EVT_DROP` or `OVERRUN` is not zero, `ID` 0x42535302, with its specification, interface, integration and verification patches, unit and top-level testbench patches and six planted faults, each caught (16 of 16 faults with the base's). Because a zero test of 32 count bits could not meet the 420 ps port budget on spares, each count has a nonzero flag that changes at the edges at which the count does, so ECO 2 adds three flops, not the plan's one.
+- The metal-only mode of the functional ECO stage (`flow/eco/README.rst`) maps the synthesized patch onto free spares, routes the touched nets on M2 to M4 while every other net keeps its wires, and times the result. On the release base it took 65 spares, rerouted 106 nets and changed M2 to M4 and their vias alone (`make eco-layers`); sign-off's frozen check found every cell of the base in its place, no change on M5 to M7 or V4 to V6, and 0 cells removed, moved or resized. `evt_irq` meets its 420 ps budget by 53.2 ps at SS on sign-off's parasitics (`make eco-paths`) and by 43.3 ps on the layout tool's extraction. The ECO's netlist is proved equal to the patched RTL, with its new flops named as synthesis names their registers in the proof's copy.
+- Both levels were signed off in one `make signoff` and handed off in one `make handoff` from a clean checkout (run 32), with every own check passing on both.
 
 Open:
 - The three new flops of ECO 2 all join chain 3, which is then three flops longer than the longest other chain. The floorplan check counts an ECO's flops apart from the base's balance.
 - Sign-off's frozen check counts the three spare flops that join the clock tree as `cells_added`, so ECO 2's goal on that figure is at most 3, while its base layers and both netlists show no cell added.
-- The metal-only mapping weighs wire spans, not delays, so small changes of a patch move the port path's slack by tens of picoseconds. Hold and slew repair on spare buffers and delay cells was not needed in the trials and has no script.
-- The base with spares placed about 800 more hold buffers than release 2.0.1 with the same hold margin (run 29), and its clock tree has 540 buffers against 610. Neither was traced.
+- The metal-only mapping weighs wire spans, not delays, so small changes of a patch or of the base move the port path's slack by tens of picoseconds (+43 to +51 ps on the release base). Hold and slew repair on spare buffers and delay cells has no script; the mapping now counts extra for nets that would need one of the few spare buffers, and the timing step fails on any slew miss, as it did on the first release run before that change. At the release commit the mapping depends on Python's string hashing (fixed after it, in `afcf1a5`), so a rebuild of ECO 2 there can map differently from run 32.
+- The base has 2,310 hold buffers against release 2.0.1's 1,170: 1,750 of them sit on the delay-line memories' inputs, whose clock branches start on a deeper tree at release 2.0's levels (run 33). Levels chosen again left 727 in a trial, but ECO 2's mapping on that tree rerouted a net with wires above M4, so release 2.1 keeps the old levels. Its clock tree has 542 buffers against 610 (0.38 mW less), from a tree of 9 levels where 2.0.1's has 8; why the builder made that tree was not traced.
 - Release 2.0.1 draws 0.27 mW more than release 2.0: its hold buffers save 0.12 mW, but the tree builder made 574 clock buffers for `clk` where it had made 531, on a placement that differs only after the chains are stitched. Why was not traced, and no setting of the tree was changed.
 - The memory clock branches' levels were not chosen again for the gated tree. Of the 1,170 hold buffers of release 2.0.1, 536 come after the tree (run 22, before the gates, needed 1,202 in all).
 - The functional ECO stage was run on release 1.0's layout for ECO 1, and since made generic; in that form it was checked with `make -n` and a throwaway patch only, never on a real layout, and it cannot take a change that adds clock gates.
-- The open items list is `tb/pending`, which is locked with the testbench; sign-off reported no open item in runs 26 and 27.
+- The open items list is `tb/pending`, which is locked with the testbench; sign-off reported no open item in runs 26, 27 and 32.
 
 Known weaknesses:
 - The locked goal on the die area (at most 70,700 um2) does not hold the outline to release 1.0's; the floorplan's settings and the floorplan check do.
@@ -72,7 +74,7 @@ Known weaknesses:
 - The decode quality check passes a station with an in-band tone 8 dB under it by a factor of two only. The decoder's catching case rests on a rounding margin of 0.008% of a peak.
 - Sign-off's DRC samples 145 of 722 windows. The memories' timing and power are typical-only estimates, and sign-off counts each memory's Liberty power and its estimate together, which makes its power and drop figures an upper bound. The hand-off SPEFs are the same wires at every corner, and no M7 channel over the block is free for chip routing.
 - The ECO stage copies every changed cone whole, so ECO 1 added 1,745 cells where the synthesized netlist grew by about 240. Release 1.0's routed scan enable tree holds nets of up to 45 loads where placement keeps to 32 (the flow now keeps every stage to 32).
-- The gated final netlist's gate-level workload takes about 2,400 to 2,600 s of CPU a run against the 60 minutes of `patience = 3`, so a whole sign-off takes 95 to 105 minutes.
+- The gated final netlist's gate-level workload takes about 2,400 to 2,600 s of CPU a run against the 60 minutes of `patience = 3`, so a whole sign-off takes 95 to 120 minutes a level, and release 2.1's two levels took 4 hours in run 32.
 
 ## Layout of the repository
 
