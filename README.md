@@ -65,7 +65,7 @@ Open:
 - The base has 2,310 hold buffers against release 2.0.1's 1,170: 1,750 of them sit on the delay-line memories' inputs, whose clock branches start on a deeper tree at release 2.0's levels (run 33). Levels chosen again left 727 in a trial, but ECO 2's mapping on that tree rerouted a net with wires above M4, so release 2.1 keeps the old levels. Its clock tree has 542 buffers against 610 (0.38 mW less), from a tree of 9 levels where 2.0.1's has 8; why the builder made that tree was not traced.
 - Release 2.0.1 draws 0.27 mW more than release 2.0: its hold buffers save 0.12 mW, but the tree builder made 574 clock buffers for `clk` where it had made 531, on a placement that differs only after the chains are stitched. Why was not traced, and no setting of the tree was changed.
 - The memory clock branches' levels were not chosen again for the gated tree. Of the 1,170 hold buffers of release 2.0.1, 536 come after the tree (run 22, before the gates, needed 1,202 in all).
-- The functional ECO stage was run on release 1.0's layout for ECO 1, and since made generic; in that form it was checked with `make -n` and a throwaway patch only, never on a real layout, and it cannot take a change that adds clock gates.
+- The functional ECO stage's cone-copy mode was run on release 1.0's layout for ECO 1, and since made generic; in that form it was checked with `make -n` and a throwaway patch only, never on a real layout, and it cannot take a change that adds clock gates. Its metal-only mode was run on release 2.1's base (run 32).
 - The open items list is `tb/pending`, which is locked with the testbench; sign-off reported no open item in runs 26, 27 and 32.
 
 Known weaknesses:
