@@ -198,7 +198,7 @@ xprop-netlist-bad: $(SCAN_BUILD)/cells.v $(XPROP_NETLIST) $(SCAN_CHAINS)
 include tools/activity.mk
 
 POWER_BUILD := build/power
-POWER_SOURCES = $(wildcard rtl/models/*.sv) +test=workload +period_ns=0.9434
+POWER_SOURCES = $(wildcard rtl/models/*.sv) +test=workload +period_ns=0.8333
 POWER_SUMMARY = python3 flow/power_summary.py $(POWER_BUILD)/instances.tsv $(POWER_BUILD)/workload_power.log $(FLOW_BUILD)/final.def
 
 .PHONY: power-report power-breakdown power-density integration-figures recover-power-trial

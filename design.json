@@ -39,8 +39,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 0.9434,
-      "target_ns": 0.9434
+      "period_ns": 0.8333,
+      "target_ns": 0.8333
     },
     {
       "port": "pclk",

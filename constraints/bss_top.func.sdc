@@ -1,5 +1,5 @@
 # clocks
-create_clock -name clk -period 943.4 [get_ports clk]
+create_clock -name clk -period 833.3 [get_ports clk]
 create_clock -name pclk -period 10000 [get_ports pclk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -setup 300 [get_clocks pclk]

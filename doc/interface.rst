@@ -108,7 +108,7 @@ Ports
      - out
      - 1
      - clk
-     - high while the queue holds a record and ``CTRL.irq_enable`` is set
+     - high while the queue holds a record and ``CTRL.irq_enable`` is set, or while ``CTRL.err_irq_enable`` is set and ``EVT_DROP`` or ``OVERRUN`` is not zero
 
 The capture and channel ports are valid-only. ``cap_valid`` may come at any spacing; a sample sooner than ``CAPTURE_SPACING`` (4 cycles) after the previous accepted one is dropped and counted.
 
@@ -131,13 +131,13 @@ Registers
    * - 0x000
      - ``ID``
      - RO
-     - 0x42535301
-     - block identifier
+     - 0x42535302
+     - block identifier, with the revision in bits 7:0 (0x01 in the base of release 2.1, 0x02 with ECO 2)
    * - 0x004
      - ``CTRL``
      - RW
      - 0
-     - bit 0 ``enable`` (accept capture), bit 1 ``irq_enable``
+     - bit 0 ``enable`` (accept capture), bit 1 ``irq_enable``, bit 2 ``err_irq_enable`` (ECO 2; the base of release 2.1 reads 0 there)
    * - 0x008
      - ``STATUS``
      - RO
@@ -201,6 +201,76 @@ Registers
 
 A read of a shadow register returns the shadow value. A write to ``COMMIT`` or ``COEF_COMMIT`` while the previous one is still pending is accepted only after the pending one completes, because ``apb_pready`` waits for it. Writes to ``COEF_DATA`` or ``COEF_BRANCH`` while a coefficient commit is pending likewise wait, so a commit always writes the values that were set when it was requested.
 
+Interrupt
+---------
+
+``evt_irq`` is the OR of two terms, each formed without a register from registers of the clk domain. The queue term is high while the queue holds a record and ``irq_enable`` is set. The error term is high while ``err_irq_enable`` is set and ``EVT_DROP`` or ``OVERRUN`` is not zero. Each term therefore follows its registers in the clk cycle after the edge at which they change. The error term is a level. A saturated count holds it as any other count that is not zero, and it falls only when both counts are cleared, bit 2 is cleared or ``rst_n`` resets the clk domain. With ``err_irq_enable`` clear, every port behaves cycle for cycle as in the base of release 2.1 in functional mode, and only the value of ``ID`` differs.
+
+In the table, clk edges are numbered from the edge named in the first column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - the register changes at
+     - error term
+   * - a capture strobe dropped as an overrun, ``cap_valid`` sampled at edge E
+     - ``OVERRUN`` counts at E + 2
+     - rises after E + 2 when both counts were zero and bit 2 is set
+   * - a correlator record dropped on a full queue, taken at edge T
+     - ``EVT_DROP`` counts at T + 1
+     - rises after T + 1 when both counts were zero and bit 2 is set
+   * - a write-clear of ``EVT_DROP`` or ``OVERRUN``, served at edge S
+     - the count is 0 after S, or 1 when an event of that count is counted at S
+     - falls after S when the other count is zero
+   * - a write of ``CTRL``, served at edge S
+     - bit 2 after S
+     - follows bit 2 after S when a count is not zero
+
+``evt_irq`` changes with the error term unless the queue term is high.
+
+The serving edge S of an access is normally the third clk edge after the ``pclk`` edge that samples the access's setup phase, or the fourth when the request's synchronizer resolves late, provided the acknowledge of the previous access has fallen. ``apb_pready`` rises at the third ``pclk`` edge after S (the fourth when the acknowledge's synchronizer resolves late), so the new level of ``evt_irq`` stands for more than two ``pclk`` periods before the access completes.
+
+A write-clear loads its count with 1 when an event of that count is counted at the serving edge, and with 0 otherwise. An event counted at S - 1 or earlier is cleared with the rest. An event counted at S leaves the count at 1, and ``evt_irq`` stays high without a gap. An event counted d edges after S (d of 1 or more) leaves the count at 0 from S until it is counted, so ``evt_irq`` is low for d cycles and then high again.
+
+Resets
+~~~~~~
+
+``rst_n`` alone clears bit 2, both counts and the queue at the third clk edge after ``rst_n`` falls (two edges of the reset synchronizer and the edge that clears them, or the fourth when the synchronizer resolves late). ``evt_irq`` falls there and stays low while ``rst_n`` is low. After the reset, bit 2 and both counts read 0, and the error term stays low until bit 2 is written again and a count is made.
+
+``presetn`` alone resets only the APB slave. Bit 2, both counts and ``evt_irq`` keep their values in every cycle of it, and the counts go on counting.
+
+A write that sets bit 2, with its setup phase in the first ``pclk`` cycle after a reset:
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - outcome
+   * - ``rst_n`` alone
+     - the pclk side still sees the clk domain in reset for two more ``pclk`` edges, so the access ends at once with ``apb_pslverr`` and has no effect, and bit 2 stays 0
+   * - ``presetn`` alone
+     - the slave starts the request at the third ``pclk`` edge after ``presetn`` rises, when its reset synchronizer has released it, and the write takes effect
+   * - both together
+     - either outcome, depending on which synchronizer into pclk releases first, and which one is free; ``apb_pslverr`` shows which, because an access refused with it has no effect
+
+A reset that falls in any clk cycle of a write that sets bit 2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - outcome
+   * - ``rst_n``
+     - bit 2 reads 0 after the reset in every case. The access either completes without error, when the write was served before the pclk side saw the reset (the reset then clears the bit), or ends with ``apb_pslverr``. A request that the reset withdrew is never served after it.
+   * - ``presetn``
+     - the write takes effect entirely or not at all, so ``CTRL`` reads its old or its new value, and ``evt_irq`` follows the value that stands. Which one is free.
+
+Scan
+----
+
+The ECO adds three scan flops to the ``clk`` chains: the bit-2 flop and the two nonzero flags of the error term. A chain that takes new flops is longer by as many flops as it takes, so every bit shifted in ahead of them reaches ``scan_out`` that many shifts later. The chains, their lengths and their polarities are those given by the scan description of the ECO's netlist.
+
 Requests that meet
 ------------------
 
@@ -231,3 +301,7 @@ Requests that meet
      - the cause-3 record waits for the register with ``dec_busy`` high; neither record is lost or overwritten
    * - write to ``QUALITY`` and the start of a decode
      - a write that lands in the cycle in which the decoder accepts ``dec_start`` applies from the next decode
+   * - write-clear of ``EVT_DROP`` or ``OVERRUN`` and an event of the same count
+     - the count ends at 1 when the event is counted at the serving edge, and at 0 when it is counted earlier; section Interrupt gives the cycles of ``evt_irq``
+   * - write of ``CTRL`` bit 2 and ``rst_n`` or ``presetn``
+     - as in section Resets above

@@ -490,7 +490,14 @@ Events
      - ``DECODE_ABORT``
      - cause in 4:0 (1: preempted, 2: bin map changed, 3: no code peak, from release 1.1), failing symbol in 9:8 for cause 3
 
-The event queue holds 8 records. One entry is kept for decoder records, so correlator records can fill 7. A correlator record that finds no free entry is dropped and counted in ``EVT_DROP``. The decoder's record waits in the decoder until an entry is free, so a decoded wake-up is never lost to informational records. When both offer a record in one cycle, the decoder's is taken first. ``evt_irq`` is high while the queue holds a record and ``CTRL.irq_enable`` is set.
+The event queue holds 8 records. One entry is kept for decoder records, so correlator records can fill 7. A correlator record that finds no free entry is dropped and counted in ``EVT_DROP``. The decoder's record waits in the decoder until an entry is free, so a decoded wake-up is never lost to informational records. When both offer a record in one cycle, the decoder's is taken first. ``evt_irq`` is high while the queue holds a record and ``CTRL.irq_enable`` is set, or while the error interrupt below is high.
+
+Error interrupt
+~~~~~~~~~~~~~~~
+
+The host learns of correlator records dropped on a full queue (``EVT_DROP``) and of capture overruns (``OVERRUN``) from these counts alone. With ``CTRL.err_irq_enable`` (bit 2) set, either count that is not zero raises ``evt_irq`` as well, and the interrupt stays high until the host has cleared both counts or the bit. It came with ECO 2, a change of the metal layers of release 2.1, which also sets the revision in ``ID`` to 0x02. Bit 2 resets to 0, so software of the base sees no other change.
+
+The error term is ``err_irq_enable && (EVT_DROP != 0 || OVERRUN != 0)``, ORed with the queue's term. Each count has a nonzero flag that is loaded at the same edges as the count, cleared by a reset, set to the event by a write-clear and set otherwise. Because a count saturates, it returns to zero only on a reset or a write-clear, so the flag equals ``count != 0`` at every edge and the term needs no wide compare ahead of the port. It follows a count in the cycle after the edge at which the count changes, and a write-clear that meets an event of its count leaves the count at 1 (interface description, section Interrupt). ``rst_n`` clears the bit, both counts and both flags. ``presetn`` changes none of them.
 
 Unit interfaces
 ---------------
@@ -530,6 +537,8 @@ Records
 ~~~~~~~
 
 ``evt_valid`` and ``evt_ready`` of each unit follow the valid/ready rule of the event port: the data holds while valid is high and ready is low, and a record moves in a cycle with both high. The correlator offers types 1, 2, 3, 4 and 6, and the decoder types 5 and 6 (cause 3 only).
+
+Within the host, the event queue drives the queue term of ``evt_irq`` and the one-cycle ``evt_drop`` that counts a dropped record, and the register file drives the error term ``err_irq``. ``host_top`` ORs the two terms onto ``evt_irq``. ``EVT_DROP`` and ``OVERRUN`` count at the edge that samples their one-cycle pulses (``evt_drop``, and ``overrun`` from the channelizer), so the error term follows in the cycle after the pulse.
 
 Power
 -----

@@ -2,7 +2,7 @@ module host_evtq (
   input  logic        clk,
   input  logic        reset,
   input  logic        scan_en,
-  input  logic        irq_enable,
+  input  logic        irq_enable_next,
   input  logic        corr_valid,
   output logic        corr_ready,
   input  logic [63:0] corr_data,
@@ -12,7 +12,7 @@ module host_evtq (
   output logic        evt_valid,
   input  logic        evt_ready,
   output logic [63:0] evt_data,
-  output logic        evt_irq,
+  output logic        irq_next,
   output logic        dropped,
   output logic [3:0]  count
 );
@@ -56,6 +56,18 @@ module host_evtq (
     assign entries[index] = entry;
   end
 
+  // the count's next value also gives the interrupt's queue term
+  logic [3:0] count_next;
+
+  always_comb begin
+    count_next = count;
+    if (push && !pop) begin
+      count_next = count + 4'd1;
+    end else if (pop && !push) begin
+      count_next = count - 4'd1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       write_pointer <= 3'd0;
@@ -69,17 +81,13 @@ module host_evtq (
       if (pop) begin
         read_pointer <= read_pointer + 3'd1;
       end
-      if (push && !pop) begin
-        count <= count + 4'd1;
-      end else if (pop && !push) begin
-        count <= count - 4'd1;
-      end
+      count <= count_next;
       dropped <= corr_valid && !take_dec && (count >= 4'd7);
     end
   end
 
   assign evt_valid = (count != 4'd0);
   assign evt_data = entries[read_pointer];
-  assign evt_irq = irq_enable && evt_valid;
+  assign irq_next = irq_enable_next && count_next != 4'd0;
 
 endmodule

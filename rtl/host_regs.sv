@@ -10,7 +10,8 @@ module host_regs (
   output logic [31:0]  held_rdata,
   output logic         held_error,
   output logic         cfg_enable,
-  output logic         cfg_irq_enable,
+  output logic         irq_enable_next,
+  output logic         err_irq_next,
   output logic [119:0] shadow_bin_map,
   output logic [7:0]   shadow_sync_thr,
   output logic [7:0]   shadow_confirm_thr,
@@ -45,7 +46,7 @@ module host_regs (
   // ID: the block's name in bits 31:8, and the revision in bits 7:0 from
   // tie cells that a metal-only change can rejoin
   localparam logic [23:0] BLOCK_NAME = 24'h42_5353;
-  localparam logic [7:0] REVISION = 8'h01;
+  localparam logic [7:0] REVISION = 8'h02;
   localparam logic [3:0] QUALITY_RESET = 4'd3;
 
   logic [7:0] revision;
@@ -221,19 +222,36 @@ module host_regs (
     end
   end
 
+  // The interrupt enables' next values also feed the evt_irq register in
+  // host_top, which must change in the same cycle as they do.
+  logic cfg_irq_enable;
+  logic err_irq_enable;
+  logic err_irq_enable_next;
+  logic ctrl_write;
+
+  assign ctrl_write = write_strobe && held_addr == ADDR_CTRL;
+  assign irq_enable_next = ctrl_write ? held_wdata[1] : cfg_irq_enable;
+  assign err_irq_enable_next = ctrl_write ? held_wdata[2] : err_irq_enable;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      cfg_irq_enable <= 1'b0;
+      err_irq_enable <= 1'b0;
+    end else begin
+      cfg_irq_enable <= irq_enable_next;
+      err_irq_enable <= err_irq_enable_next;
+    end
+  end
+
   // fields too narrow for a gate of their own
   always_ff @(posedge clk) begin
     if (reset) begin
       cfg_enable <= 1'b0;
-      cfg_irq_enable <= 1'b0;
       quality_shift <= QUALITY_RESET;
       coef_branch <= 5'd0;
     end else if (write_strobe) begin
       case (held_addr)
-        ADDR_CTRL: begin
-          cfg_enable <= held_wdata[0];
-          cfg_irq_enable <= held_wdata[1];
-        end
+        ADDR_CTRL: cfg_enable <= held_wdata[0];
         ADDR_QUALITY: quality_shift <= held_wdata[3:0];
         ADDR_COEF_BRANCH: coef_branch <= held_wdata[4:0];
         default: begin
@@ -309,6 +327,46 @@ module host_regs (
     end
   end
 
+  // Each count's nonzero flag changes at the edges at which the count does,
+  // so it follows the count edge for edge: a saturating count returns to
+  // zero only on a reset or a write-clear. The error term then needs no wide
+  // compare ahead of the port.
+  logic drop_nonzero;
+  logic overrun_nonzero;
+  logic drop_nonzero_next;
+  logic overrun_nonzero_next;
+
+  always_comb begin
+    drop_nonzero_next = drop_nonzero;
+    if (clear_drop) begin
+      drop_nonzero_next = evt_drop;
+    end else if (evt_drop) begin
+      drop_nonzero_next = 1'b1;
+    end
+  end
+
+  always_comb begin
+    overrun_nonzero_next = overrun_nonzero;
+    if (clear_overrun) begin
+      overrun_nonzero_next = overrun;
+    end else if (overrun) begin
+      overrun_nonzero_next = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      drop_nonzero <= 1'b0;
+      overrun_nonzero <= 1'b0;
+    end else begin
+      drop_nonzero <= drop_nonzero_next;
+      overrun_nonzero <= overrun_nonzero_next;
+    end
+  end
+
+  // the error term of the next cycle
+  assign err_irq_next = err_irq_enable_next && (drop_nonzero_next || overrun_nonzero_next);
+
   // read data, held for the pclk side until the acknowledge falls
   logic [31:0] read_value;
 
@@ -321,7 +379,7 @@ module host_regs (
     end else begin
       case (held_addr)
         ADDR_ID: read_value = {BLOCK_NAME, revision};
-        ADDR_CTRL: read_value = {30'b0, cfg_irq_enable, cfg_enable};
+        ADDR_CTRL: read_value = {29'b0, err_irq_enable, cfg_irq_enable, cfg_enable};
         ADDR_STATUS: read_value = {12'b0, queue_count, 6'b0, coef_req, commit_req, 1'b0, dec_slot, dec_busy, ready};
         ADDR_SYNC_THR: read_value = {24'b0, shadow_sync_thr};
         ADDR_CONFIRM_THR: read_value = {24'b0, shadow_confirm_thr};

@@ -91,7 +91,9 @@ module host_top (
     .q   (ack_pclk)
   );
 
-  logic       irq_enable;
+  logic       irq_enable_next;
+  logic       err_irq_next;
+  logic       queue_irq_next;
   logic       evt_drop;
   logic [3:0] queue_count;
 
@@ -107,7 +109,8 @@ module host_top (
     .held_rdata         (held_rdata),
     .held_error         (held_error),
     .cfg_enable         (cfg_enable),
-    .cfg_irq_enable     (irq_enable),
+    .irq_enable_next    (irq_enable_next),
+    .err_irq_next       (err_irq_next),
     .shadow_bin_map     (shadow_bin_map),
     .shadow_sync_thr    (shadow_sync_thr),
     .shadow_confirm_thr (shadow_confirm_thr),
@@ -128,22 +131,33 @@ module host_top (
   );
 
   host_evtq u_evtq (
-    .clk        (clk),
-    .reset      (reset),
-    .scan_en    (scan_en),
-    .irq_enable (irq_enable),
-    .corr_valid (corr_evt_valid),
-    .corr_ready (corr_evt_ready),
-    .corr_data  (corr_evt_data),
-    .dec_valid  (dec_evt_valid),
-    .dec_ready  (dec_evt_ready),
-    .dec_data   (dec_evt_data),
-    .evt_valid  (evt_valid),
-    .evt_ready  (evt_ready),
-    .evt_data   (evt_data),
-    .evt_irq    (evt_irq),
-    .dropped    (evt_drop),
-    .count      (queue_count)
+    .clk             (clk),
+    .reset           (reset),
+    .scan_en         (scan_en),
+    .irq_enable_next (irq_enable_next),
+    .corr_valid      (corr_evt_valid),
+    .corr_ready      (corr_evt_ready),
+    .corr_data       (corr_evt_data),
+    .dec_valid       (dec_evt_valid),
+    .dec_ready       (dec_evt_ready),
+    .dec_data        (dec_evt_data),
+    .evt_valid       (evt_valid),
+    .evt_ready       (evt_ready),
+    .evt_data        (evt_data),
+    .irq_next        (queue_irq_next),
+    .dropped         (evt_drop),
+    .count           (queue_count)
   );
+
+  // The interrupt leaves from a register, since the port budget leaves no
+  // room for a gate and a wire across the host. Its input is the next
+  // cycle's value of both terms, so its edges stay where the terms change.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      evt_irq <= 1'b0;
+    end else begin
+      evt_irq <= queue_irq_next || err_irq_next;
+    end
+  end
 
 endmodule

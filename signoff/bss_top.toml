@@ -105,6 +105,38 @@ patch = "tests/faults/quality/shift_taken_live.patch"
 command = "sh tests/unit/dec/run.sh 'quality_*'"
 says = "FAIL quality"
 
+# faults of the error interrupt, caught by the testbench or by the host
+# unit bench's edge checks
+[[fault]]
+patch = "tests/faults/error_irq/bit2_ignored.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/error_irq/error_term_without_drops.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/error_irq/error_term_without_overruns.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/error_irq/interrupt_held_after_clear.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/error_irq/old_revision.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/error_irq/error_term_registered.patch"
+command = "sh tests/unit/host/run.sh"
+says = "IRQ bit 2 set at edge"
+
+[[fault]]
+patch = "tests/faults/error_irq/queue_term_registered.patch"
+command = "sh tests/unit/host/run.sh"
+says = "IRQ queue term alone"
+
 # clock-domain crossings, all in the host's register handshake
 [[crossing]]
 scheme = "synchroniser"
