@@ -6,7 +6,7 @@ LAYOUT = laypnr -threads $(FLOW_THREADS) -no_splash -exit
 
 # equivalence of a netlist with the RTL
 EQUIVALENCE_DIR = $(FLOW_BUILD)/eqcheck
-EQUIVALENCE_LIBERTY = $(foreach vt,LVT RVT, \
+EQUIVALENCE_LIBERTY = $(foreach vt,LVT RVT SLVT, \
     $(KIT_DIR)/lib/NLDM/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
     $(KIT_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
     $(KIT_DIR)/lib/NLDM/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
