@@ -6,7 +6,7 @@ import sys
 from collections import defaultdict
 
 SETTINGS = ['libraries', 'floorplan', 'scan', 'place', 'spares']
-CELL_LEFS = ['asap7sc7p5t_28_L_1x_220121a.lef', 'asap7sc7p5t_28_R_1x_220121a.lef',
+CELL_LEFS = ['asap7sc7p5t_28_L_1x_220121a.lef', 'asap7sc7p5t_28_R_1x_220121a.lef', 'asap7sc7p5t_28_SL_1x_220121a.lef',
              'fakeram7_64x256.lef', 'fakeram7_256x256.lef', 'fakeram7_2048x39.lef']
 ORIENTATIONS = {'R0': 'N', 'MY': 'FN', 'MX': 'FS', 'R180': 'S'}
 # The outline's height rounds up to a 2.16 um step, which can leave the

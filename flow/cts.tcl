@@ -162,9 +162,10 @@ puts "cts: $restored input ports given their buffer back"
 # it does not time in functional mode.
 set_max_fanout $max_fanout [current_design]
 
-# setup at SS, hold at SS and FF together
+# setup at SS, then hold at SS and FF
 repair_design_both_modes
-repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
+repair_setup -setup_margin $setup_margin
+repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin
 detailed_placement -max_displacement $max_displacement
 optimize_mirroring
 check_placement -verbose

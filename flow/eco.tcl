@@ -38,7 +38,8 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 set_max_fanout $max_fanout [current_design]
 repair_design_both_modes
-repair_timing -setup -hold -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin
+repair_setup -setup_margin $eco_setup_margin
+repair_timing -hold -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin
 
 # Unchanged cells stay where they are, so only new and resized cells move.
 set changed {}

@@ -18,7 +18,7 @@ detailed_placement -max_displacement $max_displacement
 
 # setup at the slow corner, clocks still ideal
 estimate_parasitics -placement
-repair_timing -setup
+repair_setup
 detailed_placement -max_displacement $max_displacement
 optimize_mirroring
 check_placement -verbose

@@ -10,7 +10,7 @@ foreach macro {fakeram7_64x256 fakeram7_256x256 fakeram7_2048x39} {
 }
 
 # the cells first, whose units the constraints are written in
-foreach name {LVT RVT} {
+foreach name {LVT RVT SLVT} {
     read_liberty $kit_dir/lib/NLDM/asap7sc7p5t_AO_${name}_TT_nldm_211120.lib.gz
     read_liberty $kit_dir/lib/NLDM/asap7sc7p5t_INVBUF_${name}_TT_nldm_220122.lib.gz
     read_liberty $kit_dir/lib/NLDM/asap7sc7p5t_OA_${name}_TT_nldm_211120.lib.gz

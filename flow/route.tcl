@@ -20,7 +20,8 @@ report_worst_slack -min -digits 1
 # repairs on the global routes, with the fanout bound of placement
 set_max_fanout $max_fanout [current_design]
 repair_design_both_modes
-repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
+repair_setup -setup_margin $setup_margin
+repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin
 detailed_placement -max_displacement $max_displacement
 check_placement -verbose
 global_connect
