@@ -18,10 +18,12 @@ set port_buffer BUFx4_ASAP7_75t_R
 # Memory clock branches: the level above the nearest leaf buffer at which
 # each memory's branch starts, and the longest wire between its buffers, um.
 # Each level is the lowest at which the memory's inputs meet hold at FF by
-# 10 ps before the hold repair.
+# 10 ps before the hold repair, while every input and output path of the
+# memory keeps setup slack at SS; the clock stage prints both.
 set clock_memory_levels {
-    u_pfb_ram 1 u_dly_ram0 1 u_dly_ram2 1
-    u_ctx_ram 2 u_dly_ram1 2 u_dly_ram3 2 u_dly_ram4 2
-    u_dly_ram5 3 u_sym_ram 3 u_prev_ram 3
+    u_pfb_ram 0 u_dly_ram1 0
+    u_ctx_ram 1 u_dly_ram4 1
+    u_dly_ram0 2 u_dly_ram2 2 u_dly_ram5 2 u_sym_ram 2
+    u_dly_ram3 4 u_prev_ram 4
 }
 set clock_memory_step 60
