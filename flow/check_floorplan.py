@@ -6,7 +6,7 @@ import sys
 from collections import defaultdict
 
 SETTINGS = ['libraries', 'floorplan', 'scan', 'place', 'spares']
-CELL_LEFS = ['asap7sc7p5t_28_L_1x_220121a.lef', 'asap7sc7p5t_28_R_1x_220121a.lef',
+CELL_LEFS = ['asap7sc7p5t_28_L_1x_220121a.lef', 'asap7sc7p5t_28_R_1x_220121a.lef', 'asap7sc7p5t_28_SL_1x_220121a.lef',
              'fakeram7_64x256.lef', 'fakeram7_256x256.lef', 'fakeram7_2048x39.lef']
 ORIENTATIONS = {'R0': 'N', 'MY': 'FN', 'MX': 'FS', 'R180': 'S'}
 # The outline's height rounds up to a 2.16 um step, which can leave the
@@ -155,17 +155,50 @@ def plan_transform(settings, macro_sizes, die_width, die_height):
     return macros, plan_x, plan_y
 
 
+def read_mix(text, base=None):
+    mix = dict(base or {})
+    fields = text.split()
+    for index in range(0, len(fields), 2):
+        mix[fields[index]] = mix.get(fields[index], 0) + int(fields[index + 1])
+    return mix
+
+
+# the port strips, as boxes in um beyond the halos of their memories
+def port_strips(settings, design, sizes):
+    halo = float(settings['macro_halo'])
+    _, _, die_x, die_y = design['die']
+    boxes = defaultdict(list)
+    fields = settings['spare_port_strips'].split()
+    for edge, memory in zip(fields[::2], fields[1::2]):
+        found = [(x - halo, y - halo, x + sizes[master][0] + halo, y + sizes[master][1] + halo)
+                 for name, (master, x, y, _) in design['components'].items()
+                 if master.startswith('fakeram') and unescape(name).split('.')[0] == memory and x is not None]
+        if not found:
+            sys.exit(f'check_floorplan: no memory {memory} for the {edge} strip')
+        boxes[edge] += found
+    strips = {}
+    for edge, found in boxes.items():
+        low_x, low_y = min(box[0] for box in found), min(box[1] for box in found)
+        high_x, high_y = max(box[2] for box in found), max(box[3] for box in found)
+        if edge == 'north':
+            strips[edge] = (low_x, high_y, die_x, die_y)
+        elif edge == 'east':
+            strips[edge] = (high_x, low_y, die_x, die_y)
+        else:
+            sys.exit(f'check_floorplan: no rule for a port strip on the {edge} edge')
+    return strips
+
+
 # Spare groups (the floorplan chapter, section Spare cells): the count, each
-# group's mix, fixed places and ties, the reach from every register to its
-# nearest group, and the revision's tie pairs.
+# group's mix by its strip, fixed places and ties, the reach from every
+# register to its nearest group, and the revision's tie pairs.
 def check_spares(settings, design, sizes, outputs, listed, flops, report, taken=()):
     components = design['components']
     taken = set(taken)
     prefix = settings['spare_prefix']
-    mix = settings['spare_mix'].split()
-    mix = {mix[index]: int(mix[index + 1]) for index in range(0, len(mix), 2)}
-    mix[settings['spare_tie_low']] = mix.get(settings['spare_tie_low'], 0) + 1
-    mix[settings['spare_tie_high']] = mix.get(settings['spare_tie_high'], 0) + 1
+    mix = read_mix(settings['spare_mix'], {settings['spare_tie_low']: 1, settings['spare_tie_high']: 1})
+    port_mix = read_mix(settings['spare_port_mix'], mix)
+    strips = port_strips(settings, design, sizes)
     with open(design['path']) as source:
         text = source.read()
     fixed = set(re.findall(r'- (' + re.escape(prefix) + r'\S+) \S+ .*?\+ FIXED', text))
@@ -181,12 +214,25 @@ def check_spares(settings, design, sizes, outputs, listed, flops, report, taken=
             pins_of[(component, pin)] = net
     faults = []
     centres = {}
+    in_strips = {}
     for group, members in sorted(groups.items()):
+        xs = [x + sizes[master][0] / 2 for _, master, x, _ in members]
+        ys = [y + sizes[master][1] / 2 for _, master, _, y in members]
+        centres[group] = (sum(xs) / len(xs), sum(ys) / len(ys))
+        cx, cy = centres[group]
+        strip = next((edge for edge, (x0, y0, x1, y1) in strips.items() if x0 <= cx < x1 and y0 <= cy < y1), None)
+        if strip:
+            in_strips[group] = strip
+        wanted = port_mix if strip else mix
         counts = defaultdict(int)
         for name, master, x, y in members:
             counts[master] += 1
-        if dict(counts) != mix:
-            faults.append(f'{group} holds {sum(counts.values())} cells, not its mix')
+        if dict(counts) != wanted:
+            where = f'in the {strip} strip' if strip else 'outside the port strips'
+            differences = ', '.join(f'{counts.get(master, 0)} {master} for {wanted.get(master, 0)}'
+                                    for master in sorted(set(counts) | set(wanted))
+                                    if counts.get(master, 0) != wanted.get(master, 0))
+            faults.append(f'{group} {where} holds {differences}')
             continue
         low_net = f'{prefix}{group}_low'
         for name, master, x, y in members:
@@ -201,19 +247,19 @@ def check_spares(settings, design, sizes, outputs, listed, flops, report, taken=
                     faults.append(f'{name}/{pin} drives {net}')
                 elif pin not in lef_outputs and net != low_net:
                     faults.append(f'{name}/{pin} is on {net}, not tied low')
-        xs = [x + sizes[master][0] / 2 for _, master, x, _ in members]
-        ys = [y + sizes[master][1] / 2 for _, master, _, y in members]
-        centres[group] = (sum(xs) / len(xs), sum(ys) / len(ys))
         spread = max(max(xs) - min(xs), max(ys) - min(ys))
         if spread > float(settings['spare_group_span']):
             faults.append(f'{group} spreads over {spread:.1f} um')
     on_chains = sorted(name for name in listed if name.startswith(prefix) and name not in taken)
     if on_chains:
         faults.append(f'{len(on_chains)} spare flops on scan chains, such as {unescape(on_chains[0])}')
-    report.item('spare groups', len(groups) == expected and not faults,
-                f'{len(groups)} groups of {sum(mix.values())} cells, {expected} expected'
+    expected_ports = int(settings['spare_port_groups'])
+    report.item('spare groups', len(groups) == expected and len(in_strips) == expected_ports and not faults,
+                f'{len(groups)} groups ({expected} expected), {len(in_strips)} in the port strips ({expected_ports} '
+                f'expected) with {sum(port_mix.values())} cells each ({" ".join(sorted(in_strips)) or "none"}), '
+                f'the others with {sum(mix.values())}'
                 + (f', {len(taken)} spares taken by an ECO' if taken else '')
-                + (f', {len(faults)} faults, such as {faults[0]}' if faults else ''))
+                + (f', {len(faults)} fault{"s" if len(faults) > 1 else ""}, such as {faults[0]}' if faults else ''))
 
     # every register's distance to the nearest group, centre to centre
     reach = float(settings['spare_reach'])

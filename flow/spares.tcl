@@ -3,6 +3,7 @@
 # places (the floorplan chapter, section Spare cells). Also marks the
 # revision's tie cells dont_touch.
 source flow/settings/libraries.tcl
+source flow/settings/floorplan.tcl
 source flow/settings/spares.tcl
 source flow/libraries.tcl
 read_db build/flow/scan.odb
@@ -161,12 +162,51 @@ proc place_fixed {inst cx cy} {
     take $row_index $first $count
 }
 
+# port strips, each a box beyond its memories' halos
+set halo [expr {int(round($macro_halo * $dbu))}]
+set strip_memories {}
+foreach {edge memory} $spare_port_strips {
+    set found 0
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock] || ![string match "$memory.*" [$inst getName]]} continue
+        set box [$inst getBBox]
+        dict lappend strip_memories $edge [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+            [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+        set found 1
+    }
+    if {!$found} { error "spares: no memory $memory for the $edge strip" }
+}
+set strips {}
+dict for {edge boxes} $strip_memories {
+    set low_x [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 0}]]
+    set low_y [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 1}]]
+    set high_x [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 2}]]
+    set high_y [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 3}]]
+    switch $edge {
+        north { dict set strips north [list $low_x $high_y $die_x $die_y] }
+        east { dict set strips east [list $high_x $low_y $die_x $die_y] }
+        default { error "spares: no rule for a port strip on the $edge edge" }
+    }
+    puts "spares: $edge strip [lmap value [dict get $strips $edge] {format %.3f [expr {$value / double($dbu)}]}]"
+}
+
+proc strip_of {x y} {
+    global strips
+    dict for {edge box} $strips {
+        lassign $box x0 y0 x1 y1
+        if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} { return $edge }
+    }
+    return "-"
+}
+
 # one group a lattice square that holds enough free rows
 set pitch [expr {int(round($spare_pitch * $dbu))}]
 set groups 0
 set cells 0
 set report [open build/flow/spares.txt w]
-puts $report "# spare groups: group, square (column row), centre of the square's free rows (um), then cell master x y (um)"
+puts $report "# spare groups: group, square (column row), centre of the square's free rows (um), port strip or -,\
+    then cell master x y (um)"
+set port_groups 0
 for {set row_y 0} {$row_y * $pitch < $die_y} {incr row_y} {
     for {set column 0} {$column * $pitch < $die_x} {incr column} {
         set x0 [expr {$column * $pitch}]
@@ -183,7 +223,13 @@ for {set row_y 0} {$row_y * $pitch < $die_y} {incr row_y} {
         set tie_high [make_inst $spare_tie_high "${prefix}_tiehi"]
         set members [list $tie_low $tie_high]
         set numbers [dict create]
-        foreach {master_name count} $spare_mix {
+        set strip [strip_of $cx $cy]
+        set mix $spare_mix
+        if {$strip ne "-"} {
+            lappend mix {*}$spare_port_mix
+            incr port_groups
+        }
+        foreach {master_name count} $mix {
             regexp {^([A-Z]+[0-9]*)} $master_name -> kind
             set kind [string tolower $kind]
             for {set k 0} {$k < $count} {incr k} {
@@ -195,7 +241,7 @@ for {set row_y 0} {$row_y * $pitch < $die_y} {incr row_y} {
                 lappend members $inst
             }
         }
-        puts $report [format "%s %d %d %.3f %.3f" $group $column $row_y [expr {$cx / $dbu}] [expr {$cy / $dbu}]]
+        puts $report [format "%s %d %d %.3f %.3f %s" $group $column $row_y [expr {$cx / $dbu}] [expr {$cy / $dbu}] $strip]
         foreach inst $members {
             place_fixed $inst $cx $cy
             lassign [$inst getLocation] ix iy
@@ -211,7 +257,7 @@ for {set row_y 0} {$row_y * $pitch < $die_y} {incr row_y} {
     }
 }
 close $report
-puts "spares: $groups groups, $cells cells"
+puts "spares: $groups groups, $port_groups of them in the port strips, $cells cells"
 
 # the revision's tie cells and their nets stay as synthesis made them
 set revision 0

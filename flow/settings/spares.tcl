@@ -19,6 +19,23 @@ set spare_mix {
     AOI22x1_ASAP7_75t_R 1
     XOR2x1_ASAP7_75t_R 1
 }
+
+# Groups in the port strips also take spare_port_mix, so that a metal change
+# of a port path can end in a register. At 833.3 ps such a path has no room
+# for a spare gate. A strip lies beyond the halos of its memories (given as
+# edge and memory) and runs from where they begin along its edge to the far
+# end of the die. A group belongs to the strip that holds the centre of its
+# square's free rows.
+set spare_port_strips {
+    north u_sym_ram
+    north u_prev_ram
+    east  u_prev_ram
+}
+set spare_port_mix {
+    SDFHx1_ASAP7_75t_R 1
+    BUFx4_ASAP7_75t_R 1
+}
+
 set spare_tie_low TIELOx1_ASAP7_75t_R
 set spare_tie_high TIEHIx1_ASAP7_75t_R
 
@@ -31,9 +48,11 @@ set spare_search 300
 set spare_padding 2
 
 # what the floorplan check holds the groups to: the count that the lattice
-# gives on this outline, a group's span, and the reach from every register
-# to the nearest group's centre, in um
+# gives on this outline and how many of them lie in the port strips, a
+# group's span, and the reach from every register to the nearest group's
+# centre, in um
 set spare_groups 45
+set spare_port_groups 7
 set spare_group_span 10.0
 set spare_reach 40.0
 
