@@ -258,7 +258,7 @@ recover-power-trial: $(FLOW_BUILD)/final.odb $(POWER_BUILD)/workload_nets.tsv fl
 # floorplan's budget, with that run's static drop in the square. make signoff
 # runs it on its own run; RUN writes the floorplan's table of its figures.
 # DENSITY_DEF and SIGNOFF_OUT name another layout and its sign-off run.
-SQUARE_BUDGET_MW := 3.2
+SQUARE_BUDGET_MW := 4.3
 DENSITY_DEF ?= $(FLOW_BUILD)/final.def
 
 power-density: $(DENSITY_DEF)

@@ -452,7 +452,7 @@ The estimate below is a hand estimate. It takes sheet resistances from the platf
      -
      - 11.2 (1.6% of 0.7 V)
 
-The drop grows with the power density of the square, so the budget holds while the power averaged over any 40 um square stays under about 2 uW/um2 (3.2 mW a square). The delay memories use about half of that. The core, where the cells are densest, must stay under it with its cells' power from the workload.
+The drop grows with the power density of the square, so by this model the budget holds while the power averaged over any 40 um square stays under about 2 uW/um2 (3.2 mW a square). That was the budget up to release 2.1. The budget of release 3.0, derived from sign-off's analysis below, is 4.3 mW. The delay memories use about half of that. The core, where the cells are densest, must stay under it with its cells' power from the workload.
 
 ``make signoff`` holds the final layout to this budget with ``make power-density``, on the gate-level activity of the workload that its own sign-off run records on the final netlist, which is the activity of sign-off's power and drop checks. The check spreads each memory's estimate evenly over its area, takes each cell's power at its centre, sums every 40 um square on a 1 um raster, and fails when the densest square is over the budget. It also reads sign-off's static drop at every supply pin inside that square. The activity of the workload's RTL run, mapped to the netlist by name, is not used, because the timer propagates it through the filter bank's arithmetic as if every gate input were independent and so counts that arithmetic about twice (9.37 mW for the same square in run 16).
 
@@ -460,7 +460,9 @@ Global placement packed the filter bank to its target density of 0.60, so that i
 
 .. include:: generated/power_density.inc
 
-In releases 1.0 and 1.1 the square had about 1% to spare against its budget. At 3.17 mW the hand model above gives about 20.6 mV, which is close to the limit, while sign-off's analysis of the final layout reads 12.1 mV on VDD and 15.3 mV on VSS in that square (run 17). On that square the hand model reads 1.3 to 1.7 times the analysed drop, so the budget is conservative, and it stays as derived. The clock gates of release 2.0 lowered the square's power, and in the base of release 2.1 it draws 2.76 mW, 13.9% under the budget, with sign-off's drop there at 10.8 mV on VDD and 13.3 mV on VSS (run 32, table above).
+In releases 1.0 and 1.1 the square had about 1% to spare against the hand model's budget of 3.2 mW. At 3.17 mW that model gives about 20.6 mV, while sign-off's analysis of the final layout read 12.1 mV on VDD and 15.3 mV on VSS in that square (run 17). In the base of release 2.1 the square drew 2.76 mW, with sign-off's drop there at 10.8 mV on VDD and 13.3 mV on VSS (run 32). The hand model reads 1.3 to 1.7 times the analysed drop, and at 1.20 GHz, where the square scales to about 3.1 mW, it would leave no room.
+
+From release 3.0 the budget is derived from sign-off's analysed drop instead. In both runs the drop in the square on the worse rail, VSS, follows the square's power in proportion: 15.3 mV at 3.17 mW and 13.3 mV at 2.76 mW, 4.8 mV a milliwatt. The square may therefore draw 21 / 4.83, about 4.35 mW, before its analysed drop reaches 3% of 0.7 V. The budget is 4.3 mW. Because the drop in the square also carries the rest of the block's current, this holds while the block's power grows in step with the square's, as it does with the clock. Sign-off's own drop check stays the limit, and the square's figures of each release run stand in the table above.
 
 On the grid with 2.3 um M7 straps sign-off measured a static drop of 1.25% on VDD and 1.83% on VSS, most of it in the M1 rails (run 06). On the final grid of bundled 0.544 um M7 wires and the 50% outline, with 45 VDD and 40 VSS feed points, it measured 1.74% (12.2 mV) on VDD and 2.39% (16.7 mV) on VSS at 82.4 mW, a figure that counts each memory at its Liberty power and its estimate together (run 16).
 
