@@ -17,7 +17,7 @@ Clocks and modes
      - contents
    * - ``clk``
      - south edge, below the core
-     - 943.4 ps (1.06 GHz)
+     - 833.3 ps (1.20 GHz)
      - 10 ns
      - 13,163
      - channelizer, correlator, decoder, memories, event queue, register file
@@ -124,9 +124,9 @@ Crossings
      - none
      - qualified by the synchronized ``ack``
 
-Every path from ``pclk`` to ``clk``, from ``clk`` to ``pclk``, and from ``rst_n`` and ``presetn`` is bounded by ``set_max_delay`` of one ``clk`` period (943.4 ps) with ``-ignore_clock_latency``, and has no hold check (``set_false_path -hold``). No clock group or full false path is used, so every crossing path keeps a bound.
+Every path from ``pclk`` to ``clk``, from ``clk`` to ``pclk``, and from ``rst_n`` and ``presetn`` is bounded by ``set_max_delay`` of one ``clk`` period (833.3 ps) with ``-ignore_clock_latency``, and has no hold check (``set_false_path -hold``). No clock group or full false path is used, so every crossing path keeps a bound.
 
-One ``clk`` period is enough for the held buses. The APB slave loads the held address and data in the same ``pclk`` cycle in which it raises ``req``, and the clk side uses them only after ``req`` has passed both stages of its synchronizer. That is at least two ``clk`` periods after the ``pclk`` edge, a full period later than the bound. In the other direction the read data and error settle within 943.4 ps, and ``ack`` reaches the APB slave two ``pclk`` periods (20 ns) after it rises.
+One ``clk`` period is enough for the held buses. The APB slave loads the held address and data in the same ``pclk`` cycle in which it raises ``req``, and the clk side uses them only after ``req`` has passed both stages of its synchronizer. That is at least two ``clk`` periods after the ``pclk`` edge, a full period later than the bound. In the other direction the read data and error settle within 833.3 ps, and ``ack`` reaches the APB slave two ``pclk`` periods (20 ns) after it rises.
 
 Each synchronizer's first stage feeds only its second stage. The scan chains keep the two stages next to each other, and no chain ends on a first stage.
 
@@ -145,13 +145,13 @@ Timing exceptions
    * - ``set_case_analysis 1`` on ``scan_en``
      - ``bss_top.shift.sdc``
      - every scan flop takes its scan input in shift mode
-   * - ``set_max_delay 943.4 -ignore_clock_latency`` from ``rst_n`` and ``presetn``
+   * - ``set_max_delay 833.3 -ignore_clock_latency`` from ``rst_n`` and ``presetn``
      - ``bss_top.crossings.sdc``
      - asynchronous inputs into synchronizers, bounded to one clk period
    * - ``set_false_path -hold`` from ``rst_n`` and ``presetn``
      - ``bss_top.crossings.sdc``
      - an asynchronous input has no hold relation
-   * - ``set_max_delay 943.4 -ignore_clock_latency`` between ``pclk`` and ``clk``, both ways
+   * - ``set_max_delay 833.3 -ignore_clock_latency`` between ``pclk`` and ``clk``, both ways
      - ``bss_top.crossings.sdc``
      - handshake and held buses, bounded to one clk period
    * - ``set_false_path -hold`` between ``pclk`` and ``clk``, both ways
@@ -165,7 +165,7 @@ Every clock gate is an ``ICGx1_ASAP7_75t_R`` behind the ``clock_gate`` wrapper, 
 
 The gate's latch is open while its clock is low, so the enable must arrive before the rising edge at the gate. Because the gate sits a gate and a buffer above its registers in the tree, the enable path loses that latency, which is one to two cell delays at SS. The layout tool places each gate beside the registers that it feeds to keep the latency short. Sign-off times every enable as a gating check, for setup and for hold. ``make paths`` lists the worst setup path at SS and the worst hold path at FF into the enable pin of every gate, on the parasitics of a sign-off run, and its table lists every gate.
 
-A group of registers is gated only where its enable comes from a register, or from registers through a few gates (design review, row P2). The deepest enables are the decoder's history gate, four to five levels with the correlator's ``hist_valid``, and the event queue entries and host configuration gates, three to four levels. The host's write enables decode ``held_addr``, a ``pclk`` register, so their longest path is a crossing path and is bounded by the 943.4 ps of the crossing constraints. Groups whose load enable is a late comparison keep their multiplexers on ``clk``:
+A group of registers is gated only where its enable comes from a register, or from registers through a few gates (design review, row P2). The deepest enables are the decoder's history gate, four to five levels with the correlator's ``hist_valid``, and the event queue entries and host configuration gates, three to four levels. The host's write enables decode ``held_addr``, a ``pclk`` register, so their longest path is a crossing path and is bounded by the 833.3 ps of the crossing constraints. Groups whose load enable is a late comparison keep their multiplexers on ``clk``:
 
 * the correlator's two event entries (``u_corr.u_core.u_events.entry``, 90 registers), which load on the detector's decision together with ``evt_ready`` from the host in the same cycle,
 * the detector's run registers (``run_valid``, ``run_slot``, ``run_ts``, ``run_age``, ``clear_valid``, ``clear_slot``, about 76), which load on ``run_change``, the same decision,
@@ -606,7 +606,7 @@ The host has 50 gates over 953 registers, all of release 2.0. The ``pclk`` regis
 Clock tree
 ----------
 
-The ``clk`` tree starts at the ``clk`` pin on the south edge below the core. From there it runs north into the core and spreads west to the lanes, the street and the channelizer, and east to the decoder, the event strip and the output strip. Each memory is clocked ahead of the registers that write it, through a branch of its own. The branch starts on an upper net of the register tree, one to three levels above the leaf buffer nearest to the memory, and reaches the memory's clock pin through buffers at most 60 um apart, the last one in front of the pin edge. Branches that start at the same pin of the tree share their first buffer, so that an upper net takes one load for them. Each memory's clock pin lies on its pin edge, beside its lane or its unit. The ``pclk`` tree starts at the ``pclk`` pin on the north edge and holds 78 registers in the host. Clock nets route on M4 to M7.
+The ``clk`` tree starts at the ``clk`` pin on the south edge below the core. From there it runs north into the core and spreads west to the lanes, the street and the channelizer, and east to the decoder, the event strip and the output strip. Each memory is clocked ahead of the registers that write it, through a branch of its own. The branch starts on the net that feeds the leaf buffer nearest to the memory (level 0), or on a net up to four levels above it, and reaches the memory's clock pin through buffers at most 60 um apart, the last one in front of the pin edge. Branches that start at the same pin of the tree share their first buffer, so that an upper net takes one load for them. Each memory's clock pin lies on its pin edge, beside its lane or its unit. The ``pclk`` tree starts at the ``pclk`` pin on the north edge and holds 78 registers in the host. Clock nets route on M4 to M7.
 
 .. list-table::
    :header-rows: 1
@@ -629,23 +629,92 @@ The ``clk`` tree starts at the ``clk`` pin on the south edge below the core. Fro
 
 No budget inside the block depends on the insertion delay, because the port budgets count from the mean clock arrival and the crossing bounds ignore clock latency. The chip's clock tree must balance it, and the block's timing views carry it.
 
-Hold into the memories sets the memories' clock arrival. A memory input needs 50 ps of hold in its typical view, 55 ps with the derate, plus 8 ps of uncertainty. A scan flop's clock-to-output at FF is 28 to 48 ps, so a memory clocked with its registers needs up to two hold buffers on each of its inputs that switch. Each memory's branch therefore starts at the lowest level at which every input of the memory meets hold at FF by 10 ps, twice the repair's hold margin, before the hold repair. The levels stand in the clock tree settings (``clock_memory_levels``), and the clock stage prints each memory's arrival and the worst slack of its inputs and outputs.
+Hold into the memories sets the memories' clock arrival. A memory input needs 50 ps of hold in its typical view, 55 ps with the derate, plus 8 ps of uncertainty. A scan flop's clock-to-output at FF is 28 to 48 ps, so a memory clocked with its registers needs up to two hold buffers on each of its inputs that switch. Each memory's branch therefore starts at the lowest level at which every input of the memory meets hold at FF by 10 ps, twice the repair's hold margin, before the hold repair. The early clock takes time from the setup of the memory's inputs and gives it to its outputs, so the level must also leave every input and output path of the memory with setup slack at SS at the period. Where both can't be met, the memory keeps the level that meets setup and its inputs keep their hold buffers. The levels stand in the clock tree settings (``clock_memory_levels``), and the clock stage prints each memory's arrival, the worst setup and hold slack of its inputs and the same of its outputs.
 
-.. list-table::
+.. list-table:: Memory branch levels at 833.3 ps, and the clock stage's print of run 35 before the hold repair (ps)
    :header-rows: 1
 
-   * - level
-     - memories
-   * - 1
-     - ``u_pfb_ram``, ``u_dly_ram0``, ``u_dly_ram2``
-   * - 2
-     - ``u_ctx_ram``, ``u_dly_ram1``, ``u_dly_ram3``, ``u_dly_ram4``
-   * - 3
-     - ``u_dly_ram5``, ``u_sym_ram``, ``u_prev_ram``
+   * - memory
+     - level
+     - clock at SS
+     - inputs, hold at FF
+     - inputs, setup at SS
+     - outputs, setup at SS
+     - outputs, hold at FF
+   * - ``u_pfb_ram``
+     - 0
+     - 294.7
+     - 10.4
+     - 221.9
+     - 427.5
+     - 128.8
+   * - ``u_dly_ram1``
+     - 0
+     - 293.9
+     - 13.1
+     - 397.1
+     - 484.6
+     - 126.8
+   * - ``u_ctx_ram``
+     - 1
+     - 263.0
+     - 14.9
+     - 404.7
+     - 449.7
+     - 90.3
+   * - ``u_dly_ram4``
+     - 1
+     - 250.5
+     - 32.2
+     - 408.4
+     - 493.3
+     - 96.7
+   * - ``u_dly_ram0``
+     - 2
+     - 256.8
+     - 16.0
+     - 370.6
+     - 479.7
+     - 99.7
+   * - ``u_dly_ram2``
+     - 2
+     - 259.7
+     - 16.1
+     - 390.9
+     - 481.3
+     - 99.1
+   * - ``u_dly_ram5``
+     - 2
+     - 301.4
+     - 11.1
+     - 392.1
+     - 468.7
+     - 139.6
+   * - ``u_sym_ram``
+     - 2
+     - 263.2
+     - 18.3
+     - 107.2
+     - 507.2
+     - 78.8
+   * - ``u_dly_ram3``
+     - 4
+     - 234.1
+     - 39.9
+     - 344.6
+     - 526.0
+     - 71.8
+   * - ``u_prev_ram``
+     - 4
+     - 250.0
+     - 15.7
+     - 450.5
+     - 543.5
+     - 56.7
 
-The early clock takes time from the setup of a memory's inputs and gives it to its outputs. The inputs of ``u_pfb_ram`` keep the least setup slack, about 140 ps at SS. The outputs' hold at FF, which the early clock also costs, stays above 100 ps, because the memory's clock-to-output is 186 ps with the early derate (218 x 0.855). ``u_prev_ram`` lies farthest from the upper nets and meets hold by 7 ps at level 3, so a few of its inputs keep hold buffers. A branch from the root gained it about 3 ps more in a trial.
+One level lower, every memory above level 0 missed the hold term in the clock stage's print: ``u_ctx_ram`` read 2.2 ps and ``u_dly_ram4`` 9.4 ps at level 0, ``u_dly_ram0`` -9.1 ps, ``u_dly_ram2`` -2.8 ps, ``u_dly_ram5`` -8.1 ps and ``u_sym_ram`` 3.2 ps at level 1, and ``u_dly_ram3`` 6.1 ps and ``u_prev_ram`` 7.4 ps at level 3. No memory needed to give up the hold term for setup. The tightest setup is at the inputs of ``u_sym_ram``, the decoder's symbol store, at 107.2 ps. The outputs' hold at FF stays above 56 ps, because the memory's clock-to-output is 186 ps with the early derate (218 x 0.855). On this tree the routed layout of run 35 carries 910 hold buffers, 270 of them on memory inputs, where release 2.1 carried 2,310 with 1,750 on the delay-line memories' inputs.
 
-The base of release 2.1 keeps these levels, although the spare groups changed its tree (520 buffers in 9 levels, against 583 in 8) and the levels then miss the rule at six memories. Before the repair the inputs of ``u_dly_ram0``, ``u_dly_ram2`` and ``u_dly_ram4`` miss hold at FF by up to 13.5 ps and those of ``u_prev_ram`` by 5.8 ps, and the repair places about 1,100 more hold buffers on the delay-line memories' inputs than in release 2.0.1 (2,310 in all). Levels chosen again by the rule left 727 hold buffers in a trial (run 33), but on that tree ECO 2's metal-only mapping reroutes a net with wires above M4, so release 2.1 does not take them.
+The tree builder made a tree of 549 buffers with register paths 7 to 8 buffers deep for release 3.0 (run 35), where release 2.1 had 513 in 6 to 9 (run 32). In release 2.1 the ninth level was a single BUFx12 between the upper tree and the event queue's four entry gates, whose 256 registers then sat 8 buffers and a gate below the port. In release 3.0 those gates hang on the sixth buffer. Why the builder put that buffer there was not traced further, because its choices are not reported. ``flow/trials/tree_depth.py`` gives these depths from a final DEF.
 
 In the whole sign-off run of the release layout (run 16) the mean clock arrival at the ``clk`` registers is 258 ps at SS, 197 ps at TT and 163 ps at FF, and 127, 93 and 74 ps at the ``pclk`` registers. Sign-off measures 27.1 ps of skew at SS and 34.7 ps of clock-pin slew at TT, and repair placed 2,583 hold buffers after the tree and 1,138 more at global routing, before the ECO stage added 93 cells.
 
@@ -659,7 +728,7 @@ With the chains run in bands across branches, as in releases 1.0 to 2.0, 1,607 o
 Stage budget
 ------------
 
-At SS a ``clk`` stage between two flops has 943.4 ps, less 30 ps of setup uncertainty and 30 ps of skew, which leaves 883.4 ps. The scan flop's clock-to-output and setup take about 120 ps for LVT flops and 155 ps for RVT flops. The logic and wire must then fit with the 5% late derate, so what is left is divided by 1.05.
+At SS a ``clk`` stage between two flops has 833.3 ps, less 30 ps of setup uncertainty and 30 ps of skew, which leaves 773.3 ps. The scan flop's clock-to-output and setup take about 120 ps for LVT flops and 155 ps for RVT flops. The logic and wire must then fit with the 5% late derate, so what is left is divided by 1.05.
 
 .. list-table::
    :header-rows: 1
@@ -669,20 +738,20 @@ At SS a ``clk`` stage between two flops has 943.4 ps, less 30 ps of setup uncert
      - left for logic and wire (ps)
    * - LVT flop to LVT flop
      - 30 + 30 + 120
-     - (943.4 - 180) / 1.05, about 725
+     - (833.3 - 180) / 1.05, about 622
    * - RVT flop to RVT flop
      - 30 + 30 + 155
-     - (943.4 - 215) / 1.05, about 695
+     - (833.3 - 215) / 1.05, about 589
    * - memory output to an LVT flop
      - 30 + 30 + 252 (memory) + about 35 (setup)
-     - (943.4 - 347) / 1.05, about 570
+     - (833.3 - 347) / 1.05, about 463
    * - LVT flop to memory input
      - 30 + 30 + about 85 (clock-to-output) + 55 (memory setup)
-     - (943.4 - 200) / 1.05, about 710
+     - (833.3 - 200) / 1.05, about 603
 
-The memory's clock-to-output is 218 ps in its typical view and 252 ps with the 10% derate for a typical-only view and the 5% OCV (218 x 1.155). Critical stages use LVT flops. Every memory output is registered at the memory, multipliers take two stages, and a net longer than about 150 um crosses a register. Placed timing at SS, with scan flops, clock gates, derates and uncertainty, must be within 5% of the period (WNS no worse than -47 ps) before routing is tried.
+The memory's clock-to-output is 218 ps in its typical view and 252 ps with the 10% derate for a typical-only view and the 5% OCV (218 x 1.155). Critical stages use LVT flops. Every memory output is registered at the memory, multipliers take two stages, and a net longer than about 150 um crosses a register. Placed timing at SS, with scan flops, clock gates, derates and uncertainty, must be within 5% of the period (WNS no worse than -42 ps) before routing is tried.
 
-Placed, with ideal clocks, WNS at SS was +29.6 ps (run 04). In sign-off on the routed layout of the release it is +32.6 ps at SS, with hold +29.1 ps at SS and +9.2 ps at FF (run 16). TNS is zero in both modes at every corner.
+At 943.4 ps (1.06 GHz), the period of releases up to 2.1, every stage had about 105 ps more. Placed, with ideal clocks, WNS at SS was then +29.6 ps (run 04), and in sign-off on the routed layout of release 1.0 +32.6 ps at SS, with hold +29.1 ps at SS and +9.2 ps at FF and TNS zero in both modes at every corner (run 16). Release 2.1 met setup at SS by 34.7 ps (run 32), so its worst path takes 908.7 ps. At 833.3 ps that path misses by 75.4 ps, and every path of release 2.1 with less than 110.1 ps of slack fails.
 
 Port budgets
 ------------
@@ -701,22 +770,22 @@ A port budget is the time that the outside takes, counted from the mean clock ar
      - ``cap_*``
      - ``clk``
      - input 380 ps
-     - (943.4 - 380 - 30 - 30 - 35) / 1.05, about 445
+     - (833.3 - 380 - 30 - 30 - 35) / 1.05, about 341
    * - channel samples, east
      - ``ch_*``
      - ``clk``
      - output 470 ps
-     - (943.4 - 470 - 30 - 30 - 85) / 1.05, about 310
+     - (833.3 - 470 - 30 - 30 - 85) / 1.05, about 208
    * - events, north
      - ``evt_ready``
      - ``clk``
      - input 420 ps
-     - (943.4 - 420 - 30 - 30 - 35) / 1.05, about 410
+     - (833.3 - 420 - 30 - 30 - 35) / 1.05, about 303
    * - events, north
      - ``evt_valid``, ``evt_data``, ``evt_irq``
      - ``clk``
      - output 420 ps
-     - (943.4 - 420 - 30 - 30 - 85) / 1.05, about 360
+     - (833.3 - 420 - 30 - 30 - 85) / 1.05, about 256
    * - APB, north
      - ``apb_*`` inputs
      - ``pclk``
@@ -738,4 +807,4 @@ A port budget is the time that the outside takes, counted from the mean clock ar
      - 4.5 ns
      - about 5 ns at 10 ns
 
-In each row the subtracted terms are the outside delay, the setup uncertainty, the port register's skew from the mean, and the flop's setup (inputs) or clock-to-output (outputs). Every input and output gets a buffer at its pin. The output budget of the channel bus is the tightest, so its registers stand in the east strip right at the pins. Every input delay has a minimum of 0, so each clocked port keeps its hold check. Drivers are ``BUFx4_ASAP7_75t_R`` and loads 4 fF on every port.
+In each row the subtracted terms are the outside delay, the setup uncertainty, the port register's skew from the mean, and the flop's setup (inputs) or clock-to-output (outputs). Every input and output gets a buffer at its pin. The output budget of the channel bus is the tightest, so its registers stand in the east strip right at the pins. The 256 ps of the event outputs leave no room for a gate and a wire across the host, so ``evt_irq`` leaves from a register (specification, section Error interrupt). Every input delay has a minimum of 0, so each clocked port keeps its hold check. Drivers are ``BUFx4_ASAP7_75t_R`` and loads 4 fF on every port.

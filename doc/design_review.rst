@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work, and a second review added cases S1 to S5. Cases F1 to F3 were found after the RTL freeze, in the model, the scan chains and the four-state check. Cases E1 to E8 come from the review of the plan of ECO 1 (release 1.1), before its work began. Cases P1 and P2 come from the review of the plan of release 2.0, the power recovery, before its work began, and cases S21-1 to S21-5 from the review of the plan of release 2.1, spare cells in the base and ECO 2 on the metal layers only. The runs of S21-3 and S21-4 are ECO 2's, on its patched copy (``make eco-function ECO=eco2``, ``make eco-unit ECO=eco2``). Each row gives the failing case, its severity, the fix that the specification and the RTL carry, and the testbench run or layout run that covers it. Runs are named by their ``+test`` plusarg, and the decoder unit testbench's runs by the names that its script prints. The unit runs, planted faults and model tests of E1 to E8 ran on a patched copy in release 1.1 and are now part of the project's own tests.
+The plan was reviewed against the requirements before design work, and a second review added cases S1 to S5. Cases F1 to F3 were found after the RTL freeze, in the model, the scan chains and the four-state check. Cases E1 to E8 come from the review of the plan of ECO 1 (release 1.1), before its work began. Cases P1 and P2 come from the review of the plan of release 2.0, the power recovery, before its work began, and cases S21-1 to S21-5 from the review of the plan of release 2.1, spare cells in the base and ECO 2 on the metal layers only. Cases F30-1 to F30-5 come from the review of the plan of release 3.0, the 1.20 GHz speed grade, before its work began. The runs of S21-3 and S21-4 were first ECO 2's, on its patched copy, and are the block's own since release 3.0, whose locked testbench is ECO 2's. Each row gives the failing case, its severity, the fix that the specification and the RTL carry, and the testbench run or layout run that covers it. Runs are named by their ``+test`` plusarg, and the decoder unit testbench's runs by the names that its script prints. The unit runs, planted faults and model tests of E1 to E8 ran on a patched copy in release 1.1 and are now part of the project's own tests.
 
 .. list-table::
    :header-rows: 1
@@ -60,7 +60,7 @@ The plan was reviewed against the requirements before design work, and a second 
    * - R10
      - The stage budget left too little for scan flops, derates and the typical-only memory views.
      - minor
-     - About 695 ps of logic between RVT flops and 725 ps between LVT flops; critical stages use LVT flops.
+     - About 695 ps of logic between RVT flops and 725 ps between LVT flops at 943.4 ps, and 589 and 622 ps at the 833.3 ps of release 3.0 (clocking, section Stage budget); critical stages use LVT flops.
      - Placed timing at SS with scan flops, derates and uncertainty.
    * - R11
      - Hold into the memories at FF needs buffers that the estimate left out.
@@ -175,15 +175,40 @@ The plan was reviewed against the requirements before design work, and a second 
    * - S21-3
      - With bit 2 clear, ``ID`` reads the new revision, and the chain that takes the new flop is longer, with its upstream bits later by as many shifts.
      - minor
-     - The interface description of ECO 2 states both exceptions. As built, ECO 2 adds three flops (the bit and a nonzero flag for each count), all to chain 3.
-     - ECO 2's testbench expects ``ID`` 0x42535302 in every run, and its planted fault ``old_revision`` fails all seven. The scan description and the scan shift simulation of the ECO's netlist take the ECO's chains (``eco-checks``).
+     - The interface description of ECO 2 stated both exceptions. As built, ECO 2 added three flops (the bit and a nonzero flag for each count), all to chain 3. Since release 3.0 these flops and ``ID`` 0x42535302 are part of the block's own RTL and chains, so neither is an exception.
+     - ECO 2's testbench, the locked testbench since release 3.0, expects ``ID`` 0x42535302 in every run, and planted fault ``old_revision`` failed all seven in release 2.1. The scan description and the scan shift simulation of each netlist take its own chains.
    * - S21-4
      - Bit 2 crosses the pclk-to-clk handshake, and the plan tested a ``rst_n`` alone only.
      - minor
-     - The interface description of ECO 2 gives the outcome of a ``presetn`` alone while the error interrupt is high, of a write of bit 2 in the first cycle after each reset, and of each reset in each cycle of that write.
-     - ECO 2's top-level testbench: ``rst_n`` alone in mid-traffic, ``presetn`` alone with the error interrupt high, a ``CTRL`` write in the first pclk cycle after each reset, and each reset in each of 72 clk cycles of such a write. The host unit testbench checks the edges exactly. Planted fault ``bit2_ignored`` fails ``resets``, ``overrun`` and ``evtq``.
+     - The interface description gives the outcome of a ``presetn`` alone while the error interrupt is high, of a write of bit 2 in the first cycle after each reset, and of each reset in each cycle of that write.
+     - The locked top-level testbench, which is ECO 2's: ``rst_n`` alone in mid-traffic, ``presetn`` alone with the error interrupt high, a ``CTRL`` write in the first pclk cycle after each reset, and each reset in each of 72 clk cycles of such a write. The host unit testbench checks the edges exactly. Planted fault ``bit2_ignored`` failed ``resets``, ``overrun`` and ``evtq`` in release 2.1.
    * - S21-5
      - With eight filter-bank multipliers the capture spacing would be 3 cycles and a 32-sample block 96 cycles, shorter than the correlator's 120 cycles for 24 slot steps, and the overrun counter would not count the loss.
      - not applicable
      - The block has six multipliers and a capture spacing of 4 cycles (128 cycles a block), so nothing changes. A derivative with more multipliers keeps the spacing at 4 cycles or more.
      - None needed. The specification derives the spacing from the filter bank's multipliers (section Capture), and the locked testbench's ``overrun`` run drives samples closer than it.
+   * - F30-1
+     - At 833.3 ps the second pass's ``runner_up`` compare, +31 to +38 ps at 943.4 ps in release 1.1, falls to about -75 ps. Compared on registered operands without taking the cycle back, the verdict comes one cycle late, and a preemption decided three cycles after the old verdict then gives ``DECODE_ABORT`` with cause 1 where release 2.1 gives cause 3. The locked testbench compares records by content and order, and each equivalence proof compares a netlist with the changed RTL, so no check fails.
+     - serious
+     - Every output port is recorded in every cycle of the seven locked runs on release 2.1's ECO 2 RTL and on release 3.0's RTL, and a difference in any cycle where the interface defines the output fails. A retimed module is also proved against its release 2.1 version by a bounded sequential proof where the proof closes.
+     - ``make port-compare`` in CI, which must fail when one event record moves by one cycle (``make port-compare-bad``), and ``make port-proof``, the bounded proof of ``host_top`` against release 2.1. Both are being added.
+   * - F30-2
+     - The densest 40 um square drew 2.76 mW in release 2.1 and scales with the clock to about 3.12 mW before any faster cell is used, just under the floorplan's budget of 3.2 mW. That budget comes from a hand model of the grid that already reads 20.6 mV of the 21 mV limit in that square, so a budget derived again from the same model leaves no room.
+     - minor
+     - The budget is derived again from sign-off's analysed drop in that square at the new power, and the filter bank's placement density is lowered where the square still exceeds it.
+     - ``make power-density`` and sign-off's static IR check.
+   * - F30-3
+     - The rule that sets each memory's clock level asks for hold at FF only. Two delay lines clocked two levels early, about 60 ps at SS, leave the tightest memory inputs about 30 ps of setup at 833.3 ps before any other loss.
+     - minor
+     - The rule also requires setup slack at SS at 833.3 ps on every input and output path of a memory at its chosen level. Where hold and setup cannot both be met, the memory keeps its level and its hold buffers.
+     - The clock stage's print of each memory's arrival and the worst setup slack of its inputs and outputs, and sign-off's setup at SS.
+   * - F30-4
+     - Release 2.1's routed base clocks the delay lines on levels chosen for another tree, with 1,750 hold buffers on their inputs, so its memory paths look slower than they will be on release 3.0's tree, and a memory moved on those figures would move for nothing.
+     - minor
+     - The baseline times the memory class on the trial layout of run 33, whose levels follow the rule, or on release 3.0's own tree. No memory is moved on release 2.1's figures.
+     - The baseline's run record (run 34).
+   * - F30-5
+     - ECO 2's metal path into ``evt_irq`` met its budget by 53 ps at 943.4 ps and would miss by about 57 ps at 833.3 ps, so the spare mix cannot carry a later port change that ends in a gate.
+     - minor
+     - Each spare group in the north and east strips, beside the port registers, gains a spare flop and a ``BUFx4``, so that a later port change can end in a register.
+     - The floorplan check, which counts the mix of the north and east groups.

@@ -18,7 +18,7 @@ Ports
      - in
      - 1
      -
-     - 1.06 GHz datapath clock
+     - 1.20 GHz datapath clock (833.3 ps)
    * - ``rst_n``
      - in
      - 1
@@ -132,12 +132,12 @@ Registers
      - ``ID``
      - RO
      - 0x42535302
-     - block identifier, with the revision in bits 7:0 (0x01 in the base of release 2.1, 0x02 with ECO 2)
+     - bits 31:8 the block's name (0x425353), bits 7:0 the revision (specification, section Revision)
    * - 0x004
      - ``CTRL``
      - RW
      - 0
-     - bit 0 ``enable`` (accept capture), bit 1 ``irq_enable``, bit 2 ``err_irq_enable`` (ECO 2; the base of release 2.1 reads 0 there)
+     - bit 0 ``enable`` (accept capture), bit 1 ``irq_enable``, bit 2 ``err_irq_enable``
    * - 0x008
      - ``STATUS``
      - RO
@@ -204,7 +204,7 @@ A read of a shadow register returns the shadow value. A write to ``COMMIT`` or `
 Interrupt
 ---------
 
-``evt_irq`` is the OR of two terms, each formed without a register from registers of the clk domain. The queue term is high while the queue holds a record and ``irq_enable`` is set. The error term is high while ``err_irq_enable`` is set and ``EVT_DROP`` or ``OVERRUN`` is not zero. Each term therefore follows its registers in the clk cycle after the edge at which they change. The error term is a level. A saturated count holds it as any other count that is not zero, and it falls only when both counts are cleared, bit 2 is cleared or ``rst_n`` resets the clk domain. With ``err_irq_enable`` clear, every port behaves cycle for cycle as in the base of release 2.1 in functional mode, and only the value of ``ID`` differs.
+``evt_irq`` is the OR of two terms. The queue term is high while the queue holds a record and ``irq_enable`` is set. The error term is high while ``err_irq_enable`` is set and ``EVT_DROP`` or ``OVERRUN`` is not zero. ``evt_irq`` leaves from a register that each clk edge loads with both terms as they stand after that edge. It therefore takes its new level at the same edge as the registers that form its terms, and holds it in the clk cycle after that edge. The error term is a level. A saturated count holds it as any other count that is not zero, and it falls only when both counts are cleared, bit 2 is cleared or ``rst_n`` resets the clk domain. With ``err_irq_enable`` clear, ``evt_irq`` is the queue term alone, which equals ``evt_valid`` after every edge while ``irq_enable`` is set.
 
 In the table, clk edges are numbered from the edge named in the first column.
 
@@ -213,21 +213,27 @@ In the table, clk edges are numbered from the edge named in the first column.
 
    * - event
      - the register changes at
-     - error term
+     - term
+   * - a record stored in the empty queue at edge T
+     - the queue count is 1 after T
+     - the queue term rises after T when ``irq_enable`` is set
+   * - the last record taken (``evt_valid`` and ``evt_ready`` high) at edge T
+     - the queue count is 0 after T
+     - the queue term falls after T
    * - a capture strobe dropped as an overrun, ``cap_valid`` sampled at edge E
      - ``OVERRUN`` counts at E + 2
-     - rises after E + 2 when both counts were zero and bit 2 is set
+     - the error term rises after E + 2 when both counts were zero and bit 2 is set
    * - a correlator record dropped on a full queue, taken at edge T
      - ``EVT_DROP`` counts at T + 1
-     - rises after T + 1 when both counts were zero and bit 2 is set
+     - the error term rises after T + 1 when both counts were zero and bit 2 is set
    * - a write-clear of ``EVT_DROP`` or ``OVERRUN``, served at edge S
      - the count is 0 after S, or 1 when an event of that count is counted at S
-     - falls after S when the other count is zero
+     - the error term falls after S when the other count is zero
    * - a write of ``CTRL``, served at edge S
-     - bit 2 after S
-     - follows bit 2 after S when a count is not zero
+     - bits 1 and 2 after S
+     - each term follows its bit after S
 
-``evt_irq`` changes with the error term unless the queue term is high.
+``evt_irq`` changes with one term only while the other term is low.
 
 The serving edge S of an access is normally the third clk edge after the ``pclk`` edge that samples the access's setup phase, or the fourth when the request's synchronizer resolves late, provided the acknowledge of the previous access has fallen. ``apb_pready`` rises at the third ``pclk`` edge after S (the fourth when the acknowledge's synchronizer resolves late), so the new level of ``evt_irq`` stands for more than two ``pclk`` periods before the access completes.
 
@@ -265,11 +271,6 @@ A reset that falls in any clk cycle of a write that sets bit 2:
      - bit 2 reads 0 after the reset in every case. The access either completes without error, when the write was served before the pclk side saw the reset (the reset then clears the bit), or ends with ``apb_pslverr``. A request that the reset withdrew is never served after it.
    * - ``presetn``
      - the write takes effect entirely or not at all, so ``CTRL`` reads its old or its new value, and ``evt_irq`` follows the value that stands. Which one is free.
-
-Scan
-----
-
-The ECO adds three scan flops to the ``clk`` chains: the bit-2 flop and the two nonzero flags of the error term. A chain that takes new flops is longer by as many flops as it takes, so every bit shifted in ahead of them reaches ``scan_out`` that many shifts later. The chains, their lengths and their polarities are those given by the scan description of the ECO's netlist.
 
 Requests that meet
 ------------------

@@ -15,7 +15,7 @@ Clocks and resets
      - period
      - contents
    * - ``clk``
-     - 943.4 ps (1.06 GHz)
+     - 833.3 ps (1.20 GHz)
      - all datapath units, the ten memories, the event queue and the clk side of the register handshake
    * - ``pclk``
      - 10 ns (100 MHz), asynchronous to ``clk``
@@ -51,7 +51,7 @@ While the pclk side sees the clk domain in reset (through its own synchronizer),
 Capture and channelizer
 -----------------------
 
-Capture samples are 10-bit two's complement I and Q. ``cap_valid`` is high for one cycle for each sample. A sample is accepted when the block is ready and enabled (``STATUS.ready`` and ``CTRL.enable``) and at least ``CAPTURE_SPACING`` cycles have passed since the previous accepted sample, where ``CAPTURE_SPACING = ceil(24 / PFB_MULTS)``. The build sets ``PFB_MULTS`` to 6, so ``CAPTURE_SPACING`` is 4 cycles. A sample that arrives sooner is an overrun. It is dropped, ``OVERRUN`` counts it, and the next accepted sample takes its place in the block. At 1.06 GHz the down-converter's mean of 5.52 cycles a sample leaves a margin of 1.52 cycles, and samples 5 cycles apart are accepted indefinitely.
+Capture samples are 10-bit two's complement I and Q. ``cap_valid`` is high for one cycle for each sample. A sample is accepted when the block is ready and enabled (``STATUS.ready`` and ``CTRL.enable``) and at least ``CAPTURE_SPACING`` cycles have passed since the previous accepted sample, where ``CAPTURE_SPACING = ceil(24 / PFB_MULTS)``. The build sets ``PFB_MULTS`` to 6, so ``CAPTURE_SPACING`` is 4 cycles. A sample that arrives sooner is an overrun. It is dropped, ``OVERRUN`` counts it, and the next accepted sample takes its place in the block. At 1.20 GHz the down-converter's mean of 6.25 cycles a sample leaves a margin of 2.25 cycles, and samples 5 cycles apart are accepted indefinitely.
 
 ``PFB_MULTS`` is the filter bank's sizing parameter. Six was chosen after synthesis of the whole block because it gives the smallest channelizer (17,375 cells alone, against 18,048 at 5 and 18,446 at 8) and meets the clock. Eight would accept a block every 96 cycles, but the correlator needs 120 cycles for the 24 slot steps of a block, so it cannot serve that setting. Five would accept samples no closer than 5 cycles, with no margin below the down-converter's closest spacing.
 
@@ -495,9 +495,16 @@ The event queue holds 8 records. One entry is kept for decoder records, so corre
 Error interrupt
 ~~~~~~~~~~~~~~~
 
-The host learns of correlator records dropped on a full queue (``EVT_DROP``) and of capture overruns (``OVERRUN``) from these counts alone. With ``CTRL.err_irq_enable`` (bit 2) set, either count that is not zero raises ``evt_irq`` as well, and the interrupt stays high until the host has cleared both counts or the bit. It came with ECO 2, a change of the metal layers of release 2.1, which also sets the revision in ``ID`` to 0x02. Bit 2 resets to 0, so software of the base sees no other change.
+The host learns of correlator records dropped on a full queue (``EVT_DROP``) and of capture overruns (``OVERRUN``) from these counts. With ``CTRL.err_irq_enable`` (bit 2) set, either count that is not zero raises ``evt_irq`` as well, and the interrupt stays high until the host has cleared both counts or the bit. Bit 2 resets to 0, so a driver that never sets it sees the queue's interrupt alone. The error interrupt came with ECO 2 of release 2.1, a change of the metal layers only, and is part of the block's own RTL since release 3.0.
 
-The error term is ``err_irq_enable && (EVT_DROP != 0 || OVERRUN != 0)``, ORed with the queue's term. Each count has a nonzero flag that is loaded at the same edges as the count, cleared by a reset, set to the event by a write-clear and set otherwise. Because a count saturates, it returns to zero only on a reset or a write-clear, so the flag equals ``count != 0`` at every edge and the term needs no wide compare ahead of the port. It follows a count in the cycle after the edge at which the count changes, and a write-clear that meets an event of its count leaves the count at 1 (interface description, section Interrupt). ``rst_n`` clears the bit, both counts and both flags. ``presetn`` changes none of them.
+The error term is ``err_irq_enable && (EVT_DROP != 0 || OVERRUN != 0)``. Each count has a nonzero flag that is loaded at the same edges as the count: a reset clears it, a write-clear sets it to the event counted in that cycle, and any other event sets it. A count saturates, so it returns to zero only on a reset or a write-clear, and the flag equals ``count != 0`` at every edge. The term then needs no wide compare. A write-clear that meets an event of its count leaves the count at 1 (interface description, section Interrupt). ``rst_n`` clears the bit, both counts and both flags, and ``presetn`` changes none of them.
+
+``evt_irq`` leaves the block from a register in ``host_top``, because the 256 ps inside the event outputs' budget at 833.3 ps (clocking, section Port budgets) cannot hold a gate and a wire across the host. The register's input is the OR of both terms as they will stand after the coming edge. The event queue forms the queue term from its next count and the next ``irq_enable``, and the register file forms the error term from the next ``err_irq_enable`` and the next values of both flags. ``evt_irq`` therefore changes at the same edge as the registers that its terms are made of, and after every edge it equals the OR of both terms taken from those registers.
+
+Revision
+--------
+
+``ID`` reads 0x42535302: the block's name (0x425353) in bits 31:8 and the revision in bits 7:0. The revision names the register-level function that software sees: 0x01 is the function without the error interrupt, and 0x02 the function with it. Release 3.0 changes the clock and not that function, so it keeps 0x02, and the speed grade is the product's ordering code, not a register. A later change of release 3.0 on the metal layers takes 0x03. Each revision bit is taken from a pair of tie cells placed side by side, so a new revision costs only metal.
 
 Unit interfaces
 ---------------
@@ -538,12 +545,12 @@ Records
 
 ``evt_valid`` and ``evt_ready`` of each unit follow the valid/ready rule of the event port: the data holds while valid is high and ready is low, and a record moves in a cycle with both high. The correlator offers types 1, 2, 3, 4 and 6, and the decoder types 5 and 6 (cause 3 only).
 
-Within the host, the event queue drives the queue term of ``evt_irq`` and the one-cycle ``evt_drop`` that counts a dropped record, and the register file drives the error term ``err_irq``. ``host_top`` ORs the two terms onto ``evt_irq``. ``EVT_DROP`` and ``OVERRUN`` count at the edge that samples their one-cycle pulses (``evt_drop``, and ``overrun`` from the channelizer), so the error term follows in the cycle after the pulse.
+Within the host, the event queue drives the next value of the queue term and the one-cycle ``evt_drop`` that counts a dropped record, and the register file drives the next value of the error term. ``host_top`` registers their OR as ``evt_irq``. ``EVT_DROP`` and ``OVERRUN`` count at the edge that samples their one-cycle pulses (``evt_drop``, and ``overrun`` from the channelizer), and ``evt_irq`` takes the new error term at that same edge, so it is high in the cycle after the pulse.
 
 Power
 -----
 
-The block has one supply, VDD, with its return VSS. Power is stated at the typical corner (TT, 0.7 V, 25 C) on the testbench's workload run, which carries bootstraps on several slots through decode at the 5-cycle capture spacing for 3.76 million ``clk`` cycles at 1.06 GHz. The decoder is busy for about four fifths of that time.
+The block has one supply, VDD, with its return VSS. Power is stated at the typical corner (TT, 0.7 V, 25 C) on the testbench's workload run, which carries bootstraps on several slots through decode at the 5-cycle capture spacing for 3.76 million ``clk`` cycles. The decoder is busy for about four fifths of that time. The run takes the same cycles at every clock. Figures of releases up to 2.1, named by their run, were taken at 1.06 GHz.
 
 The activity comes from the workload on the RTL. The simulator records the switching activity of every net and array bit below the block's instance (``bss_tb.dut``) as SAIF, and ``flow/rtl_activity.py`` flattens its hierarchy into the dotted names that the final netlist keeps. The layout tool then maps it to the routed database by name:
 
@@ -562,7 +569,7 @@ Registers, clock gates and memory wrapper cells carry their unit in their instan
 
 Both rails carry the whole current, because the block has one supply. The static drop is the layout tool's analysis of the routed grid on the make target's power, fed at the M7 feed points with the memories at their estimates. Its limit is 3% of the supply on each rail, 21 mV.
 
-The floorplan derives a power budget of 3.2 mW for any 40 um square of the layout (about 2 uW/um2) from the grid's straps and the drop limit. ``make signoff`` judges the densest square on the gate-level activity of its own sign-off run and fails when it exceeds the budget (floorplan, section Static IR drop). The square lies in the channelizer's filter bank, over the east edge of ``u_pfb_ram``, and draws 3.17 mW there (run 16). The table above, on the RTL activity, overstates that square at 9.37 mW and is given for comparison only, as is the layout tool's drop on it (2.70% on VDD and 2.64% on VSS). Sign-off's analysis on the gate-level activity gives 1.74% and 2.39%, and it is the one that judges the limit.
+The floorplan derives a power budget of 4.3 mW for any 40 um square of the layout from sign-off's analysed drop and the drop limit (3.2 mW up to release 2.1, from a hand model of the grid's straps). ``make signoff`` judges the densest square on the gate-level activity of its own sign-off run and fails when it exceeds the budget (floorplan, section Static IR drop). The square lies in the channelizer's filter bank, over the east edge of ``u_pfb_ram``, and draws 3.17 mW there (run 16). The table above, on the RTL activity, overstates that square at 9.37 mW and is given for comparison only, as is the layout tool's drop on it (2.70% on VDD and 2.64% on VSS). Sign-off's analysis on the gate-level activity gives 1.74% and 2.39%, and it is the one that judges the limit.
 
 Sign-off's power check adds each memory's estimate to the power of its Liberty view, so its total counts the memories at about 55 mW in place of 25 mW (82.4 mW in all in run 16). Its static drop holds for that larger current.
 

@@ -61,7 +61,7 @@ Test cases
 Testbench
 ---------
 
-``tb/bss_tb.sv`` instantiates ``bss_top`` once and drives it through four modules of its own: an APB master on ``pclk`` (``tb/apb_master.sv``), a capture driver (``tb/capture_driver.sv``), a channel checker (``tb/channel_checker.sv``) and an event checker (``tb/event_checker.sv``). ``clk`` takes its period from the ``+period_ns`` plusarg that sign-off appends (0.9434 ns by default), and ``pclk`` runs at 10 ns with a phase of 3.7 ns against it. A run is chosen by ``+test=NAME`` and reads the case folder of the same name.
+``tb/bss_tb.sv`` instantiates ``bss_top`` once and drives it through four modules of its own: an APB master on ``pclk`` (``tb/apb_master.sv``), a capture driver (``tb/capture_driver.sv``), a channel checker (``tb/channel_checker.sv``) and an event checker (``tb/event_checker.sv``). ``clk`` takes its period from the ``+period_ns`` plusarg that sign-off appends (0.8333 ns since release 3.0, and 0.9434 ns when none is given), and ``pclk`` runs at 10 ns with a phase of 3.7 ns against it. A run is chosen by ``+test=NAME`` and reads the case folder of the same name.
 
 Every run powers up with both resets, reads ``ID`` in the first ``pclk`` cycle after them, waits for ``STATUS.ready``, loads the coefficients, thresholds, ``PEND_TIMEOUT`` and bin map over APB, enables the block and plays the capture at the case's spacing. Throughout a run:
 
@@ -492,7 +492,7 @@ Each finding of the design review maps to the run or layout step that would fail
      - a decode with its copy at word position 41 reads wrong bits
    * - R10
      - placed timing at SS
-     - WNS worse than -47 ps
+     - WNS worse than -42 ps, 5% of 833.3 ps (-47 ps at 943.4 ps up to release 2.1)
    * - R11
      - hold at FF after the clock tree
      - hold misses at memory inputs, or an overfull lane channel
@@ -736,7 +736,7 @@ In run 19, sign-off's coverage and mutant checks of the patched design of releas
 Error interrupt
 ---------------
 
-The error interrupt of ECO 2 (specification, section Error interrupt, and interface description, section Interrupt) is tested on the patched copy of release 2.1 by the top-level testbench, the host unit testbench and planted faults. The model covers the data path and the records, and no case and no record changes with bit 2, so the model, its tests and the cases are unchanged.
+The error interrupt (specification, section Error interrupt, and interface description, section Interrupt) is tested by the top-level testbench, the host unit testbench and planted faults. The model covers the data path and the records, and no case and no record changes with bit 2, so the model, its tests and the cases do not take part. The tests came with ECO 2 of release 2.1, and the top-level testbench with them is the locked testbench since release 3.0.
 
 Top-level testbench
 ~~~~~~~~~~~~~~~~~~~
@@ -753,9 +753,9 @@ The event checker also knows bit 2 as the testbench wrote it and the edge from w
    * - ``evtq``
      - ``CTRL`` at 7 during the traffic, where the held records hide the drops. With 7 records held and 19 drops counted, ``CTRL`` at 1 lowers ``evt_irq``, at 5 raises it from ``EVT_DROP`` alone, and 3 and 7 keep it high. The records then leave one at a time, ``evt_irq`` stays high after the last, and the write-clear of ``EVT_DROP`` lowers it within the access.
    * - ``resets``
-     - ``CTRL`` written with all ones reads 7. A write of 4 in the first ``pclk`` cycle after ``rst_n`` alone must end with ``apb_pslverr`` and leave 0, after ``presetn`` alone must take effect, and after both together may do either, with ``CTRL`` as ``apb_pslverr`` says. ``rst_n`` and then ``presetn`` fall in each of 72 clk cycles of a write from ``CTRL`` 2 to 4: after every ``rst_n`` ``CTRL`` reads 0, and after every ``presetn`` it reads 2 or 4. Of these, 22 accesses end with ``apb_pslverr`` under ``rst_n``, and all 72 writes take effect under ``presetn``, because the slave's reset acts two ``pclk`` edges after ``presetn`` falls, when the request has already risen. In the traffic, ``CTRL`` is 7 and an extra strobe 200 samples before ``rst_n`` alone must raise ``evt_irq`` exactly. After that reset ``CTRL`` and ``OVERRUN`` read 0 and ``evt_irq`` stays low until the case starts again. In the replay an extra strobe 50 blocks before ``presetn`` alone raises ``evt_irq`` exactly, ``evt_irq`` neither rises nor falls from the start of ``presetn`` to the reads after it, and ``CTRL`` reads 7 and ``OVERRUN`` 1 after it and at the end of the run.
+     - ``CTRL`` written with all ones reads 7. A write of 4 in the first ``pclk`` cycle after ``rst_n`` alone must end with ``apb_pslverr`` and leave 0, after ``presetn`` alone must take effect, and after both together may do either, with ``CTRL`` as ``apb_pslverr`` says. ``rst_n`` and then ``presetn`` fall in each of 72 clk cycles of a write from ``CTRL`` 2 to 4: after every ``rst_n`` ``CTRL`` reads 0, and after every ``presetn`` it reads 2 or 4. At 943.4 ps, 22 of these accesses ended with ``apb_pslverr`` under ``rst_n``, and all 72 writes took effect under ``presetn``, because the slave's reset acts two ``pclk`` edges after ``presetn`` falls, when the request has already risen. In the traffic, ``CTRL`` is 7 and an extra strobe 200 samples before ``rst_n`` alone must raise ``evt_irq`` exactly. After that reset ``CTRL`` and ``OVERRUN`` read 0 and ``evt_irq`` stays low until the case starts again. In the replay an extra strobe 50 blocks before ``presetn`` alone raises ``evt_irq`` exactly, ``evt_irq`` neither rises nor falls from the start of ``presetn`` to the reads after it, and ``CTRL`` reads 7 and ``OVERRUN`` 1 after it and at the end of the run.
 
-The other runs keep bit 2 clear. The additions lengthen ``resets`` by 57,309 cycles to 1,492,451 (budget 1,866,664) and ``evtq`` by 562 cycles to 881,879, and leave ``overrun`` at 153,743.
+The other runs keep bit 2 clear. At 943.4 ps the additions lengthened ``resets`` by 57,309 cycles to 1,492,451 (budget 1,866,664) and ``evtq`` by 562 cycles to 881,879, and left ``overrun`` at 153,743. An APB access takes more ``clk`` cycles at 833.3 ps, so these counts grow with the clock.
 
 Host unit testbench
 ~~~~~~~~~~~~~~~~~~~
@@ -768,6 +768,7 @@ The host unit testbench records ``evt_irq`` and the register file's acknowledge 
 * A first overrun raises ``evt_irq`` at the edge that samples the ``overrun`` pulse, and a first dropped record at the edge after the one that takes it.
 * Each count is write-cleared 16 times with its next event moved by one cycle each time, which places the event from 5 or 6 edges before to 9 or 10 edges after the serving edge. The count and ``evt_irq`` must follow the interface description for the distance found, and the sweep must have met the distances -1, 0 and 1.
 * With ``irq_enable`` and bit 2 set and records held, a write-clear of ``EVT_DROP`` leaves ``evt_irq`` high, a drop made then holds it while the queue empties, and the write-clear after that lowers it at the serving edge.
+* With bit 1 alone set, a record enters the empty queue and leaves again, and ``evt_irq`` must equal ``evt_valid`` after every edge of that span, in which ``evt_valid`` must rise and fall (queue term alone). A queue term taken from the present count in place of the next one trails by one edge and fails here.
 * ``rst_n`` alone with ``evt_irq`` high from an overrun lowers it at the third edge after ``rst_n`` falls. ``CTRL`` and ``OVERRUN`` then read 0.
 * ``presetn`` alone with ``evt_irq`` high leaves it high in every cycle, and ``CTRL`` and ``OVERRUN`` keep their values.
 
@@ -791,62 +792,88 @@ Reset cases
 Planted faults
 ~~~~~~~~~~~~~~
 
-Each fault in ``eco/eco2/faults/`` applies to the patched copy. The ECO's sign-off configuration lists them, with the faults of the base rewritten for the copy. Sign-off judges the last fault by the host unit testbench and the others by the top-level testbench. The table gives every run that failed.
+Each fault in ``tests/faults/error_irq/`` is a patch of the project's RTL, and sign-off's faults check applies each one, as its configuration lists them. It judges five faults by the top-level testbench and the two that move an edge of ``evt_irq`` by one cycle by the host unit testbench, where it expects the message named below. Only the host unit testbench can catch ``queue_term_registered``, because the top-level testbench allows the queue term its two cycles.
 
 .. list-table::
    :header-rows: 1
 
    * - fault
      - change
-     - caught by
+     - judged by
+     - top-level runs that failed in release 2.1
    * - ``bit2_ignored``
      - a write of ``CTRL`` never sets bit 2
+     - top-level testbench
      - ``resets`` (``CTRL`` reads 3 for 7), ``overrun`` and ``evtq`` (``evt_irq`` low)
    * - ``error_term_without_drops``
      - the error term leaves ``EVT_DROP`` out
+     - top-level testbench
      - ``evtq`` (``evt_irq`` low with ``CTRL`` at 5)
    * - ``error_term_without_overruns``
      - the error term leaves ``OVERRUN`` out
+     - top-level testbench
      - ``overrun`` and ``resets`` (``evt_irq`` low after the first overrun)
    * - ``interrupt_held_after_clear``
-     - the error term remembers a count until the next reset
+     - a write-clear of ``EVT_DROP`` leaves its nonzero flag set, so the error term remembers the count until the next reset
+     - top-level testbench
      - ``overrun`` and ``evtq`` (``evt_irq`` high after the write-clear)
    * - ``old_revision``
      - ``ID`` reads 0x42535301
+     - top-level testbench
      - every run, at the first read of ``ID``
    * - ``error_term_registered``
-     - the error term passes a register, one cycle late
-     - the host unit testbench (``evt_irq`` rises one edge after the write of bit 2 is served), and ``overrun`` (the rise one edge late)
+     - the error term is taken from the flags and bit 2 as they stand, one edge late
+     - host unit testbench, ``IRQ bit 2 set at edge``
+     - ``overrun`` (the rise one edge late)
+   * - ``queue_term_registered``
+     - the queue term is taken from the present count, one edge late
+     - host unit testbench, ``IRQ queue term alone``
+     - none, the fault is new in release 3.0
+
+The last column gives the runs that failed on ECO 2's patched copy of release 2.1, with the fault of the same name written for that copy. The top-level runs of release 3.0's RTL are left to sign-off's faults check.
 
 Not covered
 ~~~~~~~~~~~
 
 * At top level the edge at which a drop raises ``evt_irq`` is not checked, because the correlator's offer of the record is not seen at the ports and the held records hide the drops in ``evtq``. The host unit testbench checks it.
+* At top level the queue term has its allowance, so its edges are checked exactly only in the host unit testbench.
 * A write-clear that meets an event of its count is checked only in the host unit testbench, because the serving edge is not seen at the ports.
 * No run saturates a count, so a count held at 65,535 is not shown holding the interrupt. ``overrun`` reaches 8,000.
 * The fourth-edge cases of the interface description, where a synchronizer resolves late, are not simulated, as no metastability is.
-* The longer scan chain is left to the scan shift simulation of the ECO's netlist in the layout stage.
-* Sign-off's gate-level, coverage and mutant checks were not run on the patched copy here. They need the ECO's netlists or run outside ``make eco-function``.
 
 Results
 ~~~~~~~
 
-These checks ran on the patched copy of release 2.1 at commit ``500d333``, four threads at most, on a machine shared with other work (load about 10):
+On the RTL and tests of commit ``d296005`` the host unit testbench passes with ``irq errors 0`` and ``host unit errors 0``. Applied one at a time to a copy of ``rtl/`` and ``tests/``, each of the seven faults fails it:
 
 .. list-table::
    :header-rows: 1
 
-   * - check
-     - result
-   * - ``make eco-unit ECO=eco2``
-     - every unit testbench passed, the host's with 0 errors
-   * - ``make eco-function ECO=eco2``
-     - lock, design and testbench passed, all seven runs with ``BENCH PASS``
-   * - sign-off's faults check on the ECO's configuration
-     - 16 of 16 faults caught, the 10 of the base and the 6 of the ECO
-   * - ``make model-test`` in the patched copy
-     - 66 passed
-   * - ``make unit`` on the base, without the patches
-     - every unit testbench passed
+   * - fault
+     - first failure of the host unit testbench, and its ``host unit errors`` count
+   * - ``bit2_ignored``
+     - ``IRQ CTRL bit 2 alone: 0x004 reads 00000000``, 62 errors
+   * - ``error_term_without_drops``
+     - ``IRQ first drop``, 29 errors
+   * - ``error_term_without_overruns``
+     - ``IRQ EVT_DROP cleared, OVERRUN left``, 30 errors
+   * - ``interrupt_held_after_clear``
+     - ``IRQ OVERRUN cleared``, 33 errors
+   * - ``old_revision``
+     - ``id 42535301``, 1 error
+   * - ``error_term_registered``
+     - ``IRQ bit 2 set at edge 7349, evt_irq rose at 7350``, 54 errors
+   * - ``queue_term_registered``
+     - ``IRQ queue term alone``, 1 error
 
-Sign-off's testbench check noted that the seven runs took 121 s of RTL simulation, against the 40 s that keep the gate-level and mutant checks short. The base's runs took 122 s in the same check at the same load, so the figure reflects the load. The ECO's runs hold 0.7% more cycles than the base's (8,751,574 against 8,693,703).
+Sign-off's faults check, its gate-level, mutant and coverage checks and the scan shift simulation did not run for this table.
+
+Comparison with release 2.1
+---------------------------
+
+Release 3.0 must keep the cycle behaviour of release 2.1 with ECO 2 at every port, also where paths are retimed for the faster clock. The locked testbench compares records by content and order and checks exact cycles only for the latency and the error interrupt, so a retimed decision that moved a record or an outcome by one cycle would still pass it. Two checks compare the releases directly:
+
+* ``make port-compare`` records every output port in every cycle of all seven runs of the locked testbench on release 3.0's RTL, compares the records with those of release 2.1's ECO 2 RTL (commit ``627e576`` with the RTL patch in ``eco/eco2/``), and fails on any difference in a cycle in which the interface description defines the output. CI runs it with ``make port-compare-bad``, which moves one event record of ``workload`` by one cycle and must see the comparison fail.
+* ``make port-proof`` compares ``host_top`` with its release 2.1 version by a bounded sequential proof, from reset, over every input sequence up to its bound. An undecided proof fails.
+
+Both checks are being added, and neither has run yet.
