@@ -733,6 +733,8 @@ Not covered
 
 In run 19, sign-off's coverage and mutant checks of the patched design of release 1.1 passed. Its mutant check drew one new control survivor, in the check's logic: ``state == SCAN`` held at one in ``state == SCAN && total > best`` (``dec_spectrum.sv``, line 402), which lets ``best`` and ``peak`` follow the outputs in every state of a search. The second pass reads the outputs of the search that set ``best`` to their largest power, so none of them exceeds it, and both registers are cleared at the start of each pass, so the mutant changes no verdict and no record. The survivors 0 and 1 of release 1.0 were drawn again. On the gated RTL of release 2.0 (run 24) the mutant check caught 30 of 30 mutants over all modules and 19 of 20 in control logic, and the one survivor is this same mutant, now at line 416. A mutant that only opens a gate in more cycles changes no output, so the top-level testbench cannot catch it. Such faults are caught by the gate checks of the unit benches instead (``make gating-faults``).
 
+On the RTL of release 3.0 (run 35, ``make function``) the check caught 29 of 30 mutants over all modules and 19 of 20 in control logic, with coverage at 98.7% of lines and 98.1% of branches. The control survivor is the one above. The new survivor over all modules, 27, holds ``rst_n``'s synchronized reset off at the ``evt_irq`` register alone (``host_top.sv``, the register's reset branch). The register then takes the next value of its terms in the edge at which the registers behind them are reset, so after a ``rst_n`` that meets a high interrupt, ``evt_irq`` falls one edge late and equals its terms again from the edge after. The locked testbench checks ``evt_irq`` exactly only at the edges of its error interrupt runs, none of which meets a reset, so it cannot see that edge. The host unit testbench's ``rst_n`` check does: the planted fault ``irq_register_without_reset`` in ``tests/faults/error_irq/`` makes this mutant's change and fails it (``IRQ rst_n with the error interrupt high``).
+
 Error interrupt
 ---------------
 

@@ -138,6 +138,11 @@ patch = "tests/faults/error_irq/queue_term_registered.patch"
 command = "sh tests/unit/host/run.sh"
 says = "IRQ queue term alone"
 
+[[fault]]
+patch = "tests/faults/error_irq/irq_register_without_reset.patch"
+command = "sh tests/unit/host/run.sh"
+says = "IRQ rst_n with the error interrupt high"
+
 # clock-domain crossings, all in the host's register handshake
 [[crossing]]
 scheme = "synchroniser"
