@@ -107,7 +107,7 @@ function: platform
 
 # what every landing runs
 ci: model-test script-test function place equivalence-place early check-floorplan check-floorplan-bad \
-    scan-shift scan-shift-bad xprop xprop-bad unit
+    scan-shift scan-shift-bad xprop xprop-bad unit port-compare port-compare-bad
 	@echo "ci: $(words $^) passed, 0 failed"
 
 # scan shift through every chain of a netlist, placed.v or final.v
@@ -188,6 +188,98 @@ xprop-netlist-bad: $(SCAN_BUILD)/cells.v $(XPROP_NETLIST) $(SCAN_CHAINS)
 	@if $(call simulate,xprop_tb,$(SCAN_MODELS) $(XPROP_BUILD)/no_reset.v tb/xprop_tb.sv) \
 	    > $(XPROP_BUILD)/netlist_bad.log 2>&1; then echo "xprop-netlist-bad: a chain end without reset passed"; exit 1; fi
 	@grep -m 3 "BENCH FAIL" $(XPROP_BUILD)/netlist_bad.log
+
+# Every output port in the cycles where the interface defines it, recorded in
+# the locked testbench's seven runs at the faster clock and compared with
+# release 2.1's ECO 2 RTL, whose records tests/ports/release_2_1 keeps.
+# PORT_RTL may name another folder that holds an rtl/ tree.
+PORTS_BUILD := build/ports
+PORT_RUNS := workload resets collide overrun binswap scan evtq
+PORT_RELEASE := 627e576
+PORT_REFERENCE := tests/ports/release_2_1
+PORT_RTL ?= .
+PORT_COMPARE = python3 tests/ports/compare_ports.py --reference $(PORT_REFERENCE)
+
+.PHONY: port-compare port-compare-bad port-records port-proof port-current-records port-release-tree port-release-records
+
+# One simulation thread for each of the seven runs side by side. The
+# reference holds the testbench's random choices for seed 1.
+port-%: SIMULATION_THREADS = 1
+port-%: SIMULATION_SEED = 1
+
+# record_ports FOLDER, TREE: the seven runs on TREE/rtl
+record_ports = rm -rf $(1) && mkdir -p $(1) \
+    && sed 's:^:$(2)/:' $(2)/rtl/files.f > $(1)/files.f \
+    && for run in $(PORT_RUNS); do \
+        { $(call simulate,bss_tb,$(2)/rtl/models/*.sv tests/ports/port_recorder.sv \
+            +test=$$run +period_ns=0.8333 +port_record=$(1)/$$run.txt,$(1)/files.f tb/bench.f) \
+            > $(1)/$$run.log 2>&1; echo $$? > $(1)/$$run.status; } & \
+    done; wait
+
+port-current-records:
+	@echo "port records: $(PORT_RTL)/rtl"
+	@$(call record_ports,$(PORTS_BUILD)/current,$(PORT_RTL))
+
+# release 2.1's ECO 2 RTL from its commit and the ECO's RTL patch
+PORT_RELEASE_TREE := $(PORTS_BUILD)/release
+
+port-release-tree:
+	@rm -rf $(PORT_RELEASE_TREE)
+	@mkdir -p $(PORT_RELEASE_TREE)
+	@git archive $(PORT_RELEASE) rtl eco/eco2/10_rtl.patch | tar -x -C $(PORT_RELEASE_TREE)
+	@patch -d $(PORT_RELEASE_TREE) -p1 -s --no-backup-if-mismatch < $(PORT_RELEASE_TREE)/eco/eco2/10_rtl.patch
+
+port-release-records: port-release-tree
+	@echo "port records: release 2.1 with ECO 2 ($(PORT_RELEASE))"
+	@$(call record_ports,$(PORT_RELEASE_TREE)/records,$(PORT_RELEASE_TREE))
+
+port-records: port-release-records
+	@$(PORT_COMPARE) --write --source "commit $(PORT_RELEASE) with eco/eco2/10_rtl.patch" $(PORT_RELEASE_TREE)/records
+
+# The reference names a channel difference by its window of cycles alone, so
+# where the checkout has the release's commit, release 2.1 is recorded again
+# to name the cycle.
+port-compare: port-current-records
+	@$(PORT_COMPARE) $(PORTS_BUILD)/current || { \
+	    if git cat-file -e $(PORT_RELEASE)^{commit} 2>/dev/null; then \
+	        echo "port-compare: recording release 2.1 again for the exact cycle"; \
+	        $(MAKE) --no-print-directory port-release-records > $(PORTS_BUILD)/release.log 2>&1 \
+	            || { tail -n 5 $(PORTS_BUILD)/release.log; exit 1; }; \
+	        $(PORT_COMPARE) $(PORTS_BUILD)/current --release-records $(PORT_RELEASE_TREE)/records; \
+	    fi; \
+	    exit 1; }
+
+# the comparison must fail when one evt record of the workload comes a cycle late
+port-compare-bad: port-current-records
+	@if $(PORT_COMPARE) $(PORTS_BUILD)/current --runs workload --move-event workload > $(PORTS_BUILD)/bad.log 2>&1; then \
+	    cat $(PORTS_BUILD)/bad.log; echo "port-compare-bad: a record moved by one cycle passed"; exit 1; fi
+	@cat $(PORTS_BUILD)/bad.log
+	@cycle=$$(sed -n 's/.* from clk cycle \([0-9]*\) to .*/\1/p' $(PORTS_BUILD)/bad.log); \
+	    grep -q "first difference at clk cycle $$cycle, evt_valid: release 2.1 1, this RTL 0" $(PORTS_BUILD)/bad.log \
+	    || { echo "port-compare-bad: the moved record was not named at clk cycle $$cycle"; exit 1; }
+
+# host_top against its release 2.1 version, from reset with both clocks free,
+# and the same miter on a copy with the queue term's fault, which must fail
+# on evt_irq. The proof's file list names these folders.
+PROOF_BUILD := $(PORTS_BUILD)/proof
+PROOF_FAULT := tests/faults/error_irq/queue_term_registered.patch
+
+port-proof: port-release-tree
+	@rm -rf $(PROOF_BUILD)
+	@mkdir -p $(PROOF_BUILD)/fault_copy
+	@cp -r rtl $(PROOF_BUILD)/fault_copy/
+	@patch -d $(PROOF_BUILD)/fault_copy -p1 -s --no-backup-if-mismatch < $(PROOF_FAULT)
+	@cd tests/ports/proof && timeout 600 sby -f -j 3 --prefix $(CURDIR)/$(PROOF_BUILD)/host_top host_top.sby \
+	    > $(CURDIR)/$(PROOF_BUILD)/host_top.log 2>&1; true
+	@grep "No output asserted\|reached cover\|failed assertion\|DONE" $(PROOF_BUILD)/host_top.log | sed 's/^SBY *[0-9:]* \[.*host_top_\([a-z]*\)\]/\1:/'
+	@grep -q "^PASS" $(PROOF_BUILD)/host_top_prove/status 2>/dev/null \
+	    && grep -q "No output asserted in $$(sed -n 's/^depth //p' tests/ports/proof/host_top.sby) frames" $(PROOF_BUILD)/host_top.log \
+	    || { echo "port-proof: host_top is not proved equal to release 2.1 within the bound"; exit 1; }
+	@grep -q "^PASS" $(PROOF_BUILD)/host_top_reach/status 2>/dev/null \
+	    || { echo "port-proof: a cover was not reached within the bound"; exit 1; }
+	@grep -q "^FAIL" $(PROOF_BUILD)/host_top_fault/status 2>/dev/null \
+	    && grep -q "failed assertion host_top_miter.evt_irq_equal" $(PROOF_BUILD)/host_top.log \
+	    || { echo "port-proof: the queue term's fault did not fail on evt_irq"; exit 1; }
 
 # Power at TT on the workload, by unit and rail, on the activity of the
 # workload's RTL run mapped to the final netlist by name. It overstates the

@@ -191,7 +191,7 @@ The plan was reviewed against the requirements before design work, and a second 
      - At 833.3 ps the second pass's ``runner_up`` compare, +31 to +38 ps at 943.4 ps in release 1.1, falls to about -75 ps. Compared on registered operands without taking the cycle back, the verdict comes one cycle late, and a preemption decided three cycles after the old verdict then gives ``DECODE_ABORT`` with cause 1 where release 2.1 gives cause 3. The locked testbench compares records by content and order, and each equivalence proof compares a netlist with the changed RTL, so no check fails.
      - serious
      - Every output port is recorded in every cycle of the seven locked runs on release 2.1's ECO 2 RTL and on release 3.0's RTL, and a difference in any cycle where the interface defines the output fails. A retimed module is also proved against its release 2.1 version by a bounded sequential proof where the proof closes.
-     - ``make port-compare`` in CI, which must fail when one event record moves by one cycle (``make port-compare-bad``), and ``make port-proof``, the bounded proof of ``host_top`` against release 2.1. Both are being added.
+     - ``make port-compare`` in CI, which must fail when one event record moves by one cycle (``make port-compare-bad``), and ``make port-proof``, the bounded proof of ``host_top`` against release 2.1, 100 steps (verification plan, section Comparison with release 2.1).
    * - F30-2
      - The densest 40 um square drew 2.76 mW in release 2.1 and scales with the clock to about 3.12 mW before any faster cell is used, just under the floorplan's budget of 3.2 mW. That budget comes from a hand model of the grid that already reads 20.6 mV of the 21 mV limit in that square, so a budget derived again from the same model leaves no room.
      - minor
