@@ -631,7 +631,7 @@ No budget inside the block depends on the insertion delay, because the port budg
 
 Hold into the memories sets the memories' clock arrival. A memory input needs 50 ps of hold in its typical view, 55 ps with the derate, plus 8 ps of uncertainty. A scan flop's clock-to-output at FF is 28 to 48 ps, so a memory clocked with its registers needs up to two hold buffers on each of its inputs that switch. Each memory's branch therefore starts at the lowest level at which every input of the memory meets hold at FF by 10 ps, twice the repair's hold margin, before the hold repair. The early clock takes time from the setup of the memory's inputs and gives it to its outputs, so the level must also leave every input and output path of the memory with setup slack at SS at the period. Where both can't be met, the memory keeps the level that meets setup and its inputs keep their hold buffers. The levels stand in the clock tree settings (``clock_memory_levels``), and the clock stage prints each memory's arrival, the worst setup and hold slack of its inputs and the same of its outputs.
 
-.. list-table:: Memory branch levels at 833.3 ps, and the clock stage's print of run 35 before the hold repair (ps)
+.. list-table:: Memory branch levels at 833.3 ps, and the clock stage's print of release 3.0's layout (run 36) before the hold repair (ps)
    :header-rows: 1
 
    * - memory
@@ -641,80 +641,80 @@ Hold into the memories sets the memories' clock arrival. A memory input needs 50
      - inputs, setup at SS
      - outputs, setup at SS
      - outputs, hold at FF
-   * - ``u_pfb_ram``
-     - 0
-     - 294.7
-     - 10.4
-     - 221.9
-     - 427.5
-     - 128.8
-   * - ``u_dly_ram1``
-     - 0
-     - 293.9
-     - 13.1
-     - 397.1
-     - 484.6
-     - 126.8
-   * - ``u_ctx_ram``
-     - 1
-     - 263.0
-     - 14.9
-     - 404.7
-     - 449.7
-     - 90.3
-   * - ``u_dly_ram4``
-     - 1
-     - 250.5
-     - 32.2
-     - 408.4
-     - 493.3
-     - 96.7
    * - ``u_dly_ram0``
-     - 2
-     - 256.8
-     - 16.0
-     - 370.6
-     - 479.7
-     - 99.7
+     - 1
+     - 297.7
+     - 14.9
+     - 430.7
+     - 473.5
+     - 132.4
+   * - ``u_dly_ram1``
+     - 1
+     - 280.1
+     - 17.2
+     - 417.8
+     - 487.7
+     - 111.7
    * - ``u_dly_ram2``
      - 2
-     - 259.7
-     - 16.1
-     - 390.9
-     - 481.3
-     - 99.1
-   * - ``u_dly_ram5``
+     - 297.8
+     - 15.9
+     - 439.2
+     - 466.6
+     - 133.0
+   * - ``u_dly_ram3``
      - 2
-     - 301.4
-     - 11.1
-     - 392.1
-     - 468.7
-     - 139.6
+     - 225.2
+     - 37.2
+     - 307.7
+     - 551.3
+     - 49.1
+   * - ``u_pfb_ram``
+     - 2
+     - 285.2
+     - 26.0
+     - 196.0
+     - 435.3
+     - 105.3
+   * - ``u_prev_ram``
+     - 2
+     - 251.3
+     - 20.0
+     - 438.5
+     - 553.1
+     - 56.3
    * - ``u_sym_ram``
      - 2
-     - 263.2
-     - 18.3
-     - 107.2
-     - 507.2
-     - 78.8
-   * - ``u_dly_ram3``
-     - 4
-     - 234.1
-     - 39.9
-     - 344.6
-     - 526.0
-     - 71.8
-   * - ``u_prev_ram``
-     - 4
      - 250.0
-     - 15.7
-     - 450.5
-     - 543.5
-     - 56.7
+     - 27.3
+     - 26.4
+     - 529.0
+     - 55.9
+   * - ``u_ctx_ram``
+     - 3
+     - 255.7
+     - 21.3
+     - 406.3
+     - 463.5
+     - 68.9
+   * - ``u_dly_ram4``
+     - 3
+     - 244.2
+     - 45.3
+     - 385.5
+     - 515.1
+     - 81.6
+   * - ``u_dly_ram5``
+     - 3
+     - 284.6
+     - 22.1
+     - 400.7
+     - 497.2
+     - 113.0
 
-One level lower, every memory above level 0 missed the hold term in the clock stage's print: ``u_ctx_ram`` read 2.2 ps and ``u_dly_ram4`` 9.4 ps at level 0, ``u_dly_ram0`` -9.1 ps, ``u_dly_ram2`` -2.8 ps, ``u_dly_ram5`` -8.1 ps and ``u_sym_ram`` 3.2 ps at level 1, and ``u_dly_ram3`` 6.1 ps and ``u_prev_ram`` 7.4 ps at level 3. No memory needed to give up the hold term for setup. The tightest setup is at the inputs of ``u_sym_ram``, the decoder's symbol store, at 107.2 ps. The outputs' hold at FF stays above 56 ps, because the memory's clock-to-output is 186 ps with the early derate (218 x 0.855). On this tree the routed layout of run 35 carries 910 hold buffers, 270 of them on memory inputs, where release 2.1 carried 2,310 with 1,750 on the delay-line memories' inputs.
+One level lower, every memory missed the hold term in the clock stage's print (run 35): ``u_dly_ram0`` read 1.3 ps and ``u_dly_ram1`` 2.4 ps at level 0, ``u_dly_ram2`` -7.9 ps, ``u_dly_ram3`` 6.0 ps, ``u_pfb_ram`` 2.9 ps, ``u_prev_ram`` -12.9 ps and ``u_sym_ram`` 8.6 ps at level 1, and ``u_ctx_ram``, ``u_dly_ram4`` and ``u_dly_ram5`` 6.0 to 6.1 ps at level 2. No memory needed to give up the hold term for setup. The tightest setup is at the inputs of ``u_sym_ram``, the decoder's symbol store, at 26.4 ps. The outputs' hold at FF stays above 49 ps, because the memory's clock-to-output is 186 ps with the early derate (218 x 0.855). On this tree the routed layout carries 564 hold buffers, 64 of them on memory inputs, where release 2.1 carried 2,310 with 1,750 on the delay-line memories' inputs (``flow/trials/hold_ends.py``).
 
-The tree builder made a tree of 549 buffers with register paths 7 to 8 buffers deep for release 3.0 (run 35), where release 2.1 had 513 in 6 to 9 (run 32). In release 2.1 the ninth level was a single BUFx12 between the upper tree and the event queue's four entry gates, whose 256 registers then sat 8 buffers and a gate below the port. In release 3.0 those gates hang on the sixth buffer. Why the builder put that buffer there was not traced further, because its choices are not reported. ``flow/trials/tree_depth.py`` gives these depths from a final DEF.
+The tree builder made 510 buffers for ``clk`` in 8 levels and 15.0 ps of skew in its own estimate (run 36): the ungated registers sit 7 buffers below the port and the gated ones 5 to 7 buffers and a gate. Release 2.1 had 513 buffers in 9 levels and 19.1 ps, with ungated registers 6 to 8 buffers deep and gated ones 5 to 8. With the memory branches and ``pclk`` the layout holds 545 tree buffers, against 542 in release 2.1. Release 2.1's ninth level was a single BUFx12 between the upper tree and the event queue's four entry gates, whose 256 registers then sat 8 buffers and a gate below the port. In release 3.0 those gates hang on the fifth buffer. Why the builder put that buffer there was not traced further, because its choices are not reported. ``flow/trials/tree_depth.py`` gives these depths from a final DEF.
 
 In the whole sign-off run of the release layout (run 16) the mean clock arrival at the ``clk`` registers is 258 ps at SS, 197 ps at TT and 163 ps at FF, and 127, 93 and 74 ps at the ``pclk`` registers. Sign-off measures 27.1 ps of skew at SS and 34.7 ps of clock-pin slew at TT, and repair placed 2,583 hold buffers after the tree and 1,138 more at global routing, before the ECO stage added 93 cells.
 
