@@ -631,7 +631,7 @@ No budget inside the block depends on the insertion delay, because the port budg
 
 Hold into the memories sets the memories' clock arrival. A memory input needs 50 ps of hold in its typical view, 55 ps with the derate, plus 8 ps of uncertainty. A scan flop's clock-to-output at FF is 28 to 48 ps, so a memory clocked with its registers needs up to two hold buffers on each of its inputs that switch. Each memory's branch therefore starts at the lowest level at which every input of the memory meets hold at FF by 10 ps, twice the repair's hold margin, before the hold repair. The early clock takes time from the setup of the memory's inputs and gives it to its outputs, so the level must also leave every input and output path of the memory with setup slack at SS at the period. Where both can't be met, the memory keeps the level that meets setup and its inputs keep their hold buffers. The levels stand in the clock tree settings (``clock_memory_levels``), and the clock stage prints each memory's arrival, the worst setup and hold slack of its inputs and the same of its outputs.
 
-.. list-table:: Memory branch levels at 833.3 ps, and the clock stage's print of release 3.0's layout (run 36) before the hold repair (ps)
+.. list-table:: Memory branch levels at 833.3 ps, and the clock stage's print of release 3.0's layout (runs 36 and 37) before the hold repair (ps)
    :header-rows: 1
 
    * - memory
@@ -714,7 +714,7 @@ Hold into the memories sets the memories' clock arrival. A memory input needs 50
 
 One level lower, every memory missed the hold term in the clock stage's print (run 35): ``u_dly_ram0`` read 1.3 ps and ``u_dly_ram1`` 2.4 ps at level 0, ``u_dly_ram2`` -7.9 ps, ``u_dly_ram3`` 6.0 ps, ``u_pfb_ram`` 2.9 ps, ``u_prev_ram`` -12.9 ps and ``u_sym_ram`` 8.6 ps at level 1, and ``u_ctx_ram``, ``u_dly_ram4`` and ``u_dly_ram5`` 6.0 to 6.1 ps at level 2. No memory needed to give up the hold term for setup. The tightest setup is at the inputs of ``u_sym_ram``, the decoder's symbol store, at 26.4 ps. The outputs' hold at FF stays above 49 ps, because the memory's clock-to-output is 186 ps with the early derate (218 x 0.855). On this tree the routed layout carries 564 hold buffers, 64 of them on memory inputs, where release 2.1 carried 2,310 with 1,750 on the delay-line memories' inputs (``flow/trials/hold_ends.py``).
 
-The tree builder made 510 buffers for ``clk`` in 8 levels and 15.0 ps of skew in its own estimate (run 36): the ungated registers sit 7 buffers below the port and the gated ones 5 to 7 buffers and a gate. Release 2.1 had 513 buffers in 9 levels and 19.1 ps, with ungated registers 6 to 8 buffers deep and gated ones 5 to 8. With the memory branches and ``pclk`` the layout holds 545 tree buffers, against 542 in release 2.1. Release 2.1's ninth level was a single BUFx12 between the upper tree and the event queue's four entry gates, whose 256 registers then sat 8 buffers and a gate below the port. In release 3.0 those gates hang on the fifth buffer. Why the builder put that buffer there was not traced further, because its choices are not reported. ``flow/trials/tree_depth.py`` gives these depths from a final DEF.
+The tree builder made 510 buffers for ``clk`` in 8 levels and 15.0 ps of skew in its own estimate (runs 36 and 37): the ungated registers sit 7 buffers below the port and the gated ones 5 to 7 buffers and a gate. Release 2.1 had 513 buffers in 9 levels and 19.1 ps, with ungated registers 6 to 8 buffers deep and gated ones 5 to 8. With the memory branches and ``pclk`` the layout holds 545 tree buffers, against 542 in release 2.1. Release 2.1's ninth level was a single BUFx12 between the upper tree and the event queue's four entry gates, whose 256 registers then sat 8 buffers and a gate below the port. In release 3.0 those gates hang on the fifth buffer. Why the builder put that buffer there was not traced further, because its choices are not reported. ``flow/trials/tree_depth.py`` gives these depths from a final DEF.
 
 In the whole sign-off run of the release layout (run 16) the mean clock arrival at the ``clk`` registers is 258 ps at SS, 197 ps at TT and 163 ps at FF, and 127, 93 and 74 ps at the ``pclk`` registers. Sign-off measures 27.1 ps of skew at SS and 34.7 ps of clock-pin slew at TT, and repair placed 2,583 hold buffers after the tree and 1,138 more at global routing, before the ECO stage added 93 cells.
 

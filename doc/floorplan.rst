@@ -334,13 +334,13 @@ Every cell is of the regular threshold. A group of 20 cells holds 10 logic gates
 
 The groups beside the port registers, in the north strip (the event strip, under the event pins) and in the east strip, hold one more ``SDFHx1_ASAP7_75t_R`` and one more ``BUFx4``, 22 cells in all. From release 3.0 (``clk`` at 833.3 ps) a port path leaves too little time inside the block for a spare gate and its wire. ECO 2's gate into ``evt_irq`` met the events' budget by 53 ps at 943.4 ps and would miss it by about 57 ps. A later change of a port path therefore ends in a spare flop beside the port, and the BUFx4 drives the wire from that flop to the pin. The two extra cells take the next names of their kinds, ``sdfh_2`` and ``buf_3``.
 
-The spare stage finds the port strips from the memories' places. The north strip lies above the halos of ``u_sym_ram`` and ``u_prev_ram``, from the west side of ``u_sym_ram``'s halo to the east edge, and the east strip lies east of ``u_prev_ram``'s halo over the whole height. A group belongs to a port strip when the centre of its square's free rows lies in it. Seven groups do: three in the north strip, the one in the north-east corner among them, and four more in the east strip. The 38 other groups and the 7 port groups hold 914 spare cells, 1.7% of the 54,082 standard cells of the placed layout of run 34 (taps left out), and their leakage is negligible beside the block's power.
+The spare stage finds the port strips from the memories' places. The north strip lies above the halos of ``u_sym_ram`` and ``u_prev_ram``, from the west side of ``u_sym_ram``'s halo to the east edge, and the east strip lies east of ``u_prev_ram``'s halo over the whole height. A group belongs to a port strip when the centre of its square's free rows lies in it. Seven groups do: three in the north strip, the one in the north-east corner among them, and four more in the east strip. The 38 other groups and the 7 port groups hold 914 spare cells, 1.7% of the 54,082 standard cells of the placed layout of runs 36 and 37 (taps left out), and their leakage is negligible beside the block's power.
 
 ``flow/spares.tcl`` makes the groups after the scan swap and before global placement. It finds free sites by query of the rows, the taps and the memory halos, and places every spare there as a fixed instance with two free sites on either side, so that placement, the tree and the repairs flow round them, the placed and routed layouts keep their places, and a later change can reach every pin of a group. Abutting spares left a short that the router could not remove in ECO 2's first routing. Every input of a spare is tied low through its group's TIELO, and every output, the TIEHI's too, is open. The logic spares and the ties are dont_touch. The spare flops are not, because the tree builder stops on a dont_touch flop; their clock, data, scan input and scan enable pins are tied low, so they are sinks of no tree and lie on no chain. Every spare is named with the prefix ``spare_``, then its group and kind, such as ``spare_g23_nand2_1``. The groups' centres and the port strips' groups are:
 
 .. include:: generated/spares.inc
 
-The floorplan check counts the groups and, by the same rule from the placed memories, the groups in the port strips. It checks each group's mix by its strip, its ties and fixed places and its span of at most 10 um, and measures the distance from every register to the centre of the nearest group, which must be at most 40 um. It runs on the placed layout in CI and on the routed layout in ``make signoff``. ``make check-floorplan-bad`` shows it failing on a layout from which group g10 is removed, and on layouts in which the first group of the north strip or of the east strip lacks its third flop. On the placed layout of run 34 the farthest register lies 30.5 um from a group.
+The floorplan check counts the groups and, by the same rule from the placed memories, the groups in the port strips. It checks each group's mix by its strip, its ties and fixed places and its span of at most 10 um, and measures the distance from every register to the centre of the nearest group, which must be at most 40 um. It runs on the placed layout in CI and on the routed layout in ``make signoff``. ``make check-floorplan-bad`` shows it failing on a layout from which group g10 is removed, and on layouts in which the first group of the north strip or of the east strip lacks its third flop. On the placed and the routed layout of runs 36 and 37 the farthest register lies 30.5 um from a group, and the revision pairs lie at most 0.59 um apart.
 
 The revision field, bits 7:0 of ``ID``, is made of one TIEHI and one TIELO cell a bit, with the bit's net joined to one of them (``rtl/revision_id.sv``). Placement puts the joined cell beside the register read path, the global placement stage moves the open one beside it, and the placement stage fixes both after legalization. The floorplan check holds every pair to within 3 um (x plus y), and in run 29 the widest pair lies 2.38 um apart. A revision then moves each changed bit's joint to the other cell of its pair.
 

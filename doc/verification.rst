@@ -794,7 +794,7 @@ Reset cases
 Planted faults
 ~~~~~~~~~~~~~~
 
-Each fault in ``tests/faults/error_irq/`` is a patch of the project's RTL, and sign-off's faults check applies each one, as its configuration lists them. It judges five faults by the top-level testbench and the two that move an edge of ``evt_irq`` by one cycle by the host unit testbench, where it expects the message named below. Only the host unit testbench can catch ``queue_term_registered``, because the top-level testbench allows the queue term its two cycles.
+Each fault in ``tests/faults/error_irq/`` is a patch of the project's RTL, and sign-off's faults check applies each one, as its configuration lists them. It judges five faults by the top-level testbench and the three that move an edge of ``evt_irq`` by one cycle by the host unit testbench, where it expects the message named below. Each patch opens with a line that names it a deliberate test bug, as sign-off requires; the first release run of 3.0 (run 36) failed the faults check because six of them lacked it. Only the host unit testbench can catch ``queue_term_registered``, because the top-level testbench allows the queue term its two cycles.
 
 .. list-table::
    :header-rows: 1
@@ -831,6 +831,10 @@ Each fault in ``tests/faults/error_irq/`` is a patch of the project's RTL, and s
      - the queue term is taken from the present count, one edge late
      - host unit testbench, ``IRQ queue term alone``
      - none, the fault is new in release 3.0
+   * - ``irq_register_without_reset``
+     - the ``evt_irq`` register has no reset, so it falls one edge late after a ``rst_n``
+     - host unit testbench, ``IRQ rst_n with the error interrupt high``
+     - none, the fault is new in release 3.0 (mutant survivor 27)
 
 The last column gives the runs that failed on ECO 2's patched copy of release 2.1, with the fault of the same name written for that copy. The top-level runs of release 3.0's RTL are left to sign-off's faults check.
 
@@ -868,7 +872,7 @@ On the RTL and tests of commit ``d296005`` the host unit testbench passes with `
    * - ``queue_term_registered``
      - ``IRQ queue term alone``, 1 error
 
-Sign-off's faults check, its gate-level, mutant and coverage checks and the scan shift simulation did not run for this table.
+The last fault was added with run 35 and fails the host unit testbench on ``IRQ rst_n with the error interrupt high``. Sign-off's faults check alone passed all 18 planted faults of the project, these eight among them, on the main build of commit ``f18eb2a``'s content (run 36's record). In the whole sign-off run of that commit (run 37) the check stopped on a full disk before it applied ten of them, and run alone in the same clone it then passed all 18.
 
 Comparison with release 2.1
 ---------------------------
