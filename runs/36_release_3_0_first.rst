@@ -1,5 +1,5 @@
 Run 36: the first release run of release 3.0, failed on the fault files
-======================================================================
+=======================================================================
 
 Run 36 followed the README's release order on a clean clone of commit ``e3ce5ef`` with an empty build folder and ``FLOW_THREADS=8``. ``make handoff`` took 6 minutes (08:08 to 08:14 UTC) and wrote the views; the manifest records the commit and a clean checkout. ``make signoff SIGNOFF_FLAGS=--record`` ran sign-off from 08:14 UTC, and a CI check of commit ``8ff1384`` shared the machine from 09:21 to 10:01.
 
