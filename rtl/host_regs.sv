@@ -89,10 +89,11 @@ module host_regs (
   assign coef_read = is_coef_data ? coef_data[coef_index] : 18'd0;
   assign bin_read = is_bin_map ? bin_map[bin_index] : 5'd0;
 
-  // commits wait for the previous one
+  // A coefficient commit and its words wait for the previous commit, which the
+  // filter bank writes within a few cycles whatever the capture does. A COMMIT
+  // never waits: one written while another is pending joins it.
   assign blocked = held_write && (
-    ((held_addr == ADDR_COMMIT) && commit_req) ||
-    ((held_addr == ADDR_COEF_COMMIT || held_addr == ADDR_COEF_BRANCH || is_coef_data) && coef_req));
+    (held_addr == ADDR_COEF_COMMIT || held_addr == ADDR_COEF_BRANCH || is_coef_data) && coef_req);
 
   assign serve = req_sync && armed && !ack && !blocked;
 
@@ -260,13 +261,25 @@ module host_regs (
     end
   end
 
-  // commit requests
+  // commit requests. The channelizer copies the shadow registers at the edge
+  // before its acknowledge, so a COMMIT served at that same edge is not in the
+  // copy: the acknowledge then leaves the request pending for the next block.
+  logic commit_served;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      commit_served <= 1'b0;
+    end else begin
+      commit_served <= write_strobe && held_addr == ADDR_COMMIT;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       commit_req <= 1'b0;
     end else if (write_strobe && held_addr == ADDR_COMMIT) begin
       commit_req <= 1'b1;
-    end else if (commit_ack) begin
+    end else if (commit_ack && !commit_served) begin
       commit_req <= 1'b0;
     end
   end

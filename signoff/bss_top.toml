@@ -143,6 +143,18 @@ patch = "tests/faults/error_irq/irq_register_without_reset.patch"
 command = "sh tests/unit/host/run.sh"
 says = "IRQ rst_n with the error interrupt high"
 
+# faults of the commit request, caught by the host unit bench, which gives
+# the acknowledge itself
+[[fault]]
+patch = "tests/faults/commit/commit_waits_for_block.patch"
+command = "sh tests/unit/host/run.sh"
+says = "COMMIT second COMMIT while one is pending: access"
+
+[[fault]]
+patch = "tests/faults/commit/commit_lost_at_copy_edge.patch"
+command = "sh tests/unit/host/run.sh"
+says = "COMMIT after a COMMIT served at the copy edge"
+
 # clock-domain crossings, all in the host's register handshake
 [[crossing]]
 scheme = "synchroniser"

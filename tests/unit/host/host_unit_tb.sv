@@ -300,7 +300,7 @@ module host_unit_tb;
   endtask
 
   // with bit 1 alone set, evt_irq after every edge from first to last equals
-  // evt_valid after the same edge, and both rise and fall in that span
+  // evt_valid after the same edge, and both rise and fall at edges of that span
   task automatic expect_queue_irq(input longint first, input longint last, input string where);
     int changes = 0;
     for (longint index = first; index <= last; index++) begin
@@ -308,7 +308,7 @@ module host_unit_tb;
         irq_fail($sformatf("%s: evt_irq %b, evt_valid %b after edge %0d", where, irq_after[index], valid_after[index], index));
         return;
       end
-      if (index > first && valid_after[index] !== valid_after[index - 1]) begin
+      if (valid_after[index] !== valid_after[index - 1]) begin
         changes++;
       end
     end
@@ -419,6 +419,128 @@ module host_unit_tb;
                          met[1], met[2]));
     end
     apb(1, address, 0, data, error);
+  endtask
+
+  // Commits. The interface (section Registers) has a COMMIT written while one
+  // is pending join it, and every access complete within the handshake whatever
+  // the capture does. Here no block is sent, so commit_ack stays low until the
+  // test gives it. An access counts from the pclk edge of its setup phase to the
+  // edge at which apb_pready is seen high.
+  localparam logic [11:0] COMMIT_ADDRESS = 12'h014;
+  localparam logic [11:0] SYNC_THR_ADDRESS = 12'h00C;
+  localparam logic [11:0] BIN_MAP0_ADDRESS = 12'h080;
+  localparam int ACCESS_LIMIT = 8;
+
+  int          commit_errors = 0;
+  bit          access_done;
+  int          access_cycles;
+  int          longest_access = 0;
+  logic [31:0] access_data;
+  logic        access_error;
+
+  task automatic commit_fail(input string message);
+    commit_errors++;
+    $display("COMMIT %s at %t", message, $time);
+  endtask
+
+  // an access that must end within ACCESS_LIMIT pclk cycles; one that does not
+  // is failed, and then freed by a commit_ack so that the bench goes on
+  task automatic bounded_apb(input logic write, input logic [11:0] addr, input logic [31:0] data, input string where);
+    access_done = 0;
+    access_cycles = 0;
+    fork
+      begin
+        apb(write, addr, data, access_data, access_error);
+        access_done = 1;
+      end
+    join_none
+    @(posedge pclk);
+    while (!access_done && access_cycles < ACCESS_LIMIT + 2) begin
+      @(posedge pclk);
+      access_cycles++;
+    end
+    if (access_cycles > longest_access) begin
+      longest_access = access_cycles;
+    end
+    if (!access_done || access_cycles > ACCESS_LIMIT) begin
+      commit_fail($sformatf("%s: access to 0x%03h not ended after %0d pclk cycles", where, addr, access_cycles));
+      while (!access_done) begin
+        @(negedge clk);
+        commit_ack <= 1;
+        @(negedge clk);
+        commit_ack <= 0;
+        repeat (20) @(negedge clk);
+      end
+    end
+    if (access_error) begin
+      commit_fail($sformatf("%s: access to 0x%03h ended with pslverr", where, addr));
+    end
+  endtask
+
+  task automatic expect_pending(input logic level, input string where);
+    bounded_apb(0, COMMIT_ADDRESS, 0, where);
+    if (access_data !== {31'b0, level} || commit_req !== level) begin
+      commit_fail($sformatf("%s: COMMIT reads %h, commit_req %b, expected %b", where, access_data, commit_req, level));
+    end
+  endtask
+
+  // one commit point: commit_ack high in the cycle after the edge ahead of
+  // which the channelizer copied the shadow registers
+  task automatic commit_point();
+    @(negedge clk);
+    commit_ack <= 1;
+    @(negedge clk);
+    commit_ack <= 0;
+  endtask
+
+  // a COMMIT write whose serving edge is the copy edge (ack after it), or falls
+  // in the cycle in which commit_ack is high (ack at it)
+  task automatic commit_at_point(input bit ack_at_serve, input string where);
+    fork
+      bounded_apb(1, COMMIT_ADDRESS, 1, where);
+      begin
+        do @(negedge clk); while (!dut.u_regs.serve);
+        if (!ack_at_serve) begin
+          @(negedge clk);
+        end
+        commit_ack <= 1;
+        @(negedge clk);
+        commit_ack <= 0;
+      end
+    join
+  endtask
+
+  task automatic commits();
+    if (commit_req) begin
+      commit_point();
+    end
+    expect_pending(0, "before the commits");
+    bounded_apb(1, BIN_MAP0_ADDRESS, 7, "BIN_MAP0");
+    bounded_apb(1, COMMIT_ADDRESS, 1, "first COMMIT");
+    expect_pending(1, "after the first COMMIT");
+    bounded_apb(1, SYNC_THR_ADDRESS, 90, "SYNC_THR");
+    bounded_apb(1, COMMIT_ADDRESS, 1, "second COMMIT while one is pending");
+    expect_pending(1, "after the second COMMIT");
+    repeat (3000) @(posedge pclk);
+    expect_pending(1, "3,000 pclk cycles on with no block sent");
+    if (shadow_bin_map[4:0] !== 5'd7 || shadow_sync_thr !== 8'd90) begin
+      commit_fail($sformatf("shadow values at the commit point: bin map %0d, sync threshold %0d",
+                            shadow_bin_map[4:0], shadow_sync_thr));
+    end
+    commit_point();
+    expect_pending(0, "after the commit point");
+    bounded_apb(1, COMMIT_ADDRESS, 1, "COMMIT ahead of the copy edge");
+    commit_at_point(0, "COMMIT served at the copy edge");
+    expect_pending(1, "after a COMMIT served at the copy edge");
+    commit_point();
+    expect_pending(0, "after the next commit point");
+    bounded_apb(1, COMMIT_ADDRESS, 1, "COMMIT ahead of the acknowledge");
+    commit_at_point(1, "COMMIT served with the acknowledge");
+    expect_pending(1, "after a COMMIT served with the acknowledge");
+    commit_point();
+    expect_pending(0, "after the last commit point");
+    $display("commit errors %0d, longest access %0d pclk cycles", commit_errors, longest_access);
+    errors += commit_errors;
   endtask
 
   task automatic error_interrupt();
@@ -590,6 +712,7 @@ module host_unit_tb;
       apb(1, 12'h014, 1, value, err);
     join
     $display("commit done %0d", errors);
+    commits();
     // reset of clk domain during a transfer
     for (int offset = 0; offset < 60; offset += 7) begin
       fork
