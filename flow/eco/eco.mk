@@ -106,12 +106,16 @@ $(ECO_BUILD)/patch.txt $(ECO_BUILD)/scan_chains.txt $(ECO_BUILD)/patch_report.tx
 
 $(ECO_BUILD)/insert_routed.odb: $(ECO_BUILD)/patch.txt $(FLOW_BUILD)/final.odb flow/eco/insert.tcl flow/settings/place.tcl \
     flow/settings/route.tcl flow/settings/finish.tcl $(ECO_COMMON) $(FUNC_SDC)
+	@rm -f $(ECO_BUILD)/insert_drc.rpt
 	$(call run-stage,$(ECO)_insert,$(ECO_ENV) $(LAYOUT) flow/eco/insert.tcl)
+	$(call router-drc,$(ECO_BUILD)/insert_drc.rpt,$@)
 	@grep "^eco:" $(FLOW_BUILD)/$(ECO)_insert.log
 
 $(ECO_BUILD)/repair.odb: $(ECO_BUILD)/insert_routed.odb flow/eco/repair.tcl flow/settings/eco.tcl flow/settings/cts.tcl \
     flow/corners.tcl $(ECO_COMMON) $(FUNC_SDC)
+	@rm -f $(ECO_BUILD)/repair_drc.rpt
 	$(call run-stage,$(ECO)_repair,$(ECO_ENV) $(LAYOUT) flow/eco/repair.tcl)
+	$(call router-drc,$(ECO_BUILD)/repair_drc.rpt,$@)
 	@grep "^eco[: ]" $(FLOW_BUILD)/$(ECO)_repair.log
 
 $(ECO_BUILD)/final.odb $(ECO_BUILD)/final.def $(ECO_BUILD)/final.v $(ECO_BUILD)/final.sdc $(ECO_BUILD)/placed.def &: \
@@ -145,7 +149,9 @@ $(ECO_BUILD)/patched.def: $(ECO_BUILD)/edits.txt $(FLOW_BUILD)/final.odb flow/ec
 	@grep "^metal_edit:" $(FLOW_BUILD)/$(ECO)_edit.log
 
 $(ECO_BUILD)/metal_routed.def: $(ECO_BUILD)/patched.def flow/eco/metal_route.tcl $(ECO_COMMON)
+	@rm -f $(ECO_BUILD)/metal_route_drc.rpt
 	$(call run-stage,$(ECO)_route,$(ECO_ENV) $(LAYOUT) flow/eco/metal_route.tcl)
+	$(call router-drc,$(ECO_BUILD)/metal_route_drc.rpt,$@)
 	@grep "^metal_route:" $(FLOW_BUILD)/$(ECO)_route.log
 
 $(ECO_BUILD)/eco.def: $(ECO_BUILD)/metal_routed.def flow/eco/splice_def.py

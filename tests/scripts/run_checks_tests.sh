@@ -173,6 +173,24 @@ else
 fi
 check 2 flow/trials/hold_ends.py $fixtures/hold_dangling.def
 
+# the detailed router's whole-die report: empty when the route is clean, three
+# lines a violation; a report cut inside a violation, a line of another kind
+# or no report at all cannot be read
+: > $fixtures/router_clean.rpt
+cat > $fixtures/router_one.rpt <<'RPT'
+violation type: Short
+	srcs: net:n1 net:n2
+	bbox = (10.0000, 20.0000) - (10.0180, 20.0360) on Layer M3
+RPT
+head -n 2 $fixtures/router_one.rpt > $fixtures/router_cut.rpt
+{ echo "routing ended"; cat $fixtures/router_one.rpt; } > $fixtures/router_foreign.rpt
+check 0 scripts/check_router_drc.py $fixtures/router_clean.rpt
+check 1 scripts/check_router_drc.py $fixtures/router_one.rpt
+check 1 scripts/check_router_drc.py $fixtures/router_clean.rpt $fixtures/router_one.rpt
+check 2 scripts/check_router_drc.py $fixtures/router_cut.rpt
+check 2 scripts/check_router_drc.py $fixtures/router_foreign.rpt
+check 2 scripts/check_router_drc.py $fixtures/router_absent.rpt
+
 # stock layout
 # Its die is square and under 9 um wide, so four M6 straps of the stock grid
 # already take a fifth of the M6 tracks.
