@@ -115,7 +115,7 @@ The capture and channel ports are valid-only. ``cap_valid`` may come at any spac
 APB
 ---
 
-Every access takes the ``apb_psel``/``apb_penable`` sequence of AMBA APB. All registers lie in the clk domain, so ``apb_pready`` stays low for the handshake, which takes about four ``pclk`` cycles. ``apb_pslverr`` is high for an address that holds no register, and for every access while the clk domain is in reset. A read of such an address returns zero, and a write has no effect. Writes to read-only registers are ignored without error.
+Every access takes the ``apb_psel``/``apb_penable`` sequence of AMBA APB. All registers lie in the clk domain, so ``apb_pready`` stays low for the handshake, which takes about four ``pclk`` cycles. ``apb_pslverr`` is high for an address that holds no register and for an access that is still waiting for the clk domain when the pclk side sees that domain in reset. A read that ends with it returns zero. A write to an address without a register has no effect, and section Resets gives what a write that meets ``rst_n`` leaves. Writes to read-only registers are ignored without error.
 
 Registers
 ---------
@@ -157,7 +157,7 @@ Registers
      - ``COMMIT``
      - WO
      -
-     - any write applies the shadow bin map and thresholds at the next block; reads return ``commit_pending`` in bit 0
+     - any write applies the shadow bin map and thresholds to a later block (below); reads return ``commit_pending`` in bit 0
    * - 0x018
      - ``PEND_TIMEOUT``
      - RW
@@ -182,7 +182,7 @@ Registers
      - ``COEF_COMMIT``
      - WO
      -
-     - any write commits ``COEF_DATA0`` to ``COEF_DATA11`` to branch ``COEF_BRANCH``
+     - any write commits ``COEF_DATA0`` to ``COEF_DATA11`` to branch ``COEF_BRANCH``; reads return 0
    * - 0x02C
      - ``QUALITY``
      - RW
@@ -192,14 +192,18 @@ Registers
      - ``COEF_DATA0`` .. ``COEF_DATA11``
      - RW
      - 0
-     - bits 17:0, coefficient ``g[COEF_BRANCH][t]``, two's complement
+     - bits 17:0, coefficient ``g[COEF_BRANCH][t]``, two's complement; reads return it sign-extended to 32 bits
    * - 0x080 + 4s
      - ``BIN_MAP0`` .. ``BIN_MAP23``
      - RW, shadow
      - ``s``
      - bits 4:0, bin sent in slot ``s``
 
-A read of a shadow register returns the shadow value. A write to ``COMMIT`` or ``COEF_COMMIT`` while the previous one is still pending is accepted only after the pending one completes, because ``apb_pready`` waits for it. Writes to ``COEF_DATA`` or ``COEF_BRANCH`` while a coefficient commit is pending likewise wait, so a commit always writes the values that were set when it was requested.
+Every bit outside a register's fields reads 0, apart from the sign of ``COEF_DATA``. A read of a shadow register returns the shadow value.
+
+The channelizer copies the shadow registers to its live ones at one clk edge of each block, five edges before the edge that samples the block's slot 0 on ``ch_*``, and only while a ``COMMIT`` is pending. A ``COMMIT`` served at edge S therefore applies to the first block whose slot 0 is sampled on ``ch_*`` at edge S + 6 or later, with the shadow values written up to six edges before that sample. A ``COMMIT`` or shadow write served at the copy edge itself goes to the following block. A write to ``COMMIT`` never waits for a pending one. It completes within the usual handshake and joins the pending one, so the one copy applies every shadow value written up to it. ``commit_pending`` (bit 0 of ``COMMIT``, bit 8 of ``STATUS``) is set at the serving edge of a ``COMMIT`` and cleared at the edge after the copy that applies it.
+
+A write to ``COEF_COMMIT``, ``COEF_DATA`` or ``COEF_BRANCH`` while a coefficient commit is pending waits for it with ``apb_pready`` low, so a coefficient commit always writes the values that were set when it was requested. Once ``STATUS.ready`` is set, the filter bank writes a coefficient commit and clears ``coef_pending`` within 6 clk edges of the commit's serving edge whatever the capture does, because every accepted sample leaves the coefficient memory a free cycle.
 
 Interrupt
 ---------
@@ -235,7 +239,7 @@ In the table, clk edges are numbered from the edge named in the first column.
 
 ``evt_irq`` changes with one term only while the other term is low.
 
-The serving edge S of an access is normally the third clk edge after the ``pclk`` edge that samples the access's setup phase, or the fourth when the request's synchronizer resolves late, provided the acknowledge of the previous access has fallen. ``apb_pready`` rises at the third ``pclk`` edge after S (the fourth when the acknowledge's synchronizer resolves late), so the new level of ``evt_irq`` stands for more than two ``pclk`` periods before the access completes.
+The serving edge S of an access is normally the third clk edge after the ``pclk`` edge that samples the access's setup phase, or the fourth when the request's synchronizer resolves late, provided the acknowledge of the previous access has fallen. A read returns the registers as they stand before S. ``apb_pready`` rises at the third ``pclk`` edge after S (the fourth when the acknowledge's synchronizer resolves late), so the new level of ``evt_irq`` stands for more than two ``pclk`` periods before the access completes.
 
 A write-clear loads its count with 1 when an event of that count is counted at the serving edge, and with 0 otherwise. An event counted at S - 1 or earlier is cleared with the rest. An event counted at S leaves the count at 1, and ``evt_irq`` stays high without a gap. An event counted d edges after S (d of 1 or more) leaves the count at 0 from S until it is counted, so ``evt_irq`` is low for d cycles and then high again.
 
@@ -243,6 +247,8 @@ Resets
 ~~~~~~
 
 ``rst_n`` alone clears bit 2, both counts and the queue at the third clk edge after ``rst_n`` falls (two edges of the reset synchronizer and the edge that clears them, or the fourth when the synchronizer resolves late). ``evt_irq`` falls there and stays low while ``rst_n`` is low. After the reset, bit 2 and both counts read 0, and the error term stays low until bit 2 is written again and a count is made.
+
+A write that ``rst_n`` meets may have been served before the reset. It then ends with ``apb_pslverr`` unless its acknowledge reached the pclk side first, because the slave gives the clk domain's reset priority over the acknowledge. The reset returns every register to its reset value but keeps the coefficients, so a ``COEF_COMMIT`` that meets ``rst_n`` may have written its branch whatever its response, and the host must load that branch again after such a reset.
 
 ``presetn`` alone resets only the APB slave. Bit 2, both counts and ``evt_irq`` keep their values in every cycle of it, and the counts go on counting.
 
@@ -258,7 +264,7 @@ A write that sets bit 2, with its setup phase in the first ``pclk`` cycle after 
    * - ``presetn`` alone
      - the slave starts the request at the third ``pclk`` edge after ``presetn`` rises, when its reset synchronizer has released it, and the write takes effect
    * - both together
-     - either outcome, depending on which synchronizer into pclk releases first, and which one is free; ``apb_pslverr`` shows which, because an access refused with it has no effect
+     - either outcome, depending on which synchronizer into pclk releases first, and which one is free; ``apb_pslverr`` shows which, because here it refuses the access before the clk side sees it
 
 A reset that falls in any clk cycle of a write that sets bit 2:
 
@@ -268,7 +274,7 @@ A reset that falls in any clk cycle of a write that sets bit 2:
    * - reset
      - outcome
    * - ``rst_n``
-     - bit 2 reads 0 after the reset in every case. The access either completes without error, when the write was served before the pclk side saw the reset (the reset then clears the bit), or ends with ``apb_pslverr``. A request that the reset withdrew is never served after it.
+     - bit 2 reads 0 after the reset in every case. The access completes without error when its acknowledge reached the pclk side before the reset, and otherwise ends with ``apb_pslverr``, served or not. The reset clears the bit either way. A request that the reset withdrew is never served after it.
    * - ``presetn``
      - the write takes effect entirely or not at all, so ``CTRL`` reads its old or its new value, and ``evt_irq`` follows the value that stands. Which one is free.
 
@@ -283,7 +289,7 @@ Requests that meet
    * - coefficient commit and the filter bank on ``u_pfb_ram``
      - the commit takes a free memory cycle within one capture spacing; a sample processed then uses the old or the new word entirely, and which one is free
    * - bin map and threshold commit and the block boundary
-     - applied together to the next block whose output has not started; every slot of a block uses one map
+     - applied together to one block, with the cut-off of section Registers; every slot of a block uses one map
    * - correlator step and symbol-0 copy on a delay memory
      - the step has priority; the copy uses the free cycles and always finishes before the history is overwritten
    * - correlator and decoder records at the event queue
@@ -293,7 +299,7 @@ Requests that meet
    * - sync peak and a busy decoder
      - the arbitration rule of the specification (decode, preempt or pending)
    * - APB access and ``rst_n``
-     - while the pclk side sees the clk domain in reset the access ends at once with ``apb_pslverr``; an access already handed over either completes entirely or not at all, and which is free
+     - while the pclk side sees the clk domain in reset the access ends at once with ``apb_pslverr``; an access already handed over is served entirely or not at all, and which is free. It can end with ``apb_pslverr`` after it was served, as section Resets gives.
    * - APB access and ``presetn``
      - the access is abandoned; a write already handed over may or may not take effect, entirely
    * - quality abort and a preemption or bin-map abort of the same decode

@@ -46,12 +46,12 @@ Reset of the pclk domain
 APB across a reset of the clk domain
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-While the pclk side sees the clk domain in reset (through its own synchronizer), every APB access completes in its first access cycle with ``apb_pslverr`` high and no effect, and read data is zero. A request that was waiting is withdrawn, and no new one starts until the acknowledge reads low. The clk side serves only a request that it has seen rise after its own reset ended. The held address and data buses are not reset.
+While the pclk side sees the clk domain in reset (through its own synchronizer), every APB access completes in its first access cycle with ``apb_pslverr`` high and no effect, and read data is zero. A request that was waiting is withdrawn, and no new one starts until the acknowledge reads low. The slave gives the synchronized reset priority over the acknowledge, so a write that the clk side served just before its reset can still end with ``apb_pslverr``. The reset then returns every register to its reset value, but the coefficient words keep what the write put there (interface description, section Resets). The clk side serves only a request that it has seen rise after its own reset ended. The held address and data buses are not reset.
 
 Capture and channelizer
 -----------------------
 
-Capture samples are 10-bit two's complement I and Q. ``cap_valid`` is high for one cycle for each sample. A sample is accepted when the block is ready and enabled (``STATUS.ready`` and ``CTRL.enable``) and at least ``CAPTURE_SPACING`` cycles have passed since the previous accepted sample, where ``CAPTURE_SPACING = ceil(24 / PFB_MULTS)``. The build sets ``PFB_MULTS`` to 6, so ``CAPTURE_SPACING`` is 4 cycles. A sample that arrives sooner is an overrun. It is dropped, ``OVERRUN`` counts it, and the next accepted sample takes its place in the block. At 1.20 GHz the down-converter's mean of 6.25 cycles a sample leaves a margin of 2.25 cycles, and samples 5 cycles apart are accepted indefinitely.
+Capture samples are 10-bit two's complement I and Q. ``cap_valid`` is high for one cycle for each sample. A sample is accepted when the block is ready and enabled (``STATUS.ready`` and ``CTRL.enable``) and at least ``CAPTURE_SPACING`` cycles have passed since the previous accepted sample, where ``CAPTURE_SPACING = ceil(24 / PFB_MULTS)``. The build sets ``PFB_MULTS`` to 6, so ``CAPTURE_SPACING`` is 4 cycles. A sample that arrives sooner is an overrun. It is dropped, ``OVERRUN`` counts it, and the next accepted sample takes its place in the block. A strobe while the block is not ready or not enabled is ignored and never counted as an overrun. At 1.20 GHz the down-converter's mean of 6.25 cycles a sample leaves a margin of 2.25 cycles, and samples 5 cycles apart are accepted indefinitely.
 
 ``PFB_MULTS`` is the filter bank's sizing parameter. Six was chosen after synthesis of the whole block because it gives the smallest channelizer (17,375 cells alone, against 18,048 at 5 and 18,446 at 8) and meets the clock. Eight would accept a block every 96 cycles, but the correlator needs 120 cycles for the 24 slot steps of a block, so it cannot serve that setting. Five would accept samples no closer than 5 cycles, with no margin below the down-converter's closest spacing.
 
@@ -110,7 +110,7 @@ Bin map and output sequence
 
 Each block sends slots 0 to 23 on 24 consecutive cycles, east on ``ch_*`` and inside to the correlator and decoder. Slot ``s`` carries ``y[BIN_MAP[s]]``. ``ch_block_start`` is high with slot 0. The first slot leaves exactly ``L_FIX = 108`` cycles after the ``cap_valid`` of the sample that completed the block (sample 31), whatever the capture spacing. The requirement is at most 128 cycles, so the margin is 20 cycles. The counted pipeline is about 100 cycles: the products and adder tree (about 12), the FFT fed one value a cycle (32 in, 31 of fill and 5 stages of registers), the wait for the last bin because the map may send any bin to slot 0 (32), the reorder and map (3) and two registers east. The output is padded to exactly ``L_FIX``.
 
-The bin map and both thresholds are written to shadow registers. A write to ``COMMIT`` applies all of them together at the next block whose output sequence has not started, so no block sees half a map. A slot whose bin changes in that commit is marked restarted in that block (see the correlator).
+The bin map and both thresholds are written to shadow registers. A write to ``COMMIT`` applies all of them together at the channelizer's next copy (section Commits), so no block sees half a map. A slot whose bin changes in that commit is marked restarted in that block (see the correlator).
 
 Coefficient commits
 ~~~~~~~~~~~~~~~~~~~
@@ -121,6 +121,8 @@ Correlator
 ----------
 
 The correlator watches every slot for the bootstrap's sync symbol. It keeps for each slot a history of 3-bit samples and a context of running sums and detector state, and takes one slot step every 5 cycles, so a block of 24 slots takes 120 cycles.
+
+The steps follow a grid of 5 cycles that runs freely from the reset. With ``T`` the clk edge that samples slot 0 of a block on ``ch_*``, the step of slot ``s`` decides in the cycle after edge ``T + 19 + 5s + j``, where ``j`` (0 to 4) is the wait of slot 0 for the grid. ``j`` is the same in every block when blocks are 160 cycles apart (capture spacing 5), and changes from block to block at 128. The step uses the thresholds of the block's commit (section Commits) and ``PEND_TIMEOUT`` as it stands in the cycle before the decision, so a write of ``PEND_TIMEOUT`` served at edge S acts on every step that decides in the cycle after edge S + 1 or later. A record of the step reaches ``evt_valid`` after edge ``T + 21 + 5s + j``, and with the queue empty and ``evt_ready`` high it is taken at the next edge. A second record of the same step follows one cycle later. A start of the idle decoder is accepted in the cycle after edge ``T + 21 + 5s + j``, so the decode takes a ``QUALITY`` write served at that edge or earlier.
 
 Time
 ~~~~
@@ -135,13 +137,13 @@ Each slot has its own power-of-two gain, because 23 stations of unequal strength
 .. code-block:: text
 
    mean  = level >> 6
-   g     = largest g in 0..8 with (mean << g) < 2048        (g = 8 when mean = 0)
-   level = level + |i| + |q| - (level >> 6)
+   g     = largest g in 0..8 with (mean << g) < 2048        (8 when mean = 0, 0 when mean >= 2048)
+   level = (level + |i| + |q| - (level >> 6)) mod 2^18
    for each of i and q:
        v    = value << g
        code = sign(v) * min(3, (|v| + 256) >> 9)             (-3..3)
 
-The gain uses ``level`` from before the update. ``code`` is stored as a 3-bit two's complement number, I in bits 5:3 and Q in bits 2:0 of a 6-bit history sample. The rounding is symmetric about zero, so noise gives no constant offset that would correlate at every lag.
+The gain uses ``level`` from before the update. No ``g`` meets the rule when ``mean`` is 2048 or more, and only a slot held at (-2048, -2048) takes ``level`` past 2^18 - 1, where it wraps. ``code`` is stored as a 3-bit two's complement number, I in bits 5:3 and Q in bits 2:0 of a 6-bit history sample. The rounding is symmetric about zero, so noise gives no constant offset that would correlate at every lag.
 
 History
 ~~~~~~~
@@ -186,7 +188,7 @@ The detector of each slot has four states.
    * - state
      - action at each step
    * - fill
-     - counts samples. After 2,508 samples since the reset or the slot's restart the slot goes to search.
+     - counts 2,508 samples. The step of the first block after the reset, or of the restart, counts as the first, so a slot that fills from step ``n`` searches from step ``n + 2508``.
    * - search
      - on ``sync_hit``: peak metric = ``mba``, peak time = ``n``, go to peak.
    * - peak
@@ -213,7 +215,7 @@ Every decode has an age: the time at which its slot became pending if it was pen
 #. else, if ``s`` is pending and its age is older than the running decode's age, aborts the running decode (event ``DECODE_ABORT``, cause preempted), marks that slot pending with the age of the aborted decode, and starts ``s`` (event ``SYNC_DECODE``);
 #. else marks ``s`` pending with age ``ts`` if it was not pending, and logs event ``SYNC_PENDING``.
 
-A pending slot whose last sync peak lies more than ``PEND_TIMEOUT`` samples in the past is dropped (event ``PENDING_DROP``). A sync that is not confirmed aborts the decode that it started (event ``CONFIRM_FAIL`` with bit 0 set) and clears a pending flag that was set by that sync. With ``k`` stations whose bootstraps always collide, each is decoded at least once in ``k`` bootstraps, and an idle decoder serves any station.
+A pending slot whose last sync peak lies more than ``PEND_TIMEOUT`` samples in the past is dropped (event ``PENDING_DROP``). A sync that is not confirmed aborts the decode that it started (event ``CONFIRM_FAIL`` with bit 0 set) and clears a pending flag that was set by that sync. When a slot's timeout and its failed confirmation fall in one step, the confirmation acts first, and a flag that it clears gives no ``PENDING_DROP``. A decode that the correlator aborts counts as ended at once, so a sync in a later step starts the decoder (``SYNC_DECODE``) as soon as ``dec_busy`` falls. With ``k`` stations whose bootstraps always collide, each is decoded at least once in ``k`` bootstraps, and an idle decoder serves any station.
 
 A sync peak on the slot that is being decoded does not come from a real station, whose bootstraps are at least 50 ms apart while a decode takes about 1.6 ms, but a false sync can give one. The slot already holds the decoder and the new bootstrap cannot be decoded, so the sync is only logged (its ``SYNC_PENDING`` record carries the slot's own number). The decode runs on, the slot's age stays that of the decode, and the slot does not become pending. When the decode ends with ``DECODED`` the slot is neither decoding nor pending, and its next sync is treated as that of any other slot. The sync still counts as the slot's last sync peak, so if the decode is preempted, the slot becomes pending with the decode's age and its timeout runs from this sync. The sync's own confirmation window aborts nothing, because an earlier sync started the decode.
 
@@ -346,7 +348,7 @@ Quality abort
 
 The first symbol that fails ends the decode, and no later symbol is processed. The decoder then offers a ``DECODE_ABORT`` record (type 6) with the slot of the decode, the time ``ts``, cause 3 (no code peak) in bits 4:0 and the failing symbol (1, 2 or 3) in bits 9:8. Every other bit is 0. The record leaves by the same rule as ``DECODED``: it waits in the decoder's record register until that is free, and ``dec_busy`` stays high until it is stored, so a held wake-up is never overwritten. No ``DECODED`` record follows. The slot is then neither decoding nor pending, and its next sync is treated as that of any other slot. The block keeps no memory of rejections.
 
-The verdict on symbol ``k`` comes 98,169 cycles after the symbol's last live sample (``ts + 3000*k + 2``), of which the second pass takes 2,081. With the record register free, the decoder is idle again in these blocks (decoder unit testbench, slot 13):
+With ``X`` the clk edge that samples the symbol's last live sample (``ts + 3000*k + 2``) on ``ch_*``, the verdict on symbol ``k`` comes in the cycle after edge ``X + 98,178``, and the second pass takes 2,081 of those cycles. The decode's record reaches ``evt_valid`` six cycles after the verdict on its last symbol, so with the queue empty and ``evt_ready`` high it is taken at edge ``X + 98,185``. With the record register free, the decoder is idle again in these blocks (decoder unit testbench, slot 13):
 
 .. list-table::
    :header-rows: 1
@@ -488,9 +490,9 @@ Events
      - symbol bits
    * - 6
      - ``DECODE_ABORT``
-     - cause in 4:0 (1: preempted, 2: bin map changed, 3: no code peak, from release 1.1), failing symbol in 9:8 for cause 3
+     - cause in 4:0 (1: preempted, 2: bin map changed, 3: no code peak, from release 1.1), failing symbol in 9:8 for cause 3. Every cause carries the slot and sync time of the aborted decode.
 
-The event queue holds 8 records. One entry is kept for decoder records, so correlator records can fill 7. A correlator record that finds no free entry is dropped and counted in ``EVT_DROP``. The decoder's record waits in the decoder until an entry is free, so a decoded wake-up is never lost to informational records. When both offer a record in one cycle, the decoder's is taken first. ``evt_irq`` is high while the queue holds a record and ``CTRL.irq_enable`` is set, or while the error interrupt below is high.
+The event queue holds 8 records. A correlator record is stored only while the queue holds fewer than 7 records of either kind, so one entry is always left for the decoder. A correlator record that finds no free entry is dropped and counted in ``EVT_DROP``. The decoder's record waits in the decoder until an entry is free, so a decoded wake-up is never lost to informational records. When both offer a record in one cycle, the decoder's is taken first. ``evt_irq`` is high while the queue holds a record and ``CTRL.irq_enable`` is set, or while the error interrupt below is high.
 
 Error interrupt
 ~~~~~~~~~~~~~~~
@@ -521,7 +523,7 @@ The channelizer drives ``stream_valid``, ``stream_block_start``, ``stream_slot``
 Commits
 ~~~~~~~
 
-``commit_req`` is high from a write to ``COMMIT`` until the channelizer answers with a one-cycle ``commit_ack``. The channelizer copies ``shadow_bin_map`` (slot ``s`` in bits ``5*s+4:5*s``), ``shadow_sync_thr`` and ``shadow_confirm_thr`` into its live registers in the cycle before the first slot of a block leaves, and pulses ``commit_ack`` then. ``live_sync_thr`` and ``live_confirm_thr`` go to the correlator, which takes them at its step of slot 0 of each block.
+``commit_req`` is high from the serving edge of a ``COMMIT`` until the edge that ends the channelizer's one-cycle ``commit_ack``. The copy edge of a block ends step 29 of its output sequence and comes five clk edges before the edge that samples slot 0 on ``ch_*``, three before the stream's. When ``commit_req`` is high before it, the channelizer copies ``shadow_bin_map`` (slot ``s`` in bits ``5*s+4:5*s``), ``shadow_sync_thr`` and ``shadow_confirm_thr`` into its live registers at that edge, and ``commit_ack`` is high in the cycle after it. A ``COMMIT`` served at the copy edge itself is not in the copy, so ``commit_req`` stays high through that ``commit_ack`` and the request applies at the following block. ``live_sync_thr`` and ``live_confirm_thr`` go to the correlator, which takes them at its step of slot 0 of each block.
 
 ``coef_req`` is high with ``coef_branch`` and ``coef_word`` stable (coefficient ``t`` in bits ``18*t+17:18*t``) until the channelizer has written word ``32 + coef_branch`` and pulses ``coef_ack``.
 
@@ -561,7 +563,7 @@ The activity comes from the workload on the RTL. The simulator records the switc
 
 Every register of the netlist finds its bit. The timer propagates the activity through the logic between these points, treating the inputs of each gate as independent. That overstates the switching of wide arithmetic, which is why the channelizer's multipliers and FFT draw about twice as much here as on the gate-level activity. Sign-off records the gate-level activity of the same workload on the final netlist of its run, and the table sets the power of each unit on that activity beside the make target's, matched by instance name. The simulator cannot record gate-level activity in useful time: on the final netlist it had not passed the first 534,000 cycles of the workload after 33 minutes. Cells take the TT Liberty views and the parasitics that the layout tool extracts from the routed wires.
 
-The memories' Liberty views give every macro about 3.0 mW from the energy of its clock pin, whatever its size, so they are not used for power. Each memory counts at its estimate instead: 3 mW for each 256x256, 2 mW for each 2048x39 and 1.5 mW for each 64x256, 25 mW in all. These figures are estimates.
+The memories' Liberty views give every macro about 3.4 mW at 1.20 GHz from the energy of its clock pin, whatever its size, so they are not used for power. Each memory counts at its estimate instead: 3 mW for each 256x256, 2 mW for each 2048x39 and 1.5 mW for each 64x256, 25 mW in all. These figures are estimates.
 
 Registers, clock gates and memory wrapper cells carry their unit in their instance names (``u_chan``, ``u_corr``, ``u_dec``, ``u_host``), and a memory wrapper's cells belong to the unit that the memory serves. The synthesized logic and the cells that the layout steps added (port, repair and hold buffers) carry no unit, so each belongs to the unit of the named cells that it drives, traced through any further unnamed cells. Scan inputs and scan enables do not count as loads, because the chains cross between units. A cell whose loads lie in several units or on scan paths alone, as in the reset and scan enable trees, counts as top level with the reset synchronizers. Every cell that drives a clock net counts as clock tree: the tree's buffers, the memories' clock buffers and the clock gates. The internal power of the registers' clock pins stays with their units.
 

@@ -567,7 +567,7 @@ The model computes the second pass bit for bit. ``decoder.py`` keeps each symbol
 Decoder unit testbench
 ~~~~~~~~~~~~~~~~~~~~~~
 
-At each symbol's verdict the decoder unit testbench compares four values with the model's vectors: ``peak_power``, the runner-up as the RTL holds it, the overflow bit, and the verdict. The RTL doubles the runner-up in place ``quality_shift`` times before the verdict, so the testbench compares ``runner_up << quality_shift`` in 32 bits, and the overflow bit, which is set when any bit is shifted out. It also checks that no symbol runs after a failing one, that every decode gives its record (``DECODE_ABORT`` with cause 3 and the failing symbol, or ``DECODED``), that ``dec_busy`` falls only once the record is stored unless the decode was aborted, and that a record held in the register never changes. A decode has 3 stage checks for symbol 0 and 11 for each later symbol that runs. The six runs of release 1.0 keep their stimulus and also check the second pass at shift 3 on their stations. The longest time from a symbol's last live sample to its verdict is 98,169 cycles, within the testbench's budget of 100,000.
+At each symbol's verdict the decoder unit testbench compares four values with the model's vectors: ``peak_power``, the runner-up as the RTL holds it, the overflow bit, and the verdict. The RTL doubles the runner-up in place ``quality_shift`` times before the verdict, so the testbench compares ``runner_up << quality_shift`` in 32 bits, and the overflow bit, which is set when any bit is shifted out. It also checks that no symbol runs after a failing one, that every decode gives its record (``DECODE_ABORT`` with cause 3 and the failing symbol, or ``DECODED``), that ``dec_busy`` falls only once the record is stored unless the decode was aborted, and that a record held in the register never changes. A decode has 3 stage checks for symbol 0 and 11 for each later symbol that runs. The six runs of release 1.0 keep their stimulus and also check the second pass at shift 3 on their stations. The longest time from the interpolator's done strobe of a live symbol to its verdict is 98,169 cycles, within the testbench's budget of 100,000.
 
 Each run has two decodes on slot 13. Unless the table says otherwise, the shift is 3 and held for the whole run.
 

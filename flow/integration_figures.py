@@ -289,6 +289,15 @@ def memory_liberty(path):
     }
 
 
+# frequency of clk in the functional constraints, whose times are in ps
+def clock_ghz(constraints):
+    with open(os.path.join(constraints, 'bss_top.func.sdc')) as source:
+        period = re.search(r'create_clock -name clk -period ([\d.]+)', source.read())
+    if not period:
+        sys.exit('integration_figures: no clk period in the functional constraints')
+    return 1000 / float(period.group(1))
+
+
 def memories(liberty_folder, frequency_ghz, run):
     estimates = {'fakeram7_256x256': (6, 3.0), 'fakeram7_64x256': (2, 1.5), 'fakeram7_2048x39': (2, 2.0)}
     rows = []
@@ -332,7 +341,7 @@ def main():
         'scan_chains.inc': scan_chains(options.chains, options.run),
         'supply.inc': supply(options.sources, options.def_file, options.lef, options.power, options.signoff,
                              options.signoff_run, options.run),
-        'memories.inc': memories(options.memory_liberty, 1 / 0.9434, options.run),
+        'memories.inc': memories(options.memory_liberty, clock_ghz(options.constraints), options.run),
     }
     for name, text in outputs.items():
         with open(os.path.join(options.out, name), 'w') as target:
