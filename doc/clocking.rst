@@ -46,7 +46,7 @@ The register counts are those of the scan report of the first complete flow run.
      - every port at 4.5 ns
      - shift paths through every chain, setup and hold at SS and FF
 
-Setup is timed at SS (0.63 V, 100 C) and hold at SS and at FF. The uncertainty is 30 ps for setup on ``clk``, 300 ps for setup on ``pclk``, and 8 ps for hold on both. Cells and nets take a derate of 5% early and late. The memories have a typical view only, so they take 10% more, which makes their derates 0.855 early and 1.155 late.
+Setup is timed at SS (0.63 V, 100 C) and hold at SS and at FF. The uncertainty is 30 ps for setup on ``clk``, 300 ps for setup on ``pclk``, and 8 ps for hold on both. Cells and nets take a derate of 5% early and late. The memories have a typical view only, so they take 10% more, which makes their derates 0.855 early and 1.155 late. Their setup and hold times take the same 10%, so a memory input's check grows from the 50 ps of its view to 55 ps.
 
 In shift mode every clock gate is held open through its test enable, and the memory wrappers hold chip enable and write enable low. Both clocks run at 100 MHz there and stay asynchronous, so the crossing constraints below apply in both modes. In functional mode the scan ports are idle but keep a budget of 470 ps, so that no port is left unconstrained.
 
@@ -631,7 +631,7 @@ No budget inside the block depends on the insertion delay, because the port budg
 
 Hold into the memories sets the memories' clock arrival. A memory input needs 50 ps of hold in its typical view, 55 ps with the derate, plus 8 ps of uncertainty. A scan flop's clock-to-output at FF is 28 to 48 ps, so a memory clocked with its registers needs up to two hold buffers on each of its inputs that switch. Each memory's branch therefore starts at the lowest level at which every input of the memory meets hold at FF by 10 ps, twice the repair's hold margin, before the hold repair. The early clock takes time from the setup of the memory's inputs and gives it to its outputs, so the level must also leave every input and output path of the memory with setup slack at SS at the period. Where both can't be met, the memory keeps the level that meets setup and its inputs keep their hold buffers. The levels stand in the clock tree settings (``clock_memory_levels``), and the clock stage prints each memory's arrival, the worst setup and hold slack of its inputs and the same of its outputs.
 
-.. list-table:: Memory branch levels at 833.3 ps, and the clock stage's print of release 3.0's layout (runs 36 and 37) before the hold repair (ps)
+.. list-table:: Memory branch levels at 833.3 ps, and the clock stage's print of release 3.0's layout (runs 38 and 39) before the hold repair (ps)
    :header-rows: 1
 
    * - memory
@@ -641,80 +641,80 @@ Hold into the memories sets the memories' clock arrival. A memory input needs 50
      - inputs, setup at SS
      - outputs, setup at SS
      - outputs, hold at FF
+   * - ``u_ctx_ram``
+     - 0
+     - 231.0
+     - 29.7
+     - 309.3
+     - 475.1
+     - 66.6
+   * - ``u_pfb_ram``
+     - 0
+     - 266.3
+     - 17.6
+     - 163.7
+     - 450.4
+     - 104.5
    * - ``u_dly_ram0``
-     - 1
-     - 297.7
-     - 14.9
-     - 430.7
-     - 473.5
-     - 132.4
-   * - ``u_dly_ram1``
-     - 1
-     - 280.1
-     - 17.2
-     - 417.8
-     - 487.7
-     - 111.7
+     - 2
+     - 262.4
+     - 20.5
+     - 415.6
+     - 480.3
+     - 117.2
    * - ``u_dly_ram2``
      - 2
-     - 297.8
-     - 15.9
-     - 439.2
-     - 466.6
-     - 133.0
-   * - ``u_dly_ram3``
-     - 2
-     - 225.2
-     - 37.2
-     - 307.7
-     - 551.3
-     - 49.1
-   * - ``u_pfb_ram``
-     - 2
-     - 285.2
-     - 26.0
-     - 196.0
-     - 435.3
-     - 105.3
-   * - ``u_prev_ram``
-     - 2
-     - 251.3
-     - 20.0
-     - 438.5
-     - 553.1
-     - 56.3
-   * - ``u_sym_ram``
-     - 2
-     - 250.0
-     - 27.3
-     - 26.4
-     - 529.0
-     - 55.9
-   * - ``u_ctx_ram``
-     - 3
-     - 255.7
-     - 21.3
-     - 406.3
-     - 463.5
-     - 68.9
+     - 270.5
+     - 11.1
+     - 414.9
+     - 474.6
+     - 111.2
    * - ``u_dly_ram4``
      - 3
-     - 244.2
-     - 45.3
-     - 385.5
-     - 515.1
-     - 81.6
+     - 237.0
+     - 28.2
+     - 377.1
+     - 482.2
+     - 75.6
    * - ``u_dly_ram5``
      - 3
-     - 284.6
-     - 22.1
-     - 400.7
-     - 497.2
-     - 113.0
+     - 267.8
+     - 13.0
+     - 311.0
+     - 480.6
+     - 104.4
+   * - ``u_sym_ram``
+     - 4
+     - 254.5
+     - 15.5
+     - 77.1
+     - 533.9
+     - 79.7
+   * - ``u_dly_ram1``
+     - 5
+     - 210.2
+     - 35.5
+     - 289.4
+     - 522.9
+     - 46.7
+   * - ``u_dly_ram3``
+     - 5
+     - 207.0
+     - 36.5
+     - 299.8
+     - 530.2
+     - 43.6
+   * - ``u_prev_ram``
+     - 5
+     - 230.1
+     - 26.9
+     - 422.9
+     - 556.5
+     - 54.2
 
-One level lower, every memory missed the hold term in the clock stage's print (run 35): ``u_dly_ram0`` read 1.3 ps and ``u_dly_ram1`` 2.4 ps at level 0, ``u_dly_ram2`` -7.9 ps, ``u_dly_ram3`` 6.0 ps, ``u_pfb_ram`` 2.9 ps, ``u_prev_ram`` -12.9 ps and ``u_sym_ram`` 8.6 ps at level 1, and ``u_ctx_ram``, ``u_dly_ram4`` and ``u_dly_ram5`` 6.0 to 6.1 ps at level 2. No memory needed to give up the hold term for setup. The tightest setup is at the inputs of ``u_sym_ram``, the decoder's symbol store, at 26.4 ps. The outputs' hold at FF stays above 49 ps, because the memory's clock-to-output is 186 ps with the early derate (218 x 0.855). On this tree the routed layout carries 564 hold buffers, 64 of them on memory inputs, where release 2.1 carried 2,310 with 1,750 on the delay-line memories' inputs (``flow/trials/hold_ends.py``).
+One level lower, each memory missed the hold term in the clock stage's print of the trials of run 38, each taken with the other memories at their trial levels: ``u_dly_ram0`` read -8.4 ps and ``u_dly_ram2`` -4.7 ps at level 1, ``u_dly_ram4`` 0.2 ps and ``u_dly_ram5`` -15.9 ps at level 2, ``u_sym_ram`` 6.7 ps at level 3, and ``u_dly_ram1`` 7.7 ps, ``u_dly_ram3`` 3.8 ps and ``u_prev_ram`` 3.3 ps at level 4. ``u_ctx_ram`` and ``u_pfb_ram`` start at the leaf buffer itself. A level does not move a memory's clock by a fixed step, because a higher level starts the branch farther up the tree but its longer wire takes more buffers: ``u_prev_ram`` was 4.5 ps later at level 3 than at level 2, and ``u_dly_ram3`` read 11.7 ps at level 4 on one tree and 3.8 ps on another. No memory needed to give up the hold term for setup. The tightest setup is at the inputs of ``u_sym_ram``, the decoder's symbol store, at 77.1 ps. The outputs' hold at FF stays above 43 ps, because the memory's clock-to-output is 186 ps with the early derate (218 x 0.855). On this tree the routed layout carries 684 hold buffers, 220 of them on memory inputs, where release 2.1 carried 2,310 with 1,750 on the delay-line memories' inputs (``flow/trials/hold_ends.py``).
 
-The tree builder made 510 buffers for ``clk`` in 8 levels and 15.0 ps of skew in its own estimate (runs 36 and 37): the ungated registers sit 7 buffers below the port and the gated ones 5 to 7 buffers and a gate. Release 2.1 had 513 buffers in 9 levels and 19.1 ps, with ungated registers 6 to 8 buffers deep and gated ones 5 to 8. With the memory branches and ``pclk`` the layout holds 545 tree buffers, against 542 in release 2.1. Release 2.1's ninth level was a single BUFx12 between the upper tree and the event queue's four entry gates, whose 256 registers then sat 8 buffers and a gate below the port. In release 3.0 those gates hang on the fifth buffer. Why the builder put that buffer there was not traced further, because its choices are not reported. ``flow/trials/tree_depth.py`` gives these depths from a final DEF.
+The tree builder made 664 buffers for ``clk`` in 8 levels and 27.6 ps of skew in its own estimate (runs 38 and 39): the ungated registers sit 6 or 7 buffers below the port and the gated ones 5 to 7 buffers and a gate. Release 2.1 had 513 buffers in 9 levels and 19.1 ps, with ungated registers 6 to 8 buffers deep and gated ones 5 to 8. With the memory branches (31 buffers) and ``pclk`` (7 buffers in 2 levels) the layout holds 702 tree buffers, against 542 in release 2.1. Release 2.1's ninth level was a single BUFx12 between the upper tree and the event queue's four entry gates, whose 256 registers then sat 8 buffers and a gate below the port. Why the builder made 154 more buffers for ``clk`` on this placement than on release 3.0's first one (510, with the same settings) was not traced, because its choices are not reported. ``flow/trials/tree_depth.py`` gives these depths from a final DEF.
 
 In the whole sign-off run of the release layout (run 16) the mean clock arrival at the ``clk`` registers is 258 ps at SS, 197 ps at TT and 163 ps at FF, and 127, 93 and 74 ps at the ``pclk`` registers. Sign-off measures 27.1 ps of skew at SS and 34.7 ps of clock-pin slew at TT, and repair placed 2,583 hold buffers after the tree and 1,138 more at global routing, before the ECO stage added 93 cells.
 

@@ -21,8 +21,9 @@ set port_buffer BUFx4_ASAP7_75t_R
 # 10 ps before the hold repair, while every input and output path of the
 # memory keeps setup slack at SS; the clock stage prints both.
 set clock_memory_levels {
-    u_dly_ram0 1 u_dly_ram1 1
-    u_dly_ram2 2 u_dly_ram3 2 u_pfb_ram 2 u_prev_ram 2 u_sym_ram 2
-    u_ctx_ram 3 u_dly_ram4 3 u_dly_ram5 3
+    u_ctx_ram 0 u_pfb_ram 0
+    u_dly_ram0 2 u_dly_ram2 2
+    u_dly_ram4 3 u_dly_ram5 3 u_sym_ram 4
+    u_dly_ram1 5 u_dly_ram3 5 u_prev_ram 5
 }
 set clock_memory_step 60
