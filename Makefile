@@ -260,15 +260,20 @@ port-compare-bad: port-current-records
 
 # host_top against its release 2.1 version, from reset with both clocks free,
 # and the same miter on a copy with the queue term's fault, which must fail
-# on evt_irq. The proof's file list names these folders.
+# on evt_irq. Release 3.0 changed COMMIT on purpose (a COMMIT written while one
+# is pending joins it), so the release side takes that change too. The proof's
+# file list names these folders.
 PROOF_BUILD := $(PORTS_BUILD)/proof
 PROOF_FAULT := tests/faults/error_irq/queue_term_registered.patch
+PROOF_RELEASE_CHANGE := tests/ports/proof/commit_join.patch
 
 port-proof: port-release-tree
 	@rm -rf $(PROOF_BUILD)
-	@mkdir -p $(PROOF_BUILD)/fault_copy
+	@mkdir -p $(PROOF_BUILD)/fault_copy $(PROOF_BUILD)/release_copy
 	@cp -r rtl $(PROOF_BUILD)/fault_copy/
 	@patch -d $(PROOF_BUILD)/fault_copy -p1 -s --no-backup-if-mismatch < $(PROOF_FAULT)
+	@cp -r $(PORT_RELEASE_TREE)/rtl $(PROOF_BUILD)/release_copy/
+	@patch -d $(PROOF_BUILD)/release_copy -p1 -s --no-backup-if-mismatch < $(PROOF_RELEASE_CHANGE)
 	@cd tests/ports/proof && timeout 600 sby -f -j 3 --prefix $(CURDIR)/$(PROOF_BUILD)/host_top host_top.sby \
 	    > $(CURDIR)/$(PROOF_BUILD)/host_top.log 2>&1; true
 	@grep "No output asserted\|reached cover\|failed assertion\|DONE" $(PROOF_BUILD)/host_top.log | sed 's/^SBY *[0-9:]* \[.*host_top_\([a-z]*\)\]/\1:/'
