@@ -36,3 +36,4 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
 35,route,25.1,0.0,8.2,0,,,35_slvt_and_memory_levels.rst
 36,signoff,33.0,0.0,8.1,0,0,9223,36_release_3_0_first.rst
 37,signoff,33.0,0.0,8.1,0,0,9223,37_release_3_0.rst
+38,route,30.7,0.0,7.9,0,0,,38_memory_checks_and_levels.rst
