@@ -37,3 +37,4 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
 36,signoff,33.0,0.0,8.1,0,0,9223,36_release_3_0_first.rst
 37,signoff,33.0,0.0,8.1,0,0,9223,37_release_3_0.rst
 38,route,30.7,0.0,7.9,0,0,,38_memory_checks_and_levels.rst
+39,signoff,35.6,0.0,7.7,0,0,9227,39_release_3_0.rst

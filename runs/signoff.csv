@@ -2,19 +2,19 @@ name,figure,value
 bss_top,bench_capture_msps,240
 bss_top,bench_cycles,3.76098e+06
 bss_top,bench_latency_cycles,108
-bss_top,cell_area_um2,9223.41
+bss_top,cell_area_um2,9227.07
 bss_top,core_area_um2,70627.9
 bss_top,die_area_um2,70627.9
-bss_top,excepted_endpoints,2164
+bss_top,excepted_endpoints,2168
 bss_top,exceptions,8
-bss_top,hold_slack_ns,0.008053
+bss_top,hold_slack_ns,0.007674
 bss_top,max_delays_ns,0.8333
 bss_top,period_ns,0.8333
-bss_top,power_mw,76.686
-bss_top,setup_slack_ns,0.032967
-bss_top,synth_cells,48850
-bss_top,timed_endpoints,57162
-bss_top,wire_length_um,554880
+bss_top,power_mw,76.9323
+bss_top,setup_slack_ns,0.035612
+bss_top,synth_cells,48294
+bss_top,timed_endpoints,57166
+bss_top,wire_length_um,549597
 bss_top_eco1,bench_capture_msps,212
 bss_top_eco1,bench_cycles,3.75648e+06
 bss_top_eco1,bench_latency_cycles,108
