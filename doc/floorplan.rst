@@ -334,13 +334,13 @@ Every cell is of the regular threshold. A group of 20 cells holds 10 logic gates
 
 The groups beside the port registers, in the north strip (the event strip, under the event pins) and in the east strip, hold one more ``SDFHx1_ASAP7_75t_R`` and one more ``BUFx4``, 22 cells in all. From release 3.0 (``clk`` at 833.3 ps) a port path leaves too little time inside the block for a spare gate and its wire. ECO 2's gate into ``evt_irq`` met the events' budget by 53 ps at 943.4 ps and would miss it by about 57 ps. A later change of a port path therefore ends in a spare flop beside the port, and the BUFx4 drives the wire from that flop to the pin. The two extra cells take the next names of their kinds, ``sdfh_2`` and ``buf_3``.
 
-The spare stage finds the port strips from the memories' places. The north strip lies above the halos of ``u_sym_ram`` and ``u_prev_ram``, from the west side of ``u_sym_ram``'s halo to the east edge, and the east strip lies east of ``u_prev_ram``'s halo over the whole height. A group belongs to a port strip when the centre of its square's free rows lies in it. Seven groups do: three in the north strip, the one in the north-east corner among them, and four more in the east strip. The 38 other groups and the 7 port groups hold 914 spare cells, 1.7% of the 54,082 standard cells of the placed layout of runs 36 and 37 (taps left out), and their leakage is negligible beside the block's power.
+The spare stage finds the port strips from the memories' places. The north strip lies above the halos of ``u_sym_ram`` and ``u_prev_ram``, from the west side of ``u_sym_ram``'s halo to the east edge, and the east strip lies east of ``u_prev_ram``'s halo over the whole height. A group belongs to a port strip when the centre of its square's free rows lies in it. Seven groups do: three in the north strip, the one in the north-east corner among them, and four more in the east strip. The 38 other groups and the 7 port groups hold 914 spare cells, 1.7% of the 53,377 standard cells of the placed layout of run 39 (taps left out), and their leakage is negligible beside the block's power.
 
 ``flow/spares.tcl`` makes the groups after the scan swap and before global placement. It finds free sites by query of the rows, the taps and the memory halos, and places every spare there as a fixed instance with two free sites on either side, so that placement, the tree and the repairs flow round them, the placed and routed layouts keep their places, and a later change can reach every pin of a group. Abutting spares left a short that the router could not remove in ECO 2's first routing. Every input of a spare is tied low through its group's TIELO, and every output, the TIEHI's too, is open. The logic spares and the ties are dont_touch. The spare flops are not, because the tree builder stops on a dont_touch flop; their clock, data, scan input and scan enable pins are tied low, so they are sinks of no tree and lie on no chain. Every spare is named with the prefix ``spare_``, then its group and kind, such as ``spare_g23_nand2_1``. The groups' centres and the port strips' groups are:
 
 .. include:: generated/spares.inc
 
-The floorplan check counts the groups and, by the same rule from the placed memories, the groups in the port strips. It checks each group's mix by its strip, its ties and fixed places and its span of at most 10 um, and measures the distance from every register to the centre of the nearest group, which must be at most 40 um. It runs on the placed layout in CI and on the routed layout in ``make signoff``. ``make check-floorplan-bad`` shows it failing on a layout from which group g10 is removed, and on layouts in which the first group of the north strip or of the east strip lacks its third flop. On the placed and the routed layout of runs 36 and 37 the farthest register lies 30.5 um from a group, and the revision pairs lie at most 0.59 um apart.
+The floorplan check counts the groups and, by the same rule from the placed memories, the groups in the port strips. It checks each group's mix by its strip, its ties and fixed places and its span of at most 10 um, and measures the distance from every register to the centre of the nearest group, which must be at most 40 um. It runs on the placed layout in CI and on the routed layout in ``make signoff``. ``make check-floorplan-bad`` shows it failing on a layout from which group g10 is removed, and on layouts in which the first group of the north strip or of the east strip lacks its third flop. On the routed layout of run 39 the farthest register lies 30.3 um from a group, and the revision pairs lie at most 1.03 um apart.
 
 The revision field, bits 7:0 of ``ID``, is made of one TIEHI and one TIELO cell a bit, with the bit's net joined to one of them (``rtl/revision_id.sv``). Placement puts the joined cell beside the register read path, the global placement stage moves the open one beside it, and the placement stage fixes both after legalization. The floorplan check holds every pair to within 3 um (x plus y), and in run 29 the widest pair lies 2.38 um apart. A revision then moves each changed bit's joint to the other cell of its pair.
 
@@ -462,7 +462,7 @@ Global placement packed the filter bank to its target density of 0.60, so that i
 
 In releases 1.0 and 1.1 the square had about 1% to spare against the hand model's budget of 3.2 mW. At 3.17 mW that model gives about 20.6 mV, while sign-off's analysis of the final layout read 12.1 mV on VDD and 15.3 mV on VSS in that square (run 17). In the base of release 2.1 the square drew 2.76 mW, with sign-off's drop there at 10.8 mV on VDD and 13.3 mV on VSS (run 32). The hand model reads 1.3 to 1.7 times the analysed drop, and at 1.20 GHz, where the square scales to about 3.1 mW, it would leave no room.
 
-From release 3.0 the budget is derived from sign-off's analysed drop instead. In both runs the drop in the square on the worse rail, VSS, follows the square's power in proportion: 15.3 mV at 3.17 mW and 13.3 mV at 2.76 mW, 4.8 mV a milliwatt. The square may therefore draw 21 / 4.83, about 4.35 mW, before its analysed drop reaches 3% of 0.7 V. The budget is 4.3 mW. Because the drop in the square also carries the rest of the block's current, this holds while the block's power grows in step with the square's, as it does with the clock. Sign-off's own drop check stays the limit, and the square's figures of each release run stand in the table above.
+From release 3.0 the budget is derived from sign-off's analysed drop instead. In both runs the drop in the square on the worse rail, VSS, follows the square's power in proportion: 15.3 mV at 3.17 mW and 13.3 mV at 2.76 mW, 4.8 mV a milliwatt. Release 3.0's square reads 14.6 mV at 3.01 mW (run 39), 4.85 mV a milliwatt. The square may therefore draw 21 / 4.83, about 4.35 mW, before its analysed drop reaches 3% of 0.7 V. The budget is 4.3 mW. Because the drop in the square also carries the rest of the block's current, this holds while the block's power grows in step with the square's, as it does with the clock. Sign-off's own drop check stays the limit, and the square's figures of each release run stand in the table above.
 
 On the grid with 2.3 um M7 straps sign-off measured a static drop of 1.25% on VDD and 1.83% on VSS, most of it in the M1 rails (run 06). On the final grid of bundled 0.544 um M7 wires and the 50% outline, with 45 VDD and 40 VSS feed points, it measured 1.74% (12.2 mV) on VDD and 2.39% (16.7 mV) on VSS at 82.4 mW, a figure that counts each memory at its Liberty power and its estimate together (run 16).
 

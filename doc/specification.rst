@@ -571,7 +571,7 @@ Registers, clock gates and memory wrapper cells carry their unit in their instan
 
 Both rails carry the whole current, because the block has one supply. The static drop is the layout tool's analysis of the routed grid on the make target's power, fed at the M7 feed points with the memories at their estimates. Its limit is 3% of the supply on each rail, 21 mV.
 
-The floorplan derives a power budget of 4.3 mW for any 40 um square of the layout from sign-off's analysed drop and the drop limit (3.2 mW up to release 2.1, from a hand model of the grid's straps). ``make signoff`` judges the densest square on the gate-level activity of its own sign-off run and fails when it exceeds the budget (floorplan, section Static IR drop). The square lies in the channelizer's filter bank, over the east edge of ``u_pfb_ram``, and draws 3.17 mW there (run 16) and 3.15 mW at 1.20 GHz in release 3.0 (run 37). The table above, on the RTL activity, overstates that square at 9.37 mW and is given for comparison only, as is the layout tool's drop on it (2.70% on VDD and 2.64% on VSS). Sign-off's analysis on the gate-level activity gives 1.74% and 2.39%, and it is the one that judges the limit.
+The floorplan derives a power budget of 4.3 mW for any 40 um square of the layout from sign-off's analysed drop and the drop limit (3.2 mW up to release 2.1, from a hand model of the grid's straps). ``make signoff`` judges the densest square on the gate-level activity of its own sign-off run and fails when it exceeds the budget (floorplan, section Static IR drop). The square lies in the channelizer's filter bank, over the east edge of ``u_pfb_ram``, and draws 3.17 mW there (run 16) and 3.01 mW at 1.20 GHz in release 3.0 (run 39). The table above, on the RTL activity, overstates that square at 8.47 mW and is given for comparison only, as is the layout tool's drop on it (2.46% on VDD and 2.47% on VSS). Sign-off's analysis on the gate-level activity gives 1.71% and 2.36%, and it is the one that judges the limit.
 
 Sign-off's power check adds each memory's estimate to the power of its Liberty view, so its total counts the memories at about 55 mW in place of 25 mW (82.4 mW in all in run 16). Its static drop holds for that larger current.
 

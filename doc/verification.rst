@@ -744,7 +744,7 @@ Not covered
 
 In run 19, sign-off's coverage and mutant checks of the patched design of release 1.1 passed. Its mutant check drew one new control survivor, in the check's logic: ``state == SCAN`` held at one in ``state == SCAN && total > best`` (``dec_spectrum.sv``, line 402), which lets ``best`` and ``peak`` follow the outputs in every state of a search. The second pass reads the outputs of the search that set ``best`` to their largest power, so none of them exceeds it, and both registers are cleared at the start of each pass, so the mutant changes no verdict and no record. The survivors 0 and 1 of release 1.0 were drawn again. On the gated RTL of release 2.0 (run 24) the mutant check caught 30 of 30 mutants over all modules and 19 of 20 in control logic, and the one survivor is this same mutant, now at line 416. A mutant that only opens a gate in more cycles changes no output, so the top-level testbench cannot catch it. Such faults are caught by the gate checks of the unit benches instead (``make gating-faults``).
 
-On the RTL of release 3.0 (run 35, ``make function``) the check caught 29 of 30 mutants over all modules and 19 of 20 in control logic, with coverage at 98.7% of lines and 98.1% of branches. The control survivor is the one above. The new survivor over all modules, 27, holds ``rst_n``'s synchronized reset off at the ``evt_irq`` register alone (``host_top.sv``, the register's reset branch). The register then takes the next value of its terms in the edge at which the registers behind them are reset, so after a ``rst_n`` that meets a high interrupt, ``evt_irq`` falls one edge late and equals its terms again from the edge after. The locked testbench checks ``evt_irq`` exactly only at the edges of its error interrupt runs, none of which meets a reset, so it cannot see that edge. The host unit testbench's ``rst_n`` check does: the planted fault ``irq_register_without_reset`` in ``tests/faults/error_irq/`` makes this mutant's change and fails it (``IRQ rst_n with the error interrupt high``).
+On the RTL of release 3.0 (run 35, ``make function``) the check caught 29 of 30 mutants over all modules and 19 of 20 in control logic, with coverage at 98.7% of lines and 98.1% of branches. The control survivor is the one above. The new survivor over all modules, 27, holds ``rst_n``'s synchronized reset off at the ``evt_irq`` register alone (``host_top.sv``, the register's reset branch). The register then takes the next value of its terms in the edge at which the registers behind them are reset, so after a ``rst_n`` that meets a high interrupt, ``evt_irq`` falls one edge late and equals its terms again from the edge after. The locked testbench checks ``evt_irq`` exactly only at the edges of its error interrupt runs, none of which meets a reset, so it cannot see that edge. The host unit testbench's ``rst_n`` check does: the planted fault ``irq_register_without_reset`` in ``tests/faults/error_irq/`` makes this mutant's change and fails it (``IRQ rst_n with the error interrupt high``). The release run of 3.0 (run 39) drew the same two survivors.
 
 Error interrupt
 ---------------
@@ -805,7 +805,7 @@ Reset cases
 Planted faults
 ~~~~~~~~~~~~~~
 
-Each fault in ``tests/faults/error_irq/`` is a patch of the project's RTL, and sign-off's faults check applies each one, as its configuration lists them. It judges five faults by the top-level testbench and the three that move an edge of ``evt_irq`` by one cycle by the host unit testbench, where it expects the message named below. Each patch opens with a line that names it a deliberate test bug, as sign-off requires; the first release run of 3.0 (run 36) failed the faults check because six of them lacked it. Only the host unit testbench can catch ``queue_term_registered``, because the top-level testbench allows the queue term its two cycles.
+Each fault in ``tests/faults/error_irq/`` is a patch of the project's RTL, and sign-off's faults check applies each one, as its configuration lists them. It judges five faults by the top-level testbench and the three that move an edge of ``evt_irq`` by one cycle by the host unit testbench, where it expects the message named below. Each patch opens with a line that names it a deliberate test bug, as sign-off requires. Only the host unit testbench can catch ``queue_term_registered``, because the top-level testbench allows the queue term its two cycles.
 
 .. list-table::
    :header-rows: 1
@@ -883,7 +883,7 @@ On the RTL and tests of commit ``d296005`` the host unit testbench passes with `
    * - ``queue_term_registered``
      - ``IRQ queue term alone``, 1 error
 
-The last fault was added with run 35 and fails the host unit testbench on ``IRQ rst_n with the error interrupt high``. Sign-off's faults check alone passed all 18 planted faults of the project, these eight among them, on the main build of commit ``f18eb2a``'s content (run 36's record). In the whole sign-off run of that commit (run 37) the check stopped on a full disk before it applied ten of them, and run alone in the same clone it then passed all 18.
+The last fault was added with run 35 and fails the host unit testbench on ``IRQ rst_n with the error interrupt high``. In the release run of 3.0 (run 39) sign-off's faults check caught all 20 planted faults of the project, these eight and the two commit faults among them.
 
 Comparison with release 2.1
 ---------------------------
