@@ -86,7 +86,7 @@ Known weaknesses:
 - The ECO stage copies every changed cone whole, so ECO 1 added 1,745 cells where the synthesized netlist grew by about 240. Release 1.0's routed scan enable tree holds nets of up to 45 loads where placement keeps to 32 (the flow now keeps every stage to 32).
 - The gated final netlist's gate-level workload takes about 2,400 to 2,700 s of CPU a run against the 60 minutes of `patience = 3`, so a whole sign-off takes 95 to 120 minutes a level: release 2.1's two levels took 4 hours in run 32, and release 3.0's one level 98 minutes in run 39.
 - The metal-only mapping of the ECO stage weighs wire spans, not delays, and has no hold or slew repair on spare buffers and delay cells (release 2.1's ECO 2 met its limits without them).
-- CI (`make ci`) took 25 minutes on a machine shared with a sign-off run (commit `bf226f3`), against the 20 minutes that it aims at; the floorplan check's bad inputs and the mutant check take the most.
+- CI (`make ci`) took 24 minutes on an otherwise idle machine (commit `492843a`) and 25 minutes beside a sign-off run (commit `bf226f3`), against the 20 minutes that it aims at; the floorplan check's bad inputs and the mutant check take the most.
 
 ## Layout of the repository
 
