@@ -307,7 +307,7 @@ Requests that meet
    * - quality abort and a ``DECODED`` record held in the decoder's record register
      - the cause-3 record waits for the register with ``dec_busy`` high; neither record is lost or overwritten
    * - write to ``QUALITY`` and the start of a decode
-     - a write that lands in the cycle in which the decoder accepts ``dec_start`` applies from the next decode
+     - the decode takes a write served at the edge that opens the cycle in which the decoder accepts ``dec_start``, or earlier, and a later one from the next decode; for a start of the idle decoder that edge is ``T + 21 + 5s + j`` of the specification's section Correlator
    * - write-clear of ``EVT_DROP`` or ``OVERRUN`` and an event of the same count
      - the count ends at 1 when the event is counted at the serving edge, and at 0 when it is counted earlier; section Interrupt gives the cycles of ``evt_irq``
    * - write of ``CTRL`` bit 2 and ``rst_n`` or ``presetn``
