@@ -341,7 +341,7 @@ The second pass always runs, whatever ``quality_shift``, and takes 2,081 cycles 
 QUALITY register
 ~~~~~~~~~~~~~~~~
 
-``QUALITY`` (0x02C, bits 3:0 ``quality_shift``) is a register of its own because APB has no byte strobes and ``CTRL`` is written whole, so a field there would be set to 0 by every enable. Its reset value is 3 (see the derivation below), and 0 turns the check off. The decoder takes ``quality_shift`` in the cycle in which it accepts ``dec_start`` (state idle and ``dec_start`` high) and holds it for the whole decode. A write that lands in that same cycle applies from the next decode.
+``QUALITY`` (0x02C, bits 3:0 ``quality_shift``) is a register of its own because APB has no byte strobes and ``CTRL`` is written whole, so a field there would be set to 0 by every enable. Its reset value is 3 (see the derivation below), and 0 turns the check off. The decoder takes ``quality_shift`` in the cycle in which it accepts ``dec_start`` (state idle and ``dec_start`` high) and holds it for the whole decode. It takes a write served at the edge that opens that cycle or earlier, and a later write applies from the next decode.
 
 Quality abort
 ~~~~~~~~~~~~~
@@ -385,7 +385,7 @@ Every decode gives exactly one record. The outcomes below count cycles from ``v`
      - the decode is over. A sync starts the idle decoder (``SYNC_DECODE``), and a restart finds no decode.
    * - quality abort while the record register holds a ``DECODED`` record (queue full)
      - the decoder stays in its finish state with ``dec_busy`` high and ``dec_ending`` low until the register is free, so the decode still counts as running and can be preempted or restarted, which drops the cause-3 record. Once the register is free the rows above apply, counted from the cycle after it frees. Neither record is lost or overwritten.
-   * - write to ``QUALITY`` in the cycle in which the decoder accepts ``dec_start``
+   * - write to ``QUALITY`` served at the edge that closes the cycle in which the decoder accepts ``dec_start``
      - the decode uses the old value and the next decode the new one
 
 The model resolves time to blocks only. It ends a decode at the start of the block in which the decoder frees, before any sync or restart of that block, so a test case keeps such events out of that block.
